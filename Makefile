@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place cts route finish gpl grt bank-hold ci ci-checks check-floorplan check-floorplan-negative report-timing cell-count pad-list placed-image clean \
-        test test-generated test-model test-unit test-signoff signoff-early
+        test test-generated test-model test-unit test-signoff signoff-early reset-xsim reset-xsim-negative
 
 # FLOW
 synth floorplan place cts route finish:
@@ -59,6 +59,15 @@ check-floorplan-negative:
 	grep "^FAIL\|^floorplan check" $(LOGS)/check_floorplan_faulty.log
 	grep -q "^FAIL bank_orient_EB1" $(LOGS)/check_floorplan_faulty.log
 	grep -q "^FAIL keepout_empty" $(LOGS)/check_floorplan_faulty.log
+
+# Four-state run of the chip in Icarus, in which the outputs and the control state must stay 0 or 1 from reset on.
+reset-xsim:
+	bash tests/xsim/run.sh rtl
+
+# The same run on a copy of the RTL whose irq register has lost its reset must report irq unknown.
+reset-xsim-negative:
+	bash tests/xsim/run.sh negative || true
+	grep -q "^FAIL irq unknown during reset" build/reset_xsim/negative/run.log
 
 report-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing \
