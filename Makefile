@@ -12,7 +12,7 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/durazno_chip/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish gpl grt bank-hold ci ci-checks check-floorplan check-floorplan-negative report-timing cell-count pad-list placed-image clean \
+.PHONY: synth floorplan place cts route finish gpl grt bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing cell-count pad-list placed-image clean \
         test test-generated test-model test-unit test-signoff signoff-early reset-xsim reset-xsim-negative
 
 # FLOW
@@ -68,6 +68,25 @@ reset-xsim:
 reset-xsim-negative:
 	bash tests/xsim/run.sh negative || true
 	grep -q "^FAIL irq unknown during reset" build/reset_xsim/negative/run.log
+
+# Shift through every scan chain of the final netlist in a gate simulation.
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_SIM = $(CURDIR)/build/scan_sim
+
+scan-sim:
+	bash tests/scan/scan_sim.sh $(SCAN_NETLIST) $(SCAN_SIM)/final
+
+# The check must reject a copy of the netlist with a flop cut out of chain 1 and one scan enable of chain 2 tied low,
+# and still pass chains 0 and 3. This target passes only when the check reports exactly that.
+scan-sim-negative:
+	python3 tests/scan/scan_chains.py plant $(SCAN_NETLIST) $(SCAN_SIM)/faulty.v
+	bash tests/scan/scan_sim.sh $(SCAN_SIM)/faulty.v $(SCAN_SIM)/faulty > $(SCAN_SIM)/faulty.log 2>&1 || true
+	grep "^PASS\|^FAIL\|^scan sim" $(SCAN_SIM)/faulty.log
+	grep -q "^FAIL chain 1" $(SCAN_SIM)/faulty.log
+	grep -q "^FAIL chain 2" $(SCAN_SIM)/faulty.log
+	grep -q "^FAIL coverage" $(SCAN_SIM)/faulty.log
+	grep -q "^PASS chain 0" $(SCAN_SIM)/faulty.log
+	grep -q "^PASS chain 3" $(SCAN_SIM)/faulty.log
 
 report-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing \
