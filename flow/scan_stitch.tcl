@@ -86,12 +86,13 @@ proc q_net {inst} {
 }
 
 # A lockup latch is open while its branch clock is low, so the next flop takes the bit half a cycle late.
+# Its nets must not share a name with an instance, or a netlist written from the database cannot be read back.
 proc add_lockup {index from_net branch_net place} {
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block $::scan_lockup_master "scan_lockup_$index"]
   set tie [odb::dbInst_create $block $::scan_tie_high "scan_lockup_tie_$index"]
-  set tie_net [odb::dbNet_create $block "scan_lockup_tie_$index"]
-  set out_net [odb::dbNet_create $block "scan_lockup_$index"]
+  set tie_net [odb::dbNet_create $block "scan_lockup_high_$index"]
+  set out_net [odb::dbNet_create $block "scan_lockup_q_$index"]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $from_net

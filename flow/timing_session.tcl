@@ -7,7 +7,9 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
 }
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[grt::have_routes]} {
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

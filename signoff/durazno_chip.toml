@@ -35,6 +35,73 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# SCAN
+# The stitch closes each clock-mux branch of a chain with a lockup latch, so the next flop takes the bit half a cycle late.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0", "scan_lockup_1"]
+reason = "lockup latches at the ends of the smp_clk and spi_sck branches of the scan chains"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps"]
+reason = "pps pin, two-flop synchronizer into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_port.request_toggle", "u_core.u_host_port.response_toggle"]
+reason = "SPI frame handshake: request toggle into clk, acknowledge toggle into spi_sck"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sample_port.length_toggle", "u_core.u_sample_port.length_seen"]
+reason = "EPOCH_LEN request toggle into smp_clk and its acknowledge into clk"
+
+# Synthesis merges the top bit of the Gray write pointer with the binary one, since they are equal.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sample_port.write_gray", "u_core.u_sample_port.write_bin[3]"]
+reason = "sample FIFO write pointer in Gray code into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_host_port.smp_reset"]
+reason = "rst_n pin and SMP_RESET into the reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_sample_port.fifo"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_sample_port.length_held"]
+reason = "EPOCH_LEN held in clk while its request toggle crosses"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_port.frame_header", "u_core.u_host_port.frame_write", "u_core.u_host_port.frame_target",
+        "u_core.u_host_port.frame_addr", "u_core.u_host_port.frame_data"]
+reason = "SPI frame fields held in spi_sck until the request toggle has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_port.req_wdata"]
+reason = "SPI read data held in clk until the acknowledge toggle has crossed"
+
+# spi_sck runs only during a frame, and the host starts no frame while the chip is in reset.
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_chip_reset.sync"]
+reason = "the chip reset from clk clears the spi_sck registers; its release never meets an spi_sck edge"
+
 # PORT BUDGETS THAT THE SPECIFICATION LEAVES TO THE DESIGN
 # irq is a level that the host samples without a clock, so only its path to the pin is timed.
 [[timing.port]]
