@@ -103,31 +103,34 @@ bank-hold:
 
 # Clock arrivals, bank clock advance and utilization on the routed database, in one session for each mode and corner.
 # The four sessions run side by side on one thread each. Other targets may read ROUTED_DB with a default of their own,
-# so the final database is the default for these two alone.
+# so the final database is the default for these two alone. Each session reads the SPEF beside its database.
 clock-report clock-report-negative: ROUTED_DB = $(RESULTS)/6_final.odb
 CLOCK_WORK = $(CURDIR)/build/clock_report
+CLOCK_LOGS = $(CLOCK_WORK)/logs/ihp-sg13g2/durazno_chip/base
 CLOCK_SESSIONS ?= func_slow func_fast shift_slow shift_fast
 CLOCK_LOG ?= clock_report
 
 clock-report:
-	mkdir -p $(CLOCK_WORK)
 	for session in $(CLOCK_SESSIONS); do \
-	  rm -f $(LOGS)/$(CLOCK_LOG)_$$session.log; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=$(CLOCK_LOG)_$$session NUM_CORES=1 \
-	    CLOCK_SESSION=$$session ROUTED_DB=$(ROUTED_DB) CLOCK_WORK=$(CLOCK_WORK) > /dev/null 2>&1 & \
+	  rm -f $(CLOCK_LOGS)/$(CLOCK_LOG)_$$session.log; \
+	  $(ORFS) run WORK_HOME=$(CLOCK_WORK) NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=$(CLOCK_LOG)_$$session CLOCK_SESSION=$$session ROUTED_DB=$(ROUTED_DB) \
+	    SPEF_FILE=$(basename $(ROUTED_DB)).spef > /dev/null 2>&1 & \
 	done; \
 	wait
-	sh flow/clock_summary.sh $(foreach session,$(CLOCK_SESSIONS),$(LOGS)/$(CLOCK_LOG)_$(session).log)
+	sh flow/clock_summary.sh $(foreach session,$(CLOCK_SESSIONS),$(CLOCK_LOGS)/$(CLOCK_LOG)_$(session).log)
 
 # The report must fail on a copy of the database with CM clocked from the leaf net of one of its registers.
 # This target passes only when the report names that bank.
 clock-report-negative:
 	mkdir -p $(CLOCK_WORK)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/make_faulty_clock.tcl RUN_LOG_NAME_STEM=make_faulty_clock NUM_CORES=1 \
-	  ROUTED_DB=$(ROUTED_DB) FAULTY_DB=$(CLOCK_WORK)/faulty.odb > /dev/null
+	rm -f $(CLOCK_WORK)/faulty.odb $(CLOCK_WORK)/faulty.spef
+	$(ORFS) run WORK_HOME=$(CLOCK_WORK) NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/make_faulty_clock.tcl \
+	  RUN_LOG_NAME_STEM=make_faulty_clock ROUTED_DB=$(ROUTED_DB) FAULTY_DB=$(CLOCK_WORK)/faulty.odb > /dev/null
+	test -f $(CLOCK_WORK)/faulty.spef
 	! $(MAKE) --no-print-directory clock-report ROUTED_DB=$(CLOCK_WORK)/faulty.odb CLOCK_SESSIONS=func_slow \
 	  CLOCK_LOG=clock_report_faulty
-	grep -q "^FAIL bank_advance_CM" $(LOGS)/clock_report_faulty_func_slow.log
+	grep -q "^FAIL bank_advance_CM" $(CLOCK_LOGS)/clock_report_faulty_func_slow.log
 
 cell-count:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/count_cells.tcl RUN_LOG_NAME_STEM=count_cells \

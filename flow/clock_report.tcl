@@ -1,6 +1,14 @@
 # One mode and one corner a session. With both corners loaded the arrivals of a clock can mix them.
 lassign [split $::env(CLOCK_SESSION) _] check_mode check_corner
 set flow_dir [file dirname [info script]]
+
+# PARASITICS
+# The session reads SPEF_FILE in place of estimating parasitics. A SPEF older than the database describes other wires.
+set spef [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : ""}]
+if {$spef eq "" || ![file exists $spef] || [file mtime $spef] < [file mtime $::env(ROUTED_DB)]} {
+  utl::error FLW 61 "SPEF_FILE '$spef' is missing or older than $::env(ROUTED_DB)"
+}
+
 set ::env(CORNERS) $check_corner
 set ::env(FLOW_SDC) [file join $flow_dir durazno_chip_$check_mode.sdc]
 set ::env(PLACED_DB) $::env(ROUTED_DB)
@@ -10,6 +18,7 @@ source [file join $flow_dir setup.tcl]
 set block $::fp(block)
 set session "$check_mode $check_corner"
 set ::failures 0
+puts "PARASITICS $session read from $spef"
 
 proc verdict {name ok detail} {
   if {$ok} {
@@ -37,21 +46,6 @@ proc spread {arrivals} {
     [llength $sorted] [ns $earliest] [ns $latest] [ns [expr {$sum / [llength $sorted]}]] [ns [expr {$latest - $earliest}]] \
     $earliest_pin $latest_pin]
 }
-
-# PARASITICS
-# The final report leaves its SPEF beside the database. Without a SPEF at least as new as the database, the routed
-# wires are extracted here with the same rules.
-set spef [file rootname $::env(ROUTED_DB)].spef
-if {[file exists $spef] && [file mtime $spef] >= [file mtime $::env(ROUTED_DB)]} {
-  puts "PARASITICS $session read from $spef"
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(CLOCK_WORK) [file rootname [file tail $::env(ROUTED_DB)]]_$::env(CLOCK_SESSION).spef]
-  write_spef $spef
-  puts "PARASITICS $session extracted by OpenRCX with [file tail $::env(RCX_RULES)] into $spef"
-}
-read_spef $spef
 
 # UTILIZATION
 # Cells are every standard cell but fill, decap and tap cells. Utilization is cells and banks over the core.
@@ -97,57 +91,92 @@ if {$session eq "func slow"} {
 }
 
 # REGISTER ARRIVALS
-# The arrival of each register's active edge, midway between early and late, as the port budgets count it.
-set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
-set macros [::clock_arrival::macros]
-set by_clock [::clock_arrival::latencies $macros]
-set arrival [dict create]
-set clock_of [dict create]
-# Registers go by the edge of the clock they take, so that the falling-edge SPI output flop and the lockup latches
-# are not compared with the rest. Flops are the registers with a CLK pin.
-set clock_edge_of [dict create]
-foreach clock $clocks {
-  array unset by_edge
-  set sinks($clock) 0
-  if {[dict exists $by_clock $clock]} {
-    dict for {pin corners} [dict get $by_clock $clock] {
-      set name [get_full_name $pin]
-      set vertex [lindex [$pin vertices] 0]
-      set clock_edge rise
-      foreach key [dict keys [::clock_arrival::edges $vertex [::clock_arrival::active_edge $vertex] max]] {
-        if {[lindex $key 0] eq $clock} {
-          set clock_edge [lindex $key 2]
-        }
-      }
-      dict set arrival $name [dict get $corners $check_corner]
-      dict set clock_of $name $clock
-      dict set clock_edge_of $name $clock_edge
-      lappend by_edge($clock_edge) [list $name [dict get $corners $check_corner]]
-      if {[get_name [$pin port]] eq "CLK"} {
-        incr sinks($clock)
+# Arrivals count from the clock edge at the port. Each is the midpoint of the earliest early and the latest late
+# arrival of one transition at the pin, which is close to the arrival without derates because they are symmetric.
+# The result is the source edge and the arrival, or nothing where early and late start from different edges. A path
+# search from each clock pin takes about 0.15 s, over 20 minutes for the design, so the arrivals are read at the pins.
+proc pin_arrival {pin transition} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex $transition $side]
+    if {$path eq "NULL"} {
+      return {}
+    }
+    set source [$path start_path]
+    lappend found [$source edge] [expr {[$path arrival] - [$source arrival]}]
+  }
+  lassign $found early_edge early late_edge late
+  if {$early_edge ne $late_edge} {
+    return {}
+  }
+  return [list [expr {$late_edge eq "^" ? "rise" : "fall"}] [expr {($early + $late) / 2}]]
+}
+
+# The transition that clocks a register, from the launch arc of its cell
+proc active_transition {pin cell} {
+  set master [get_property $cell ref_name]
+  if {![info exists ::active_transition($master)]} {
+    set ::active_transition($master) ""
+    foreach edge [get_timing_edges -from $pin] {
+      if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+        set ::active_transition($master) [[lindex [$edge timing_arcs] 0] from_edge_name]
+        break
       }
     }
   }
-  if {[array size by_edge] == 0} {
-    puts "CLOCK $clock mode=$check_mode corner=$check_corner group=registers sinks=0"
+  return $::active_transition($master)
+}
+
+# The vertex accessors read arrivals without updating them, so the timing is brought up to date first.
+sta::find_timing
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+set bank_cells [lmap inst [dict values $::fp(banks)] {get_full_name [get_cells [$inst getName]]}]
+foreach clock $clocks {
+  set sinks($clock) 0
+  set clock_members($clock) {}
+}
+set arrival [dict create]
+set register_count 0
+set unclocked {}
+# Registers go by the edge of the clock they take, so that the falling-edge SPI output flop and the lockup latches
+# are not compared with the rest. Flops are the registers with a CLK pin. Banks have a section of their own.
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_full_name $cell] in $bank_cells} continue
+  incr register_count
+  set name [get_full_name $pin]
+  set pin_clocks [get_property $pin clocks]
+  set measured {}
+  if {[llength $pin_clocks] == 1} {
+    set measured [pin_arrival $pin [active_transition $pin $cell]]
   }
-  foreach clock_edge [lsort [array names by_edge]] {
-    puts "CLOCK $clock mode=$check_mode corner=$check_corner group=registers edge=$clock_edge [spread $by_edge($clock_edge)]"
+  if {$measured eq ""} {
+    lappend unclocked $name
+    continue
+  }
+  set clock [get_name [lindex $pin_clocks 0]]
+  lassign $measured clock_edge seconds
+  dict set arrival $name $seconds
+  lappend by_edge($clock,$clock_edge) [list $name $seconds]
+  lappend clock_members($clock) [list $pin $seconds]
+  if {[get_property $pin lib_pin_name] eq "CLK"} {
+    incr sinks($clock)
   }
 }
 
-# Register clock pins that no clock reaches, clock gates and banks aside
-set register_count 0
-set unclocked {}
-foreach pin [all_registers -clock_pins] {
-  if {[[[$pin instance] cell] name] in $macros} continue
-  if {[::clock_arrival::active_edge [lindex [$pin vertices] 0]] eq ""} continue
-  incr register_count
-  if {![dict exists $arrival [get_full_name $pin]]} {
-    lappend unclocked [get_full_name $pin]
+foreach clock $clocks {
+  set clock_edges [lsort [lmap key [array names by_edge $clock,*] {lindex [split $key ,] 1}]]
+  if {[llength $clock_edges] == 0} {
+    puts "CLOCK $clock mode=$check_mode corner=$check_corner group=registers sinks=0"
+  }
+  foreach clock_edge $clock_edges {
+    puts "CLOCK $clock mode=$check_mode corner=$check_corner group=registers edge=$clock_edge\
+ [spread $by_edge($clock,$clock_edge)]"
   }
 }
-puts "REGISTERS mode=$check_mode corner=$check_corner clock_pins=$register_count unclocked=[llength $unclocked] [lrange $unclocked 0 4]"
+puts "REGISTERS mode=$check_mode corner=$check_corner clock_pins=$register_count unclocked=[llength $unclocked]\
+ [lrange $unclocked 0 4]"
 
 # BRANCHES
 # Each register goes with the first cell above it in the tree that is not a buffer: the clock pad for the free
@@ -174,11 +203,11 @@ proc branch_root {net} {
 }
 
 foreach clock $clocks {
-  if {![dict exists $by_clock $clock]} continue
   array unset members
-  dict for {pin corners} [dict get $by_clock $clock] {
+  foreach item $clock_members($clock) {
+    lassign $item pin seconds
     set iterm [lindex [sta::sta_to_db_pin $pin] 0]
-    lappend members([branch_root [$iterm getNet]]) [list [get_full_name $pin] [dict get $corners $check_corner]]
+    lappend members([branch_root [$iterm getNet]]) [list [get_full_name $pin] $seconds]
   }
   foreach root [lsort [array names members]] {
     puts "BRANCH $clock mode=$check_mode corner=$check_corner root=[string map {\\ {}} $root] [spread $members($root)]"
@@ -190,7 +219,8 @@ foreach clock $clocks {
 set bank_arrivals {}
 dict for {label inst} $::fp(banks) {
   set name [$inst getName]
-  set found [::clock_arrival::at_vertex [lindex [[get_pins $name/A_CLK] vertices] 0] rise 1]
+  set clock_pin [get_pins $name/A_CLK]
+  set measured [pin_arrival $clock_pin rise]
   set registers {}
   foreach register [get_fanin -to [get_pins $name/A_* -filter "direction == input"] -startpoints_only -only_cells -flat] {
     foreach pin [get_pins -quiet [get_full_name $register]/*] {
@@ -201,11 +231,12 @@ dict for {label inst} $::fp(banks) {
   }
   set bank_advance($label) ""
   set printed [string map {\\ {}} $name]
-  if {![dict exists $found clk $check_corner] || [llength $registers] == 0} {
+  set bank_clocks [lmap bank_clock [get_property $clock_pin clocks] {get_name $bank_clock}]
+  if {$bank_clocks ne "clk" || [lindex $measured 0] ne "rise" || [llength $registers] == 0} {
     puts "BANK $label $printed mode=$check_mode corner=$check_corner no clk arrival or no feeding register"
     continue
   }
-  set bank [dict get $found clk $check_corner]
+  set bank [lindex $measured 1]
   lappend bank_arrivals [list $printed $bank]
   set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
   set earliest [tcl::mathfunc::min {*}$registers]
@@ -218,76 +249,30 @@ if {[llength $bank_arrivals] > 0} {
   puts "CLOCK clk mode=$check_mode corner=$check_corner group=banks [spread $bank_arrivals]"
 }
 
-# PORT REGISTERS
-# Registers on the paths of ports whose budgets count from the mean arrival. Reset and pps are bounded
-# without clock latency and are left out. The offset is the largest distance from the mean of the registers that
-# take the same edge of the clock.
-set edge_times [dict create]
-dict for {name clock} $clock_of {
-  dict lappend edge_times "$clock [dict get $clock_edge_of $name]" [dict get $arrival $name]
-}
-set edge_mean [dict map {key times} $edge_times {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
-set ports {}
-foreach port [concat [all_inputs] [all_outputs]] {
-  set name [get_full_name $port]
-  if {$name in {clk smp_clk spi_sck rst_n pps test_mode scan_en}} continue
-  lappend ports $port
-}
-set inputs [lmap port $ports {expr {[get_property $port direction] eq "input" ? $port : [continue]}}]
-set outputs [lmap port $ports {expr {[get_property $port direction] eq "output" ? $port : [continue]}}]
-set port_cells [concat \
-  [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
-  [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
-foreach clock $clocks {
-  set port_arrivals($clock) {}
-}
-set seen {}
-foreach cell $port_cells {
-  set cell_name [get_full_name $cell]
-  if {[dict exists $seen $cell_name]} continue
-  dict set seen $cell_name 1
-  foreach pin [get_pins -quiet $cell_name/*] {
-    set name [get_full_name $pin]
-    if {[dict exists $clock_of $name]} {
-      lappend port_arrivals([dict get $clock_of $name]) [list $name [dict get $arrival $name]]
-    }
-  }
-}
-foreach clock $clocks {
-  if {[llength $port_arrivals($clock)] == 0} continue
-  set offset 0.0
-  foreach item $port_arrivals($clock) {
-    lassign $item name time
-    set offset [expr {max($offset, abs($time - [dict get $edge_mean "$clock [dict get $clock_edge_of $name]"]))}]
-  }
-  puts "PORTREG $clock mode=$check_mode corner=$check_corner offset_max=[ns $offset] [spread $port_arrivals($clock)]"
-}
-
 # TIMED PATHS
 # The timer's own skew over the timed paths of each clock, with the launch and capture pins. It counts clock gates
-# and banks as sinks too, and adds the uncertainty. The difference is launch less capture latency, less the common
-# path. The -clocks option of report_clock_skew is broken in this build, so every clock is reported at once and the
-# report is split by clock here.
+# and banks as sinks too, and adds the uncertainty. The -clocks option of report_clock_skew is broken in this build,
+# so every clock is reported at once and the report is split by clock here.
 foreach check {setup hold} {
   sta::redirect_string_begin
   report_clock_skew -$check -digits 3
   set text [sta::redirect_string_end]
   foreach line [split $text \n] {
     if {[regexp {^Clock (\S+)} $line -> clock]} {
-      set part(crpr) 0.0
+      set part(crpr) 0.000
     }
     regexp {([-\d.]+) source latency (\S+)} $line -> part(source) source
     regexp {([-\d.]+) target latency (\S+)} $line -> part(target) target
     regexp {([-\d.]+) CRPR} $line -> part(crpr)
     if {[regexp {([-\d.]+) \w+ skew} $line -> skew]} {
-      puts [format "PATHSKEW %s mode=%s corner=%s check=%s difference=%.3f skew=%s from=%s to=%s" $clock $check_mode \
-        $check_corner $check [expr {$part(source) + $part(target) + $part(crpr)}] $skew $source $target]
+      puts "PATHSKEW $clock mode=$check_mode corner=$check_corner check=$check source_latency=$part(source)\
+ target_latency=$part(target) crpr=$part(crpr) skew=$skew from=$source to=$target"
     }
   }
 }
 
 # BOUNDS
-# Every register must have a clock, and in shift every register has clk.
+# Every register must have one clock, and in shift every register has clk.
 set unclocked_max 0
 # The sample and SPI branches hold 300 and 165 flops, as the scan chains count them.
 set branch_sinks {smp_clk 300 spi_sck 165}
@@ -296,7 +281,7 @@ set branch_sinks {smp_clk 300 spi_sck 165}
 set bank_advance_min 0.8e-9
 
 verdict unclocked_registers [expr {[llength $unclocked] <= $unclocked_max}] \
-  "$session: [llength $unclocked] of $register_count register clock pins without a clock"
+  "$session: [llength $unclocked] of $register_count register clock pins with no clock or more than one"
 if {$check_mode eq "func"} {
   dict for {clock expected} $branch_sinks {
     verdict sinks_$clock [expr {$sinks($clock) == $expected}] "$session: $sinks($clock) flops, $expected expected"

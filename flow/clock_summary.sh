@@ -8,7 +8,7 @@ for log in "$@"; do
     failed=$((failed + 1))
     continue
   fi
-  grep "^PARASITICS\|^UTIL\|^CLOCK\|^REGISTERS\|^BRANCH\|^BANK\|^PORTREG\|^PATHSKEW\|^PASS\|^FAIL\|^clock report" "$log"
+  grep "^PARASITICS\|^UTIL\|^CLOCK\|^REGISTERS\|^BRANCH\|^BANK\|^PATHSKEW\|^PASS\|^FAIL\|^clock report" "$log"
   failed=$((failed + $(grep -c "^FAIL" "$log")))
 done
 

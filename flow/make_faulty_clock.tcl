@@ -30,3 +30,9 @@ $bank_clock connect [$clock_pin getNet]
 puts "moved [$bank getName]/A_CLK from $old_net to [[$clock_pin getNet] getName], the clock of [$driver getName]"
 
 write_db $::env(FAULTY_DB)
+
+# PARASITICS
+# The final SPEF still has the bank clock pin on its old net, so the copy is extracted again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file rootname $::env(FAULTY_DB)].spef
