@@ -12,7 +12,7 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/durazno_chip/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish gpl grt bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing clock-report clock-report-negative cell-count pad-list placed-image clean \
+.PHONY: synth floorplan place cts route finish gpl grt gds gds-density gds-negative bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing clock-report clock-report-negative cell-count pad-list placed-image clean \
         test test-generated test-model test-unit test-signoff signoff-early reset-xsim reset-xsim-negative
 
 # FLOW
@@ -24,6 +24,41 @@ gpl:
 
 grt:
 	$(ORFS) $(RESULTS)/5_1_grt.odb
+
+# GDS
+# The streamed GDS gets the kit's seal ring and density fill in its top cell. The density check runs the kit's
+# density deck on it and fails on any marker.
+GDS_WORK = $(CURDIR)/build/gds
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DENSITY_GDS ?= $(GDS_WORK)/durazno_chip.gds
+DENSITY_WORK ?= $(GDS_WORK)/density
+DENSITY_THREADS ?= 4
+
+gds:
+	mkdir -p $(GDS_WORK)
+	rm -f $(GDS_WORK)/durazno_chip.gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r flow/seal_fill.py \
+	  -rd input_gds=$(RESULTS)/6_final.gds -rd floorplan_def=$(RESULTS)/6_final.def \
+	  -rd output_gds=$(GDS_WORK)/durazno_chip.gds -rd threads=4 > $(GDS_WORK)/seal_fill.log 2>&1 || true
+	grep "^seal ring\|^keep-out\|^FILL\|^wrote" $(GDS_WORK)/seal_fill.log
+	test -s $(GDS_WORK)/durazno_chip.gds
+
+gds-density:
+	rm -rf $(DENSITY_WORK)
+	mkdir -p $(DENSITY_WORK)
+	klayout -b -r $(KIT_KLAYOUT)/tech/drc/rule_decks/density.drc -rd input=$(DENSITY_GDS) -rd topcell=durazno_chip \
+	  -rd report=$(DENSITY_WORK)/density.lyrdb -rd log=$(DENSITY_WORK)/density.log \
+	  -rd threads=$(DENSITY_THREADS) > /dev/null 2>&1 || true
+	python3 flow/check_density.py $(DENSITY_WORK)/density.log $(DENSITY_WORK)/density.lyrdb > $(DENSITY_WORK)/check.log || true
+	cat $(DENSITY_WORK)/check.log
+	grep -q "^density check: all passed" $(DENSITY_WORK)/check.log
+
+# The density check must reject the streamed GDS, which has no fill. This target passes only when the check
+# reports the low global Metal2 and GatPoly densities.
+gds-negative:
+	$(MAKE) gds-density DENSITY_GDS=$(RESULTS)/6_final.gds DENSITY_WORK=$(GDS_WORK)/density_unfilled || true
+	grep -q "^FAIL M2.j" $(GDS_WORK)/density_unfilled/check.log
+	grep -q "^FAIL GFil.g" $(GDS_WORK)/density_unfilled/check.log
 
 # CHECKS
 # Each check is judged by the summary line of its log, so a script that stops early fails too.
