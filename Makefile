@@ -12,12 +12,17 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/durazno_chip/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish gpl grt gds gds-density gds-negative bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing clock-report clock-report-negative cell-count pad-list placed-image clean \
+.PHONY: synth floorplan place cts route finish eco own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing clock-report clock-report-negative cell-count pad-list placed-image clean \
         test test-generated test-model test-unit test-signoff signoff-early reset-xsim reset-xsim-negative
 
 # FLOW
-synth floorplan place cts route finish:
+synth floorplan place cts route:
 	$(ORFS) $@
+
+# The timing ECO stands in for the flow's density fill step: the final report and the GDS read its database.
+finish: route
+	$(MAKE) eco
+	$(ORFS) do-6_final.sdc do-6_report do-gds elapsed
 
 gpl:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
@@ -26,13 +31,10 @@ grt:
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 
 # GDS
-# The streamed GDS gets the kit's seal ring and density fill in its top cell. The density check runs the kit's
-# density deck on it and fails on any marker.
+# The streamed GDS gets the kit's seal ring and density fill in its top cell. The sign-off command judges density
+# with the kit's rules.
 GDS_WORK = $(CURDIR)/build/gds
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-DENSITY_GDS ?= $(GDS_WORK)/durazno_chip.gds
-DENSITY_WORK ?= $(GDS_WORK)/density
-DENSITY_THREADS ?= 4
 
 gds:
 	mkdir -p $(GDS_WORK)
@@ -43,22 +45,31 @@ gds:
 	grep "^seal ring\|^keep-out\|^FILL\|^wrote" $(GDS_WORK)/seal_fill.log
 	test -s $(GDS_WORK)/durazno_chip.gds
 
-gds-density:
-	rm -rf $(DENSITY_WORK)
-	mkdir -p $(DENSITY_WORK)
-	klayout -b -r $(KIT_KLAYOUT)/tech/drc/rule_decks/density.drc -rd input=$(DENSITY_GDS) -rd topcell=durazno_chip \
-	  -rd report=$(DENSITY_WORK)/density.lyrdb -rd log=$(DENSITY_WORK)/density.log \
-	  -rd threads=$(DENSITY_THREADS) > /dev/null 2>&1 || true
-	python3 flow/check_density.py $(DENSITY_WORK)/density.log $(DENSITY_WORK)/density.lyrdb > $(DENSITY_WORK)/check.log || true
-	cat $(DENSITY_WORK)/check.log
-	grep -q "^density check: all passed" $(DENSITY_WORK)/check.log
+# ECO
+# Timing and electrical repair on the routed database, then an incremental route of the nets it touched. Each
+# round extracts afresh, since the nets that a round changes are repaired against estimates only.
+ROUTED_DB ?= $(RESULTS)/5_route.odb
+ECO_DB ?= $(RESULTS)/6_1_fill.odb
+ECO_DIR ?= $(FLOW_WORK)/eco
+ECO_ROUNDS ?= 3
 
-# The density check must reject the streamed GDS, which has no fill. This target passes only when the check
-# reports the low global Metal2 and GatPoly densities.
-gds-negative:
-	$(MAKE) gds-density DENSITY_GDS=$(RESULTS)/6_final.gds DENSITY_WORK=$(GDS_WORK)/density_unfilled || true
-	grep -q "^FAIL M2.j" $(GDS_WORK)/density_unfilled/check.log
-	grep -q "^FAIL GFil.g" $(GDS_WORK)/density_unfilled/check.log
+eco:
+	rm -rf $(ECO_DIR)
+	input=$(ROUTED_DB); \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  dir=$(ECO_DIR)/round_$$round; \
+	  mkdir -p $$dir; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_hold.tcl RUN_LOG_NAME_STEM=6_1_eco_shift_$$round \
+	    ROUTED_DB=$$input ECO_DIR=$$dir > /dev/null || exit 1; \
+	  grep "^ECO shift hold endpoints" $(LOGS)/6_1_eco_shift_$$round.log || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_$$round \
+	    ROUTED_DB=$$input ECO_DB=$$dir/eco.odb ECO_DIR=$$dir > /dev/null || exit 1; \
+	  grep "^ECO" $(LOGS)/6_1_eco_$$round.log | grep -v "^ECO \(renamed\|clock pin\|port register\)"; \
+	  test -f $$dir/eco.odb || exit 1; \
+	  input=$$dir/eco.odb; \
+	done; \
+	cp $$input $(ECO_DB); \
+	cp $${input%.odb}.sdc $(ECO_DB:.odb=.sdc)
 
 # CHECKS
 # Each check is judged by the summary line of its log, so a script that stops early fails too.
@@ -182,6 +193,34 @@ IMAGE ?= $(CURDIR)/runs/placed.png
 placed-image:
 	QT_QPA_PLATFORM=offscreen PLACED_DB=$(PLACED_DB) IMAGE=$(IMAGE) \
 	  $(OPENROAD) -no_init -exit flow/placed_image.tcl
+
+# Signal wires stay on Metal1 to Metal5. The chip's ports are its bond pads on TopMetal2, so only routed wires count.
+FINAL_DEF ?= $(RESULTS)/6_final.def
+
+check-layers:
+	python3 flow/check_signal_layers.py $(FINAL_DEF)
+
+# A copy of the routed DEF with one segment of the first routed net raised to TopMetal1 must fail.
+check-layers-negative:
+	mkdir -p build/check_layers
+	awk '/^NETS / {nets = 1} nets && !done && /^ *\+ ROUTED Metal/ {print; print "      NEW TopMetal1 ( 1000000 1000000 ) ( * 1010000 )"; done = 1; next} {print}' \
+	  $(FINAL_DEF) > build/check_layers/raised.def
+	! python3 flow/check_signal_layers.py build/check_layers/raised.def
+
+# SIGN-OFF
+# Every stage from an empty flow folder, the GDS with seal ring and fill, the project's own checks and then the
+# sign-off command in every mode and at every corner. The verdict is the last line of build/signoff/full.log.
+own-checks: scan-sim scan-sim-negative reset-xsim reset-xsim-negative clock-report clock-report-negative \
+            check-layers check-layers-negative
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) finish
+	$(MAKE) gds
+	$(MAKE) own-checks
+	mkdir -p build/signoff
+	signoff run signoff/durazno_chip.toml --out build/signoff/full -j $(NUM_CORES) > build/signoff/full.log 2>&1; \
+	  status=$$?; grep -v "^ *note:" build/signoff/full.log | tail -n 60; exit $$status
 
 # TESTS
 # The repository's test command: generated files, model, unit benches, the sign-off command's function checks, the

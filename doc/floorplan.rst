@@ -217,6 +217,13 @@ Target                            Does
 ``make cts``                      clock tree, timing and hold repair against the port budgets
 ``make grt``                      bank diodes, global routing with repair and antenna repair
 ``make route``                    ``grt``, decaps, detailed routing and fill cells
+``make eco``                      timing ECO on the routed database in three rounds (see below)
+``make finish``                   ``route``, ``eco``, the final report and the streamed GDS
+``make gds``                      seal ring and density fill on the streamed GDS (``build/gds``)
+``make own-checks``               scan shift simulation, four-state reset simulation, clock report and
+                                  signal layers, each with its negative case
+``make signoff``                  every stage from an empty flow folder, ``gds``, ``own-checks`` and the
+                                  sign-off command in every mode and at every corner
 ``make gpl``                      up to global placement
 ``make ci``                       ``gpl``, then ``ci-checks`` and ``check-floorplan`` on that database
 ``make check-floorplan``          the floorplan rules on ``PLACED_DB`` (default: the placed database)
@@ -228,7 +235,29 @@ Target                            Does
 ``make cell-count``               cells of the synthesized netlist by kind and by unit
 ``make pad-list``                 writes the note "Durazno-BB pads" from the placed database
 ``make placed-image``             writes ``runs/placed.png``
+``make clock-report``             utilization, and clock insertion and skew by clock, branch, bank, mode and
+                                  corner from the routed database
+``make check-layers``             signal wires of the final DEF on Metal1 to Metal5 only
 ================================= ========================================================================
+
+ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Estimated parasitics read the routed design as met, while the extracted ones do not, because the detailed
+router takes long detours around the crowded Metal5 straps (one two-pin net of 449 um ran 1,630 um). So the
+routed database gets a scripted ECO. Each round extracts with the flow's rules and scales the capacitance as
+sign-off does (1.12 at the slow corner, 0.88 at the fast one), then:
+
+- lists the shift-mode hold endpoints under 0.02 ns in a session of its own, since the flow times functional
+  mode only and test mode turns the synchronizer inputs of the SPI and sample branches into ``clk`` paths,
+- repairs slew, capacitance, setup (0.1 ns margin) and hold (0.06 ns) against the scaled extraction,
+- puts a delay cell ahead of each listed shift endpoint, a clock buffer ahead of each port register clocked
+  more than 0.35 ns before the mean, and one ahead of each flop clock pin above 0.22 ns of slew,
+- legalizes only new and resized cells, removes the wires of every net whose pins changed or moved, and routes
+  them again incrementally with up to three antenna rounds.
+
+Nets that a round changes are repaired against placement estimates, so a second round corrects what the first
+underestimated.
 
 With scan, synthesis, the floorplan and global placement take 8 min 28 s on eight threads, of which global
 placement is 6 min 5 s and synthesis 1 min 31 s. Without scan ``make ci`` took 10 min 42 s (15 min 27 s with

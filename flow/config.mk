@@ -93,6 +93,22 @@ export HOLD_SLACK_MARGIN = 0.03
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/connect.tcl
 
+# ECO
+# The repair on the routed database reads capacitance scaled as at sign-off. Nets it changes are estimated, so
+# setup aims a little above zero.
+export ECO_SETUP_MARGIN = 0.1
+# The stage's own hold margin of 0.03 ns left nothing at sign-off.
+export ECO_HOLD_MARGIN = 0.06
+# Shift hold is read with sign-off's parasitics and needs only a small margin. Its misses are mostly clk paths
+# that exist only in test mode, so they get a delay cell each.
+export ECO_SHIFT_HOLD_MARGIN = 0.02
+export ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
+export ECO_CLOCK_BUFFER = sg13g2_buf_2
+export ECO_PORT_SKEW = 0.35
+# Sign-off allows 150 ps at a register clock pin at the typical corner, about 230 ps at the slow one.
+export ECO_CLOCK_SLEW = 0.22
+export SHIFT_SDC = $(FLOW_DIR)/durazno_chip_shift.sdc
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

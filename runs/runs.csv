@@ -10,3 +10,7 @@ date,run,rtl,core_side_um,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,d
 2026-12-20,scan-2245,418af8f,2245,clock tree,0.026,0.0,0.029,not run,not run,1.441,56,2026-12-20-scan-tree-route.rst
 2026-12-20,scan-2245,418af8f,2245,global route,-0.590,-2.0,-0.066,0,not run,1.472,57,2026-12-20-scan-tree-route.rst
 2026-12-20,scan-2245,418af8f,2245,detailed route (global route parasitics),-0.590,-2.0,-0.066,0,0 (router),1.472,57,2026-12-20-scan-tree-route.rst
+2026-12-20,final-before-eco,418af8f,2245,final report (sign-off timing),-2.050,-247.0,-0.052,0,0 (router),1.472,57,2026-12-20-eco-gds-signoff.rst
+2026-12-20,eco-round-1,418af8f,2245,ECO and incremental route,-0.740,-8.8,0.061,not reported,0 (router),not reported,not reported,2026-12-20-eco-gds-signoff.rst
+2026-12-20,eco-round-2,418af8f,2245,ECO and incremental route (sign-off timing),-0.082,-0.5,0.024,not reported,0 (router),not reported,not reported,2026-12-20-eco-gds-signoff.rst
+2026-12-20,eco-round-3,418af8f,2245,ECO and incremental route,-0.153,-1.0,0.066,not reported,0 (router),not reported,not reported,2026-12-20-eco-gds-signoff.rst

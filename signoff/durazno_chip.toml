@@ -1,10 +1,12 @@
 include = "signoff/durazno_chip.limits.toml"
 design = "design.json"
+# About 100,000 cells and nine banks on a 3 mm die: every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/durazno_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/durazno_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/durazno_chip/base/6_final.gds"
+gds = "build/gds/durazno_chip.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

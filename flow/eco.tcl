@@ -1,0 +1,241 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_thread_count $::env(NUM_CORES)
+read_db $::env(ROUTED_DB)
+set block [ord::get_db_block]
+
+source [file join [file dirname [info script]] eco_parasitics.tcl]
+rename_clashing_nets
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] route_layers.tcl]
+
+# FILL
+# Only the plain fill cells go, since remove_fillers would take the decaps too. They must be gone before the
+# incremental route starts (EST-0104).
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# PARASITICS
+# Timing is repaired against the extracted wires at sign-off's corner scaling. The placement estimate comes first
+# only so that the nets the repair changes are estimated again. Global routes cannot serve, because the routed
+# database keeps none for many pins. The incremental route must start before the estimate, again for EST-0104.
+global_route -start_incremental
+estimate_parasitics -placement
+read_corner_spefs $::env(ECO_DIR)/before
+
+proc report_state {label} {
+  puts [format "ECO %s setup wns %.3f ns tns %.1f ns, %d endpoints, hold wns %.3f ns, %d endpoints" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::endpoint_violation_count max] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::endpoint_violation_count min]]
+  puts [format "ECO %s slew %d, capacitance %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+report_state extracted
+
+# Each net's pins with their cells and places, to find the nets whose wires no longer fit after the repair
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation] \
+        [[$iterm getMTerm] getName]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Later rounds add cells to a database that already holds some
+proc unused_name {prefix} {
+  set index 0
+  while {[[ord::get_db_block] findInst ${prefix}_$index] ne "NULL"} {
+    incr index
+  }
+  return ${prefix}_$index
+}
+
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# REPAIR
+set nets_before [net_signatures]
+set masters_before [cell_masters]
+
+repair_design
+
+# DRIVERS
+# repair_design judges each net by its placement estimate, so it leaves the nets whose routes detour. The driver
+# of every net that still breaks a slew or capacitance limit on the extracted wires takes the next drive strength,
+# and the net is routed again.
+set violators $::env(ECO_DIR)/electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $violators
+set drivers [dict create]
+set detoured [dict create]
+set report [open $violators]
+foreach line [split [read $report] "\n"] {
+  if {![string match "*VIOLATED*" $line]} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {[llength $pin] == 0} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  dict set detoured [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+close $report
+set upsized 0
+dict for {name inst} $drivers {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad] || ![regexp {^(.*)_(\d+)$} [$master getName] -> family strength]} continue
+  foreach stronger {2 4 8 16} {
+    if {$stronger <= $strength} continue
+    set candidate [[ord::get_db] findMaster ${family}_$stronger]
+    if {$candidate ne "NULL"} {
+      $inst swapMaster $candidate
+      incr upsized
+      break
+    }
+  }
+}
+puts "ECO drivers upsized for slew and capacitance: $upsized of [dict size $drivers]"
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,clone" \
+  -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+
+# SHIFT HOLD
+# One delay cell ahead of each endpoint that the shift-mode session listed
+set delay_cell [lindex [get_lib_cells */$::env(ECO_DELAY_CELL)] 0]
+set delayed 0
+set list_file [open $::env(ECO_DIR)/shift_hold.txt]
+foreach line [split [read $list_file] "\n"] {
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {[llength $pin] == 0} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set place [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+  set name [unused_name eco_shift_delay]
+  insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $place -buffer_name $name -net_name ${name}_net
+  incr delayed
+}
+close $list_file
+puts "ECO delay cells for shift hold: $delayed"
+
+# PORT REGISTERS
+# Port budgets count from the mean clock arrival of the registers on port paths, and sign-off allows 0.5 ns
+# about it. A register clocked earlier than the bound gets a buffer in front of its clock pin.
+set mean [mean_clock_arrival clk slow]
+set clock_buffer [lindex [get_lib_cells */$::env(ECO_CLOCK_BUFFER)] 0]
+set moved 0
+set port_paths {}
+foreach port [get_ports {irq scan_out*}] {
+  lappend port_paths [find_timing_paths -to $port -path_delay max -corner slow -group_path_count 1] startpoint
+}
+foreach port [get_ports {scan_in*}] {
+  lappend port_paths [find_timing_paths -from $port -path_delay max -corner slow -group_path_count 1] endpoint
+}
+foreach {path end} $port_paths {
+  if {[llength $path] == 0} continue
+  set register [get_full_name [get_cells -of_objects [get_property $path $end]]]
+  set clock_pin [get_pins $register/CLK]
+  set arrival [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max] arrival]]
+  puts [format "ECO port register %s arrival %.3f ns, mean %.3f ns" [get_full_name $clock_pin] $arrival $mean]
+  if {$arrival < $mean - $::env(ECO_PORT_SKEW)} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
+    set place [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+    set name [unused_name eco_port_clock]
+    insert_buffer -buffer_cell $clock_buffer -load_pins $clock_pin -location $place -buffer_name $name \
+      -net_name ${name}_net
+    incr moved
+  }
+}
+puts "ECO port registers clocked later: $moved"
+
+# CLOCK PIN SLEW
+# A flop far out on its leaf net gets a buffer of its own beside it. The banks keep their clock advance.
+set sharpened 0
+foreach clock_pin [all_registers -clock_pins] {
+  set slew [get_property $clock_pin slew_max]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
+  if {$slew > $::env(ECO_CLOCK_SLEW) && ![[$inst getMaster] isBlock]} {
+    set place [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+    puts [format "ECO clock pin %s slew %.3f ns" [get_full_name $clock_pin] $slew]
+    set name [unused_name eco_clock_slew]
+    insert_buffer -buffer_cell $clock_buffer -load_pins $clock_pin -location $place -buffer_name $name \
+      -net_name ${name}_net
+    incr sharpened
+  }
+}
+puts "ECO clock pins given a buffer for slew: $sharpened"
+report_state repaired
+
+# Only new and resized cells may move in legalisation, so that every other cell keeps its wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+set rerouted 0
+dict for {name pins} [net_signatures] {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins && ![dict exists $detoured $name]} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO nets to route again: $rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+report_state global_route
+
+# ROUTING
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(ECO_DB)
+write_sdc -no_timestamp [file rootname $::env(ECO_DB)].sdc
+
+# RESULT
+write_corner_spefs $::env(ECO_DIR)/after
+read_corner_spefs $::env(ECO_DIR)/after
+report_state routed
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end

@@ -1,0 +1,84 @@
+Routed timing, ECO, GDS and the first full sign-off run
+=======================================================
+
+This run took the routed database of RTL 418af8f (flow 2d08560, ``runs/2026-12-20-scan-tree-route.rst``)
+through extraction, a timing ECO on the routed database, the final report, the GDS with seal ring and fill,
+and the first full sign-off run. All flow steps ran on eight threads.
+
+Extracted timing before the ECO
+-------------------------------
+
+``make finish`` with the stock fill step gave the first extracted figures. The flow's own report on
+``6_final.odb`` with the OpenRCX SPEF (nominal capacitance) read::
+
+    SUMMARY setup wns -1.135 ns tns -16.3 ns, 43 violating endpoints
+    SUMMARY hold wns -0.056 ns tns -0.6 ns, 22 violating endpoints
+
+The sign-off command, which scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast
+one, read far worse (``signoff run --only slack,electrical,clocks``)::
+
+    fail setup/func/slow_1p08V_125C: -2.0497 ns ... 643 of 19374 endpoints miss, by 247 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.008037 ns ... to u_core/g_epoch_bank[2].u_bank/u_sram/A_ADDR[1]
+    fail hold/shift/fast_1p32V_m40C: -0.051549 ns, u_core/u_host_port/request_toggle ... to u_core/u_host_port/u_request_sync/meta
+    fail slew/func/slow_1p08V_125C: 271 pins over; worst u_core/u_attitude/_58742_/B 5.237 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 113 pins over; worst u_core/g_epoch_bank[0].u_bank/rdata[50]$_DFF_P_/Q 567.2 fF (at most 300)
+    fail port_skew/func/slow_1p08V_125C/clk: 0.55894 ns (at most 0.5), u_core/u_host_port/irq$_DFF_PN0_/CLK at 2.599, mean 3.158
+    fail slew/func/typ_1p20V_25C: 304.99 ps (at most 150), u_core/u_loop/rate_new[23]$_DFFE_PP_/CLK
+
+At global routing the same design read -0.590 ns, and with placement parasitics on the routed database it
+reads +0.223 ns. The estimates miss because the detailed router takes long detours. The worst path ends in
+an ``a21oi_1`` whose single load is 449 um away (Manhattan), but whose route runs 1,630 um on Metal5 and
+Metal4, east past the load and back, for 0.292 pF and a 3.2 ns stage. The flow's per-micron estimate is
+fine, the length is not.
+
+Two more faults showed in the routed netlist. The lockup latch nets had the same names as their instances
+(``scan_lockup_0`` and so on), so the written netlist could not be read by Yosys or Icarus and the SPEF
+reader dropped 144 of their nodes. The stitch script now names them apart, and the ECO renames them on a
+database stitched before that. Shift-mode hold also failed on paths that exist only in test mode, where the
+clock muxes pass ``clk`` and the SPI and sample synchronizers become ``clk`` to ``clk`` paths, which the flow
+never times.
+
+The ECO
+-------
+
+``make eco`` runs on ``5_route.odb`` in rounds (``ECO_ROUNDS``, 2). Each round has two sessions:
+
+- ``flow/eco_shift_hold.tcl`` extracts with the flow's rules, writes the SPEF with the capacitance scaled for
+  the slow and the fast corner as sign-off does, loads the shift SDC and lists the endpoints with less than
+  0.02 ns of hold,
+- ``flow/eco.tcl`` reads the two SPEFs with the flow SDC, runs ``repair_design``, setup repair with a 0.1 ns
+  margin and hold repair with 0.06 ns, puts a delay cell ahead of each listed shift endpoint, a clock buffer
+  ahead of each port register that is clocked more than 0.35 ns before the mean, and one ahead of each flop
+  clock pin with over 0.22 ns of slew at the slow corner. Only new and resized cells are legalised, the nets
+  whose pins changed lose their wires, and global and detailed routing run incrementally with up to three
+  antenna rounds. It extracts again at the end.
+
+Three tries stopped early and were fixed before the round ran through: ``max_fanout_violation_count``
+crashes OpenSTA with a SPEF loaded, ``insert_buffer`` crashes without ``-buffer_name``, and a global-route
+estimate cannot serve as the parasitics source because the routed database keeps no global route for many
+pins (RSZ-0074). The placement estimate is used for the nets that the repair changes.
+
+The three rounds did not all run the script as committed. Round 1 started the incremental global route after
+the placement estimate, round 2 was started again from round 1's database once the fill cells were taken out
+ahead of the incremental route (EST-0104 otherwise), and the driver upsizing and rerouting of detoured nets
+came in for round 3. Picking the port registers on ``scan_in`` paths and naming new cells apart from earlier
+rounds' came after round 3. So ``make eco`` from ``5_route.odb`` will not give this database bit for bit.
+
+=================== ========== ========= ========= ============ ============ ==============================
+State               Setup WNS  Setup TNS Endpoints Hold WNS     Slew / cap   Timed by
+=================== ========== ========= ========= ============ ============ ==============================
+before the ECO      -2.050 ns  -247.0 ns 643       -0.008 ns    279 / 121    ECO session, scaled SPEF
+after round 1       -0.740 ns  -8.8 ns   56        +0.061 ns    121 / 78     same
+after round 2       -0.082 ns  -0.5 ns   10        +0.058 ns    97 / 71      same
+after round 2       -0.082 ns  -0.46 ns  10        +0.024 ns    89 / 63      sign-off, slow / all corners
+after round 3       -0.153 ns  -1.0 ns   8         +0.066 ns    75 / 18      ECO session, scaled SPEF
+=================== ========== ========= ========= ============ ============ ==============================
+
+Slew and capacitance count pins over their limit at the slow corner. The sign-off figures after round 2 agree
+with the ECO session's own to the picosecond, so the scaled SPEF stands in for sign-off's parasitics.
+
+Round 3 traded 0.07 ns of setup for most of the capacitance misses. The eight setup misses left all end on bit
+11 of the attitude engine's register file (``u_attitude/registers[*][11]``), behind one write-data net of
+sixteen loads. The worst slew misses (4.7 ns at the slow corner, against 2.5 ns) sit on a handful of nets in
+the attitude and loop engines that repair_design does not see, because it judges each net by its placement
+estimate. Rerouting them in round 3 did not shorten them.
