@@ -82,3 +82,56 @@ Round 3 traded 0.07 ns of setup for most of the capacitance misses. The eight se
 sixteen loads. The worst slew misses (4.7 ns at the slow corner, against 2.5 ns) sit on a handful of nets in
 the attitude and loop engines that repair_design does not see, because it judges each net by its placement
 estimate. Rerouting them in round 3 did not shorten them.
+
+Final report and GDS
+--------------------
+
+Round 3's database became ``6_1_fill.odb``, and ``do-6_final.sdc do-6_report do-gds`` wrote ``6_final.*``
+and streamed the GDS in 6 min. The final report's own grid analysis printed a worst drop of 22% (0.266 V).
+It feeds the grid from points of its own choosing and its own activity, so we do not take that figure. The
+sign-off command feeds VDD and VSS only at their eight pads each.
+
+``make gds`` put the kit's seal ring (flattened into the top cell, its boundary on the die edge, inner edge
+36.4 um in, the bond pads from 70 um) and the fill on the streamed GDS in 8 min 38 s on four threads. During
+development of the fill, the kit's density deck on the earlier filled GDS read these global densities, and no
+window marker:
+
+========= ======= ======= =======
+Layer     Before  After   Limits
+========= ======= ======= =======
+Activ     30.04%  38.04%  35-55%
+GatPoly   10.74%  16.29%  >= 15%
+Metal1    28.30%  50.44%  35-60%
+Metal2    15.27%  47.60%  35-60%
+Metal3    30.92%  46.65%  35-60%
+Metal4    30.63%  48.74%  35-60%
+Metal5    25.56%  55.04%  35-60%
+TopMetal1 24.94%  55.75%  25-70%
+TopMetal2 20.94%  49.91%  25-70%
+========= ======= ======= =======
+
+GatPoly has the thinnest margin. The corner keep-out and the bond pads get no fill at all. The same
+development run of the main deck's fill and seal ring rules found no marker on them. It found 238 off-grid
+markers on the Metal1 rails that end just west of the keep-out at x = 2,165.444 um, which the power grid
+script draws, and 16 inside the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV``. Neither comes from the fill.
+
+The project's own checks
+------------------------
+
+``make own-checks`` on the final database and netlist (commit 7f2bc3c), 11 min in all:
+
+======================= =================================================================================
+Check                   Result
+======================= =================================================================================
+scan shift simulation   4 of 4 chains shift clean: 2,349, 2,348, 2,347 and 2,348 cycles, as the netlist
+                        walk predicts (chain 2 has a lockup latch and the falling-edge ``spi_miso`` flop).
+                        All 9,393 scan flops are on a chain. The negative copy fails on 3 lines.
+four-state reset        52 of 52 checks on the RTL in Icarus. The copy without the ``irq`` reset fails 2.
+clock report            all bounds met in both modes at both corners (nominal extraction). ``clk`` in func
+                        at the slow corner: 8,928 flops, insertion 2.382 to 3.543 ns (mean 3.065, skew
+                        1.161); banks 1.421 to 1.608 ns, 0.936 (AT) to 1.330 ns (CM) ahead of their
+                        registers. Utilization 57.0% (58.7% with decaps). The copy with CM clocked from a
+                        register leaf fails.
+signal layers           0 of 96,619 routed nets outside Metal1 to Metal5. The copy with one segment raised
+                        to TopMetal1 fails.
+======================= =================================================================================

@@ -9,9 +9,10 @@ reads and writes everything over SPI. The chip is one flat core of standard cell
 
 <img src="runs/routed.png" width="320" alt="Routed core: four epoch banks in the north band, five state banks in the two south rows, the south-east keep-out">
 
-The design is **not signed off**. It has scan chains, a clock tree and a detailed route with no router
-markers, but setup and hold still miss slightly after routing, the GDS with seal ring and metal fill has not
-been streamed, and the full sign-off run has not been made.
+The design is **not signed off**. It is routed, repaired by a scripted ECO on the routed database, and streamed
+to a GDS with pad ring, bond pads, seal ring and density fill, and the first full sign-off run has been made on
+it. Setup still misses by 0.15 ns on one register-file bit of the attitude engine, some long nets break the slew
+limit, and the other misses of that run stand in `signoff/pending` with their figures.
 
 ## Documents
 
@@ -63,6 +64,21 @@ cut or added to move the count.
 - Mutant score 80% against 85% (survivors listed with their causes in `signoff/pending`).
 - The sample port stays out of a west-strip placement region, which made global placement diverge.
 
+## RTL freeze
+
+The RTL is frozen at commit 418af8f (`rtl/`, with `NUM_ENGINES` = 1). Every flow, ECO and sign-off figure above
+comes from that RTL. From here on an RTL change needs a reason from a report, a review finding or a failing
+test, and the reason goes in its commit message.
+
+The 52% start utilization gave the outline below, which is now to be held as a target:
+
+| Outline | Value | Source |
+|---|---|---|
+| core side (`CORE_SIDE`) | 2,245 um; as built 2,244.48 x 2,241.54 um | `flow/config.mk`, floorplan note |
+| die side | 2,985 um | `flow/config.mk` |
+| `core_area_um2` | 5.0311e6 | sign-off placement check on the routed run (see below) |
+| `die_area_um2` | 8.9102e6 | same |
+
 ## Building and testing
 
 The test command, which CI runs on a clean checkout, is
@@ -70,10 +86,17 @@ The test command, which CI runs on a clean checkout, is
     make test
 
 It checks the generated microprogram against its generator, runs the model tests (pytest) and the seven unit
-testbenches, runs `signoff run --only lock,design,bench,coverage,mutants,faults`, takes the flow through global
-placement with its constraint, macro, supply and floorplan checks, runs `signoff run --early` on that database,
-and shows that the floorplan check rejects a bad floorplan. The flow stages are `make synth floorplan place`
-(eight threads); `make clean` removes the flow's build folder.
+testbenches, runs `signoff run --only lock,design,bench,coverage,mutants,faults` (coverage is part of it),
+takes the flow through global placement with its constraint, macro, supply and floorplan checks, runs
+`signoff run --early` on that database, and shows that the floorplan check rejects a bad floorplan.
+
+The full build is `make signoff`. It empties the flow folder, runs every stage to the routed and ECO-repaired
+database (`make finish`), adds the seal ring and fill to the GDS (`make gds`), runs the project's own checks
+(`make own-checks`: scan shift simulation through every chain, the four-state reset simulation, the clock and
+utilization report and the signal-layer check, each with its failing case) and then
+`signoff run signoff/durazno_chip.toml` in both modes at the three corners. It takes several hours on eight
+threads. The design is flat, so the sign-off command's timing is the flat timing of the chip. `make clean`
+removes the flow's build folder.
 
 Tools that the project needs, as installed on the build machine:
 
