@@ -77,9 +77,9 @@ after round 3       -0.153 ns  -1.0 ns   8         +0.066 ns    75 / 18      ECO
 Slew and capacitance count pins over their limit at the slow corner. The sign-off figures after round 2 agree
 with the ECO session's own to the picosecond, so the scaled SPEF stands in for sign-off's parasitics.
 
-Round 3 traded 0.07 ns of setup for most of the capacitance misses. The eight setup misses left all end on bit
-11 of the attitude engine's register file (``u_attitude/registers[*][11]``), behind one write-data net of
-sixteen loads. The worst slew misses (4.7 ns at the slow corner, against 2.5 ns) sit on a handful of nets in
+Round 3 traded 0.07 ns of setup for most of the capacitance misses. Of the eight setup misses left, the five that
+the reports list all end on bit 11 of the attitude engine's register file (``u_attitude/registers[*][11]``),
+from one start point (``stage4_shift[0]``). The worst slew misses (4.7 ns at the slow corner, against 2.5 ns) sit on a handful of nets in
 the attitude and loop engines that repair_design does not see, because it judges each net by its placement
 estimate. Rerouting them in round 3 did not shorten them.
 

@@ -44,9 +44,21 @@ limit, and the other misses of that run stand in `signoff/pending` with their fi
 | setup / hold after global route | 0 | -0.590 ns / -0.066 ns as re-read; the stage's own repair ended at +0.003 / +0.032 | same |
 | early sign-off on the global placement | lock, sdc, constrained, exceptions pass | pass | e8bc56b, `signoff run --early`; again in `make test` at db67ee2 |
 | detailed route | no markers, no antenna violations | 0 router markers, 0 antenna violations; fill cells only | flow 2d08560, `runs/2026-12-20-scan-tree-route.rst` |
-| setup and hold at every corner, routed and extracted | 0 ns | not run (global-route parasitics: setup -0.590 ns on 9 loop-engine endpoints, hold -0.066 ns on 8 scan links) | same |
-| IR drop | 3% per rail | not run | |
-| DRC, LVS, density | clean | not run | |
+| setup, routed and extracted, every mode and corner | 0 ns | **-0.153 ns** at slow, func (8 endpoints; the five listed are on `u_attitude/registers[*][11]`); shift and the other corners met | 7f2bc3c, `build/signoff/full` (`signoff run`), `runs/2026-12-20-eco-gds-signoff.rst` |
+| hold, routed and extracted, every mode and corner | 0 ns | met everywhere (worst +0.024 ns after the second round, as timed by sign-off) | same |
+| setup before the ECO, same timing | | -2.050 ns, 643 endpoints (detoured routes) | same record |
+| slew / capacitance (Liberty limits) | none over | **67 / 11 pins** over at slow (worst 4.85 ns, 2.5 allowed); SRAM outputs and the AT clock pin at typical and fast | 7f2bc3c, `build/signoff/full` |
+| clock skew at port registers | 0.5 ns | **0.552 ns** (two `scan_in` chain-head registers clocked early) | same |
+| port budgets against the pad edge | as specified | **fail**: the SDC counts them from the mean clock arrival (about 3.16 ns after the pad) | same |
+| signal layers | Metal1 to Metal5 | 0 of 96,619 routed nets above Metal5 (`make check-layers`); the sign-off check counts the 36 bond-pad ports on TopMetal2 | 7f2bc3c, `make own-checks` |
+| scan shift through every chain, final netlist | all chains | 4 of 4 (2,349 / 2,348 / 2,347 / 2,348 shift cycles) | 7f2bc3c, `make own-checks` |
+| four-state reset simulation | no X at control outputs | 52 of 52 checks | same |
+| clock insertion and skew, `clk` func slow | recorded; banks at least 0.8 ns early | insertion 2.38 to 3.54 ns, skew 1.16 ns; banks 0.94 to 1.33 ns early | same (`make clock-report`, nominal extraction) |
+| utilization, routed | recorded | 57.0% (58.7% with decaps) | same |
+| equivalence, RTL match, gate simulation | pass | pass (equiv, rtl, gatesim on the final netlist) | 7f2bc3c, `build/signoff/full` |
+| crossings, structure, placement, grid, antenna, macros | pass | pass | same |
+| power at the workload / IR drop | recorded / 3% per rail | POWER_MW / IR_DROP | same |
+| DRC, LVS, density | clean | DECKS | same |
 
 The cell count is well above the plan's estimate even with one engine: the attitude engine holds 27,958 logic
 cells (planned 6,500), the loop engine 18,386 (4,500) and the correlator engine 16,218 (7,000). No function was
@@ -54,14 +66,23 @@ cut or added to move the count.
 
 ## Open items
 
-- GDS with pad ring, bond pads, seal ring and metal fill; extracted timing. Setup after global route reads
-  -0.59 ns when the SDC is read again, against +0.003 ns at the end of the stage's own repair, and shift-mode
-  hold is -0.084 ns on 35 scan links because repair runs in functional mode only.
-- The sign-off configuration still needs the lockup latches under `[[allow]]` and the scan ports under
-  `[[inserted]]` before a full run.
-- The full sign-off run (`signoff run signoff/durazno_chip.toml`) and the project's own scripts (scan shift
-  simulation, four-state reset simulation, skew and insertion delay from the routed database).
-- Mutant score 80% against 85% (survivors listed with their causes in `signoff/pending`).
+- Port budgets: the SDC counts them from the mean clock arrival in the core, while sign-off holds pad ports to
+  the pin edge. Counted at the pin edge, the routed design misses hold from `scan_in` by 1.49 ns, output setup
+  to `scan_out` and `irq` by 0.73 ns and `rst_n` removal in shift by 1.70 ns, so the SDC, the budgets that the
+  specification leaves to the design (scan and `irq`) and the repair must change together.
+- Setup -0.153 ns on one attitude register-file bit; slew and capacitance misses on detoured nets and on two
+  CS2 bank outputs; port-register skew 0.552 ns against 0.5. The ECO now also takes the `scan_in` chain heads,
+  which the run in the table predates.
+- The three ECO rounds of the signed-off database ran with earlier versions of `flow/eco.tcl`, so `make eco`
+  from the routed database will not give it bit for bit (the run record lists the differences). `make signoff`
+  from an empty flow folder has not been run in one piece.
+- The sign-off routing check counts the 36 bond-pad ports on TopMetal2 as signals above Metal5 (a `tool:` row
+  in `signoff/pending`); `make check-layers` stands in.
+- Mutant score 80% against 85% on all modules (survivors and causes in `signoff/pending`). In control logic the
+  score passes, but four mutants survive there too: the sample hold reset stuck at 1, the engine reader's busy
+  term inverted, the sample port's epoch announcement inverted and the attitude engine's completion wait
+  stuck at 0. They need sharper tests.
+- Metal1 rails of the power grid end off the 5 nm grid at x = 2,165.444 um, beside the keep-out.
 - The sample port stays out of a west-strip placement region, which made global placement diverge.
 
 ## RTL freeze
