@@ -135,3 +135,51 @@ clock report            all bounds met in both modes at both corners (nominal ex
 signal layers           0 of 96,619 routed nets outside Metal1 to Metal5. The copy with one segment raised
                         to TopMetal1 fails.
 ======================= =================================================================================
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/durazno_chip.toml --record --out build/signoff/full -j 8`` on the database and GDS above
+(commit 7f2bc3c), started at 23:59. Its lines, notes left out::
+
+    PASS  lock, design, size, structure, equiv, bench, crossings, placement, coverage, antenna, grid,
+          parasitics, corners, constrained, exceptions, gatesim, power, macros, ir, rtl, lvs (26 of 26)
+    FAIL  electrical   7 of 19 items passed
+          fail slew/func/slow_1p08V_125C: 67 pins over; worst u_core/u_attitude/_58742_/A 4.848 ns (at most 2.507)
+          fail capacitance/func/slow_1p08V_125C: 11 pins over; worst u_core/u_attitude/_59140_/Y 338.4 fF (at most 300)
+          fail capacitance/func/typ_1p20V_25C: 8 pins over; worst u_core/g_slave_bank[1].u_bank/u_sram/A_DOUT[19] 82.89 fF (at most 64)
+          fail slew/func/fast_1p32V_m40C: 1 pins over; worst u_core/u_bank_at/u_sram/A_CLK 0.4155 ns (at most 0.38)
+    FAIL  slack        41 of 42 items passed
+          fail setup/func/slow_1p08V_125C: -0.15312 ns ... 8 of 19374 endpoints miss, by 1.037 ns in all
+    FAIL  clocks       15 of 16 items passed
+          fail port_skew/func/slow_1p08V_125C/clk: 0.55171 ns (at most 0.5), ... rdata[22]$_DFF_P_/CLK at 2.607, mean 3.159
+    FAIL  sdc          18 of 22 items passed
+          fail input_delay/func: scan_in[0], scan_in[1]: [3.159, 3.159] ns against the pin edge ...
+    FAIL  routing      5 of 6 items passed
+          fail top_layer: 36 nets above Metal5: clk on TopMetal2 at 1878.000 105.000 um, ...
+    OPEN  mutants      1 of 2 items passed
+          fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+
+Hold passes in both modes at every corner. Power at the workload is 35.2 mW, and the static drop is 0.35%
+(4.2 mV) with VDD and VSS fed at their pads only.
+
+The sdc failure is a constraint fault, not a layout one. The SDC counts every port budget from the mean clock
+arrival at the registers (``at_mean_arrival``), which the early run before the tree cannot tell from the pin
+edge, while sign-off holds pad ports to the pin edge. A check with the budgets at the pin edge
+(``build/signoff/pin_sdc``, the same database and ``--only slack,sdc``) shows what that costs::
+
+    fail hold/func/slow_1p08V_125C: -1.4891 ns (at least 0), scan_in[0] to u_core/g_epoch_bank[1].u_bank/rdata[22]$_DFF_P_/SCD
+    fail output_setup/func/slow_1p08V_125C: -0.72736 ns (at least 0), u_core/u_attitude/registers[3][29]$_DFFE_PP_/Q to scan_out[1]
+    fail removal/func/fast_1p32V_m40C: -0.071758 ns (at least 0), spi_cs_n to u_core/u_host_port/spi_miso$_DFF_NN0_/RESET_B
+    fail output_setup/shift/slow_1p08V_125C: -2.8771 ns (at least 0), u_core/u_host_port/spi_miso$_DFF_NN0_/Q to spi_miso
+    fail removal/shift/slow_1p08V_125C: -1.7033 ns (at least 0), rst_n to u_core/u_chip_reset/sync$_DFF_PN0_/RESET_B
+
+The scan and ``irq`` budgets are the design's own, so they, the SDC and the repair change together next.
+
+The DRC decks took longest. Of the parts that had ended, the density rules, the front end, the wells and four
+of the six further parts found nothing. The back end found 238 off-grid markers on the Metal1 rails that end
+at x = 2,165.444 um beside the keep-out, where row cutting leaves the rows off the site grid, and the
+Pad.fR markers of the kit's bond pads against their IO cells, which the command notes and does not count.
+Two further parts of the DRC run were still running after 1 h 40 min when this record was written, so the
+run gave no drc verdict, and the checks that come after it (faults, goals, record) had not run either. No
+``runs/signoff.csv`` was written, so the record check has nothing to compare with yet.

@@ -10,8 +10,8 @@ reads and writes everything over SPI. The chip is one flat core of standard cell
 <img src="runs/routed.png" width="320" alt="Routed core: four epoch banks in the north band, five state banks in the two south rows, the south-east keep-out">
 
 The design is **not signed off**. It is routed, repaired by a scripted ECO on the routed database, and streamed
-to a GDS with pad ring, bond pads, seal ring and density fill, and the first full sign-off run has been made on
-it. Setup still misses by 0.15 ns on one register-file bit of the attitude engine, some long nets break the slew
+to a GDS with pad ring, bond pads, seal ring and density fill. The first full sign-off run on it has given every
+check but DRC, whose last two parts were still running when this was written, and the checks after it. Setup still misses by 0.15 ns on one register-file bit of the attitude engine, some long nets break the slew
 limit, and the other misses of that run stand in `signoff/pending` with their figures.
 
 ## Documents
@@ -57,8 +57,8 @@ limit, and the other misses of that run stand in `signoff/pending` with their fi
 | utilization, routed | recorded | 57.0% (58.7% with decaps) | same |
 | equivalence, RTL match, gate simulation | pass | pass (equiv, rtl, gatesim on the final netlist) | 7f2bc3c, `build/signoff/full` |
 | crossings, structure, placement, grid, antenna, macros | pass | pass | same |
-| power at the workload / IR drop | recorded / 3% per rail | POWER_MW / IR_DROP | same |
-| DRC, LVS, density | clean | DECKS | same |
+| power at the workload / IR drop | recorded / 3% per rail | 35.2 mW / 0.35% (4.2 mV, VDD fed at its pads) | same |
+| DRC, LVS, density | clean | LVS 26 of 26 pass; DRC not finished when this was written: density, front end, wells and four further parts clean, back end **238 off-grid Metal1 markers** (grid rails beside the keep-out) | same |
 
 The cell count is well above the plan's estimate even with one engine: the attitude engine holds 27,958 logic
 cells (planned 6,500), the loop engine 18,386 (4,500) and the correlator engine 16,218 (7,000). No function was
@@ -76,6 +76,8 @@ cut or added to move the count.
 - The three ECO rounds of the signed-off database ran with earlier versions of `flow/eco.tcl`, so `make eco`
   from the routed database will not give it bit for bit (the run record lists the differences). `make signoff`
   from an empty flow folder has not been run in one piece.
+- The full sign-off run is to be made again to its end: DRC, faults, goals and record did not finish, and
+  `runs/signoff.csv` (written by `--record`) does not exist yet.
 - The sign-off routing check counts the 36 bond-pad ports on TopMetal2 as signals above Metal5 (a `tool:` row
   in `signoff/pending`); `make check-layers` stands in.
 - Mutant score 80% against 85% on all modules (survivors and causes in `signoff/pending`). In control logic the
