@@ -205,7 +205,9 @@ check-layers-negative:
 	mkdir -p build/check_layers
 	awk '/^NETS / {nets = 1} nets && !done && /^ *\+ ROUTED Metal/ {print; print "      NEW TopMetal1 ( 1000000 1000000 ) ( * 1010000 )"; done = 1; next} {print}' \
 	  $(FINAL_DEF) > build/check_layers/raised.def
-	! python3 flow/check_signal_layers.py build/check_layers/raised.def
+	! python3 flow/check_signal_layers.py build/check_layers/raised.def > build/check_layers/raised.log
+	cat build/check_layers/raised.log
+	grep -q "^FAIL .* routed on TopMetal1" build/check_layers/raised.log
 
 # SIGN-OFF
 # Every stage from an empty flow folder, the GDS with seal ring and fill, the project's own checks and then the

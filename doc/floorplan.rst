@@ -251,6 +251,8 @@ sign-off does (1.12 at the slow corner, 0.88 at the fast one), then:
 - lists the shift-mode hold endpoints under 0.02 ns in a session of its own, since the flow times functional
   mode only and test mode turns the synchronizer inputs of the SPI and sample branches into ``clk`` paths,
 - repairs slew, capacitance, setup (0.1 ns margin) and hold (0.06 ns) against the scaled extraction,
+- gives the driver of every net still over a slew or capacitance limit the next drive strength and routes
+  that net again, since repair_design judges nets by their placement estimate and passes over the detours,
 - puts a delay cell ahead of each listed shift endpoint, a clock buffer ahead of each port register clocked
   more than 0.35 ns before the mean, and one ahead of each flop clock pin above 0.22 ns of slew,
 - legalizes only new and resized cells, removes the wires of every net whose pins changed or moved, and routes

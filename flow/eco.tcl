@@ -226,7 +226,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+puts "ECO antenna violations left: [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
