@@ -1,5 +1,5 @@
-# Port budgets count from the mean clock arrival, which exists only once the tree is built. The SDC is read again
-# here so that at_mean_arrival picks its reference registers, and timing is repaired against that.
+# The SDC is read again once the tree is built, so that every path is timed with the propagated clock and the
+# port paths with the tree's insertion delay from the clock pad.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -29,10 +29,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-source /opt/signoff/sdc.tcl
+# PORT BUDGETS
+# Every port is a pad, so each budget counts from its clock's edge at the clock pin, as the board sees it.
 
 # SAMPLE PORT
-set sample_clock [at_mean_arrival smp_clk]
+set sample_clock [list -clock [get_clocks smp_clk]]
 set_input_delay {*}$sample_clock -min 2.0 [get_ports smp_ant*]
 set_input_delay {*}$sample_clock -max 55.0 [get_ports smp_ant*]
 set_output_delay {*}$sample_clock -min 0.0 [get_ports epoch_stb]
@@ -40,14 +41,14 @@ set_output_delay {*}$sample_clock -max 50.0 [get_ports epoch_stb]
 
 # HOST PORT
 # In mode 0 the host launches MOSI and CS_N on the falling edge and captures MISO on the rising edge.
-set spi_clock [at_mean_arrival spi_sck]
+set spi_clock [list -clock [get_clocks spi_sck]]
 set_input_delay {*}$spi_clock -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay {*}$spi_clock -clock_fall -max 32.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
 set_output_delay {*}$spi_clock -max 28.0 [get_ports spi_miso]
 
 # The host reads irq as a level without our clock. We ask the pin to settle within the core cycle that changed it.
-set core_clock [at_mean_arrival clk]
+set core_clock [list -clock [get_clocks clk]]
 set_output_delay {*}$core_clock -min 0.0 [get_ports irq]
 set_output_delay {*}$core_clock -max 0.0 [get_ports irq]
 

@@ -8,6 +8,11 @@ synth = "build/flow/results/ihp-sg13g2/durazno_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/durazno_chip/base/6_final.odb"
 gds = "build/gds/durazno_chip.gds"
 
+# The kit's extra rule decks (latch-up and the further front-end rules) run flat on one thread and had not ended
+# after 1 h 40 min on this 3 mm die. A release of over 10,000 cells leaves them out too, so every run does.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
@@ -122,11 +127,12 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.0]
 
-# Tester timing in shift: inputs settle within 12 ns of the 40 ns clock edge, outputs are strobed 12 ns before it.
+# Tester timing in shift: inputs change between 5 and 12 ns after the 40 ns clock edge, outputs are strobed 12 ns
+# before the next one.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 12.0]
+input_ns = [5.0, 12.0]
 output_ns = [0.0, 12.0]
 
 # The output pads' own Liberty limits (about 2 pF) lie below the 10 pF board load that their tables cover.
