@@ -69,6 +69,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 20 20
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/snap_rails.tcl
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
@@ -104,6 +105,7 @@ export ECO_HOLD_MARGIN = 0.06
 export ECO_SHIFT_HOLD_MARGIN = 0.02
 export ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 export ECO_CLOCK_BUFFER = sg13g2_buf_2
+export ECO_DRIVE_BUFFER = sg13g2_buf_4
 export ECO_PORT_SKEW = 0.35
 # Sign-off allows 150 ps at a register clock pin at the typical corner, about 230 ps at the slow one.
 export ECO_CLOCK_SLEW = 0.22

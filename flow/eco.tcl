@@ -9,6 +9,7 @@ rename_clashing_nets
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
@@ -22,6 +23,9 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+
+# POWER GRID
+source [file join [file dirname [info script]] snap_rails.tcl]
 
 # PARASITICS
 # Timing is repaired against the extracted wires at sign-off's corner scaling. The placement estimate comes first
@@ -81,68 +85,66 @@ set masters_before [cell_masters]
 repair_design
 
 # DRIVERS
-# repair_design judges each net by its placement estimate, so it leaves the nets whose routes detour. The driver
-# of every net that still breaks a slew or capacitance limit on the extracted wires takes the next drive strength,
-# and the net is routed again.
+# repair_design judges each net by its placement estimate, so it leaves the nets whose routes detour. The driver of
+# every net that still breaks a slew or capacitance limit on the extracted wires takes the next drive strength. A
+# driver without one, a bank output among them, gets a buffer beside its pin instead. The net is routed again.
 set violators $::env(ECO_DIR)/electrical.rpt
 report_check_types -max_slew -max_capacitance -violators > $violators
 set drivers [dict create]
-set detoured [dict create]
+set bank_clock_pins [dict create]
 set report [open $violators]
 foreach line [split [read $report] "\n"] {
   if {![string match "*VIOLATED*" $line]} continue
   set pin [get_pins -quiet [lindex $line 0]]
   if {[llength $pin] == 0} continue
   set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-  dict set detoured [$net getName] 1
+  if {$net eq "NULL"} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      dict set bank_clock_pins [get_full_name $pin] $pin
+    }
+    continue
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      dict set drivers [$net getName] [list $iterm [get_nets -of_objects $pin]]
     }
   }
 }
 close $report
+
+set drive_buffer [lindex [get_lib_cells */$::env(ECO_DRIVE_BUFFER)] 0]
 set upsized 0
-dict for {name inst} $drivers {
+set buffered 0
+dict for {name driver} $drivers {
+  lassign $driver iterm sta_net
+  set inst [$iterm getInst]
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isPad] || ![regexp {^(.*)_(\d+)$} [$master getName] -> family strength]} continue
-  foreach stronger {2 4 8 16} {
-    if {$stronger <= $strength} continue
-    set candidate [[ord::get_db] findMaster ${family}_$stronger]
-    if {$candidate ne "NULL"} {
-      $inst swapMaster $candidate
-      incr upsized
-      break
+  if {[$master isPad]} continue
+  set candidate NULL
+  if {![$master isBlock] && [regexp {^(.*)_(\d+)$} [$master getName] -> family strength]} {
+    foreach stronger {2 4 8 16} {
+      if {$stronger > $strength && $candidate eq "NULL"} {
+        set candidate [[ord::get_db] findMaster ${family}_$stronger]
+      }
     }
   }
+  if {$candidate ne "NULL"} {
+    $inst swapMaster $candidate
+    incr upsized
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set buffer [unused_name eco_drive_buffer]
+  insert_buffer -buffer_cell $drive_buffer -net $sta_net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+  incr buffered
 }
-puts "ECO drivers upsized for slew and capacitance: $upsized of [dict size $drivers]"
-
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,clone" \
-  -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
-
-# SHIFT HOLD
-# One delay cell ahead of each endpoint that the shift-mode session listed
-set delay_cell [lindex [get_lib_cells */$::env(ECO_DELAY_CELL)] 0]
-set delayed 0
-set list_file [open $::env(ECO_DIR)/shift_hold.txt]
-foreach line [split [read $list_file] "\n"] {
-  set pin [get_pins -quiet [lindex $line 0]]
-  if {[llength $pin] == 0} continue
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set place [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
-  set name [unused_name eco_shift_delay]
-  insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $place -buffer_name $name -net_name ${name}_net
-  incr delayed
-}
-close $list_file
-puts "ECO delay cells for shift hold: $delayed"
+puts "ECO nets over slew or capacitance: [dict size $drivers], drivers upsized $upsized, buffered $buffered"
 
 # PORT REGISTERS
-# Port budgets count from the mean clock arrival of the registers on port paths, and sign-off allows 0.5 ns
-# about it. A register clocked earlier than the bound gets a buffer in front of its clock pin.
+# Sign-off allows the registers on port paths 0.5 ns about their mean clock arrival. A register clocked earlier
+# than that gets a buffer in front of its clock pin.
 set mean [mean_clock_arrival clk slow]
 set clock_buffer [lindex [get_lib_cells */$::env(ECO_CLOCK_BUFFER)] 0]
 set moved 0
@@ -186,6 +188,39 @@ foreach clock_pin [all_registers -clock_pins] {
   }
 }
 puts "ECO clock pins given a buffer for slew: $sharpened"
+
+# A bank clock pin over its own limit gets a buffer beside it too. That costs the bank about 0.1 ns of its advance.
+dict for {name clock_pin} $bank_clock_pins {
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  lassign [$iterm getAvgXY] found x y
+  set buffer [unused_name eco_bank_clock]
+  insert_buffer -buffer_cell $clock_buffer -load_pins $clock_pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+}
+puts "ECO bank clock pins given a buffer for slew: [dict size $bank_clock_pins]"
+
+# TIMING
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,clone" \
+  -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+
+# SHIFT HOLD
+# One delay cell ahead of each endpoint that the shift-mode session listed
+set delay_cell [lindex [get_lib_cells */$::env(ECO_DELAY_CELL)] 0]
+set delayed 0
+set list_file [open $::env(ECO_DIR)/shift_hold.txt]
+foreach line [split [read $list_file] "\n"] {
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {[llength $pin] == 0} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set place [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+  set name [unused_name eco_shift_delay]
+  insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $place -buffer_name $name -net_name ${name}_net
+  incr delayed
+}
+close $list_file
+puts "ECO delay cells for shift hold: $delayed"
+
 report_state repaired
 
 # Only new and resized cells may move in legalisation, so that every other cell keeps its wires.
@@ -206,7 +241,7 @@ global_connect
 
 set rerouted 0
 dict for {name pins} [net_signatures] {
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins && ![dict exists $detoured $name]} {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins && ![dict exists $drivers $name]} {
     continue
   }
   set wire [[$block findNet $name] getWire]
