@@ -118,7 +118,9 @@ followpins                Metal1       0.44 um      3.78 um     cell rails
 bank straps               Metal5       2 um         30 um       bank Metal4 pins, TopMetal1
 ========================= ============ ============ =========== ==============================================
 
-Pitches are per net, with VDD and VSS straps alternating. The bank straps repeat every 30 um because a bank's
+Pitches are per net, with VDD and VSS straps alternating. pdngen stops the followpins beside the keep-out's
+Metal1 obstruction at an end off the 5 nm manufacturing grid, so a step after it moves every such end inward
+onto the grid (``flow/snap_rails.tcl``, also run by the ECO). The bank straps repeat every 30 um because a bank's
 ``VDD!`` pins cover only the lowest 38.8 um of its Metal4 pin columns (``VDDARRAY!`` covers the rest), and every
 band must be crossed. ``VDD!`` and ``VDDARRAY!`` both join VDD.
 
@@ -187,6 +189,12 @@ The flow reads ``flow/durazno_chip_flow.sdc``, which is the functional SDC with 
 chain links are then timed with the functional clocks and get their hold repair. Sign-off holds ``scan_en``
 by case analysis in both modes.
 
+Every port is a pad, so each budget counts from its clock's edge at the clock pin, as the board and the tester
+see it. In shift the tester drives the inputs 5 to 12 ns after the rising edge of the 40 ns clock, which keeps
+them steady until the clock has reached the registers (up to 3.6 ns at the slow corner), and strobes the
+outputs 12 ns before the next edge. ``spi_miso`` is strobed against the falling edge, on which its register
+changes in every mode.
+
 Clock tree
 ----------
 
@@ -250,11 +258,14 @@ sign-off does (1.12 at the slow corner, 0.88 at the fast one), then:
 
 - lists the shift-mode hold endpoints under 0.02 ns in a session of its own, since the flow times functional
   mode only and test mode turns the synchronizer inputs of the SPI and sample branches into ``clk`` paths,
-- repairs slew, capacitance, setup (0.1 ns margin) and hold (0.06 ns) against the scaled extraction,
-- gives the driver of every net still over a slew or capacitance limit the next drive strength and routes
-  that net again, since repair_design judges nets by their placement estimate and passes over the detours,
-- puts a delay cell ahead of each listed shift endpoint, a clock buffer ahead of each port register clocked
-  more than 0.35 ns before the mean, and one ahead of each flop clock pin above 0.22 ns of slew,
+- repairs slew and capacitance against the scaled extraction, then gives the driver of every net still over a
+  limit the next drive strength, or a buffer beside its pin where there is none (bank outputs among them), and
+  routes that net again, since repair_design judges nets by their placement estimate and passes over the
+  detours,
+- puts a clock buffer ahead of each port register clocked more than 0.35 ns before the mean, of each flop
+  clock pin above 0.22 ns of slew and of each bank clock pin over its own limit,
+- repairs setup (0.1 ns margin) and hold (0.06 ns), then puts a delay cell ahead of each listed shift
+  endpoint,
 - legalizes only new and resized cells, removes the wires of every net whose pins changed or moved, and routes
   them again incrementally with up to three antenna rounds.
 

@@ -70,6 +70,14 @@ proc unused_name {prefix} {
   return ${prefix}_$index
 }
 
+# A buffer beside an instance pin, driving the loads that ARGS name
+proc buffer_beside {cell prefix iterm args} {
+  lassign [$iterm getAvgXY] found x y
+  set name [unused_name $prefix]
+  insert_buffer -buffer_cell $cell {*}$args -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
 proc cell_masters {} {
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -134,10 +142,7 @@ dict for {name driver} $drivers {
     incr upsized
     continue
   }
-  lassign [$iterm getAvgXY] found x y
-  set buffer [unused_name eco_drive_buffer]
-  insert_buffer -buffer_cell $drive_buffer -net $sta_net \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+  buffer_beside $drive_buffer eco_drive_buffer $iterm -net $sta_net
   incr buffered
 }
 puts "ECO nets over slew or capacitance: [dict size $drivers], drivers upsized $upsized, buffered $buffered"
@@ -148,25 +153,26 @@ puts "ECO nets over slew or capacitance: [dict size $drivers], drivers upsized $
 set mean [mean_clock_arrival clk slow]
 set clock_buffer [lindex [get_lib_cells */$::env(ECO_CLOCK_BUFFER)] 0]
 set moved 0
-set port_paths {}
+# Chain heads behind a clock mux belong to smp_clk or spi_sck in this mode and are left alone.
+set port_registers {}
 foreach port [get_ports {irq scan_out*}] {
-  lappend port_paths [find_timing_paths -to $port -path_delay max -corner slow -group_path_count 1] startpoint
+  foreach path [find_timing_paths -to $port -path_delay max -corner slow -group_path_count 1] {
+    if {[get_name [get_property $path startpoint_clock]] ne "clk"} continue
+    lappend port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+  }
 }
 foreach port [get_ports {scan_in*}] {
-  lappend port_paths [find_timing_paths -from $port -path_delay max -corner slow -group_path_count 1] endpoint
+  foreach path [find_timing_paths -from $port -path_delay max -corner slow -group_path_count 1] {
+    if {[get_name [get_property $path endpoint_clock]] ne "clk"} continue
+    lappend port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+  }
 }
-foreach {path end} $port_paths {
-  if {[llength $path] == 0} continue
-  set register [get_full_name [get_cells -of_objects [get_property $path $end]]]
+foreach register $port_registers {
   set clock_pin [get_pins $register/CLK]
   set arrival [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max] arrival]]
   puts [format "ECO port register %s arrival %.3f ns, mean %.3f ns" [get_full_name $clock_pin] $arrival $mean]
   if {$arrival < $mean - $::env(ECO_PORT_SKEW)} {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
-    set place [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
-    set name [unused_name eco_port_clock]
-    insert_buffer -buffer_cell $clock_buffer -load_pins $clock_pin -location $place -buffer_name $name \
-      -net_name ${name}_net
+    buffer_beside $clock_buffer eco_port_clock [sta::sta_to_db_pin $clock_pin] -load_pins $clock_pin
     incr moved
   }
 }
@@ -179,11 +185,8 @@ foreach clock_pin [all_registers -clock_pins] {
   set slew [get_property $clock_pin slew_max]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
   if {$slew > $::env(ECO_CLOCK_SLEW) && ![[$inst getMaster] isBlock]} {
-    set place [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
     puts [format "ECO clock pin %s slew %.3f ns" [get_full_name $clock_pin] $slew]
-    set name [unused_name eco_clock_slew]
-    insert_buffer -buffer_cell $clock_buffer -load_pins $clock_pin -location $place -buffer_name $name \
-      -net_name ${name}_net
+    buffer_beside $clock_buffer eco_clock_slew [sta::sta_to_db_pin $clock_pin] -load_pins $clock_pin
     incr sharpened
   }
 }
@@ -191,11 +194,7 @@ puts "ECO clock pins given a buffer for slew: $sharpened"
 
 # A bank clock pin over its own limit gets a buffer beside it too. That costs the bank about 0.1 ns of its advance.
 dict for {name clock_pin} $bank_clock_pins {
-  set iterm [sta::sta_to_db_pin $clock_pin]
-  lassign [$iterm getAvgXY] found x y
-  set buffer [unused_name eco_bank_clock]
-  insert_buffer -buffer_cell $clock_buffer -load_pins $clock_pin \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+  buffer_beside $clock_buffer eco_bank_clock [sta::sta_to_db_pin $clock_pin] -load_pins $clock_pin
 }
 puts "ECO bank clock pins given a buffer for slew: [dict size $bank_clock_pins]"
 
@@ -212,10 +211,7 @@ set list_file [open $::env(ECO_DIR)/shift_hold.txt]
 foreach line [split [read $list_file] "\n"] {
   set pin [get_pins -quiet [lindex $line 0]]
   if {[llength $pin] == 0} continue
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set place [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
-  set name [unused_name eco_shift_delay]
-  insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $place -buffer_name $name -net_name ${name}_net
+  buffer_beside $delay_cell eco_shift_delay [sta::sta_to_db_pin $pin] -load_pins $pin
   incr delayed
 }
 close $list_file
