@@ -1,6 +1,7 @@
 # The banks are judged against a built tree.
 set ::env(CLOCK_TREE_BUILT) 1
 source [file join [file dirname [info script]] timing_session.tcl]
+source [file join [file dirname [info script]] clock_latency.tcl]
 
 # BANK INPUTS
 # Hold on every input pin of every bank, at each corner, with the bank clock against the mean of its registers.
@@ -33,8 +34,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       }
     }
   }
-  sta::worst_slack_cmd max
-  set latency [::clock_arrival::at_vertex [lindex [[get_pins $name/A_CLK] vertices] 0] rise 1]
+  set clock_pin [get_pins $name/A_CLK]
   puts [format "BANK %-45s clock latency %.3f ns slow, %.3f ns fast, %d inputs behind a hold buffer" $name \
-    [expr {[dict get $latency clk slow] * 1e9}] [expr {[dict get $latency clk fast] * 1e9}] $hold_buffers]
+    [expr {[clock_latency $clock_pin slow] * 1e9}] [expr {[clock_latency $clock_pin fast] * 1e9}] $hold_buffers]
 }

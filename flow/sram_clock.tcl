@@ -5,15 +5,7 @@
 set sram_advance 0.8e-9
 set block [ord::get_db_block]
 
-# Rising-edge latency of clk at the slow corner, midway between early and late
-proc clock_latency {pin} {
-  sta::worst_slack_cmd max
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $found clk slow]} {
-    return 0.0
-  }
-  return [dict get $found clk slow]
-}
+source [file join [file dirname [info script]] clock_latency.tcl]
 
 proc is_clock_buffer {inst} {
   set master [[$inst getMaster] getName]
@@ -32,7 +24,7 @@ foreach inst [$block getInsts] {
   foreach register $registers {
     set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
     if {[llength $clock_pin] == 0} continue
-    set sum [expr {$sum + [clock_latency [lindex $clock_pin 0]]}]
+    set sum [expr {$sum + [clock_latency [lindex $clock_pin 0] slow]}]
     incr count
   }
   if {$count == 0} continue
@@ -42,8 +34,8 @@ foreach inst [$block getInsts] {
   # Stages of the branch above the bank, nearest first
   set net [$clock_iterm getNet]
   set best_net $net
-  set best_error [expr {abs([clock_latency [get_pins $name/A_CLK]] - $target)}]
-  set before [clock_latency [get_pins $name/A_CLK]]
+  set best_error [expr {abs([clock_latency [get_pins $name/A_CLK] slow] - $target)}]
+  set before [clock_latency [get_pins $name/A_CLK] slow]
   while {1} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -55,7 +47,7 @@ foreach inst [$block getInsts] {
     set driver_inst [$driver getInst]
     set input [lindex [lmap iterm [$driver_inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
     set net [$input getNet]
-    set arrival [clock_latency [get_pins [$driver_inst getName]/[[$input getMTerm] getName]]]
+    set arrival [clock_latency [get_pins [$driver_inst getName]/[[$input getMTerm] getName]] slow]
     if {abs($arrival - $target) < $best_error} {
       set best_net $net
       set best_error [expr {abs($arrival - $target)}]
@@ -69,5 +61,5 @@ foreach inst [$block getInsts] {
   estimate_parasitics -placement
   utl::info FLW 50 [format "bank clock %s: registers %.3f ns, bank %.3f ns before, %.3f ns after, on %s" $name \
     [expr {$register_arrival * 1e9}] [expr {$before * 1e9}] \
-    [expr {[clock_latency [get_pins $name/A_CLK]] * 1e9}] [$best_net getName]]
+    [expr {[clock_latency [get_pins $name/A_CLK] slow] * 1e9}] [$best_net getName]]
 }
