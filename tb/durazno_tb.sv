@@ -1110,6 +1110,7 @@ module durazno_tb;
     int restart;
     int release_edge;
     int seen;
+    int after_reset;
 
     chip_reset();
     read_id();
@@ -1204,6 +1205,7 @@ module durazno_tb;
     wait_cycles(20);
     #(2.9);
     rst_n = 1'b1;
+    after_reset = stb_starts.size();
     @(posedge clk);
     reg_write(R_FILTER_INTERVAL, 64'h00A5);
     check_register_defaults("after rst_n with slots running", 64'h00A5, 64'd0);
@@ -1211,6 +1213,10 @@ module durazno_tb;
     check("AT 230 kept by rst_n", words[0], KEEP_A);
     check("AT 231 kept by rst_n", words[1], KEEP_B);
     check("AT 232 kept by rst_n", words[2], KEEP_A ^ 64'hFF);
+
+    // The sample domain last took 1,032, and rst_n must bring it back to the reset length.
+    while (stb_starts.size() < after_reset + 2) wait_samples(1);
+    check("first epoch length after rst_n", 64'(epoch_length(after_reset)), 64'd8192);
   endtask
 
   // EPOCH LENGTH
@@ -1289,16 +1295,12 @@ module durazno_tb;
 
   // TEST MODE
   // In test mode the sample domain runs on clk, so with the reset length epoch_stb comes every 8,192 core
-  // cycles. SPI cannot be used, because spi_sck is replaced by clk as well.
-  task automatic run_test_mode();
-    int spacing[$];
+  // cycles. spi_sck is replaced by clk as well, so a frame is shifted at the core rate.
+  task automatic stb_spacing(input int count, output int spacing[$]);
     int cycles;
     int high;
-    logic [63:0] value;
-
-    test_mode = 1'b1;
-    chip_reset();
-    repeat (3) begin
+    spacing = {};
+    repeat (count) begin
       cycles = 0;
       high = 0;
       while (epoch_stb !== 1'b1 && cycles < 20000) begin
@@ -1314,6 +1316,38 @@ module durazno_tb;
       spacing.push_back(cycles + high);
       if (high != 1) fail($sformatf("epoch_stb high for %0d core cycles in test mode", high));
     end
+  endtask
+
+  // spi_cs_n is held low across the release of rst_n, so the first rising clk edge after it takes the first
+  // bit. Each word reaches the core a few cycles after its last bit, while the next bits are already
+  // shifting in.
+  task automatic test_mode_write(logic [3:0] target, logic [15:0] address, logic [63:0] word);
+    logic [87:0] bits;
+    bits = {command(1'b1, target), address, word};
+    @(negedge clk);
+    rst_n = 1'b0;
+    spi_cs_n = 1'b0;
+    wait_cycles(4);
+    @(negedge clk);
+    spi_mosi = bits[87];
+    #(clk_half_ns / 2.0);
+    rst_n = 1'b1;
+    for (int i = 86; i >= 0; i--) begin
+      @(negedge clk);
+      spi_mosi = bits[i];
+    end
+    @(negedge clk);
+    spi_mosi = 1'b0;
+    spi_cs_n = 1'b1;
+  endtask
+
+  task automatic run_test_mode();
+    int spacing[$];
+    logic [63:0] value;
+
+    test_mode = 1'b1;
+    chip_reset();
+    stb_spacing(3, spacing);
     for (int i = 1; i < spacing.size(); i++)
       check("epoch_stb spacing in test mode, core cycles", 64'(spacing[i]), 64'd8192);
 
@@ -1321,6 +1355,15 @@ module durazno_tb;
     scan_en = 1'b1;
     wait_cycles(100);
     scan_en = 1'b0;
+
+    // EPOCH_LEN WRITTEN AT THE CORE RATE
+    // The epoch opened at the release still has the reset length, so only the later ones are measured.
+    // spi_cs_n clears nothing in test mode, so the port goes on writing zero words to the registers after
+    // EPOCH_LEN every 64 cycles. None of them is read before the reset below.
+    test_mode_write(T_REG, R_EPOCH_LEN, 64'd2048);
+    stb_spacing(3, spacing);
+    for (int i = 1; i < spacing.size(); i++)
+      check("epoch_stb spacing after an EPOCH_LEN write in test mode", 64'(spacing[i]), 64'd2048);
 
     test_mode = 1'b0;
     chip_reset();
