@@ -258,6 +258,165 @@ package durazno_tb_pkg;
     end
   endfunction
 
+  // ATTITUDE ARITHMETIC
+  localparam int CORDIC_GAIN = 652032874;
+  localparam int TWO_PI_Q28 = 1686629713;
+
+  function automatic longint round_shift(longint total, int shift);
+    if (shift == 0) return total;
+    return (total + (longint'(1) <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic int saturate(longint value);
+    if (value > longint'(32'sh7FFF_FFFF)) return 32'sh7FFF_FFFF;
+    if (value < longint'(32'sh8000_0000)) return 32'sh8000_0000;
+    return int'(value);
+  endfunction
+
+  function automatic int wrap(longint value);
+    return int'(value[31:0]);
+  endfunction
+
+  function automatic longint product(int a, int b);
+    return longint'(a) * longint'(b);
+  endfunction
+
+  function automatic int cordic_angle(int i);
+    return int'(longint'($atan(2.0 ** (-i)) * 4294967296.0 / (2.0 * 3.14159265358979323846)));
+  endfunction
+
+  // Cosine and sine in Q1.30 of an angle in 2^-32 turn, iteration by iteration as the rotation CORDIC runs.
+  function automatic void cos_sin(input int angle, output int cosine, output int sine);
+    int x;
+    int y;
+    int z;
+    int next_x;
+    bit folded;
+    bit up;
+    folded = angle[31] ^ angle[30];
+    z = folded ? (angle ^ 32'sh8000_0000) : angle;
+    x = CORDIC_GAIN;
+    y = 0;
+    for (int i = 0; i < 30; i++) begin
+      up = z >= 0;
+      next_x = up ? x - (y >>> i) : x + (y >>> i);
+      y = up ? y + (x >>> i) : y - (x >>> i);
+      z = up ? z - cordic_angle(i) : z + cordic_angle(i);
+      x = next_x;
+    end
+    cosine = folded ? -x : x;
+    sine = folded ? -y : y;
+  endfunction
+
+  // Words 216 to 252 of AT as numbers
+  typedef struct {
+    int covariance[45];
+    int state[9];
+    int baseline[3][3];
+    int noise[3];                                   // q_a, q_r, q_b
+  } attitude_t;
+
+  function automatic int element_number(int i, int j);
+    return i >= j ? i * (i + 1) / 2 + j : j * (j + 1) / 2 + i;
+  endfunction
+
+  function automatic attitude_t unpack_attitude(logic [63:0] words[$]);
+    attitude_t at;
+    int halves[10];
+    for (int n = 0; n < 45; n++) at.covariance[n] = int'(words[n / 2][32 * (n % 2) +: 32]);
+    for (int n = 0; n < 10; n++) halves[n] = int'(words[23 + n / 2][32 * (n % 2) +: 32]);
+    for (int n = 0; n < 9; n++) at.state[n] = halves[n];
+    for (int n = 0; n < 9; n++) halves[n] = int'(words[28 + n / 2][32 * (n % 2) +: 32]);
+    for (int k = 0; k < 3; k++) for (int c = 0; c < 3; c++) at.baseline[k][c] = halves[3 * k + c];
+    at.noise[0] = int'(words[34][31:0]);
+    at.noise[1] = int'(words[34][63:32]);
+    at.noise[2] = int'(words[35][31:0]);
+    return at;
+  endfunction
+
+  // Words 216 to 243 of a state, the unused halves taken from the words given
+  function automatic void pack_attitude(input attitude_t at, inout logic [63:0] words[$]);
+    for (int n = 0; n < 45; n++) words[n / 2][32 * (n % 2) +: 32] = at.covariance[n];
+    for (int n = 0; n < 9; n++) words[23 + n / 2][32 * (n % 2) +: 32] = at.state[n];
+  endfunction
+
+  // Rate vector W_k of one baseline, in 2^-40 cycle per sample, north-east-down
+  function automatic void rate_vector(input int trig[6], input int rates[3], input int b[3], output int w[3]);
+    int cpsi, spsi, ctheta, stheta, cphi, sphi;
+    int b1y, b1z, b2x, b2z, gx, gy, fy, fz, tx, tz, v1x, v1z, hx, hy, v2x, v2y;
+    cpsi = trig[0];
+    spsi = trig[1];
+    ctheta = trig[2];
+    stheta = trig[3];
+    cphi = trig[4];
+    sphi = trig[5];
+
+    b1y = saturate(round_shift(product(cphi, b[1]) - product(sphi, b[2]), 30));
+    b1z = saturate(round_shift(product(sphi, b[1]) + product(cphi, b[2]), 30));
+    b2x = saturate(round_shift(product(ctheta, b[0]) + product(stheta, b1z), 30));
+    b2z = saturate(round_shift(product(ctheta, b1z) - product(stheta, b[0]), 30));
+    gx = saturate(round_shift(product(cpsi, b2x) - product(spsi, b1y), 30));
+    gy = saturate(round_shift(product(spsi, b2x) + product(cpsi, b1y), 30));
+
+    fy = saturate(round_shift(-product(rates[2], b1z), 24));
+    fz = saturate(round_shift(product(rates[2], b1y), 24));
+    tx = saturate(round_shift(product(rates[1], b2z), 24));
+    tz = saturate(round_shift(-product(rates[1], b2x), 24));
+    v1x = saturate(round_shift(product(stheta, fz) + (longint'(tx) <<< 30), 30));
+    v1z = saturate(round_shift(product(ctheta, fz) + (longint'(tz) <<< 30), 30));
+    hx = saturate(round_shift(-product(rates[0], gy), 24));
+    hy = saturate(round_shift(product(rates[0], gx), 24));
+    v2x = saturate(round_shift(product(cpsi, v1x) - product(spsi, fy) + (longint'(hx) <<< 30), 30));
+    v2y = saturate(round_shift(product(spsi, v1x) + product(cpsi, fy) + (longint'(hy) <<< 30), 30));
+
+    w[0] = saturate(round_shift(product(v2x, TWO_PI_Q28), 39));
+    w[1] = saturate(round_shift(product(v2y, TWO_PI_Q28), 39));
+    w[2] = saturate(round_shift(product(v1z, TWO_PI_Q28), 39));
+  endfunction
+
+  // Aided rates of one slot from a prediction pass with AIDING_GAIN = 0, so without the residual term
+  function automatic void aided_rates(input attitude_t at, input logic [63:0] los, input int master_rate,
+                                      output int rates[3]);
+    int trig[6];
+    int w[3];
+    int north;
+    int east;
+    int down;
+    for (int a = 0; a < 3; a++) cos_sin(at.state[a], trig[2 * a], trig[2 * a + 1]);
+    east = int'(signed'(los[15:0]));
+    north = int'(signed'(los[31:16]));
+    down = -int'(signed'(los[47:32]));
+    for (int k = 0; k < 3; k++) begin
+      rate_vector(trig, '{at.state[3], at.state[4], at.state[5]}, at.baseline[k], w);
+      rates[k] = wrap(round_shift((longint'(master_rate) <<< 22) + product(north, w[0]) + product(east, w[1])
+                                  + product(down, w[2]), 22));
+    end
+  endfunction
+
+  // Time update of a filter step over interval epochs of the given length
+  function automatic attitude_t time_update(attitude_t at, int length, int interval);
+    attitude_t next;
+    int span;
+    int span2;
+    longint total;
+    next = at;
+    span = saturate(product(interval, saturate(longint'(length) <<< 6)));
+    span2 = saturate(round_shift(product(span, span), 29));
+    for (int i = 0; i < 3; i++)
+      next.state[i] = wrap(round_shift((longint'(at.state[i]) <<< 29) + product(at.state[i + 3], span), 29));
+    for (int i = 0; i < 9; i++) begin
+      for (int j = 0; j <= i; j++) begin
+        total = longint'(at.covariance[element_number(i, j)]) <<< 29;
+        if (i <= 2) total += product(span, at.covariance[element_number(i + 3, j)]);
+        if (j <= 2) total += product(span, at.covariance[element_number(i, j + 3)]);
+        if (i <= 2 && j <= 2) total += product(span2, at.covariance[element_number(i + 3, j + 3)]);
+        if (i == j) total += product(span, at.noise[i / 3]);
+        next.covariance[element_number(i, j)] = saturate(round_shift(total, 29));
+      end
+    end
+    return next;
+  endfunction
+
 endpackage
 
 module durazno_tb;
@@ -1509,8 +1668,219 @@ module durazno_tb;
     check("AT global word 0 written after ATT_ENABLE was cleared", words[0], KEEP_A);
     check("AT global word 1 written after ATT_ENABLE was cleared", words[1], KEEP_B);
     check("AT global word 2 written after ATT_ENABLE was cleared", words[2], KEEP_A ^ KEEP_B);
+
+    run_attitude_cut(tracked[0]);
   endtask
 
+  // ATTITUDE STATE FOR THE CUT CHECKS
+  localparam logic [63:0] STATUS_MARK = 64'h5EED_0252_5EED_0252;
+  localparam logic [63:0] SLOT_LOS = {16'd0, 16'd13271, 16'd8192, 16'd4915};        // up 0.81, north 0.5, east 0.3
+  localparam logic [63:0] SLOT_AMBIGUITIES = {16'd0, 16'd3, 16'hFFFE, 16'd7};     // not fixed
+
+  function automatic void attitude_seed(output logic [63:0] words[$]);
+    attitude_t at;
+    for (int i = 0; i < 9; i++) begin
+      for (int j = 0; j <= i; j++) begin
+        if (i == j) at.covariance[element_number(i, j)] = i < 6 ? 16106127 : 5368709;
+        else at.covariance[element_number(i, j)] = ((i * 7 + j * 3) % 11 - 5) * 262144;
+      end
+    end
+    at.state = '{32'hA345_6789, 32'h0123_4567, 32'hF7E0_1234, 32'h1000_0000, 32'hFC00_0000, 32'h0200_0000,
+                 32'h0000_8000, 32'hFFF0_0000, 32'h0012_3456};
+    words = {};
+    repeat (37) words.push_back(64'd0);
+    words[22][63:32] = 32'h0238_5EED;
+    words[27][63:32] = 32'h0243_5EED;
+    pack_attitude(at, words);
+    words[28] = {32'h0008_0000, 32'h0054_0000};
+    words[29] = {32'hFFE8_0000, 32'hFFFE_0000};
+    words[30] = {32'h0004_0000, 32'h0070_0000};
+    words[31] = {32'hFFD4_0000, 32'h0030_0000};
+    words[32] = {32'h0248_5EED, 32'h0001_0000};
+    words[33] = {32'd262144, 32'd214748};
+    words[34] = {32'd45600, 32'd1000};
+    words[35] = {32'h0251_5EED, 32'd50};
+    words[36] = STATUS_MARK;
+  endfunction
+
+  // Waits for irq to rise and returns the time
+  task automatic wait_irq(input string what, output realtime seen);
+    for (int c = 0; c < 20000 && irq !== 1'b1; c++) @(posedge clk);
+    if (irq !== 1'b1) fail($sformatf("irq never rose for %s", what));
+    seen = $realtime;
+  endtask
+
+  // Sets ATT_ENABLE late in an epoch, after the loop event of the one before, so that the next pass is the first,
+  // and clears IRQ_STATUS. Returns the number of the epoch of that pass.
+  task automatic enable_attitude(output int number);
+    logic [63:0] value;
+    int epoch;
+    wait_epoch(epoch);
+    wait_samples(400);
+    set_control(CONTROL_ATT_ENABLE);
+    reg_read(R_LAST_EPOCH, value);
+    number = int'(value[15:0]) + 1;
+    reg_write(R_IRQ_STATUS, '1);
+  endtask
+
+  task automatic read_aiding(int slot, output logic [63:0] words[$]);
+    logic [63:0] part[$];
+    words = {};
+    for (int k = 0; k < 3; k++) begin
+      spi_read(4'(T_CS1 + k), 16'(SLOT_WORDS * slot + 4), 3, part);
+      words = {words, part};
+    end
+  endtask
+
+  // Compares the aiding words of a slot with the pass for epoch number over the seeded state.
+  task automatic check_aiding(int slot, int number, logic [63:0] prior[$], string when);
+    logic [63:0] words[$];
+    logic [63:0] seed[$];
+    logic [63:0] master;
+    logic [15:0] target;
+    int rates[3];
+    int parity;
+    attitude_t at;
+    attitude_seed(seed);
+    at = unpack_attitude(seed);
+    bank_read(T_CM, 16'(SLOT_WORDS * slot + 1), master);
+    aided_rates(at, SLOT_LOS, int'(master[63:32]), rates);
+    target = 16'(number + 2);
+    parity = int'(target[0]);
+    read_aiding(slot, words);
+    for (int k = 0; k < 3; k++) begin
+      logic [63:0] tags;
+      tags = prior[3 * k + 2];
+      tags[16 * parity +: 16] = target;
+      check($sformatf("%s: CS%0d aided rate for epoch %0d", when, k + 1, target), words[3 * k + parity],
+            {32'd0, rates[k]});
+      check($sformatf("%s: CS%0d other aided rate", when, k + 1), words[3 * k + 1 - parity],
+            prior[3 * k + 1 - parity]);
+      check($sformatf("%s: CS%0d tags", when, k + 1), words[3 * k + 2], tags);
+    end
+  endtask
+
+  // ATT_ENABLE CLEARED INSIDE A PASS AND A STEP
+  // With one slot a pass lasts about 360 cycles and a step about 1,500. The CONTROL write is timed from the
+  // ends of the pass and of the step, which irq shows to the cycle, and its own length is known to the
+  // SPI clock. The slot part of the pass reads CM before it writes, so a cut that leaves CM unread has made
+  // no aiding write.
+  localparam real CONTROL_LANDS_NS = (2.0 * 88.0 - 1.0) * SPI_HALF_NS;    // last rising spi_sck of the frame
+  localparam real PASS_CUT_NS = 2000.0;                                  // ahead of the end of the pass
+
+  task automatic run_attitude_cut(int slot);
+    logic [63:0] value;
+    logic [63:0] seed[$];
+    logic [63:0] words[$];
+    logic [63:0] prior[$];
+    logic [63:0] latency;
+    realtime start;
+    realtime seen;
+    real pass_end;
+    real step_end;
+    int number;
+    int epoch;
+    int changed;
+    attitude_t expected;
+
+    // SEED
+    attitude_seed(seed);
+    reg_write(R_AIDING_GAIN, 64'd0);
+    reg_write(R_FILTER_INTERVAL, 64'd1);
+    spi_write(T_AT, 16'(AT_SLOT_WORDS * slot), '{SLOT_LOS, SLOT_AMBIGUITIES});
+    spi_write(T_AT, 16'(AT_GLOBAL), seed);
+
+    // CALIBRATION
+    reg_write(R_IRQ_ENABLE, 64'd1 << IRQ_EPOCH_DONE);
+    enable_attitude(number);
+    wait_epoch(epoch);
+    start = $realtime;
+    wait_irq("the end of a pass", seen);
+    pass_end = seen - start;
+    wait_samples(400);
+    reg_write(R_IRQ_ENABLE, 64'd1 << IRQ_FILTER_DONE);
+    reg_write(R_IRQ_STATUS, '1);
+    wait_epoch(epoch);
+    start = $realtime;
+    wait_irq("the end of a step", seen);
+    step_end = seen - start;
+    reg_write(R_IRQ_ENABLE, 64'd0);
+    set_control(64'd0);
+    note($sformatf("pass ends %0.0f ns and step %0.0f ns after epoch_stb", pass_end, step_end));
+    if (pass_end < CONTROL_LANDS_NS + PASS_CUT_NS + 1000.0 || step_end - pass_end < 8000.0) begin
+      fail($sformatf("pass end %0.0f ns and step end %0.0f ns leave no room to cut them", pass_end, step_end));
+      return;
+    end
+    wait_not_busy(64'd1 << ATT_BUSY_BIT, 10, "attitude engine after calibration");
+
+    // CUT INSIDE A PASS
+    read_aiding(slot, prior);
+    reg_write(16'(R_READ_LATENCY + REQ_ATT), 64'd0);
+    enable_attitude(number);
+    wait_epoch(epoch);
+    start = $realtime;
+    #(start + pass_end - PASS_CUT_NS - CONTROL_LANDS_NS - $realtime);
+    set_control(64'd0);
+    wait_not_busy((64'd1 << ATT_BUSY_BIT) | (64'd1 << slot), 4, "attitude engine and slot after a cut pass");
+    reg_read(16'(R_READ_LATENCY + REQ_ATT), latency);
+    if (latency[35:32] != 4'd5) fail("ATT_ENABLE cleared before the pass had read AT");
+    if (latency[19:16] != 4'd0) fail("ATT_ENABLE cleared after the pass had read CM for its slot");
+    spi_read(T_REG, R_IRQ_STATUS, 1, words);
+    check("epoch done after a cut pass", {63'd0, words[0][IRQ_EPOCH_DONE]}, 64'd1);
+    check("filter done after a cut pass", {63'd0, words[0][IRQ_FILTER_DONE]}, 64'd0);
+    reg_read(R_LAST_EPOCH, value);
+    check("LAST_EPOCH after a cut pass", {48'd0, value[15:0]}, 64'(number));
+    wait_epochs(2);
+    read_aiding(slot, words);
+    foreach (words[i]) check($sformatf("CS%0d word %0d after a cut pass", i / 3 + 1, i % 3 + 4), words[i], prior[i]);
+    spi_read(T_REG, R_IRQ_STATUS, 1, words);
+    check("filter done two epochs after a cut pass", {63'd0, words[0][IRQ_FILTER_DONE]}, 64'd0);
+
+    // CUT INSIDE A STEP
+    // The pass ahead of the step finishes on the seeded state. A step cut short gives no status word and no
+    // filter done, but its time update has already rewritten the first words.
+    spi_write(T_AT, 16'(AT_GLOBAL), seed);
+    enable_attitude(number);
+    wait_epoch(epoch);
+    start = $realtime;
+    #(start + (pass_end + step_end) / 2.0 - CONTROL_LANDS_NS - $realtime);
+    set_control(64'd0);
+    wait_not_busy(64'd1 << ATT_BUSY_BIT, 4, "attitude engine after a cut step");
+    spi_read(T_REG, R_IRQ_STATUS, 1, words);
+    check("epoch done after a cut step", {63'd0, words[0][IRQ_EPOCH_DONE]}, 64'd1);
+    check("filter done after a cut step", {63'd0, words[0][IRQ_FILTER_DONE]}, 64'd0);
+    reg_read(R_LAST_EPOCH, value);
+    check("LAST_EPOCH after a cut step", {48'd0, value[15:0]}, 64'(number));
+    check_aiding(slot, number, prior, "pass ahead of a cut step");
+    read_aiding(slot, prior);
+    spi_read(T_AT, 16'(AT_GLOBAL), 37, words);
+    check("AT word 252 after a cut step", words[36], STATUS_MARK);
+    changed = 0;
+    for (int i = 0; i < 36; i++) if (words[i] != seed[i]) changed++;
+    note($sformatf("cut step rewrote %0d of AT words 216 to 251", changed));
+    if (changed == 0) fail("ATT_ENABLE cleared before the step had written AT");
+
+    // RESUMED
+    // The samples stop once the next epoch is in, so that exactly one pass and one step follow.
+    spi_write(T_AT, 16'(AT_GLOBAL), seed);
+    enable_attitude(number);
+    smp_stop_edge = stb_starts[$] + 1024 - 1 + 6;
+    while (edge_index <= smp_stop_edge) #(SMP_HALF_NS);
+    wait_not_busy('1, 20, "pass and step after ATT_ENABLE set again");
+    reg_read(R_LAST_EPOCH, value);
+    check("LAST_EPOCH after ATT_ENABLE set again", {48'd0, value[15:0]}, 64'(number));
+    spi_read(T_REG, R_IRQ_STATUS, 1, words);
+    check("epoch done after ATT_ENABLE set again", {63'd0, words[0][IRQ_EPOCH_DONE]}, 64'd1);
+    check("filter done after ATT_ENABLE set again", {63'd0, words[0][IRQ_FILTER_DONE]}, 64'd1);
+    check_aiding(slot, number, prior, "pass after ATT_ENABLE set again");
+    expected = time_update(unpack_attitude(seed), 1024, 1);
+    words = seed;
+    pack_attitude(expected, words);
+    words[36] = 64'(16'(number));
+    spi_read(T_AT, 16'(AT_GLOBAL), 37, prior);
+    foreach (words[i]) check($sformatf("AT word %0d after the step", AT_GLOBAL + i), prior[i], words[i]);
+    resume_samples();
+  endtask
 
   // CASE FILES
   localparam int MAX_CASE_SAMPLES = 65536;
@@ -1896,6 +2266,7 @@ module durazno_tb;
     void'($value$plusargs("case=%s", case_name));
     case (test_name)
       "workload", "filter": watchdog_us = 8000.0;
+      "slot_control": watchdog_us = 10000.0;
       "epoch_len": watchdog_us = 12000.0;
       default: watchdog_us = 6000.0;
     endcase
