@@ -47,7 +47,8 @@ gds:
 
 # ECO
 # Timing and electrical repair on the routed database, then an incremental route of the nets it touched. Each
-# round extracts afresh, since the nets that a round changes are repaired against estimates only.
+# round extracts afresh, since the nets that a round changes are repaired against estimates only. A last stage
+# buffers the input pads whose core nets break a limit.
 ROUTED_DB ?= $(RESULTS)/5_route.odb
 ECO_DB ?= $(RESULTS)/6_1_fill.odb
 ECO_DIR ?= $(FLOW_WORK)/eco
@@ -68,8 +69,13 @@ eco:
 	  test -f $$dir/eco.odb || exit 1; \
 	  input=$$dir/eco.odb; \
 	done; \
-	cp $$input $(ECO_DB); \
-	cp $${input%.odb}.sdc $(ECO_DB:.odb=.sdc)
+	mkdir -p $(ECO_DIR)/pads; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_pads.tcl RUN_LOG_NAME_STEM=6_1_eco_pads \
+	  ROUTED_DB=$$input ECO_INPUT_SPEFS=$$(dirname $$input)/after ECO_DB=$(ECO_DIR)/pads/eco.odb \
+	  ECO_DIR=$(ECO_DIR)/pads > /dev/null || exit 1; \
+	grep "^ECO" $(LOGS)/6_1_eco_pads.log; \
+	cp $(ECO_DIR)/pads/eco.odb $(ECO_DB); \
+	cp $(ECO_DIR)/pads/eco.sdc $(ECO_DB:.odb=.sdc)
 
 # CHECKS
 # Each check is judged by the summary line of its log, so a script that stops early fails too.

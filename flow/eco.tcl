@@ -4,7 +4,7 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(ROUTED_DB)
 set block [ord::get_db_block]
 
-source [file join [file dirname [info script]] eco_parasitics.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 rename_clashing_nets
 
 set ::clock_tree_built 1
@@ -16,13 +16,7 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] route_layers.tcl]
 
 # FILL
-# Only the plain fill cells go, since remove_fillers would take the decaps too. They must be gone before the
-# incremental route starts (EST-0104).
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
-    odb::dbInst_destroy $inst
-  }
-}
+remove_fill_cells
 
 # POWER GRID
 source [file join [file dirname [info script]] snap_rails.tcl]
@@ -35,14 +29,6 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_corner_spefs $::env(ECO_DIR)/before
 
-proc report_state {label} {
-  puts [format "ECO %s setup wns %.3f ns tns %.1f ns, %d endpoints, hold wns %.3f ns, %d endpoints" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::endpoint_violation_count max] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [sta::endpoint_violation_count min]]
-  puts [format "ECO %s slew %d, capacitance %d" $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
 report_state extracted
 
 # Each net's pins with their cells and places, to find the nets whose wires no longer fit after the repair
@@ -59,15 +45,6 @@ proc net_signatures {} {
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
-}
-
-# Later rounds add cells to a database that already holds some
-proc unused_name {prefix} {
-  set index 0
-  while {[[ord::get_db_block] findInst ${prefix}_$index] ne "NULL"} {
-    incr index
-  }
-  return ${prefix}_$index
 }
 
 # A buffer beside an instance pin, driving the loads that ARGS name
@@ -251,13 +228,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 report_state global_route
 
 # ROUTING
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-puts "ECO antenna violations left: [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]"
+route_with_antenna_repair eco
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source [file join [file dirname [info script]] eco_parasitics.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 set_thread_count $::env(NUM_CORES)
 read_db $::env(ROUTED_DB)
 rename_clashing_nets
