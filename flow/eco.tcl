@@ -197,20 +197,14 @@ puts "ECO delay cells for shift hold: $delayed"
 report_state repaired
 
 # Only new and resized cells may move in legalisation, so that every other cell keeps its wires.
-set locked {}
+set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
   if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend unchanged $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
+legalize_around $unchanged
 
 set rerouted 0
 dict for {name pins} [net_signatures] {
@@ -230,14 +224,9 @@ report_state global_route
 # ROUTING
 route_with_antenna_repair eco
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-write_db $::env(ECO_DB)
-write_sdc -no_timestamp [file rootname $::env(ECO_DB)].sdc
+write_eco_database
 
 # RESULT
-write_corner_spefs $::env(ECO_DIR)/after
-read_corner_spefs $::env(ECO_DIR)/after
 report_state routed
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

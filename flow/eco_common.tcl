@@ -65,3 +65,29 @@ proc route_with_antenna_repair {stem} {
   }
   puts "ECO antenna violations left: [check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log]"
 }
+
+# The database with its fill, its SDC and its extraction for the next round
+proc write_eco_database {} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(ECO_DB)
+  write_sdc -no_timestamp [file rootname $::env(ECO_DB)].sdc
+  write_corner_spefs $::env(ECO_DIR)/after
+  read_corner_spefs $::env(ECO_DIR)/after
+}
+
+# Detailed placement with the placed cells of FIXED held where they are
+proc legalize_around {fixed} {
+  set locked {}
+  foreach inst $fixed {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+}

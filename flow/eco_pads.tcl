@@ -69,18 +69,13 @@ puts "ECO pad outputs buffered: [llength $buffers]"
 report_state buffered
 
 # Only the new buffers move in legalisation.
-set locked {}
+set others {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[lsearch -exact $buffers $inst] < 0} {
+    lappend others $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
+legalize_around $others
 
 # ROUTING
 foreach name $touched {
@@ -92,13 +87,8 @@ foreach name $touched {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_pads_congestion.rpt
 route_with_antenna_repair eco_pads
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-write_db $::env(ECO_DB)
-write_sdc -no_timestamp [file rootname $::env(ECO_DB)].sdc
+write_eco_database
 
 # RESULT
-write_corner_spefs $::env(ECO_DIR)/after
-read_corner_spefs $::env(ECO_DIR)/after
 report_state routed
 report_check_types -max_slew -max_capacitance -violators
