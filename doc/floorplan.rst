@@ -225,7 +225,7 @@ Target                            Does
 ``make cts``                      clock tree, timing and hold repair against the port budgets
 ``make grt``                      bank diodes, global routing with repair and antenna repair
 ``make route``                    ``grt``, decaps, detailed routing and fill cells
-``make eco``                      timing ECO on the routed database in three rounds (see below)
+``make eco``                      timing ECO on the routed database in three rounds and a pad stage (see below)
 ``make finish``                   ``route``, ``eco``, the final report and the streamed GDS
 ``make gds``                      seal ring and density fill on the streamed GDS (``build/gds``)
 ``make own-checks``               scan shift simulation, four-state reset simulation, clock report and
@@ -271,6 +271,13 @@ sign-off does (1.12 at the slow corner, 0.88 at the fast one), then:
 
 Nets that a round changes are repaired against placement estimates, so a second round corrects what the first
 underestimated.
+
+The rounds leave the nets that an input pad drives alone, and the ``test_mode`` pad on the south side drove its
+net across the core with 1.33 ns of slew against its own 1.2 ns limit. A last stage
+(``flow/eco_pads.tcl``) puts a buffer at the nearest point of the core, 5 um inside its edge, on every pad core
+pin over a limit, then legalizes it and routes its two nets. It reads the last round's extraction, because the
+detailed router refuses the wires that an extraction in the same session leaves (DRT-1010). The output pads'
+board pins are left to sign-off, which judges them against their tables.
 
 With scan, synthesis, the floorplan and global placement take 8 min 28 s on eight threads, of which global
 placement is 6 min 5 s and synthesis 1 min 31 s. Without scan ``make ci`` took 10 min 42 s (15 min 27 s with

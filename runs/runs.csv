@@ -14,3 +14,11 @@ date,run,rtl,core_side_um,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,d
 2026-12-20,eco-round-1,418af8f,2245,ECO and incremental route,-0.740,-8.8,0.061,not reported,0 (router),not reported,not reported,2026-12-20-eco-gds-signoff.rst
 2026-12-20,eco-round-2,418af8f,2245,ECO and incremental route (sign-off timing),-0.082,-0.5,0.024,not reported,0 (router),not reported,not reported,2026-12-20-eco-gds-signoff.rst
 2026-12-20,eco-round-3,418af8f,2245,ECO and incremental route,-0.153,-1.0,0.066,not reported,0 (router),not reported,not reported,2026-12-20-eco-gds-signoff.rst
+2026-12-21,rebuild,418af8f,2245,clock tree (flow repair),0.008,0.0,0.031,not run,not run,not reported,not reported,2026-12-21-pin-edge-rebuild.rst
+2026-12-21,rebuild,418af8f,2245,global route (flow repair),0.020,0.0,0.030,0,not run,not reported,not reported,2026-12-21-pin-edge-rebuild.rst
+2026-12-21,rebuild,418af8f,2245,detailed route,not extracted,not extracted,not extracted,0,0 (router),not reported,not reported,2026-12-21-pin-edge-rebuild.rst
+2026-12-21,rebuild-eco-round-1,418af8f,2245,ECO and incremental route (sign-off scaling),-0.733,-4.1,0.064,not reported,0 (router),not reported,not reported,2026-12-21-pin-edge-rebuild.rst
+2026-12-21,rebuild-eco-round-2,418af8f,2245,ECO and incremental route (sign-off scaling),-0.400,-1.5,0.062,not reported,0 (router),not reported,not reported,2026-12-21-pin-edge-rebuild.rst
+2026-12-21,rebuild-eco-round-3,418af8f,2245,ECO and incremental route (sign-off scaling),0.104,0.0,0.062,not reported,0 (router),not reported,not reported,2026-12-21-pin-edge-rebuild.rst
+2026-12-21,rebuild-signoff-27756c7,418af8f,2245,full sign-off run on the round-3 GDS,0.104,0.0,0.029,not reported,0 (KLayout deck),1.476,57.0,2026-12-21-pin-edge-rebuild.rst
+2026-12-21,rebuild-eco-pads,418af8f,2245,pad stage and incremental route (sign-off scaling),0.104,0.0,0.062,not reported,0 (router),not reported,not reported,2026-12-21-pin-edge-rebuild.rst

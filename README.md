@@ -9,10 +9,12 @@ reads and writes everything over SPI. The chip is one flat core of standard cell
 
 <img src="runs/routed.png" width="320" alt="Routed core: four epoch banks in the north band, five state banks in the two south rows, the south-east keep-out">
 
-The design is **not signed off**. It is routed, repaired by a scripted ECO on the routed database, and streamed
-to a GDS with pad ring, bond pads, seal ring and density fill. The first full sign-off run on it has given every
-check but DRC, whose last two parts were still running when this was written, and the checks after it. Setup still misses by 0.15 ns on one register-file bit of the attitude engine, some long nets break the slew
-limit, and the other misses of that run stand in `signoff/pending` with their figures.
+The design is **not signed off**. It is rebuilt from an empty flow folder with the committed scripts, routed,
+repaired by a scripted ECO on the routed database and streamed to a GDS with pad ring, bond pads, seal ring and
+density fill. The full sign-off run on that GDS passes every check in both modes at every corner except two,
+which stand in `signoff/pending`: the mutant score on all modules (83% against 85%) and the signal-layer
+count, which the sign-off command takes over the 36 bond-pad ports on TopMetal2 (a `tool:` row, with
+`make check-layers` standing in).
 
 ## Documents
 
@@ -26,39 +28,37 @@ limit, and the other misses of that run stand in `signoff/pending` with their fi
 
 | Target | Bound | Result | Commit, run |
 |---|---|---|---|
-| `engine_rate` | at least 1.0 | 1.000000 | db67ee2, `make test` on a clean clone (test-signoff step) |
+| `engine_rate` | at least 1.0 | 1 | 967bbbe, `build/signoff/full` of the rebuild at 967bbbe (`runs/signoff.csv`) |
 | `read_latency_max` | at most 5 | 5 | same |
 | `aiding_epochs` | at most 2 | 2 | same |
 | `epoch_spare_cycles` | recorded | 465 (L = 1,024) | same |
-| testbench runs | all pass | 10 of 10 | db67ee2, `make test` on a clean clone |
-| line / branch coverage | at least 90% | 97.1% / 96.6% | 418af8f, `--only coverage,mutants` (build/signoff/mut2); passes again at db67ee2 |
-| mutants, all / control | 85% / 70% | **80%** (24 of 30) / 80% | 418af8f (build/signoff/mut2), again open at db67ee2; see `signoff/pending` |
-| DR-9 planted stall fails the bench | fails | fails | db67ee2, `make test` on a clean clone |
-| standard cells | about 33,000 (plan), 66,000 (size limit base) | **74,213** logic cells, buffers and ties aside | 8c40da1, `runs/2026-12-20-placed.rst` |
+| testbench runs | all pass | 10 of 10, also on the synthesized and the final netlist (gatesim) | same |
+| line / branch coverage | at least 90% | 97.6% / 97.3% | same |
+| mutants, all / control | 85% / 70% | **83%** (25 of 30) / 85% (17 of 20) | same; see `signoff/pending` |
+| DR-9 planted stall fails the bench | fails | fails (faults check) | same |
+| standard cells | about 33,000 (plan), 66,000 (size limit base) | **74,213** logic cells, buffers and ties aside (at most 99,000) | same |
 | `NUM_ENGINES` | 1 to 3, nearest 33,000 | 1 (74,338 / 93,511 / 111,620 cells for 1 / 2 / 3) | 5bf3e6a, `runs/2026-12-20-engine-count.rst` |
 | core utilization at floorplan | 52% | 52.0% with scan, core 2,245 um, die 2,985 um | RTL 418af8f, flow 6f28243, `runs/2026-12-20-scan-tree-route.rst` |
-| scan chains | 4, equal within 1% | 2,348 / 2,348 / 2,348 / 2,349 flops, 2 lockup latches | same |
-| setup WNS after placement, slow corner | at least -0.49 ns | +0.024 ns with scan flops, clock gates, 5% OCV, 3% uncertainty | same |
-| hold after the clock tree, fast corner | 0 | +0.029 ns; all 587 SRAM inputs met at slow and fast (banks clocked 0.95 to 1.18 ns early) | same |
+| scan chains | 4, equal within 1% | 2,349 / 2,348 / 2,348 / 2,348 flops, 2 lockup latches | 967bbbe, `make own-checks` on the rebuild |
+| setup after the tree and after global route (flow repair) | 0 | +0.008 ns / +0.020 ns | 27756c7, `runs/2026-12-21-pin-edge-rebuild.rst` |
+| hold after the tree, every SRAM input, slow and fast (DR-11) | 0 | all 587 met (worst +0.031 ns fast); banks 0.99 to 1.18 ns ahead of their registers | same (`make bank-hold`) |
 | global route overflow (DR-10) | 0 | 0 on every layer | same |
-| setup / hold after global route | 0 | -0.590 ns / -0.066 ns as re-read; the stage's own repair ended at +0.003 / +0.032 | same |
-| early sign-off on the global placement | lock, sdc, constrained, exceptions pass | pass | e8bc56b, `signoff run --early`; again in `make test` at db67ee2 |
-| detailed route | no markers, no antenna violations | 0 router markers, 0 antenna violations; fill cells only | flow 2d08560, `runs/2026-12-20-scan-tree-route.rst` |
-| setup, routed and extracted, every mode and corner | 0 ns | **-0.153 ns** at slow, func (8 endpoints; the five listed are on `u_attitude/registers[*][11]`); shift and the other corners met | 7f2bc3c, `build/signoff/full` (`signoff run`), `runs/2026-12-20-eco-gds-signoff.rst` |
-| hold, routed and extracted, every mode and corner | 0 ns | met everywhere (worst +0.024 ns after the second round, as timed by sign-off) | same |
-| setup before the ECO, same timing | | -2.050 ns, 643 endpoints (detoured routes) | same record |
-| slew / capacitance (Liberty limits) | none over | **67 / 11 pins** over at slow (worst 4.85 ns, 2.5 allowed); SRAM outputs and the AT clock pin at typical and fast | 7f2bc3c, `build/signoff/full` |
-| clock skew at port registers | 0.5 ns | **0.552 ns** (two `scan_in` chain-head registers clocked early) | same |
-| port budgets against the pad edge | as specified | **fail**: the SDC counts them from the mean clock arrival (about 3.16 ns after the pad) | same |
-| signal layers | Metal1 to Metal5 | 0 of 96,619 routed nets above Metal5 (`make check-layers`); the sign-off check counts the 36 bond-pad ports on TopMetal2 | 7f2bc3c, `make own-checks` |
-| scan shift through every chain, final netlist | all chains | 4 of 4 (2,349 / 2,348 / 2,347 / 2,348 shift cycles) | 7f2bc3c, `make own-checks` |
+| detailed route | no markers, no antenna violations | 0 router markers, 0 antenna violations after each ECO stage | same |
+| setup, routed and extracted, every mode and corner | 0 ns | +0.104 ns (func, slow) | 967bbbe, `build/signoff/full` of the rebuild at 967bbbe |
+| hold, routed and extracted, every mode and corner | 0 ns | +0.029 ns (shift, fast) | same |
+| recovery, removal, output budgets at the pin edge | 0 ns | met everywhere | same |
+| slew / capacitance / fanout (Liberty limits) | none over | none over | same |
+| clock skew at port registers | 0.5 ns (`clk`, func) | 0.440 ns | same |
+| clock-pin slew at typical | 150 ps | 74 ps | same |
+| signal layers | Metal1 to Metal5 | 0 of 96,702 routed nets above Metal5 (`make check-layers`); the sign-off check counts the 36 bond-pad ports on TopMetal2 | 967bbbe, `make own-checks`; `build/signoff/full` of the rebuild at 967bbbe |
+| scan shift through every chain, final netlist | all chains | 4 of 4 (2,349 / 2,348 / 2,347 / 2,348 shift cycles) | 967bbbe, `make own-checks` on the rebuild |
 | four-state reset simulation | no X at control outputs | 52 of 52 checks | same |
-| clock insertion and skew, `clk` func slow | recorded; banks at least 0.8 ns early | insertion 2.38 to 3.54 ns, skew 1.16 ns; banks 0.94 to 1.33 ns early | same (`make clock-report`, nominal extraction) |
+| clock insertion and skew, `clk` func slow | recorded; banks at least 0.8 ns early | insertion 2.40 to 3.54 ns, skew 1.14 ns; banks 1.04 to 1.32 ns early | same (`make clock-report`, nominal extraction) |
 | utilization, routed | recorded | 57.0% (58.7% with decaps) | same |
-| equivalence, RTL match, gate simulation | pass | pass (equiv, rtl, gatesim on the final netlist) | 7f2bc3c, `build/signoff/full` |
+| equivalence, RTL match, gate simulation | pass | pass | 967bbbe, `build/signoff/full` of the rebuild at 967bbbe |
 | crossings, structure, placement, grid, antenna, macros | pass | pass | same |
-| power at the workload / IR drop | recorded / 3% per rail | 35.2 mW / 0.35% (4.2 mV, VDD fed at its pads) | same |
-| DRC, LVS, density | clean | LVS 26 of 26 pass; DRC not finished when this was written: density, front end, wells and four further parts clean, back end **238 off-grid Metal1 markers** (grid rails beside the keep-out) | same |
+| power at the workload / IR drop | recorded / 3% per rail | 35.2 mW / 0.43% on VDD (5.2 mV), 0.35% on VSS | same |
+| DRC, LVS, density | clean | clean: 591 KLayout rules and density, LVS 26 of 26 (the kit's extra decks left out, as at a release) | same |
 
 The cell count is well above the plan's estimate even with one engine: the attitude engine holds 27,958 logic
 cells (planned 6,500), the loop engine 18,386 (4,500) and the correlator engine 16,218 (7,000). No function was
@@ -66,31 +66,24 @@ cut or added to move the count.
 
 ## Open items
 
-- Port budgets: the SDC counts them from the mean clock arrival in the core, while sign-off holds pad ports to
-  the pin edge. Counted at the pin edge, the routed design misses hold from `scan_in` by 1.49 ns, output setup
-  to `scan_out` and `irq` by 0.73 ns and `rst_n` removal in shift by 1.70 ns, so the SDC, the budgets that the
-  specification leaves to the design (scan and `irq`) and the repair must change together.
-- Setup -0.153 ns on one attitude register-file bit; slew and capacitance misses on detoured nets and on two
-  CS2 bank outputs; port-register skew 0.552 ns against 0.5. The ECO now also takes the `scan_in` chain heads,
-  which the run in the table predates.
-- The three ECO rounds of the signed-off database ran with earlier versions of `flow/eco.tcl`, so `make eco`
-  from the routed database will not give it bit for bit (the run record lists the differences). `make signoff`
-  from an empty flow folder has not been run in one piece.
-- The full sign-off run is to be made again to its end: DRC, faults, goals and record did not finish, and
-  `runs/signoff.csv` (written by `--record`) does not exist yet.
+- Mutants: 25 of 30 caught on all modules against 26 needed. The five survivors (listed with their reasons in
+  `signoff/pending` and the testbench plan) change no pin in any of the ten runs; three rounds of tests have not
+  caught them. In control logic the score passes, but three mutants survive there too (the engine reader's busy
+  term inverted, the sample port's epoch announcement inverted and the attitude engine's completion wait stuck
+  at 0).
 - The sign-off routing check counts the 36 bond-pad ports on TopMetal2 as signals above Metal5 (a `tool:` row
-  in `signoff/pending`); `make check-layers` stands in.
-- Mutant score 80% against 85% on all modules (survivors and causes in `signoff/pending`). In control logic the
-  score passes, but four mutants survive there too: the sample hold reset stuck at 1, the engine reader's busy
-  term inverted, the sample port's epoch announcement inverted and the attitude engine's completion wait
-  stuck at 0. They need sharper tests.
-- Metal1 rails of the power grid end off the 5 nm grid at x = 2,165.444 um, beside the keep-out.
+  in `signoff/pending`, tried again on signoff 1.6d with the same result); `make check-layers` stands in.
+- Coverage leaves the attitude engine's refused-request path (a second request held while the crossbar refuses
+  the first) to its unit testbench, since nothing else uses the AT and CM banks while the engine runs in the
+  chip bench. A cut inside the part of a pass that writes the aiding words is not tested.
+- The detailed router detours long nets around the Metal5 straps, so the routed design needs three ECO rounds
+  before setup meets (-1.80 ns on 833 endpoints before them). Setup closes with 0.104 ns to spare.
 - The sample port stays out of a west-strip placement region, which made global placement diverge.
 
 ## RTL freeze
 
 The RTL is frozen at commit 418af8f (`rtl/`, with `NUM_ENGINES` = 1). Every flow, ECO and sign-off figure above
-comes from that RTL. From here on an RTL change needs a reason from a report, a review finding or a failing
+comes from that RTL; the testbench has gained checks since. From here on an RTL change needs a reason from a report, a review finding or a failing
 test, and the reason goes in its commit message.
 
 The 52% start utilization gave the outline below, which is now to be held as a target:
@@ -99,7 +92,7 @@ The 52% start utilization gave the outline below, which is now to be held as a t
 |---|---|---|
 | core side (`CORE_SIDE`) | 2,245 um; as built 2,244.48 x 2,241.54 um | `flow/config.mk`, floorplan note |
 | die side | 2,985 um | `flow/config.mk` |
-| `core_area_um2` | 5.0311e6 | sign-off placement check on the routed run (see below) |
+| `core_area_um2` | 5.0311e6 | `runs/signoff.csv`, full sign-off run of the rebuild at 967bbbe |
 | `die_area_um2` | 8.9102e6 | same |
 
 ## Building and testing
@@ -118,8 +111,9 @@ database (`make finish`), adds the seal ring and fill to the GDS (`make gds`), r
 (`make own-checks`: scan shift simulation through every chain, the four-state reset simulation, the clock and
 utilization report and the signal-layer check, each with its failing case) and then
 `signoff run signoff/durazno_chip.toml` in both modes at the three corners. It takes several hours on eight
-threads. The design is flat, so the sign-off command's timing is the flat timing of the chip. `make clean`
-removes the flow's build folder.
+threads: from an empty flow folder to the ECO-repaired database took about two and a half hours, the GDS with seal ring
+and fill ten minutes and the sign-off run about an hour. The design is flat, so the sign-off command's timing
+is the flat timing of the chip. `make clean` removes the flow's build folder.
 
 Tools that the project needs, as installed on the build machine:
 
