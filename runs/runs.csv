@@ -22,3 +22,4 @@ date,run,rtl,core_side_um,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,d
 2026-12-21,rebuild-eco-round-3,418af8f,2245,ECO and incremental route (sign-off scaling),0.104,0.0,0.062,not reported,0 (router),not reported,not reported,2026-12-21-pin-edge-rebuild.rst
 2026-12-21,rebuild-signoff-27756c7,418af8f,2245,full sign-off run on the round-3 GDS,0.104,0.0,0.029,not reported,0 (KLayout deck),1.476,57.0,2026-12-21-pin-edge-rebuild.rst
 2026-12-21,rebuild-eco-pads,418af8f,2245,pad stage and incremental route (sign-off scaling),0.104,0.0,0.062,not reported,0 (router),not reported,not reported,2026-12-21-pin-edge-rebuild.rst
+2026-12-21,rebuild-signoff-967bbbe,418af8f,2245,full sign-off run on the final GDS (pad stage),0.104,0.0,0.029,not reported,0 (KLayout deck),1.476,57.0,2026-12-21-pin-edge-rebuild.rst

@@ -11,10 +11,11 @@ reads and writes everything over SPI. The chip is one flat core of standard cell
 
 The design is **not signed off**. It is rebuilt from an empty flow folder with the committed scripts, routed,
 repaired by a scripted ECO on the routed database and streamed to a GDS with pad ring, bond pads, seal ring and
-density fill. The full sign-off run on that GDS passes every check in both modes at every corner except two,
-which stand in `signoff/pending`: the mutant score on all modules (83% against 85%) and the signal-layer
-count, which the sign-off command takes over the 36 bond-pad ports on TopMetal2 (a `tool:` row, with
-`make check-layers` standing in).
+density fill. The full sign-off run on that GDS (967bbbe) ended SIGNOFF FAIL: slack, clocks, electrical and DRC
+failed only on rows in `signoff/pending` that the rebuild had made stale, and run again with those rows
+removed (1f893b1) they pass. Two items stay open in `signoff/pending`: the mutant score on all modules (83%
+against 85%) and the signal-layer count, which the sign-off command takes over the 36 bond-pad ports on
+TopMetal2 (a `tool:` row, with `make check-layers` standing in).
 
 ## Documents
 
@@ -44,7 +45,7 @@ count, which the sign-off command takes over the 36 bond-pad ports on TopMetal2 
 | hold after the tree, every SRAM input, slow and fast (DR-11) | 0 | all 587 met (worst +0.031 ns fast); banks 0.99 to 1.18 ns ahead of their registers | same (`make bank-hold`) |
 | global route overflow (DR-10) | 0 | 0 on every layer | same |
 | detailed route | no markers, no antenna violations | 0 router markers, 0 antenna violations after each ECO stage | same |
-| setup, routed and extracted, every mode and corner | 0 ns | +0.104 ns (func, slow) | 967bbbe, `build/signoff/full` of the rebuild at 967bbbe |
+| setup, routed and extracted, every mode and corner | 0 ns | +0.104 ns (func, slow) | 967bbbe, `build/signoff/full` of the rebuild at 967bbbe; slack, clocks and electrical again with the stale rows removed, 1f893b1, `build/signoff/pending_check` |
 | hold, routed and extracted, every mode and corner | 0 ns | +0.029 ns (shift, fast) | same |
 | recovery, removal, output budgets at the pin edge | 0 ns | met everywhere | same |
 | slew / capacitance / fanout (Liberty limits) | none over | none over | same |
@@ -58,7 +59,7 @@ count, which the sign-off command takes over the 36 bond-pad ports on TopMetal2 
 | equivalence, RTL match, gate simulation | pass | pass | 967bbbe, `build/signoff/full` of the rebuild at 967bbbe |
 | crossings, structure, placement, grid, antenna, macros | pass | pass | same |
 | power at the workload / IR drop | recorded / 3% per rail | 35.2 mW / 0.43% on VDD (5.2 mV), 0.35% on VSS | same |
-| DRC, LVS, density | clean | clean: 591 KLayout rules and density, LVS 26 of 26 (the kit's extra decks left out, as at a release) | same |
+| DRC, LVS, density | clean | clean: 591 KLayout rules and density, LVS 26 of 26 (the kit's extra decks left out, as at a release) | same; DRC again with the stale row removed, 1f893b1, `build/signoff/pending_check` |
 
 The cell count is well above the plan's estimate even with one engine: the attitude engine holds 27,958 logic
 cells (planned 6,500), the loop engine 18,386 (4,500) and the correlator engine 16,218 (7,000). No function was
@@ -79,6 +80,10 @@ cut or added to move the count.
 - The detailed router detours long nets around the Metal5 straps, so the routed design needs three ECO rounds
   before setup meets (-1.80 ns on 833 endpoints before them). Setup closes with 0.104 ns to spare.
 - The sample port stays out of a west-strip placement region, which made global placement diverge.
+- `make signoff` has not run as one command. The rebuild ran its steps one at a time: `make finish` (three
+  ECO rounds), then the pad stage on the round-3 database, the final report and `make gds` in a second
+  checkout, then `make own-checks` and the sign-off run. The ECO rounds ran with the scripts of 27756c7; the
+  shared procedures moved later, and only the pad stage was run again with them (identical database).
 
 ## RTL freeze
 
