@@ -1,6 +1,5 @@
 # The SDC is read again once the tree is built, so that every path is timed with the propagated clock and the
 # port paths with the tree's insertion delay from the clock pad.
-set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -7,8 +7,9 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_common.tcl]
 rename_clashing_nets
 
-set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+# The helpers measure the mean clock arrival only once the tree is declared built.
+set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl

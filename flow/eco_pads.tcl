@@ -5,7 +5,6 @@ read_db $::env(ROUTED_DB)
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] eco_common.tcl]
-set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -7,7 +7,6 @@ rename_clashing_nets
 
 # The flow times functional mode only. In shift, every clock mux passes clk, so the synchronizer inputs behind
 # the smp_clk and spi_sck branches become clk paths with a hold check.
-set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 write_corner_spefs $::env(ECO_DIR)/before

@@ -83,7 +83,9 @@ cut or added to move the count.
 - `make signoff` has not run as one command. The rebuild ran its steps one at a time: `make finish` (three
   ECO rounds), then the pad stage on the round-3 database, the final report and `make gds` in a second
   checkout, then `make own-checks` and the sign-off run. The ECO rounds ran with the scripts of 27756c7; the
-  shared procedures moved later, and only the pad stage was run again with them (identical database).
+  shared procedures moved later, and only the pad stage was run again with them (identical database). A last
+  change dropped a setting that only the sign-off helpers read from the scripts that do not load them; no
+  stage was run again after it.
 
 ## RTL freeze
 
