@@ -101,7 +101,7 @@ Bank inputs after the tree (``make bank-hold``, DR-11), all 587 inputs met at bo
     BANK u_core/u_bank_cm/u_sram                       slow hold wns   0.207 ns,   0 of  75 input pins failing
     BANK u_core/u_bank_cm/u_sram                       fast hold wns   0.034 ns,   0 of  75 input pins failing
 
-The banks stand 0.99 to 1.18 ns ahead of their registers at the slow corner (1.70 to 1.93 ns against 2.88 to
+The banks stand 0.98 to 1.18 ns ahead of their registers at the slow corner (1.70 to 1.93 ns against 2.88 to
 2.91 ns).
 
 The ECO rounds

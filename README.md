@@ -42,7 +42,7 @@ TopMetal2 (a `tool:` row, with `make check-layers` standing in).
 | core utilization at floorplan | 52% | 52.0% with scan, core 2,245 um, die 2,985 um | RTL 418af8f, flow 6f28243, `runs/2026-12-20-scan-tree-route.rst` |
 | scan chains | 4, equal within 1% | 2,349 / 2,348 / 2,348 / 2,348 flops, 2 lockup latches | 967bbbe, `make own-checks` on the rebuild |
 | setup after the tree and after global route (flow repair) | 0 | +0.008 ns / +0.020 ns | 27756c7, `runs/2026-12-21-pin-edge-rebuild.rst` |
-| hold after the tree, every SRAM input, slow and fast (DR-11) | 0 | all 587 met (worst +0.031 ns fast); banks 0.99 to 1.18 ns ahead of their registers | same (`make bank-hold`) |
+| hold after the tree, every SRAM input, slow and fast (DR-11) | 0 | all 587 met (worst +0.031 ns fast); banks 0.98 to 1.18 ns ahead of their registers | same (`make bank-hold`) |
 | global route overflow (DR-10) | 0 | 0 on every layer | same |
 | detailed route | no markers, no antenna violations | 0 router markers, 0 antenna violations after each ECO stage | same |
 | setup, routed and extracted, every mode and corner | 0 ns | +0.104 ns (func, slow) | 967bbbe, `build/signoff/full` of the rebuild at 967bbbe; slack, clocks and electrical again with the stale rows removed, 1f893b1, `build/signoff/pending_check` |
