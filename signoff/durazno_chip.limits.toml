@@ -90,3 +90,9 @@ max = 5
 [[goal]]
 figure = "bench_aiding_epochs"
 max = 2
+
+# Outline fixed at RTL freeze: a 2,985 um square die around the 2,245 um core that 52% start utilization gave.
+[[goal]]
+figure = "die_area_um2"
+min = 8910000
+max = 8910500
