@@ -47,12 +47,13 @@ gds:
 
 # ECO
 # Timing and electrical repair on the routed database, then an incremental route of the nets it touched. Each
-# round extracts afresh, since the nets that a round changes are repaired against estimates only. A last stage
-# buffers the input pads whose core nets break a limit.
+# round extracts afresh, since the nets that a round changes are repaired against estimates only. The rounds stop
+# once a round has routed with no setup, hold or core electrical miss and shift hold needs nothing more.
 ROUTED_DB ?= $(RESULTS)/5_route.odb
 ECO_DB ?= $(RESULTS)/6_1_fill.odb
 ECO_DIR ?= $(FLOW_WORK)/eco
 ECO_ROUNDS ?= 3
+ECO_CLEAN = ^ECO routed setup wns [-0-9.]* ns tns [-0-9.]* ns, 0 endpoints, hold wns [-0-9.]* ns, 0 endpoints
 
 eco:
 	rm -rf $(ECO_DIR)
@@ -63,19 +64,20 @@ eco:
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_hold.tcl RUN_LOG_NAME_STEM=6_1_eco_shift_$$round \
 	    ROUTED_DB=$$input ECO_DIR=$$dir > /dev/null || exit 1; \
 	  grep "^ECO shift hold endpoints" $(LOGS)/6_1_eco_shift_$$round.log || exit 1; \
+	  if [ $$round -gt 1 ] && grep -q "$(ECO_CLEAN)" $(LOGS)/6_1_eco_$$((round - 1)).log \
+	    && grep -q "^ECO routed core pins over slew or capacitance: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
+	    && grep -q "^ECO shift hold endpoints below the margin: 0$$" $(LOGS)/6_1_eco_shift_$$round.log; then \
+	    echo "ECO round $$((round - 1)) left nothing to repair"; \
+	    break; \
+	  fi; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_$$round \
 	    ROUTED_DB=$$input ECO_DB=$$dir/eco.odb ECO_DIR=$$dir > /dev/null || exit 1; \
 	  grep "^ECO" $(LOGS)/6_1_eco_$$round.log | grep -v "^ECO \(renamed\|clock pin\|port register\)"; \
 	  test -f $$dir/eco.odb || exit 1; \
 	  input=$$dir/eco.odb; \
 	done; \
-	mkdir -p $(ECO_DIR)/pads; \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_pads.tcl RUN_LOG_NAME_STEM=6_1_eco_pads \
-	  ROUTED_DB=$$input ECO_INPUT_SPEFS=$$(dirname $$input)/after ECO_DB=$(ECO_DIR)/pads/eco.odb \
-	  ECO_DIR=$(ECO_DIR)/pads > /dev/null || exit 1; \
-	grep "^ECO" $(LOGS)/6_1_eco_pads.log; \
-	cp $(ECO_DIR)/pads/eco.odb $(ECO_DB); \
-	cp $(ECO_DIR)/pads/eco.sdc $(ECO_DB:.odb=.sdc)
+	cp $$input $(ECO_DB); \
+	cp $${input%.odb}.sdc $(ECO_DB:.odb=.sdc)
 
 # CHECKS
 # Each check is judged by the summary line of its log, so a script that stops early fails too.

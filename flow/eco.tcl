@@ -12,7 +12,7 @@ read_sdc $::env(FLOW_SDC)
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] route_layers.tcl]
 
@@ -74,6 +74,8 @@ repair_design
 # repair_design judges each net by its placement estimate, so it leaves the nets whose routes detour. The driver of
 # every net that still breaks a slew or capacitance limit on the extracted wires takes the next drive strength. A
 # driver without one, a bank output among them, gets a buffer beside its pin instead. The net is routed again.
+# An input pad drives its core net from the ring, so its buffer goes to the nearest point of the core, 5 um inside
+# the edge. The pad pins toward the board carry the board load and are judged against the pad's tables instead.
 set violators $::env(ECO_DIR)/electrical.rpt
 report_check_types -max_slew -max_capacitance -violators > $violators
 set drivers [dict create]
@@ -100,13 +102,28 @@ foreach line [split [read $report] "\n"] {
 close $report
 
 set drive_buffer [lindex [get_lib_cells */$::env(ECO_DRIVE_BUFFER)] 0]
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu 5.0]
 set upsized 0
 set buffered 0
+set pads_buffered 0
 dict for {name driver} $drivers {
   lassign $driver iterm sta_net
   set inst [$iterm getInst]
   set master [$inst getMaster]
-  if {[$master isPad]} continue
+  if {[$master isPad]} {
+    if {[llength [[$iterm getNet] getBTerms]] > 0} continue
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set buffer_name [unused_name eco_pad_buffer]
+    insert_buffer -buffer_cell $drive_buffer -net $sta_net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net
+    puts "ECO pad output [$inst getName]/[[$iterm getMTerm] getName] buffered at the core edge"
+    incr pads_buffered
+    continue
+  }
   set candidate NULL
   if {![$master isBlock] && [regexp {^(.*)_(\d+)$} [$master getName] -> family strength]} {
     foreach stronger {2 4 8 16} {
@@ -123,7 +140,8 @@ dict for {name driver} $drivers {
   buffer_beside $drive_buffer eco_drive_buffer $iterm -net $sta_net
   incr buffered
 }
-puts "ECO nets over slew or capacitance: [dict size $drivers], drivers upsized $upsized, buffered $buffered"
+puts "ECO nets over slew or capacitance: [dict size $drivers], drivers upsized $upsized, buffered $buffered,\
+  pad outputs buffered $pads_buffered"
 
 # PORT REGISTERS
 # Sign-off allows the registers on port paths 0.5 ns about their mean clock arrival. A register clocked earlier
@@ -229,5 +247,6 @@ write_eco_database
 
 # RESULT
 report_state routed
+report_core_electrical routed
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

@@ -10,11 +10,14 @@ proc rename_clashing_nets {} {
   }
 }
 
+source [file join [file dirname [info script]] via_resistance.tcl]
+
 # Sign-off extracts with the flow's rules and scales the capacitance by 1.12 at the slow corner and 0.88 at the
 # fast one. The repair sees the same figures, from one extraction written three times.
 proc write_corner_spefs {spef_dir} {
   file mkdir $spef_dir
   set nominal $spef_dir/nominal.spef
+  restore_via_resistance
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $nominal
   foreach {corner factor} {slow 1.12 fast 0.88} {
@@ -44,6 +47,25 @@ proc report_state {label} {
     [sta::endpoint_violation_count min]]
   puts [format "ECO %s slew %d, capacitance %d" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Pins over a slew or capacitance limit, leaving out the nets to the bond pads, which carry the board load
+proc report_core_electrical {label} {
+  set violators $::env(ECO_DIR)/electrical_$label.rpt
+  report_check_types -max_slew -max_capacitance -violators > $violators
+  set report [open $violators]
+  set lines [split [read $report] "\n"]
+  close $report
+  set count 0
+  foreach line $lines {
+    if {![string match "*VIOLATED*" $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[llength $pin] == 0} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} continue
+    incr count
+  }
+  puts "ECO $label core pins over slew or capacitance: $count"
 }
 
 # Only the plain fill cells go, since remove_fillers would take the decaps too. They must be gone before the
