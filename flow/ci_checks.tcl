@@ -13,7 +13,7 @@ proc verdict {name ok detail} {
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(PLACED_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # NAMES IN THE SDC
 # Every object query of the SDC must find something. The queries are wrapped while the file is read.

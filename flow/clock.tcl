@@ -4,6 +4,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# GATED BRANCHES
+source [file join [file dirname $::env(POST_CTS_TCL)] gate_clock.tcl]
+
 # BANK CLOCKS
 source [file join [file dirname $::env(POST_CTS_TCL)] sram_clock.tcl]
 

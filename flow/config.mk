@@ -80,19 +80,29 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
 export PLACE_DENSITY ?= 0.60
 
+# Every stage estimates wires with the layer figures of the routed and extracted chip.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+# Long nets on size-1 drivers passed the Liberty slew limit of 2.5 ns on their estimate and routed at 2.5 to
+# 4.6 ns, so repair aims at 1 ns.
+export SLEW_MARGIN = 60
+export CAP_MARGIN = 20
+
 # The metrics report of every stage takes about three minutes at this size. The flow's own reports replace it.
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/spare_cells.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
+# Routed and extracted setup lands within -0.14 to +0.08 ns of the global-route estimate.
+export SETUP_SLACK_MARGIN = 0.15
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/connect.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
 # ECO
 # The repair on the routed database reads capacitance scaled as at sign-off. Nets it changes are estimated, so

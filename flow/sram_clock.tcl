@@ -7,11 +7,6 @@ set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] clock_latency.tcl]
 
-proc is_clock_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
-}
-
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
   set name [$inst getName]
@@ -31,28 +26,8 @@ foreach inst [$block getInsts] {
   set register_arrival [expr {$sum / $count}]
   set target [expr {$register_arrival - $sram_advance}]
 
-  # Stages of the branch above the bank, nearest first
-  set net [$clock_iterm getNet]
-  set best_net $net
-  set best_error [expr {abs([clock_latency [get_pins $name/A_CLK] slow] - $target)}]
   set before [clock_latency [get_pins $name/A_CLK] slow]
-  while {1} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
-    set driver_inst [$driver getInst]
-    set input [lindex [lmap iterm [$driver_inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    set net [$input getNet]
-    set arrival [clock_latency [get_pins [$driver_inst getName]/[[$input getMTerm] getName]] slow]
-    if {abs($arrival - $target) < $best_error} {
-      set best_net $net
-      set best_error [expr {abs($arrival - $target)}]
-    }
-  }
+  set best_net [nearest_branch_stage [get_pins $name/A_CLK] $target]
 
   if {$best_net ne [$clock_iterm getNet]} {
     $clock_iterm disconnect

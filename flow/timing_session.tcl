@@ -5,7 +5,7 @@ read_sdc $::env(FLOW_SDC)
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
   set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
   read_spef $::env(SPEF_FILE)
 } elseif {[grt::have_routes]} {
