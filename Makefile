@@ -12,8 +12,9 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/durazno_chip/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish eco own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing clock-report clock-report-negative cell-count pad-list placed-image clean \
-        test test-generated test-model test-unit test-signoff signoff-early reset-xsim reset-xsim-negative
+.PHONY: synth floorplan place cts route finish eco own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing clock-report clock-report-negative cell-count pad-list placed-image bank-slack clean \
+        test test-generated test-model test-unit test-signoff signoff-early reset-xsim reset-xsim-negative \
+        views views-readback views-negative board-timing
 
 # FLOW
 synth floorplan place cts route:
@@ -191,7 +192,37 @@ cell-count:
 	  SYNTH_DB=$(RESULTS)/1_synth.odb > /dev/null
 	grep "^CELLS\|^UNIT" $(LOGS)/count_cells.log
 
+# BANK SLACK
+# Setup and hold at every bank's pins, on its read data and on its request and return routes, from the routed
+# database. The flow's extraction is scaled as sign-off scales it (capacitance 1.12 slow, 0.88 fast), and each
+# corner gets a session of its own on one thread. The scaled copies keep the extraction's time stamp, which the
+# session compares with the database.
+BANK_SLACK_DB ?= $(RESULTS)/6_final.odb
+BANK_SLACK_SPEF = $(basename $(BANK_SLACK_DB)).spef
+BANK_SLACK_WORK = $(CURDIR)/build/bank_slack
+BANK_SLACK_LOGS = $(BANK_SLACK_WORK)/logs/ihp-sg13g2/durazno_chip/base
+
+bank-slack:
+	mkdir -p $(BANK_SLACK_WORK)
+	for corner in slow:1.12 fast:0.88; do \
+	  sed "s/^\*C_UNIT .*/*C_UNIT $${corner#*:} PF/" $(BANK_SLACK_SPEF) > $(BANK_SLACK_WORK)/$${corner%:*}.spef; \
+	  touch -r $(BANK_SLACK_SPEF) $(BANK_SLACK_WORK)/$${corner%:*}.spef; \
+	done
+	for corner in slow fast; do \
+	  rm -f $(BANK_SLACK_LOGS)/bank_slack_$$corner.log; \
+	  $(ORFS) run WORK_HOME=$(BANK_SLACK_WORK) NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/bank_slack.tcl \
+	    RUN_LOG_NAME_STEM=bank_slack_$$corner BANK_CORNER=$$corner ROUTED_DB=$(BANK_SLACK_DB) \
+	    SPEF_FILE=$(BANK_SLACK_WORK)/$$corner.spef > /dev/null 2>&1 & \
+	done; \
+	wait
+	python3 flow/bank_slack_table.py $(BANK_SLACK_LOGS)/bank_slack_slow.log $(BANK_SLACK_LOGS)/bank_slack_fast.log \
+	  > $(BANK_SLACK_WORK)/bank_slack.rst
+	cat $(BANK_SLACK_WORK)/bank_slack.rst
+
 # DOCUMENTS
+# The package drawing takes the bond pads of the final database.
+pad-list: PLACED_DB = $(RESULTS)/6_final.odb
+
 pad-list:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_pad_list.tcl RUN_LOG_NAME_STEM=pad_list \
 	  PLACED_DB=$(PLACED_DB) PAD_LIST=$(CURDIR)/doc/pads.rst > /dev/null
@@ -201,6 +232,32 @@ IMAGE ?= $(CURDIR)/runs/placed.png
 placed-image:
 	QT_QPA_PLATFORM=offscreen PLACED_DB=$(PLACED_DB) IMAGE=$(IMAGE) \
 	  $(OPENROAD) -no_init -exit flow/placed_image.tcl
+
+# The board timing sheet and the integration notes take their figures from one sign-off run: its report, a timing
+# session on its database and parasitics for each mode and corner, and a read of its database for the keep-out.
+# SIGNOFF_COMMIT names the commit that the run was made at.
+SIGNOFF_RUN ?= $(CURDIR)/build/signoff/full
+SIGNOFF_COMMIT ?=
+BOARD_WORK = $(CURDIR)/build/board_timing
+BOARD_SESSIONS = func_slow func_fast shift_slow shift_fast
+
+board-timing:
+	test -n "$(SIGNOFF_COMMIT)"
+	rm -rf $(BOARD_WORK)
+	mkdir -p $(BOARD_WORK)
+	for session in $(BOARD_SESSIONS); do \
+	  $(ORFS) run WORK_HOME=$(BOARD_WORK) NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/board_timing.tcl \
+	    RUN_LOG_NAME_STEM=board_timing_$$session BOARD_SESSION=$$session SIGNOFF_RUN=$(SIGNOFF_RUN) \
+	    BOARD_TIMING_OUT=$(BOARD_WORK)/$$session.tsv > /dev/null || exit 1; \
+	done
+	$(ORFS) run WORK_HOME=$(BOARD_WORK) NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/keepout_report.tcl \
+	  RUN_LOG_NAME_STEM=keepout FINAL_DB=$(SIGNOFF_RUN)/layout/final.odb KEEPOUT_OUT=$(BOARD_WORK)/keepout.tsv > /dev/null
+	python3 flow/board_notes.py board-timing $(SIGNOFF_RUN) $(BOARD_WORK) --commit $(SIGNOFF_COMMIT) \
+	  > $(BOARD_WORK)/board_timing.rst
+	python3 flow/board_notes.py integration $(SIGNOFF_RUN) $(BOARD_WORK)/keepout.tsv --commit $(SIGNOFF_COMMIT) \
+	  > $(BOARD_WORK)/integration.rst
+	cp $(BOARD_WORK)/board_timing.rst doc/board_timing.rst
+	cp $(BOARD_WORK)/integration.rst doc/integration.rst
 
 # Signal wires stay on Metal1 to Metal5. The chip's ports are its bond pads on TopMetal2, so only routed wires count.
 FINAL_DEF ?= $(RESULTS)/6_final.def
@@ -217,19 +274,84 @@ check-layers-negative:
 	cat build/check_layers/raised.log
 	grep -q "^FAIL .* routed on TopMetal1" build/check_layers/raised.log
 
+# VIEWS
+# Hand-off views of the final database: the GDS that sign-off judged, the abstract, a timing model of each corner in
+# func, both netlists, the SPEF of each corner as sign-off extracts it, and the constraints of both modes. Each
+# timing model is written in a session that loads its own corner alone.
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_NEGATIVE = $(CURDIR)/build/views_negative
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_ORFS = $(ORFS) run WORK_HOME=$(VIEWS_DIR)/work VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DIR)/work/durazno_chip.odb
+VIEWS_LOGS = $(VIEWS_DIR)/work/logs/ihp-sg13g2/durazno_chip/base
+VIEWS_DIE_SIDE = 2985
+PYTHON_EXE ?= python3
+
+views:
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/work
+	cp $(GDS_WORK)/durazno_chip.gds $(VIEWS_DIR)/durazno_chip.gds
+	cp flow/durazno_chip_func.sdc flow/durazno_chip_shift.sdc $(VIEWS_DIR)/
+	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=write_views \
+	  FINAL_DB=$(RESULTS)/6_final.odb VIEWS_WORK=$(VIEWS_DIR)/work > /dev/null
+	grep "^VIEWS" $(VIEWS_LOGS)/write_views.log
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/write_timing_view.tcl RUN_LOG_NAME_STEM=timing_view_$$corner \
+	    VIEW_CORNER=$$corner > /dev/null || exit 1; \
+	  grep "^VIEWS" $(VIEWS_LOGS)/timing_view_$$corner.log; \
+	done
+	$(MAKE) --no-print-directory views-readback
+
+# Every view is read back by the tool that uses it. The verdict is the summary line of each log.
+views-readback:
+	mkdir -p $(VIEWS_DIR)/work
+	rm -f $(VIEWS_LOGS)/read_views.log $(VIEWS_DIR)/work/read_gds_view.log
+	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/read_views.tcl RUN_LOG_NAME_STEM=read_views > /dev/null 2>&1 || true
+	$(PYTHON_EXE) flow/read_gds_view.py $(VIEWS_DIR)/durazno_chip.gds durazno_chip $(VIEWS_DIE_SIDE) \
+	  > $(VIEWS_DIR)/work/read_gds_view.log 2>&1 || true
+	cat $(VIEWS_LOGS)/read_views.log $(VIEWS_DIR)/work/read_gds_view.log | grep "^PASS\|^FAIL\|^views"
+	echo "views: $$(cat $(VIEWS_LOGS)/read_views.log $(VIEWS_DIR)/work/read_gds_view.log | grep -c "^PASS") passed," \
+	  "$$(cat $(VIEWS_LOGS)/read_views.log $(VIEWS_DIR)/work/read_gds_view.log | grep -c "^FAIL") failed"
+	grep -q "^views readback: all passed" $(VIEWS_LOGS)/read_views.log
+	grep -q "^views gds: all passed" $(VIEWS_DIR)/work/read_gds_view.log
+
+# The read-back must reject a copy of the views whose abstract has lost the pin scan_in[2], whose typical timing
+# model holds the slow one under the typical name and whose fast model is cut short. It must still pass the slow
+# model. This target passes only when it reports exactly that.
+views-negative:
+	rm -rf $(VIEWS_NEGATIVE)
+	mkdir -p $(VIEWS_NEGATIVE)
+	ln -s $(VIEWS_DIR)/durazno_chip* $(VIEWS_NEGATIVE)/
+	rm $(VIEWS_NEGATIVE)/durazno_chip.lef $(VIEWS_NEGATIVE)/durazno_chip_*.lib
+	cp $(VIEWS_DIR)/durazno_chip_slow_1p08V_125C.lib $(VIEWS_NEGATIVE)/
+	sed s/durazno_chip_slow_1p08V_125C/durazno_chip_typ_1p20V_25C/ $(VIEWS_DIR)/durazno_chip_slow_1p08V_125C.lib \
+	  > $(VIEWS_NEGATIVE)/durazno_chip_typ_1p20V_25C.lib
+	awk '/^  PIN scan_in\[2\]$$/ {skip = 1} !skip {print} /^  END scan_in\[2\]$$/ {skip = 0}' \
+	  $(VIEWS_DIR)/durazno_chip.lef > $(VIEWS_NEGATIVE)/durazno_chip.lef
+	head -c 8000 $(VIEWS_DIR)/durazno_chip_fast_1p32V_m40C.lib > $(VIEWS_NEGATIVE)/durazno_chip_fast_1p32V_m40C.lib
+	! $(MAKE) --no-print-directory views-readback VIEWS_DIR=$(VIEWS_NEGATIVE)
+	grep -q "^FAIL lef_pins" $(VIEWS_NEGATIVE)/work/logs/ihp-sg13g2/durazno_chip/base/read_views.log
+	grep -q "^FAIL netlist_lef_ports" $(VIEWS_NEGATIVE)/work/logs/ihp-sg13g2/durazno_chip/base/read_views.log
+	grep -q "^FAIL liberty_corner_typ_1p20V_25C" $(VIEWS_NEGATIVE)/work/logs/ihp-sg13g2/durazno_chip/base/read_views.log
+	grep -q "^FAIL liberty_corner_order" $(VIEWS_NEGATIVE)/work/logs/ihp-sg13g2/durazno_chip/base/read_views.log
+	grep -q "^FAIL liberty_read_fast_1p32V_m40C" $(VIEWS_NEGATIVE)/work/logs/ihp-sg13g2/durazno_chip/base/read_views.log
+	grep -q "^PASS liberty_read_slow_1p08V_125C" $(VIEWS_NEGATIVE)/work/logs/ihp-sg13g2/durazno_chip/base/read_views.log
+	grep -q "^views gds: all passed" $(VIEWS_NEGATIVE)/work/read_gds_view.log
+
 # SIGN-OFF
-# Every stage from an empty flow folder, the GDS with seal ring and fill, the project's own checks and then the
-# sign-off command in every mode and at every corner. The verdict is the last line of build/signoff/full.log.
+# Every stage from an empty flow folder, the GDS with seal ring and fill, the hand-off views, the project's own
+# checks and then the sign-off command in every mode and at every corner, which renews runs/signoff.csv. The
+# verdict is the last line of build/signoff/full.log.
 own-checks: scan-sim scan-sim-negative reset-xsim reset-xsim-negative clock-report clock-report-negative \
-            check-layers check-layers-negative
+            check-layers check-layers-negative views-negative
 
 signoff:
 	$(MAKE) clean
 	$(MAKE) finish
 	$(MAKE) gds
+	$(MAKE) views
 	$(MAKE) own-checks
 	mkdir -p build/signoff
-	signoff run signoff/durazno_chip.toml --out build/signoff/full -j $(NUM_CORES) > build/signoff/full.log 2>&1; \
+	signoff run signoff/durazno_chip.toml --record --out build/signoff/full -j $(NUM_CORES) > build/signoff/full.log 2>&1; \
 	  status=$$?; grep -v "^ *note:" build/signoff/full.log | tail -n 60; exit $$status
 
 # TESTS

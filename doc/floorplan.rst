@@ -211,6 +211,136 @@ its own branch when it is less than 0.8 ns ahead. It moved none in the current r
 
 ``smp_clk`` (300 flops) and ``spi_sck`` (165 flops) get small trees of their own below their muxes.
 
+Read latency and aiding
+-----------------------
+
+The crossbar keeps, for every requester and bank, the largest latency of a read granted in its first cycle
+(``READ_LATENCY``, in the host registers of "Durazno-BB interface"). The testbench's ``latency`` test clears
+these registers and reads every bank from the host. It then runs one slot on each engine with the attitude
+engine enabled for four 1,024-sample epochs and reads the registers back. The ``workload`` test gives the
+aiding delay. For the first and the last slot of each engine it checks in which epoch the slave NCOs first use
+the rate built from the first epoch's master dumps.
+
+Testbench tests ``latency`` and ``workload`` at commit 391d128, with one correlator engine. Read latency in
+cycles, the largest over the reads granted in their first cycle:
+
+=============== ======= ======= ======= ======= ======= ======= ======= ======= =======
+Requester       EB0     EB1     EB2     EB3     CM      CS1     CS2     CS3     AT
+=============== ======= ======= ======= ======= ======= ======= ======= ======= =======
+sample port     no read no read no read no read no read no read no read no read no read
+loop engine     no read no read no read no read 5       5       5       5       5
+attitude engine no read no read no read no read 5       5       5       5       5
+host port       5       5       5       5       5       5       5       5       5
+engine 0        5       5       5       5       5       5       5       5       no read
+=============== ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+===================== ========================================= ================
+Figure                Measured                                  Bound
+===================== ========================================= ================
+read latency, largest 5 cycles                                  at most 5 cycles
+aiding delay          2 epochs (25,600 cycles at 1,024 samples) at most 2 epochs
+===================== ========================================= ================
+
+Every pair with a read path takes exactly five cycles, as the specification's read latency section asks. A
+pair marked "no read" has no read path: the sample port only writes, and the engines never read AT. The bench
+fails when a pair with a path shows no read or a latency other than five. The aiding delay is measured in
+epochs. Its cycle figure is that count times the workload's epoch of 1,024 samples at 12.5 cycles a sample.
+The RTL of this run is the RTL of the routed database below (418af8f), since only the testbench has changed
+since then.
+
+The table is written from the two test logs::
+
+   tb/run.sh latency workload
+   python3 tb/latency_table.py build/tb/latency.log build/tb/workload.log
+
+Routed slack at the banks
+-------------------------
+
+``make bank-slack`` times every bank on the routed database in functional mode with propagated clocks, in one
+session for each corner. It reads the flow's extraction with the capacitance scaled as sign-off scales it (1.12
+at the slow corner, 0.88 at the fast one). For each bank it reports the worst slack of these path groups:
+
+- Address (``A_ADDR``), data (``A_DIN``) and control (``A_MEN``, ``A_WEN``, ``A_REN``) inputs. ``A_BM`` is
+  tied high and has no timed path.
+- Read data, from the bank clock through ``A_DOUT`` to the bank data register.
+- Request route, into the D pins of the registers that drive the bank's inputs. These are the crossbar's bank
+  request registers, and their paths start at the requesters' port registers and in the arbiter.
+- Return route, from the bank data register to the D pins it feeds, which are the requesters' return
+  registers.
+
+Scan inputs are left out of the two routes, since their paths are chain links. The figures below come from the
+final database of the rebuild (RTL 418af8f, three ECO rounds and the pad stage, described in the run record
+"Port budgets at the pin edge, rail snapping and the rebuild from an empty flow folder"). They will be taken
+again from the sign-off build.
+
+Setup slack in ns, slow / fast corner:
+
+==== ============= ============= ============= ============= ============= =============
+Bank Address       Data          Control       Read data     Request route Return route
+==== ============= ============= ============= ============= ============= =============
+EB0  7.842 / 8.800 8.078 / 8.878 6.299 / 8.276 2.207 / 6.813 1.535 / 6.355 3.752 / 7.450
+EB1  8.302 / 8.950 7.949 / 8.764 6.318 / 8.253 2.184 / 6.801 0.954 / 6.423 3.978 / 7.564
+EB2  7.832 / 8.796 7.980 / 8.831 6.373 / 8.311 2.113 / 6.787 1.370 / 6.407 3.428 / 7.346
+EB3  7.808 / 8.739 7.941 / 8.765 5.878 / 8.122 2.061 / 6.762 0.507 / 6.047 3.642 / 7.466
+CM   8.088 / 8.759 7.722 / 8.582 6.463 / 8.185 4.458 / 7.737 0.792 / 6.225 3.209 / 7.076
+CS1  6.705 / 8.227 6.887 / 8.266 6.842 / 8.336 3.843 / 7.446 2.355 / 6.669 4.739 / 7.703
+CS2  7.803 / 8.743 8.088 / 8.813 7.333 / 8.583 4.018 / 7.492 2.023 / 6.574 4.936 / 7.906
+CS3  7.753 / 8.725 7.406 / 8.618 6.488 / 8.295 3.652 / 7.360 1.074 / 6.179 5.355 / 7.988
+AT   7.244 / 8.519 7.377 / 8.496 5.519 / 7.902 3.333 / 7.292 2.179 / 6.743 5.146 / 8.002
+==== ============= ============= ============= ============= ============= =============
+
+Hold slack in ns, slow / fast corner:
+
+==== ============= ============= ============= ============= ============= =============
+Bank Address       Data          Control       Read data     Request route Return route
+==== ============= ============= ============= ============= ============= =============
+EB0  0.772 / 0.226 0.219 / 0.064 1.350 / 0.406 5.816 / 2.049 0.948 / 0.327 0.939 / 0.327
+EB1  0.455 / 0.128 0.267 / 0.073 1.549 / 0.513 5.780 / 2.038 0.957 / 0.327 1.241 / 0.419
+EB2  0.744 / 0.217 0.232 / 0.072 1.378 / 0.435 5.816 / 2.048 0.878 / 0.307 0.674 / 0.230
+EB3  0.451 / 0.117 0.260 / 0.072 1.783 / 0.567 5.854 / 2.076 0.944 / 0.322 1.203 / 0.425
+CM   0.634 / 0.301 0.448 / 0.243 1.368 / 0.567 3.502 / 1.094 1.092 / 0.322 1.120 / 0.327
+CS1  1.153 / 0.481 0.408 / 0.161 1.082 / 0.361 3.522 / 1.131 1.170 / 0.330 1.195 / 0.418
+CS2  0.423 / 0.104 0.314 / 0.098 0.773 / 0.247 3.783 / 1.315 1.764 / 0.581 1.057 / 0.355
+CS3  0.880 / 0.305 0.361 / 0.124 1.365 / 0.447 3.856 / 1.319 1.256 / 0.447 0.787 / 0.290
+AT   1.296 / 0.476 0.411 / 0.121 1.765 / 0.599 3.848 / 1.330 0.813 / 0.281 0.738 / 0.179
+==== ============= ============= ============= ============= ============= =============
+
+Longest routed net on a bank pin, and the two ends of the worst request and return paths at the slow corner with
+their distance (um, centre to centre, Manhattan):
+
+==== =========== ====== =============== ======== =========== ========
+Bank Longest net On pin Request from    Distance Return to   Distance
+==== =========== ====== =============== ======== =========== ========
+EB0  322         A_DIN  engine 0        1064     engine 0    1941
+EB1  259         A_DIN  host port       1693     engine 0    796
+EB2  397         A_DIN  host port       1190     host port   1347
+EB3  270         A_DOUT engine 0        1211     engine 0    749
+CM   607         A_DIN  engine 0        1357     engine 0    1693
+CS1  283         A_DIN  engine 0        1156     host port   758
+CS2  334         A_DIN  engine 0        1040     engine 0    1063
+CS3  368         A_DOUT engine 0        1571     engine 0    1390
+AT   1284        A_DIN  attitude engine 641      loop engine 520
+==== =========== ====== =============== ======== =========== ========
+
+Of the 11,956 endpoint checks on ``6_final.odb``, none is below zero.
+
+What the tables show:
+
+- Nothing is below zero at either corner. The least setup slack, 0.507 ns at the slow corner, is on the request
+  route into EB3, from engine 0's request valid through the grant to the write data register. EB0 and CM,
+  whose routes the plan expected to be the longest, keep 1.535 ns and 0.792 ns on their request routes.
+- The SRAM read into the bank data register leaves 2.06 to 2.21 ns at the epoch banks and 3.33 to 4.46 ns at
+  the state banks, at the slow corner.
+- The least hold slack is 0.064 ns, on ``A_DIN`` of EB0 at the fast corner. Every bank input holds by at least
+  0.219 ns at the slow corner.
+- The bank request registers do not all sit at their bank's pins. A net into ``A_DIN`` of AT runs 1,284 um,
+  while the longest pin net of every other bank is 259 to 607 um. AT's data inputs still keep 7.377 ns of
+  setup slack.
+
+``make bank-slack`` writes these tables to ``build/bank_slack/bank_slack.rst`` with
+``flow/bank_slack_table.py``, which fails when a session stopped before its last bank. ``BANK_SLACK_DB`` names
+another routed database, which needs its SPEF beside it.
+
 Flow and checks
 ---------------
 
@@ -225,7 +355,7 @@ Target                            Does
 ``make cts``                      clock tree, timing and hold repair against the port budgets
 ``make grt``                      bank diodes, global routing with repair and antenna repair
 ``make route``                    ``grt``, decaps, detailed routing and fill cells
-``make eco``                      timing ECO on the routed database in three rounds and a pad stage (see below)
+``make eco``                      timing ECO on the routed database, up to three rounds (see below)
 ``make finish``                   ``route``, ``eco``, the final report and the streamed GDS
 ``make gds``                      seal ring and density fill on the streamed GDS (``build/gds``)
 ``make own-checks``               scan shift simulation, four-state reset simulation, clock report and
@@ -240,6 +370,7 @@ Target                            Does
 ``make report-timing``            setup and hold summary, violating endpoints by unit, worst paths
                                   (``CLOCK_TREE_BUILT=1`` for a database with the tree)
 ``make bank-hold``                hold at both corners on every bank input, and each bank's clock latency
+``make bank-slack``               setup and hold at both corners into and out of every bank, and its longest net
 ``make cell-count``               cells of the synthesized netlist by kind and by unit
 ``make pad-list``                 writes the note "Durazno-BB pads" from the placed database
 ``make placed-image``             writes ``runs/placed.png``
@@ -272,12 +403,13 @@ sign-off does (1.12 at the slow corner, 0.88 at the fast one), then:
 Nets that a round changes are repaired against placement estimates, so a second round corrects what the first
 underestimated.
 
-The rounds leave the nets that an input pad drives alone, and the ``test_mode`` pad on the south side drove its
-net across the core with 1.33 ns of slew against its own 1.2 ns limit. A last stage
-(``flow/eco_pads.tcl``) puts a buffer at the nearest point of the core, 5 um inside its edge, on every pad core
-pin over a limit, then legalizes it and routes its two nets. It reads the last round's extraction, because the
-detailed router refuses the wires that an extraction in the same session leaves (DRT-1010). The output pads'
-board pins are left to sign-off, which judges them against their tables.
+An input pad drives its core net from the ring. The ``test_mode`` pad on the south side drove its net across the
+core with 1.33 ns of slew against its own 1.2 ns limit. The driver step puts a buffer on such a pad's core pin
+at the nearest point of the core, 5 um inside its edge, instead of beside the pin. The output pads' board pins
+are left to sign-off, which judges them against their tables.
+
+The rounds stop early once a round has routed with no setup or hold endpoint below zero, no core pin over a
+slew or capacitance limit, and no shift hold endpoint left for the next round.
 
 With scan, synthesis, the floorplan and global placement take 8 min 28 s on eight threads, of which global
 placement is 6 min 5 s and synthesis 1 min 31 s. Without scan ``make ci`` took 10 min 42 s (15 min 27 s with

@@ -32,6 +32,17 @@ set functions {
   iovss "IO ground"
 }
 
+# BOND PADS
+# place_bondpad names each bond pad after its IO cell.
+set bond_centres [dict create]
+foreach inst [$block getInsts] {
+  if {![string match bondpad* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  dict set bond_centres [$inst getName] [list \
+    [format %.1f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] \
+    [format %.1f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
+}
+
 # PADS BY SIDE
 set sides [dict create west {} north {} east {} south {}]
 foreach inst [$block getInsts] {
@@ -86,18 +97,23 @@ foreach side {west south east north} {
       set port [string toupper $supply]
       set function [dict get $functions $supply]
     }
-    lappend rows [list $order $side [format %.0f $position] $port $master $function]
+    set bond IO_BOND_[$inst getName]
+    if {![dict exists $bond_centres $bond]} {
+      utl::error FLW 72 "no bond pad $bond for [$inst getName]"
+    }
+    lassign [dict get $bond_centres $bond] bond_x bond_y
+    lappend rows [list $order $side [format %.0f $position] $bond_x $bond_y $port $master $function]
   }
 }
 
-set widths {5 5 8 0 0 0}
+set widths {5 5 8 8 8 0 0 0}
 foreach row $rows {
-  foreach column {3 4 5} {
+  foreach column {5 6 7} {
     lset widths $column [expr {max([lindex $widths $column], [string length [lindex $row $column]])}]
   }
 }
-set titles {Pad Side "At um" Signal Cell Function}
-foreach column {0 1 2 3 4 5} {
+set titles {Pad Side "At um" "Bond x" "Bond y" Signal Cell Function}
+foreach column {0 1 2 3 4 5 6 7} {
   lset widths $column [expr {max([lindex $widths $column], [string length [lindex $titles $column]])}]
 }
 set rule [join [lmap width $widths {string repeat = $width}] " "]
@@ -111,7 +127,10 @@ puts $channel "pads are numbered counter-clockwise from the north end of the wes
 puts $channel "pad centre along its side in die coordinates. Every pad stands behind a 70 um bond pad, and supply"
 puts $channel "pads stand between the signal groups, so that no more than three signal pads stand together."
 puts $channel ""
-puts $channel "This list is generated from the placed database by flow/write_pad_list.tcl (make pad-list)."
+puts $channel "The bond pad columns give the centre of each 70 um bond pad in die coordinates (um, origin at the"
+puts $channel "die's lower-left corner), for the package drawing. The die is [format %.0f [expr {[[$block getDieArea] dx] / double($dbu)}]] um square."
+puts $channel ""
+puts $channel "This list is generated from the final database by flow/write_pad_list.tcl (make pad-list)."
 puts $channel ""
 puts $channel $rule
 set line {}
