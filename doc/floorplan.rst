@@ -195,6 +195,27 @@ them steady until the clock has reached the registers (up to 3.6 ns at the slow 
 outputs 12 ns before the next edge. ``spi_miso`` is strobed against the falling edge, on which its register
 changes in every mode.
 
+Spare cells
+-----------
+
+About 1% of the standard cells are spares for later metal-only changes. ``flow/spare_cells.tcl`` places them
+just before the clock tree, so that the tree, its legalization and every later step see them. A cluster holds
+one reset flop (``sg13g2_dfrbpq_1``), a mux, a NAND, a NOR and an inverter, and two ``sg13g2_tielo`` cells that
+tie every input low. Two tie cells are used because the cluster has eleven inputs and the fanout limit is 8.
+The flop sits in reset with its clock tied low, and every output is open.
+
+The clusters stand on an even grid of about 150 um over the core. Points on a bank with its halo, on a
+placement blockage or in the keep-out are skipped, which leaves 135 of 225 points on this floorplan (945 cells,
+1.02% of the 92,663 cells at the tree stage of the final run). The epoch street gets none at this pitch. Every
+spare cell but the flop, and every spare net, is marked dont_touch after the supplies are connected, so no
+repair resizes, buffers or removes them. The flops stay free, since they sit on no timing path. Names begin with
+``spare_`` (``spare_<n>_dff``, ``spare_<n>_low0``).
+
+The sign-off configuration needs no entry for them. The structure check finds no constant output, unread input
+or undriven net among them, the constraint check counts no unclocked register, and equivalence does not compare
+registers that drive nothing. A later metal-only change would list ``spare*`` under ``except`` in its
+``[frozen]`` table.
+
 Clock tree
 ----------
 

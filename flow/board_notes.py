@@ -121,10 +121,17 @@ def heading(title, mark):
     return f"{title}\n{mark * len(title)}\n"
 
 
+def checkout_path(path):
+    """A path inside a checkout's build folder, from that folder on"""
+    text = str(path)
+    return text[text.rindex("/build/") + 1:] if "/build/" in text else text
+
+
 def source_lines(run, commit, sessions=None):
-    lines = [f"Figures come from the sign-off run ``{run}`` (commit {commit}, signoff {read_report(run)['version']})"]
+    lines = [f"Figures come from the sign-off run ``{checkout_path(run)}`` of commit {commit} (signoff "
+             f"{read_report(run)['version']})"]
     if sessions:
-        database = sessions[("func", "slow")]["source"]["database"]
+        database = checkout_path(sessions[("func", "slow")]["source"]["database"])
         lines.append(f"and from our own timing sessions on its database (``{database}``) with its")
         lines.append("extracted parasitics and the signed-off SDCs, one mode and corner a session, 10 pF on every output.")
     else:

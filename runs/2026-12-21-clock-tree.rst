@@ -1,0 +1,69 @@
+Clock tree spread of clk
+========================
+
+In the rebuild at 967bbbe the ``clk`` register arrivals spread 1.14 ns at the slow corner (2.40 to 3.54 ns
+after the pad, final database with its extraction). We split that spread into its designed and undesigned parts,
+found the cause of the undesigned part in the tree stage and fixed it there.
+
+Where the spread came from
+--------------------------
+
+The tree comes from the south pad through ``u_pad_clk`` and splits in two. The bank tree (``clk_core``, five
+levels of ``sg13g2_buf_16``) drives the nine banks. It also drives the three clock gates and the two clock muxes,
+because the tree builder puts every clock pin that is not a register clock pin into its macro group. The
+register tree (``clkbuf_regs_0_clk``, 16 to 17 levels) drives the 2,273 free flops. Under each gate the builder
+then builds a full tree of its own (loop 9 to 10 levels, engine 11 to 12, attitude 12 to 13).
+
+The gate inputs hang on the long leaf nets of the bank tree (up to 1,569 um across), where ``clk`` arrives at
+1.80 to 1.91 ns. At the same depth the register tree is at about 1.3 ns. The gate adds 0.25 to 0.27 ns, and its
+own tree spans the unit again. Each branch is tight in itself, but the gated branches sit 0.47 to 0.80 ns after
+the free flops. The tree builder's latency balancing inserted no delay buffer (``CTS-0036 inserted 0 delay
+buffers``), also with placement parasitics loaded before the tree, so the wire estimate is not the cause.
+
+Slow corner, flops only, mid-point of early and late arrival (ns). Tree stage on the placement estimate, and the
+final database with its extraction:
+
+======================== ======= ========================= =========================
+Branch                   Sinks   Tree stage min/mean/max   Final min/mean/max
+======================== ======= ========================= =========================
+free (register tree)     2,273   2.752 / 2.883 / 2.982     2.396 / 2.561 / 2.789
+loop gate                1,819   3.206 / 3.346 / 3.473     2.839 / 3.005 / 3.540
+engine gate              2,232   3.415 / 3.542 / 3.570     3.208 / 3.338 / 3.366
+attitude gate            2,604   3.544 / 3.677 / 3.795     3.105 / 3.258 / 3.406
+all flops                8,928   2.752 / 3.374 / 3.795     2.396 / 3.049 / 3.540
+banks                    9       1.699 / 1.795 / 1.932     1.419 / 1.463 / 1.508
+======================== ======= ========================= =========================
+
+The designed part is small. The banks are 0.95 to 1.18 ns ahead of their registers, as the bank clock step
+intends. Only three flops sit behind the ECO's port-register clock buffers (2.64 to 2.67 ns), inside the free
+branch's range, so they set neither end of the spread. The undesigned part, 0.80 of the 1.04 ns at the tree
+stage, is the offset of the gated branches. Extraction moves every branch 0.28 to 0.42 ns earlier and keeps the
+offsets. The maximum of the final database is a group of 38 loop flops that arrive 0.5 ns after the rest of their
+branch. It appeared after routing and was not traced further.
+
+Attempts
+--------
+
+Each attempt ran only the tree stage, from a copy of the rebuild's ``3_place.odb``, on four threads (attempts 2
+and 3 side by side on two). Run unchanged, the stage gave a database identical to the rebuild's.
+
+========= ================================================ ========= ================ ==============
+Attempt   Change                                           Spread    Setup WNS after  Hold buffers
+========= ================================================ ========= ================ ==============
+0         none                                             1.044     +0.008           806
+1         placement parasitics loaded before the tree      tree unchanged, stopped after the tree
+2         each gate moved up its branch of the bank tree   0.463     +0.026           211
+3         ``CTS_BUF_DISTANCE`` 200                         1.048     +0.004           1,020
+========= ================================================ ========= ================ ==============
+
+Attempt 3 also pulled CS1 to CS3, AT and CM under the 0.8 ns bank advance. Attempt 2 is in the flow
+(``flow/gate_clock.tcl``, run by ``flow/clock.tcl`` ahead of the bank clock step). It moves each clock gate's
+``CLK`` pin up its branch, through buffers only, to the stage that brings the mean of its registers closest to
+the mean of the free registers. In attempt 2 the branch means became 2.883 (free), 2.825 (loop), 2.878 (engine)
+and 3.031 ns (attitude). The attitude gate already sits on the root net of the bank tree, so its branch stays
+0.15 ns late. The trunk nets' fanout rose from 1 or 2 to 2 or 3, and the banks stayed 0.90 to 1.14 ns ahead of
+their registers. The hold buffers of the tree stage fell from 806 to 211, since the gated registers no longer
+launch late into the free ones.
+
+Not checked in these attempts: routing and extraction, the fast corner, shift mode and port skew. The final run
+of the closure (below) covers them.
