@@ -255,7 +255,7 @@ board-timing:
 	python3 flow/board_notes.py board-timing $(SIGNOFF_RUN) $(BOARD_WORK) --commit $(SIGNOFF_COMMIT) \
 	  > $(BOARD_WORK)/board_timing.rst
 	python3 flow/board_notes.py integration $(SIGNOFF_RUN) $(BOARD_WORK)/keepout.tsv --commit $(SIGNOFF_COMMIT) \
-	  > $(BOARD_WORK)/integration.rst
+	  --scan $(SCAN_SIM)/final/chains.json --eco-logs $(LOGS) > $(BOARD_WORK)/integration.rst
 	cp $(BOARD_WORK)/board_timing.rst doc/board_timing.rst
 	cp $(BOARD_WORK)/integration.rst doc/integration.rst
 

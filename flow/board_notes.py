@@ -406,7 +406,7 @@ def item(report, check, name):
     fail(f"the run has no {check} item {name}")
 
 
-def integration(run, keepout_file, commit):
+def integration(run, keepout_file, commit, scan, eco_logs):
     report = read_report(run)
     figures = report["figures"]
     out = []
@@ -516,9 +516,14 @@ def integration(run, keepout_file, commit):
     add("1. Hold ``rst_n`` high and set ``test_mode`` and ``scan_en`` high. Every clock domain then runs on ``clk``.")
     add("2. Shift at 25 MHz, driving ``scan_in[3:0]`` 5 to 12 ns after each rising edge of ``clk`` and strobing")
     add("   ``scan_out[3:0]`` 12 ns before the next one.")
-    add("3. Chain lengths are 2,349, 2,348, 2,348 and 2,348 flops. Chains 2 and 3 each carry a lockup latch")
-    add("   where they leave the SPI and the sample clock branch, and the ``spi_miso`` flop at the head of chain 2")
-    add("   changes on the falling edge.")
+    chains = scan["chains"]
+    lengths = ", ".join(f"{chain['flops']:,}" for chain in chains)
+    latched = [str(chain["chain"]) for chain in chains if chain["lockups"]]
+    falling = [str(chain["chain"]) for chain in chains if chain["falling"]]
+    add(f"3. Chain lengths are {lengths} flops ({scan['scan_flops']:,} scan flops, {len(scan['unchained'])} left")
+    add(f"   off a chain), as the scan simulation walked them in the final netlist. Chains {' and '.join(latched)}")
+    add("   carry lockup latches where they leave the SPI and the sample clock branch, and chains")
+    add(f"   {' and '.join(falling)} hold flops that change on the falling edge (the ``spi_miso`` flop among them).")
     add("4. Capture is one ``clk`` pulse with ``scan_en`` low. The project's scan simulation covers shift only,")
     add("   through every chain of the final netlist (tests/scan). Capture is not simulated.")
     add("")
@@ -544,7 +549,10 @@ def integration(run, keepout_file, commit):
     # MISSES
     add(heading("Known misses", "-"))
     verdict = report["verdict"]
-    add(f"The run gave SIGNOFF {verdict}, so the chip is not signed off. Every item that did not pass is listed")
+    if verdict == "PASS":
+        add("The run gave SIGNOFF PASS. Items that the command reported as other than passed are listed here")
+    else:
+        add(f"The run gave SIGNOFF {verdict}, so the chip is not signed off. Every item that did not pass is listed")
     add("here with its figure, followed by the open rows of the project's pending list.")
     add("")
     rows = []
@@ -557,21 +565,35 @@ def integration(run, keepout_file, commit):
             else:
                 text = re.split(r"[:;]", result["text"])[0].strip()
             rows.append([check, f"``{result['name']}``", result["status"], text])
-    add(table(["Check", "Item", "Status", "Figure"], rows))
+    if rows:
+        add(table(["Check", "Item", "Status", "Figure"], rows))
+    else:
+        add("Every item of the run passed.")
     add("")
     keys = []
     for line in (ROOT / "signoff/pending").read_text().splitlines():
         if line.strip():
             key, _, text = line.partition("  ")
             keys.append(f"``{key}``" + (" (a fault of the command)" if text.startswith("tool:") else ""))
-    add(f"The pending list holds {len(keys)} rows: {', '.join(keys)}. The bond pads are the chip's ports and are")
-    add("drawn on TopMetal2, so the routing check counts the 36 signal ports as nets above Metal5, while")
-    add("``make check-layers`` finds no routed signal wire above Metal5.")
+    if keys:
+        add(f"The pending list holds {len(keys)} rows: {', '.join(keys)}. Each row gives its figure and cause,")
+        add("and the README repeats them.")
+    else:
+        add("The pending list is empty.")
+    if any(key.startswith("``durazno_chip:routing:top_layer") for key in keys):
+        add("The bond pads are the chip's ports and are drawn on TopMetal2, so the routing check counts the")
+        add("signal ports as nets above Metal5, while ``make check-layers`` finds no routed signal wire above")
+        add("Metal5.")
     add("")
-    add("The ``pending/`` items fail only because the pending list of that run still held rows for misses that the")
-    add("rebuilt chip no longer has. The README lists the other open items: coverage of the attitude engine's refused-request")
-    add("path is left to its unit testbench, the design needs three ECO rounds on the routed database before setup")
-    add("meets, and ``make signoff`` has not run as one command.")
+    rounds = sorted(eco_logs.glob("6_1_eco_[0-9]*.log"))
+    if not rounds:
+        fail(f"no ECO round log in {eco_logs}")
+    last = rounds[-1].read_text()
+    routed = re.findall(r"^ECO routed setup .*$", last, re.M)
+    if not routed:
+        fail(f"no routed setup line in {rounds[-1]}")
+    add(f"The layout took {len(rounds)} ECO round{'s' if len(rounds) > 1 else ''} on the routed database; the")
+    add(f"last one ended with \"{routed[-1].strip()}\".")
     return reflow("\n".join(out)) + "\n"
 
 
@@ -581,12 +603,17 @@ def main():
     parser.add_argument("run", type=Path, help="sign-off run folder")
     parser.add_argument("facts", type=Path, help="timing session folder, or the keep-out report")
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--scan", type=Path, help="chains.json of the scan simulation on the final netlist")
+    parser.add_argument("--eco-logs", type=Path, help="folder with the ECO round logs of the run's flow")
     arguments = parser.parse_args()
     run = arguments.run.resolve()
     if arguments.document == "board-timing":
         sys.stdout.write(board_timing(run, arguments.facts, arguments.commit))
     else:
-        sys.stdout.write(integration(run, arguments.facts, arguments.commit))
+        if arguments.scan is None or arguments.eco_logs is None:
+            fail("the integration notes need --scan and --eco-logs")
+        scan = json.loads(arguments.scan.read_text())
+        sys.stdout.write(integration(run, arguments.facts, arguments.commit, scan, arguments.eco_logs))
 
 
 if __name__ == "__main__":
