@@ -49,7 +49,9 @@ gds:
 # ECO
 # Timing and electrical repair on the routed database, then an incremental route of the nets it touched. Each
 # round extracts afresh, since the nets that a round changes are repaired against estimates only. The rounds stop
-# once a round has routed with no setup, hold or core electrical miss and shift hold needs nothing more.
+# once a round has routed with no setup, hold or core electrical miss and shift hold needs nothing more. A round
+# can route worse than its repair estimated, so the result is the last round that routed clean and left no
+# negative shift hold, or the last round when none did.
 ROUTED_DB ?= $(RESULTS)/5_route.odb
 ECO_DB ?= $(RESULTS)/6_1_fill.odb
 ECO_DIR ?= $(FLOW_WORK)/eco
@@ -58,13 +60,16 @@ ECO_CLEAN = ^ECO routed setup wns [-0-9.]* ns tns [-0-9.]* ns, 0 endpoints, hold
 
 eco:
 	rm -rf $(ECO_DIR)
-	input=$(ROUTED_DB); \
+	input=$(ROUTED_DB); kept=""; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  dir=$(ECO_DIR)/round_$$round; \
 	  mkdir -p $$dir; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_hold.tcl RUN_LOG_NAME_STEM=6_1_eco_shift_$$round \
 	    ROUTED_DB=$$input ECO_DIR=$$dir > /dev/null || exit 1; \
 	  grep "^ECO shift hold endpoints" $(LOGS)/6_1_eco_shift_$$round.log || exit 1; \
+	  if [ "$$kept" = "$$input" ] && awk '$$2 < 0 {found = 1} END {exit !found}' $$dir/shift_hold.txt; then \
+	    kept=""; \
+	  fi; \
 	  if [ $$round -gt 1 ] && grep -q "$(ECO_CLEAN)" $(LOGS)/6_1_eco_$$((round - 1)).log \
 	    && grep -q "^ECO routed core pins over slew or capacitance: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
 	    && grep -q "^ECO shift hold endpoints below the margin: 0$$" $(LOGS)/6_1_eco_shift_$$round.log; then \
@@ -76,7 +81,16 @@ eco:
 	  grep "^ECO" $(LOGS)/6_1_eco_$$round.log | grep -v "^ECO \(renamed\|clock pin\|port register\)"; \
 	  test -f $$dir/eco.odb || exit 1; \
 	  input=$$dir/eco.odb; \
+	  if grep -q "$(ECO_CLEAN)" $(LOGS)/6_1_eco_$$round.log \
+	    && grep -q "^ECO routed core pins over slew or capacitance: 0$$" $(LOGS)/6_1_eco_$$round.log; then \
+	    kept=$$input; \
+	  fi; \
 	done; \
+	if [ -n "$$kept" ] && [ "$$kept" != "$$input" ]; then \
+	  echo "ECO result: $$kept, the last round that routed clean"; \
+	  input=$$kept; \
+	fi; \
+	echo "ECO database: $$input"; \
 	cp $$input $(ECO_DB); \
 	cp $${input%.odb}.sdc $(ECO_DB:.odb=.sdc)
 

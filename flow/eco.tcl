@@ -68,7 +68,12 @@ proc cell_masters {} {
 set nets_before [net_signatures]
 set masters_before [cell_masters]
 
+# Antenna diodes take nets over the fanout limit of 8. Split by a size-1 buffer, such a net routed to three times
+# its estimate and cost 0.7 ns, so the small buffers stay out of this repair.
+set small_buffers [get_lib_cells [lmap name $::env(ECO_SMALL_BUFFERS) {string cat */ $name}]]
+set_dont_use $small_buffers
 repair_design
+unset_dont_use $small_buffers
 
 # DRIVERS
 # repair_design judges each net by its placement estimate, so it leaves the nets whose routes detour. The driver of
