@@ -116,7 +116,7 @@ export ECO_SHIFT_HOLD_MARGIN = 0.02
 export ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 export ECO_CLOCK_BUFFER = sg13g2_buf_2
 export ECO_DRIVE_BUFFER = sg13g2_buf_4
-export ECO_SMALL_BUFFERS = sg13g2_buf_1 sg13g2_buf_2
+export ECO_WEAK_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_PORT_SKEW = 0.35
 # Sign-off allows 150 ps at a register clock pin at the typical corner, about 230 ps at the slow one.
 export ECO_CLOCK_SLEW = 0.22

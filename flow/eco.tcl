@@ -68,12 +68,13 @@ proc cell_masters {} {
 set nets_before [net_signatures]
 set masters_before [cell_masters]
 
-# Antenna diodes take nets over the fanout limit of 8. Split by a size-1 buffer, such a net routed to three times
-# its estimate and cost 0.7 ns, so the small buffers stay out of this repair.
-set small_buffers [get_lib_cells [lmap name $::env(ECO_SMALL_BUFFERS) {string cat */ $name}]]
-set_dont_use $small_buffers
+# Antenna diodes take nets over the fanout limit of 8, and repair_design splits them with its weakest buffer,
+# whatever the path's slack. A size-1 buffer there cost 0.7 ns once routed and a delay cell 1.6 ns, so only
+# buffers of size 4 and up may serve this repair.
+set weak_buffers [get_lib_cells [lmap name $::env(ECO_WEAK_BUFFERS) {string cat */ $name}]]
+set_dont_use $weak_buffers
 repair_design
-unset_dont_use $small_buffers
+unset_dont_use $weak_buffers
 
 # DRIVERS
 # repair_design judges each net by its placement estimate, so it leaves the nets whose routes detour. The driver of
