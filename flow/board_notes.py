@@ -522,8 +522,12 @@ def integration(run, keepout_file, commit, scan, eco_logs):
     falling = [str(chain["chain"]) for chain in chains if chain["falling"]]
     add(f"3. Chain lengths are {lengths} flops ({scan['scan_flops']:,} scan flops, {len(scan['unchained'])} left")
     add(f"   off a chain), as the scan simulation walked them in the final netlist. Chains {' and '.join(latched)}")
-    add("   carry lockup latches where they leave the SPI and the sample clock branch, and chains")
-    add(f"   {' and '.join(falling)} hold flops that change on the falling edge (the ``spi_miso`` flop among them).")
+    add("   carry lockup latches where they leave the SPI and the sample clock branch, and")
+    if len(falling) == 1:
+        add(f"   chain {falling[0]} holds flops that change on the falling edge (the ``spi_miso`` flop among them).")
+    else:
+        add(f"   chains {' and '.join(falling)} hold flops that change on the falling edge (the ``spi_miso`` flop")
+        add("   among them).")
     add("4. Capture is one ``clk`` pulse with ``scan_en`` low. The project's scan simulation covers shift only,")
     add("   through every chain of the final netlist (tests/scan). Capture is not simulated.")
     add("")
@@ -588,12 +592,15 @@ def integration(run, keepout_file, commit, scan, eco_logs):
     rounds = sorted(eco_logs.glob("6_1_eco_[0-9]*.log"))
     if not rounds:
         fail(f"no ECO round log in {eco_logs}")
-    last = rounds[-1].read_text()
-    routed = re.findall(r"^ECO routed setup .*$", last, re.M)
-    if not routed:
-        fail(f"no routed setup line in {rounds[-1]}")
-    add(f"The layout took {len(rounds)} ECO round{'s' if len(rounds) > 1 else ''} on the routed database; the")
-    add(f"last one ended with \"{routed[-1].strip()}\".")
+    add(f"The layout took {len(rounds)} ECO round{'s' if len(rounds) > 1 else ''} on the routed database, which")
+    add("routed as follows. The ECO keeps the last round that routed clean and left no negative shift hold.")
+    add("")
+    for number, log in enumerate(rounds, 1):
+        routed = re.findall(r"^ECO routed setup .*$", log.read_text(), re.M)
+        if not routed:
+            fail(f"no routed setup line in {log}")
+        add(f"- round {number}: ``{routed[-1].strip()}``")
+    add("")
     return reflow("\n".join(out)) + "\n"
 
 
