@@ -4,7 +4,9 @@
 # fitted to the extraction of the routed chip, with the capacitance scaled as sign-off scales each corner. Metal1
 # carries no signal routes and keeps the platform's figures. Via resistances follow the technology LEF, as in the
 # sign-off extraction.
+# Sessions of one corner define only that corner.
 foreach {corner scale} {slow 1.12 fast 0.88} {
+  if {$corner ni $::env(CORNERS)} continue
   set_layer_rc -corner $corner -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
   foreach {layer resistance capacitance} {
     Metal2 2.28E-03 1.324E-04
