@@ -139,11 +139,17 @@ foreach clock $clocks {
 set arrival [dict create]
 set register_count 0
 set unclocked {}
+set spare_flops 0
 # Registers go by the edge of the clock they take, so that the falling-edge SPI output flop and the lockup latches
 # are not compared with the rest. Flops are the registers with a CLK pin. Banks have a section of their own.
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_full_name $cell] in $bank_cells} continue
+  # Spare flops sit in reset with their clock tied low
+  if {[string match spare_* [get_full_name $cell]]} {
+    incr spare_flops
+    continue
+  }
   incr register_count
   set name [get_full_name $pin]
   set pin_clocks [get_property $pin clocks]
@@ -175,8 +181,8 @@ foreach clock $clocks {
  [spread $by_edge($clock,$clock_edge)]"
   }
 }
-puts "REGISTERS mode=$check_mode corner=$check_corner clock_pins=$register_count unclocked=[llength $unclocked]\
- [lrange $unclocked 0 4]"
+puts "REGISTERS mode=$check_mode corner=$check_corner clock_pins=$register_count spare_flops=$spare_flops\
+ unclocked=[llength $unclocked] [lrange $unclocked 0 4]"
 
 # BRANCHES
 # Each register goes with the first cell above it in the tree that is not a buffer: the clock pad for the free
