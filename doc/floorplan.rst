@@ -223,12 +223,29 @@ The stock tree builder runs with clusters of eight and a buffer every 100 um, as
 The trunk leaves the ``clk`` pad (centre at x 1,878 um on the south side) northward through the gap between
 CS1 and the keep-out, has its first buffer in the south street at (1,641, 896) um, and reaches the root
 buffers near the centre of the core.
-It puts the bank clock pins, the three clock gates and the two clock muxes on a shallow tree of five levels
-from the pad, and the registers 15 or 16 levels deep. At the slow corner the banks get the clock 1.70 to
-1.93 ns after the pad and their registers 2.88 ns after it, so every bank is 0.95 to 1.18 ns ahead of its
-registers. That is more than the 0.8 ns needed to cover the 1.05 ns input hold. The clock hook
-(``flow/sram_clock.tcl``) measures each bank against the registers that feed it and moves a bank clock pin up
-its own branch when it is less than 0.8 ns ahead. It moved none in the current run.
+It puts the bank clock pins on a shallow tree of five levels from the pad, and the registers 15 or 16 levels
+deep. ``flow/gate_clock.tcl`` then moves each of the three clock gates up the bank tree, through buffers only, to
+the stage that brings its registers closest to the free ones. The clock hook (``flow/sram_clock.tcl``) measures
+each bank against the registers that feed it and moves a bank clock pin up its own branch when it is less than
+0.8 ns ahead. That covers the 1.05 ns input hold.
+
+Insertion by branch at the slow corner, on the final database of the fixed-ECO run with its extraction
+(``make clock-report`` at 2c49186):
+
+=================== ====== ===================== ========= ========
+Branch              Flops  Insertion (ns)        Mean (ns) Spread
+=================== ====== ===================== ========= ========
+free (clock pad)    2,273  2.370 to 2.994        2.552     0.624
+engine 0 gate       2,232  2.485 to 2.642        2.600     0.157
+attitude gate       2,604  2.457 to 2.714        2.608     0.257
+loop gate           1,819  2.333 to 2.757        2.500     0.425
+all registers       8,928  2.333 to 2.994        2.570     0.662
+banks               9      1.279 to 1.467        1.347     0.188
+=================== ====== ===================== ========= ========
+
+Every bank is 1.09 to 1.41 ns ahead of the registers that feed it, and the hook moved none. In the rebuild at
+967bbbe, before the gates were moved, the registers spread 1.14 ns (2.40 to 3.54 ns). The run record "Clock
+tree spread of clk" gives the split.
 
 ``smp_clk`` (300 flops) and ``spi_sck`` (165 flops) get small trees of their own below their muxes.
 
@@ -290,24 +307,23 @@ at the slow corner, 0.88 at the fast one). For each bank it reports the worst sl
   registers.
 
 Scan inputs are left out of the two routes, since their paths are chain links. The figures below come from the
-final database of the rebuild (RTL 418af8f, three ECO rounds and the pad stage, described in the run record
-"Port budgets at the pin edge, rail snapping and the rebuild from an empty flow folder"). They will be taken
-again from the sign-off build.
+final database of the fixed-ECO run (a965745 on the closure run's routed database, run record "Closure make
+signoff run"), read by ``make bank-slack`` at e7b4dab.
 
 Setup slack in ns, slow / fast corner:
 
 ==== ============= ============= ============= ============= ============= =============
 Bank Address       Data          Control       Read data     Request route Return route
 ==== ============= ============= ============= ============= ============= =============
-EB0  7.842 / 8.800 8.078 / 8.878 6.299 / 8.276 2.207 / 6.813 1.535 / 6.355 3.752 / 7.450
-EB1  8.302 / 8.950 7.949 / 8.764 6.318 / 8.253 2.184 / 6.801 0.954 / 6.423 3.978 / 7.564
-EB2  7.832 / 8.796 7.980 / 8.831 6.373 / 8.311 2.113 / 6.787 1.370 / 6.407 3.428 / 7.346
-EB3  7.808 / 8.739 7.941 / 8.765 5.878 / 8.122 2.061 / 6.762 0.507 / 6.047 3.642 / 7.466
-CM   8.088 / 8.759 7.722 / 8.582 6.463 / 8.185 4.458 / 7.737 0.792 / 6.225 3.209 / 7.076
-CS1  6.705 / 8.227 6.887 / 8.266 6.842 / 8.336 3.843 / 7.446 2.355 / 6.669 4.739 / 7.703
-CS2  7.803 / 8.743 8.088 / 8.813 7.333 / 8.583 4.018 / 7.492 2.023 / 6.574 4.936 / 7.906
-CS3  7.753 / 8.725 7.406 / 8.618 6.488 / 8.295 3.652 / 7.360 1.074 / 6.179 5.355 / 7.988
-AT   7.244 / 8.519 7.377 / 8.496 5.519 / 7.902 3.333 / 7.292 2.179 / 6.743 5.146 / 8.002
+EB0  7.082 / 8.481 7.916 / 8.723 6.689 / 8.369 2.206 / 6.844 2.387 / 6.836 4.559 / 7.723
+EB1  7.109 / 8.444 8.188 / 8.857 6.473 / 8.227 2.438 / 6.944 2.057 / 6.697 4.911 / 7.845
+EB2  7.088 / 8.482 8.154 / 8.849 6.655 / 8.358 1.927 / 6.735 2.500 / 6.827 4.522 / 7.717
+EB3  7.593 / 8.644 7.834 / 8.688 6.439 / 8.201 1.832 / 6.716 2.690 / 6.958 4.952 / 7.814
+CM   8.031 / 8.780 8.015 / 8.741 6.376 / 8.159 4.421 / 7.678 2.366 / 6.886 4.224 / 7.501
+CS1  7.259 / 8.413 7.725 / 8.605 6.704 / 8.295 3.903 / 7.508 3.250 / 7.123 5.863 / 8.092
+CS2  7.778 / 8.714 7.756 / 8.726 7.099 / 8.484 3.944 / 7.493 2.576 / 7.026 5.881 / 8.191
+CS3  7.675 / 8.700 7.017 / 8.471 6.610 / 8.339 3.520 / 7.332 3.376 / 7.200 6.228 / 8.298
+AT   6.456 / 8.189 6.708 / 8.323 5.314 / 7.810 3.656 / 7.339 3.099 / 7.128 5.615 / 8.066
 ==== ============= ============= ============= ============= ============= =============
 
 Hold slack in ns, slow / fast corner:
@@ -315,48 +331,46 @@ Hold slack in ns, slow / fast corner:
 ==== ============= ============= ============= ============= ============= =============
 Bank Address       Data          Control       Read data     Request route Return route
 ==== ============= ============= ============= ============= ============= =============
-EB0  0.772 / 0.226 0.219 / 0.064 1.350 / 0.406 5.816 / 2.049 0.948 / 0.327 0.939 / 0.327
-EB1  0.455 / 0.128 0.267 / 0.073 1.549 / 0.513 5.780 / 2.038 0.957 / 0.327 1.241 / 0.419
-EB2  0.744 / 0.217 0.232 / 0.072 1.378 / 0.435 5.816 / 2.048 0.878 / 0.307 0.674 / 0.230
-EB3  0.451 / 0.117 0.260 / 0.072 1.783 / 0.567 5.854 / 2.076 0.944 / 0.322 1.203 / 0.425
-CM   0.634 / 0.301 0.448 / 0.243 1.368 / 0.567 3.502 / 1.094 1.092 / 0.322 1.120 / 0.327
-CS1  1.153 / 0.481 0.408 / 0.161 1.082 / 0.361 3.522 / 1.131 1.170 / 0.330 1.195 / 0.418
-CS2  0.423 / 0.104 0.314 / 0.098 0.773 / 0.247 3.783 / 1.315 1.764 / 0.581 1.057 / 0.355
-CS3  0.880 / 0.305 0.361 / 0.124 1.365 / 0.447 3.856 / 1.319 1.256 / 0.447 0.787 / 0.290
-AT   1.296 / 0.476 0.411 / 0.121 1.765 / 0.599 3.848 / 1.330 0.813 / 0.281 0.738 / 0.179
+EB0  1.374 / 0.486 0.309 / 0.123 1.348 / 0.430 5.714 / 1.986 0.886 / 0.301 1.122 / 0.341
+EB1  1.021 / 0.379 0.353 / 0.147 1.568 / 0.577 5.665 / 1.968 0.992 / 0.349 1.379 / 0.505
+EB2  1.360 / 0.480 0.340 / 0.132 1.322 / 0.421 5.701 / 1.990 0.775 / 0.264 0.828 / 0.275
+EB3  1.025 / 0.373 0.369 / 0.159 1.591 / 0.593 5.637 / 1.962 0.780 / 0.233 1.127 / 0.396
+CM   0.597 / 0.233 0.381 / 0.167 1.447 / 0.561 3.584 / 1.171 0.789 / 0.173 1.321 / 0.517
+CS1  1.306 / 0.601 0.601 / 0.288 1.353 / 0.519 3.402 / 1.049 0.874 / 0.289 1.008 / 0.342
+CS2  0.494 / 0.143 0.423 / 0.162 0.913 / 0.308 3.717 / 1.244 1.351 / 0.487 0.881 / 0.286
+CS3  0.558 / 0.158 0.472 / 0.185 1.353 / 0.430 3.783 / 1.275 0.914 / 0.316 0.912 / 0.312
+AT   1.907 / 0.739 0.772 / 0.333 2.265 / 0.802 3.871 / 1.345 0.421 / 0.096 0.682 / 0.235
 ==== ============= ============= ============= ============= ============= =============
 
 Longest routed net on a bank pin, and the two ends of the worst request and return paths at the slow corner with
 their distance (um, centre to centre, Manhattan):
 
-==== =========== ====== =============== ======== =========== ========
-Bank Longest net On pin Request from    Distance Return to   Distance
-==== =========== ====== =============== ======== =========== ========
-EB0  322         A_DIN  engine 0        1064     engine 0    1941
-EB1  259         A_DIN  host port       1693     engine 0    796
-EB2  397         A_DIN  host port       1190     host port   1347
-EB3  270         A_DOUT engine 0        1211     engine 0    749
-CM   607         A_DIN  engine 0        1357     engine 0    1693
-CS1  283         A_DIN  engine 0        1156     host port   758
-CS2  334         A_DIN  engine 0        1040     engine 0    1063
-CS3  368         A_DOUT engine 0        1571     engine 0    1390
-AT   1284        A_DIN  attitude engine 641      loop engine 520
-==== =========== ====== =============== ======== =========== ========
+==== =========== ====== ============ ======== =============== ========
+Bank Longest net On pin Request from Distance Return to       Distance
+==== =========== ====== ============ ======== =============== ========
+EB0  241         A_DIN  host port    1373     engine 0        1912
+EB1  149         A_DIN  host port    1682     engine 0        1098
+EB2  234         A_DIN  host port    1341     engine 0        1907
+EB3  250         A_DOUT host port    1425     engine 0        1072
+CM   616         A_DIN  engine 0     1542     engine 0        2013
+CS1  228         A_DIN  engine 0     1118     engine 0        1420
+CS2  239         A_DOUT loop engine  1006     engine 0        768
+CS3  383         A_DIN  engine 0     1643     engine 0        722
+AT   416         A_DIN  host port    1250     attitude engine 486
+==== =========== ====== ============ ======== =============== ========
 
 Of the 11,956 endpoint checks on ``6_final.odb``, none is below zero.
 
 What the tables show:
 
-- Nothing is below zero at either corner. The least setup slack, 0.507 ns at the slow corner, is on the request
-  route into EB3, from engine 0's request valid through the grant to the write data register. EB0 and CM,
-  whose routes the plan expected to be the longest, keep 1.535 ns and 0.792 ns on their request routes.
-- The SRAM read into the bank data register leaves 2.06 to 2.21 ns at the epoch banks and 3.33 to 4.46 ns at
-  the state banks, at the slow corner.
-- The least hold slack is 0.064 ns, on ``A_DIN`` of EB0 at the fast corner. Every bank input holds by at least
-  0.219 ns at the slow corner.
-- The bank request registers do not all sit at their bank's pins. A net into ``A_DIN`` of AT runs 1,284 um,
-  while the longest pin net of every other bank is 259 to 607 um. AT's data inputs still keep 7.377 ns of
-  setup slack.
+- The least setup slack at the slow corner is on the SRAM read into the bank data register, 1.83 to 2.44 ns at
+  the epoch banks and 3.52 to 4.42 ns at the state banks. The request routes keep at least 2.057 ns (EB1), and
+  the routes into EB0 and CM, which the plan expected to be the longest, keep 2.387 and 2.366 ns.
+- The least hold slack is 0.096 ns, on the request route into AT at the fast corner. On the bank inputs it is
+  0.123 ns, on ``A_DIN`` of EB0 at the fast corner, and every bank input holds by at least 0.309 ns at the slow
+  corner.
+- The longest net on a bank pin runs 616 um, into ``A_DIN`` of CM. Every other bank's longest pin net is 149 to
+  416 um.
 
 ``make bank-slack`` writes these tables to ``build/bank_slack/bank_slack.rst`` with
 ``flow/bank_slack_table.py``, which fails when a session stopped before its last bank. ``BANK_SLACK_DB`` names
@@ -410,7 +424,8 @@ sign-off does (1.12 at the slow corner, 0.88 at the fast one), then:
 
 - lists the shift-mode hold endpoints under 0.02 ns in a session of its own, since the flow times functional
   mode only and test mode turns the synchronizer inputs of the SPI and sample branches into ``clk`` paths,
-- repairs slew and capacitance against the scaled extraction, then gives the driver of every net still over a
+- repairs slew, capacitance and fanout against the scaled extraction with buffers of size 4 and up, then gives
+  the driver of every net still over a
   limit the next drive strength, or a buffer beside its pin where there is none (bank outputs among them), and
   routes that net again, since repair_design judges nets by their placement estimate and passes over the
   detours,
@@ -430,7 +445,13 @@ at the nearest point of the core, 5 um inside its edge, instead of beside the pi
 are left to sign-off, which judges them against their tables.
 
 The rounds stop early once a round has routed with no setup or hold endpoint below zero, no core pin over a
-slew or capacitance limit, and no shift hold endpoint left for the next round.
+slew or capacitance limit, and no shift hold endpoint left for the next round. The result is the last round
+that routed clean and left no negative shift hold, because a round can route worse than its repair estimated.
+
+The fanout repair needs the size floor. Antenna diodes take some nets over the fanout limit of 8, and
+repair_design splits them with its weakest buffer whatever the slack. In the closure run a size-1 buffer
+split a net on the loop's reference path, and once routed it drove 0.231 pF at 1.46 ns of slew, which cost
+0.7 ns. With sizes 1 and 2 barred, the repair took a delay cell instead, which cost 1.6 ns.
 
 With scan, synthesis, the floorplan and global placement take 8 min 28 s on eight threads, of which global
 placement is 6 min 5 s and synthesis 1 min 31 s. Without scan ``make ci`` took 10 min 42 s (15 min 27 s with

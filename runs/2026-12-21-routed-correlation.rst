@@ -90,15 +90,15 @@ Not run: the effect of each change alone, the fast corner and hold split by path
 Result
 ------
 
-Attempt 1 is the flow of the closure's final run (``make signoff`` from a clean clone of fdd3c9d, eight
-threads). Its first ECO round read the routed database, extracted as sign-off extracts it::
+Attempt 1 is the flow of the closure run ("Closure make signoff run": ``make signoff`` from a clean clone of
+2d57e39, eight threads). Its first ECO round read the routed database, extracted as sign-off extracts it::
 
     GRT setup wns -0.095 ns tns -1.4 ns, 21 endpoints, hold wns 0.012 ns, 0 endpoints
     ECO extracted setup wns 0.358 ns tns 0.0 ns, 0 endpoints, hold wns 0.004 ns, 0 endpoints
     ECO extracted slew 8, capacitance 7
 
 ============================================= ================================ ================================
-Figure (func, both corners)                   Rebuild at 967bbbe               Final run (attempt 1)
+Figure (func, both corners)                   Rebuild at 967bbbe               Closure run (attempt 1)
 ============================================= ================================ ================================
 tree stage setup, before / after repair       -1.627 / +0.008 ns               -0.819 / +0.161 ns
 tree stage hold buffers                       806                              140
@@ -116,3 +116,8 @@ global-route estimate reads 0.2 to 0.45 ns late (its guides hold 396 mm of clock
 and part is the 0.15 ns setup margin of the repair. The only misses left on the routed database are the
 bond-pad pins, which sign-off judges against the pad tables. The first ECO round therefore only buffered the
 ``test_mode`` pad's core net and repaired hold.
+
+That round still routed at -0.356 ns on 13 endpoints. The loss came from the ECO itself: its ``repair_design``
+split the nets that antenna diodes had taken over the fanout limit with size-1 buffers, which routed far slower
+than estimated. The closure run's record gives the path and the fix. With the fix, round 1 on the same routed
+database routed at +0.365 ns.

@@ -23,3 +23,6 @@ date,run,rtl,core_side_um,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,d
 2026-12-21,rebuild-signoff-27756c7,418af8f,2245,full sign-off run on the round-3 GDS,0.104,0.0,0.029,not reported,0 (KLayout deck),1.476,57.0,2026-12-21-pin-edge-rebuild.rst
 2026-12-21,rebuild-eco-pads,418af8f,2245,pad stage and incremental route (sign-off scaling),0.104,0.0,0.062,not reported,0 (router),not reported,not reported,2026-12-21-pin-edge-rebuild.rst
 2026-12-21,rebuild-signoff-967bbbe,418af8f,2245,full sign-off run on the final GDS (pad stage),0.104,0.0,0.029,not reported,0 (KLayout deck),1.476,57.0,2026-12-21-pin-edge-rebuild.rst
+2026-12-21,closure-grt-2d57e39,418af8f,2245,global route (end of stage),-0.095,-1.4,0.012,0,not run,not reported,not reported,2026-12-21-closure-signoff.rst
+2026-12-21,closure-eco1-2d57e39,418af8f,2245,routed and extracted before the ECO,0.358,0.0,0.004,not reported,0 (router),not reported,not reported,2026-12-21-closure-signoff.rst
+2026-12-21,closure-signoff-2d57e39,418af8f,2245,sign-off run on the GDS of make signoff (stopped at the views),-0.688,-9.61,0.020,not reported,0 (KLayout deck),1.497,not reported,2026-12-21-closure-signoff.rst
