@@ -5,8 +5,8 @@ Durazno-BB is a padded chip: one flat core of standard cells and nine SRAM banks
 with seal ring and fill. These notes give what the package, the board and the test floor need beyond the pad
 list ("Durazno-BB pads") and the board timing sheet ("Durazno-BB board timing").
 
-Figures come from the sign-off run ``/var/cache/durazno/pad_build/signoff/full`` (commit 967bbbe, signoff
-1.6d) and from a read of its database.
+Figures come from the sign-off run ``/var/cache/durazno/ecofix_build/signoff/release`` of commit a965745
+(signoff 1.6d) and from a read of its database.
 
 The figures of this note are filled in by flow/board_notes.py (make board-timing).
 
@@ -30,25 +30,25 @@ Power and IR drop
 -----------------
 
 Power is taken with the activity of the testbench's sustained workload (2.61 ms of simulated time). The
-sign-off run reports "35.23 mW on the run test=workload, mode func, corner typ_1p20V_25C".
+sign-off run reports "35.44 mW on the run test=workload, mode func, corner typ_1p20V_25C".
 
 ================ ==========
 Part             Power (mW)
 ================ ==========
-total            35.23
-clock network    21.30
+total            35.44
+clock network    21.51
 registers        13.12
-logic            0.71
+logic            0.69
 banks            0.040
-pads (core side) 0.067
-leakage          0.029
+pads (core side) 0.077
+leakage          0.030
 ================ ==========
 
 ==== =============== ======== ===== ================
 Rail Worst drop (mV) Of 1.2 V Limit At (um)
 ==== =============== ======== ===== ================
-VDD  5.2             0.43%    3%    1438.32, 1002.21
-VSS  4.2             0.35%    3%    1378.8, 1284.81
+VDD  4.8             0.40%    3%    1443.6, 1485.03
+VSS  4.6             0.38%    3%    1394.64, 1330.95
 ==== =============== ======== ===== ================
 
 The drop is static, with the pads as ideal sources and without the pads' own current. IOVDD and IOVSS feed no
@@ -96,9 +96,10 @@ Scan has four chains on ``clk``, all stitched from the placement:
 1. Hold ``rst_n`` high and set ``test_mode`` and ``scan_en`` high. Every clock domain then runs on ``clk``.
 2. Shift at 25 MHz, driving ``scan_in[3:0]`` 5 to 12 ns after each rising edge of ``clk`` and strobing
    ``scan_out[3:0]`` 12 ns before the next one.
-3. Chain lengths are 2,349, 2,348, 2,348 and 2,348 flops. Chains 2 and 3 each carry a lockup latch where they
-   leave the SPI and the sample clock branch, and the ``spi_miso`` flop at the head of chain 2 changes on the
-   falling edge.
+3. Chain lengths are 2,349, 2,348, 2,348, 2,348 flops (9,393 scan flops, 0 left off a chain), as the scan
+   simulation walked them in the final netlist. Chains 2 and 3 carry lockup latches where they leave the SPI
+   and the sample clock branch, and chain 2 holds flops that change on the falling edge (the ``spi_miso`` flop
+   among them).
 4. Capture is one ``clk`` pulse with ``scan_en`` low. The project's scan simulation covers shift only, through
    every chain of the final netlist (tests/scan). Capture is not simulated.
 
@@ -128,23 +129,23 @@ Known misses
 The run gave SIGNOFF FAIL, so the chip is not signed off. Every item that did not pass is listed here with its
 figure, followed by the open rows of the project's pending list.
 
-========== ============================================== ====== ====================================================================
-Check      Item                                           Status Figure
-========== ============================================== ====== ====================================================================
-mutants    ``all``                                        fail   83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
-routing    ``top_layer``                                  fail   36 nets above Metal5
-drc        ``pending/rule/*ffgrid*``                      fail   a pending row with nothing left under it
-slack      ``pending/setup/func/slow_1p08V_125C``         fail   a pending row with nothing left under it
-clocks     ``pending/port_skew/func/slow_1p08V_125C/clk`` fail   a pending row with nothing left under it
-electrical ``pending/slew/*``                             fail   a pending row with nothing left under it
-electrical ``pending/capacitance/*``                      fail   a pending row with nothing left under it
-========== ============================================== ====== ====================================================================
+======= ====================== ====== ====================================================================
+Check   Item                   Status Figure
+======= ====================== ====== ====================================================================
+mutants ``all``                fail   83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+routing ``top_layer``          fail   36 nets above Metal5
+record  ``excepted_endpoints`` fail   1316, recorded as 1318 (within 0.02)
+record  ``setup_slack_ns``     fail   0.36264, recorded as 0.10435 (within 0.195)
+======= ====================== ====== ====================================================================
 
 The pending list holds 2 rows: ``durazno_chip:mutants:all``, ``durazno_chip:routing:top_layer`` (a fault of
-the command). The bond pads are the chip's ports and are drawn on TopMetal2, so the routing check counts the
-36 signal ports as nets above Metal5, while ``make check-layers`` finds no routed signal wire above Metal5.
+the command). Each row gives its figure and cause, and the README repeats them. The bond pads are the chip's
+ports and are drawn on TopMetal2, so the routing check counts the signal ports as nets above Metal5, while
+``make check-layers`` finds no routed signal wire above Metal5.
 
-The ``pending/`` items fail only because the pending list of that run still held rows for misses that the
-rebuilt chip no longer has. The README lists the other open items: coverage of the attitude engine's
-refused-request path is left to its unit testbench, the design needs three ECO rounds on the routed database
-before setup meets, and ``make signoff`` has not run as one command.
+The layout took 3 ECO rounds on the routed database, which routed as follows. The ECO keeps the last round
+that routed clean and left no negative shift hold.
+
+- round 1: ``ECO routed setup wns 0.365 ns tns 0.0 ns, 0 endpoints, hold wns 0.058 ns, 0 endpoints``
+- round 2: ``ECO routed setup wns 0.362 ns tns 0.0 ns, 0 endpoints, hold wns 0.060 ns, 0 endpoints``
+- round 3: ``ECO routed setup wns 0.363 ns tns 0.0 ns, 0 endpoints, hold wns 0.060 ns, 0 endpoints``

@@ -51,12 +51,12 @@ and 3 side by side on two). Run unchanged, the stage gave a database identical t
 Attempt   Change                                           Spread    Setup WNS after  Hold buffers
 ========= ================================================ ========= ================ ==============
 0         none                                             1.044     +0.008           806
-1         placement parasitics loaded before the tree      tree unchanged, stopped after the tree
+1         placement parasitics loaded before the tree      same      not run          not run
 2         each gate moved up its branch of the bank tree   0.463     +0.026           211
 3         ``CTS_BUF_DISTANCE`` 200                         1.048     +0.004           1,020
 ========= ================================================ ========= ================ ==============
 
-Attempt 3 also pulled CS1 to CS3, AT and CM under the 0.8 ns bank advance. Attempt 2 is in the flow
+Attempt 1 left the tree unchanged and was stopped after the tree stage. Attempt 3 also pulled CS1 to CS3, AT and CM under the 0.8 ns bank advance. Attempt 2 is in the flow
 (``flow/gate_clock.tcl``, run by ``flow/clock.tcl`` ahead of the bank clock step). It moves each clock gate's
 ``CLK`` pin up its branch, through buffers only, to the stage that brings the mean of its registers closest to
 the mean of the free registers. In attempt 2 the branch means became 2.883 (free), 2.825 (loop), 2.878 (engine)
@@ -65,5 +65,28 @@ and 3.031 ns (attitude). The attitude gate already sits on the root net of the b
 their registers. The hold buffers of the tree stage fell from 806 to 211, since the gated registers no longer
 launch late into the free ones.
 
-Not checked in these attempts: routing and extraction, the fast corner, shift mode and port skew. The final run
-of the closure (below) covers them.
+Not checked in these attempts: routing and extraction, the fast corner, shift mode and port skew.
+
+On the routed chip
+------------------
+
+The closure run ("Closure make signoff run") built the tree with attempt 2. On the final database of its
+fixed-ECO run, with its extraction, ``make clock-report`` (2c49186) reads at the slow corner:
+
+====================== ======================= =======================
+Figure (clk, func)     Rebuild at 967bbbe      Fixed-ECO run
+====================== ======================= =======================
+register insertion     2.40 to 3.54 ns         2.333 to 2.994 ns
+register spread        1.14 ns                 0.662 ns
+free branch            not split               0.624 ns (mean 2.552)
+engine 0 gate branch   not split               0.157 ns (mean 2.600)
+attitude gate branch   not split               0.257 ns (mean 2.608)
+loop gate branch       not split               0.425 ns (mean 2.500)
+banks ahead            1.04 to 1.32 ns         1.09 to 1.41 ns
+port skew, clk         0.440 ns                0.179 ns
+====================== ======================= =======================
+
+The branch means now lie within 0.11 ns of each other. What is left of the spread is inside the free and loop
+branches. The free branch's latest register (``u_crossbar/g_return[4].g_data.data_q[43]``) and the loop
+branch's earliest (``u_loop/slave_i[54]``) were not traced further. The ECO put no clock buffer in front of a
+port register in any round.
