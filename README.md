@@ -67,7 +67,8 @@ cut or added to move the count.
 
 Release 1.0 is the commit tagged `v1.0`. Its figures come from the fixed-ECO run: the ECO scripts of a965745
 on the routed database of the closure run (`make signoff` at 2d57e39, whose stages before the ECO take no input
-from the fixes), then the final report, the GDS, the views, the own checks at 2c49186 and
+from the fixes), then the final report, the GDS, the views, the own checks (scan and reset simulations at a965745, the rest
+at 2c49186) and
 `signoff run signoff/durazno_chip.toml --record` side by side with the `--release` run. The recording run was
 killed by the kernel for lack of memory after its `gatesim` check (two sign-off runs and the own checks on a
 48 GB machine), so it gave no verdict and `runs/signoff.csv` still holds the figures of 967bbbe. Its checks up
