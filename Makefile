@@ -12,7 +12,7 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/durazno_chip/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish eco own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing clock-report clock-report-negative cell-count pad-list placed-image bank-slack clean \
+.PHONY: synth floorplan place cts route finish eco own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing clock-report clock-report-negative clock-trace cell-count pad-list placed-image bank-slack clean \
         test test-generated test-model test-unit test-signoff signoff-early reset-xsim reset-xsim-negative \
         views views-readback views-negative board-timing
 
@@ -200,6 +200,17 @@ clock-report-negative:
 	! $(MAKE) --no-print-directory clock-report ROUTED_DB=$(CLOCK_WORK)/faulty.odb CLOCK_SESSIONS=func_slow \
 	  CLOCK_LOG=clock_report_faulty
 	grep -q "^FAIL bank_advance_CM" $(CLOCK_LOGS)/clock_report_faulty_func_slow.log
+
+# Trace of the clk tree on the routed database (func, slow): arrivals of each branch in 0.1 ns bins, the latest
+# leaf buffers with the stages above them, and the slowest tree stages. It reruns the clock report first.
+clock-trace: ROUTED_DB = $(RESULTS)/6_final.odb
+clock-trace:
+	rm -f $(CLOCK_LOGS)/clock_trace.log
+	$(ORFS) run WORK_HOME=$(CLOCK_WORK) NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/clock_trace.tcl \
+	  RUN_LOG_NAME_STEM=clock_trace CLOCK_SESSION=func_slow ROUTED_DB=$(ROUTED_DB) \
+	  SPEF_FILE=$(basename $(ROUTED_DB)).spef > /dev/null 2>&1 || true
+	grep "^TRACE\|^  STAGE\|^SLOWSTAGE\|^clock trace" $(CLOCK_LOGS)/clock_trace.log
+	grep -q "leaves traced$$" $(CLOCK_LOGS)/clock_trace.log
 
 cell-count:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/count_cells.tcl RUN_LOG_NAME_STEM=count_cells \
