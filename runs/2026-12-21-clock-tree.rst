@@ -87,6 +87,50 @@ port skew, clk         0.440 ns                0.179 ns
 ====================== ======================= =======================
 
 The branch means now lie within 0.11 ns of each other. What is left of the spread is inside the free and loop
-branches. The free branch's latest register (``u_crossbar/g_return[4].g_data.data_q[43]``) and the loop
-branch's earliest (``u_loop/slave_i[54]``) were not traced further. The ECO put no clock buffer in front of a
+branches. The free branch's latest register (``u_crossbar/g_return[4].g_data.data_q[43]``) is traced in
+the next section. The ECO put no clock buffer in front of a
 port register in any round.
+
+Trace of the late registers
+---------------------------
+
+``make clock-trace`` (e7e1678) followed the latest leaf buffers of each branch up to the branch root and timed
+each of the 2,526 stages of ``clkbuf_*`` cells, on the final database of the fixed-ECO run with its extraction
+(func, slow corner). Register arrivals in 0.1 ns bins (bin start in ns: registers):
+
+================ ================================================================
+Branch           Registers by arrival
+================ ================================================================
+free             2.3: 27, 2.4: 261, 2.5: 1,670, 2.6: 85, 2.7: 209, 2.8: 15, 2.9: 6
+loop gate        2.3: 16, 2.4: 1,484, 2.5: 89, 2.6: 138, 2.7: 92
+engine 0 gate    2.4: 4, 2.5: 1,054, 2.6: 1,174
+attitude gate    2.4: 18, 2.5: 1,263, 2.6: 1,306, 2.7: 17
+================ ================================================================
+
+Most of each branch lies within 0.2 ns (2,016 of the 2,273 free registers between 2.4 and 2.6 ns, 1,484 of
+the 1,819 loop registers between 2.4 and 2.5 ns). A stage of the tree takes 0.11 to 0.16 ns where a buffer
+drives two neighbours. The late tails of the free and loop branches sit behind the few stages in which one
+buffer drives leaf buffers far from it:
+
+=================================== ======== =========== ======== ========
+Stage (cell driven)                 Net span From driver Stage    Arrival
+=================================== ======== =========== ======== ========
+``clkbuf_leaf_192_clk_core_regs``   469 um   369 um      0.535 ns 2.993 ns
+``clkbuf_leaf_199_clk_core_regs``   533 um   478 um      0.416 ns 2.847 ns
+``clkbuf_leaf_23_clk_core_regs``    524 um   345 um      0.363 ns 2.990 ns
+``clkbuf_leaf_304_u_core/loop_clk`` 391 um   293 um      0.400 ns 2.755 ns
+``clkbuf_4_4_0_u_core/loop_clk``    228 um   224 um      0.320 ns 2.306 ns
+=================================== ======== =========== ======== ========
+
+Net span is the half perimeter of the cells on the stage's input net. The free branch's latest registers
+(crossbar return data of port 4, at y = 1,780 um) hang on leaf buffers at y = 1,735 to 1,788 um whose
+driver, ``clkbuf_7_112_0_clk_core_regs``, stands at y = 2,124 um, in the bank band; ``clkbuf_leaf_23`` also
+sits under a 0.318 ns stage (``clkbuf_3_0_1``, 212 um). The loop branch's latest registers
+(``u_loop/residual``, at x = 907 to 912 um, y = 756 to 793 um) hang on ``clkbuf_leaf_304``, 293 um from its
+driver. These stages add 0.2 to 0.4 ns each over a short stage, which is most of the free branch's 0.624 ns and
+the loop branch's 0.425 ns. They follow from where the tree builder put the branching buffers against the
+leaf clusters: in the traced chains, stages whose input nets span up to about 200 um take 0.11 to 0.15 ns.
+
+Not tried: a change in the tree stage against these long leaf nets, such as a buffer part way along each or a
+clustering that keeps leaf buffers near their driver. Each needs a routed run and the ECO to judge, and none
+fitted in the session that ran the trace.
