@@ -230,7 +230,8 @@ each bank against the registers that feed it and moves a bank clock pin up its o
 0.8 ns ahead. That covers the 1.05 ns input hold.
 
 Insertion by branch at the slow corner, on the final database of the fixed-ECO run with its extraction
-(``make clock-report`` at 2c49186):
+(``make clock-report`` at 2c49186). The verdict run (``make signoff`` at bdfd55e, run record "Closure make
+signoff run") gave the same figures in its own checks:
 
 =================== ====== ===================== ========= ========
 Branch              Flops  Insertion (ns)        Mean (ns) Spread
@@ -308,7 +309,8 @@ at the slow corner, 0.88 at the fast one). For each bank it reports the worst sl
 
 Scan inputs are left out of the two routes, since their paths are chain links. The figures below come from the
 final database of the fixed-ECO run (a965745 on the closure run's routed database, run record "Closure make
-signoff run"), read by ``make bank-slack`` at e7b4dab.
+signoff run"), read by ``make bank-slack`` at e7b4dab. ``make bank-slack`` on the final database of the
+verdict run (bdfd55e) printed the same tables.
 
 Setup slack in ns, slow / fast corner:
 

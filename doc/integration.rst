@@ -5,7 +5,7 @@ Durazno-BB is a padded chip: one flat core of standard cells and nine SRAM banks
 with seal ring and fill. These notes give what the package, the board and the test floor need beyond the pad
 list ("Durazno-BB pads") and the board timing sheet ("Durazno-BB board timing").
 
-Figures come from the sign-off run ``/var/cache/durazno/ecofix_build/signoff/release`` of commit a965745
+Figures come from the sign-off run ``/var/cache/durazno/verdict3_build/signoff/full`` of commit bdfd55e
 (signoff 1.6d) and from a read of its database.
 
 The figures of this note are filled in by flow/board_notes.py (make board-timing).
@@ -126,17 +126,15 @@ The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C.
 Known misses
 ------------
 
-The run gave SIGNOFF FAIL, so the chip is not signed off. Every item that did not pass is listed here with its
+The run gave SIGNOFF OPEN, so the chip is not signed off. Every item that did not pass is listed here with its
 figure, followed by the open rows of the project's pending list.
 
-======= ====================== ====== ====================================================================
-Check   Item                   Status Figure
-======= ====================== ====== ====================================================================
-mutants ``all``                fail   83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
-routing ``top_layer``          fail   36 nets above Metal5
-record  ``excepted_endpoints`` fail   1316, recorded as 1318 (within 0.02)
-record  ``setup_slack_ns``     fail   0.36264, recorded as 0.10435 (within 0.195)
-======= ====================== ====== ====================================================================
+======= ============= ====== ====================================================================
+Check   Item          Status Figure
+======= ============= ====== ====================================================================
+mutants ``all``       fail   83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+routing ``top_layer`` fail   36 nets above Metal5
+======= ============= ====== ====================================================================
 
 The pending list holds 2 rows: ``durazno_chip:mutants:all``, ``durazno_chip:routing:top_layer`` (a fault of
 the command). Each row gives its figure and cause, and the README repeats them. The bond pads are the chip's

@@ -96,7 +96,8 @@ Trace of the late registers
 
 ``make clock-trace`` (e7e1678) followed the latest leaf buffers of each branch up to the branch root and timed
 each of the 2,526 stages of ``clkbuf_*`` cells, on the final database of the fixed-ECO run with its extraction
-(func, slow corner). Register arrivals in 0.1 ns bins (bin start in ns: registers):
+(func, slow corner). On the final database of the verdict run (``make signoff`` at bdfd55e) it printed the
+same lines. Register arrivals in 0.1 ns bins (bin start in ns: registers):
 
 ================ ================================================================
 Branch           Registers by arrival

@@ -5,7 +5,8 @@ Closure make signoff run
 threads. It rebuilt every stage from synthesis and ran the three ECO rounds, the final report, the GDS with seal
 ring and fill, and the hand-off views. It stopped there, at the views' read-back, so its own checks and the
 sign-off run did not start. The ECO's last round had also left setup missed. Both faults are fixed in the
-scripts now. The run is named "closure run" below.
+scripts now. The run is named "closure run" below. A second ``make signoff`` from a clean clone, at bdfd55e on
+the fixed scripts (the "verdict run"), gave SIGNOFF OPEN with only the two pending rows open.
 
 Stages
 ------
@@ -156,11 +157,63 @@ verdict                                       FAIL (slack, record)             F
                                                                                (mutants, routing, record)
 ============================================ ================================ ================================
 
+The verdict run
+---------------
+
+``make signoff NUM_CORES=8`` ran once more as one command, from a clean clone of bdfd55e (the scripts of the
+fixed-ECO run, with 47b4504, e7b4dab and 2c49186 in place) whose build folder started empty, 18:15 to 21:32
+(3 h 17 min). It rebuilt every stage, ran the ECO, the final report, the GDS, the views, the project's own
+checks and ``signoff run signoff/durazno_chip.toml --record`` at eight threads. It is named "verdict run" below.
+
+============================== ========== ==================================================================
+Stage                          End        Figures
+============================== ========== ==================================================================
+synthesis to clock tree        18:36      ``4_1_cts.odb`` byte for byte the closure run's
+global route                   18:52      log equal to the closure run's but for the run time; ``GRT setup
+                                          wns -0.095 ns tns -1.4 ns, 21 endpoints, hold wns 0.012 ns``
+detailed route                 19:31      routed database extracted before the ECO: setup +0.358 ns, hold
+                                          +0.004 ns (the closure run's ECO round 1 lines, equal)
+ECO, three rounds              20:28      routed +0.365 / +0.362 / +0.363 ns, hold +0.058 / +0.060 /
+                                          +0.060 ns; shift-hold delay cells 101 / 16 / 1; round 3 kept
+final report, GDS, views       20:45      read-back 44 of 44
+own checks                     20:52      scan 4 of 4 chains, reset 52 of 52, clock report, layer check
+                                          (0 of 97,440 nets above Metal5), each failing case fails
+sign-off run                   21:32      below
+============================== ========== ==================================================================
+
+The ECO's lines are those of the fixed-ECO run, digit for digit, and ``make bank-slack`` and
+``make placed-image`` on the verdict run's final database gave the fixed-ECO run's tables and a byte-identical
+picture. The sign-off run's summary (notes left out)::
+
+    signoff 1.6d: durazno_chip (block, ihp-sg13g2)
+    PASS  slack        42 of 42 items passed, 489 s
+    PASS  clocks       16 of 16 items passed, 874 s
+    PASS  gatesim      20 of 20 items passed, 928 s
+    OPEN  routing      5 of 6 items passed, 1041 s
+            fail top_layer: 36 nets above Metal5: clk on TopMetal2 at 1878.000 105.000 um, ...
+    PASS  ir           2 of 2 items passed, 1132 s
+    OPEN  mutants      1 of 2 items passed, 1692 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 1826 s
+    PASS  lvs          26 of 26 items passed, 2187 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN durazno_chip (not signed off): 27 passed; open: mutants, routing; not applicable: lock,
+    frozen, rebuilt, levels, record
+
+Every other check passed (design, size, structure, equiv, bench, crossings, antenna, placement, parasitics,
+electrical, corners, grid, power, constrained, sdc, exceptions, coverage, macros, rtl, faults). The two open
+rows are the two rows of ``signoff/pending``. ``lock`` was not applicable because the clone had no locked set
+beside it; CI's ``make test`` runs the lock check in the repository. The run wrote its 19 figures to
+``runs/signoff.csv``: setup +0.363 ns, hold +0.020 ns, 35.44 mW, 1,316 excepted endpoints, 43,923 timed
+endpoints. Port skew of ``clk`` in func was 0.179 ns at the slow corner, clock-pin slew 96 ps, drop 0.40% on
+VDD, LVS compared 557,199 instances.
+
 Against the rebuild at 967bbbe
 ------------------------------
 
 =========================================== ============================ ============================
-Figure                                      Rebuild at 967bbbe           Fixed-ECO run
+Figure                                      Rebuild at 967bbbe           Fixed-ECO and verdict runs
 =========================================== ============================ ============================
 routed and extracted setup before the ECO   -1.801 ns, 833 endpoints     +0.358 ns
 ECO rounds                                  3 and a pad stage            3, one scripted stage
@@ -175,8 +228,9 @@ power at the workload / drop on VDD         35.2 mW / 0.43%              35.44 m
 Not run
 -------
 
-- The recording sign-off run on the fixed-ECO build to its end (killed for lack of memory).
-
-- ``make signoff`` as one command on the fixed scripts. Its stages before the ECO are the closure run's.
-- Whether the sign-off command counts a diode as a fanout load, and a repair before routing that leaves room
-  for the diodes.
+- A repair before routing that leaves room for the antenna diodes. The ECO's repair counts a diode as a fanout
+  load; the sign-off command leaves diodes out of its fanout check, as its timing help says ("antenna diodes
+  aside"), so the nets that only their diodes take over 8 would pass its fanout check unsplit. Their slew and
+  capacitance unsplit were not checked. The ECO's size floor (a965745) stays.
+- A ``signoff run --release`` on the verdict run's build. A release run fails every open row, so it would
+  fail on the two pending rows as the fixed-ECO release run did.

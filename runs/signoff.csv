@@ -5,16 +5,16 @@ durazno_chip,bench_epoch_spare_cycles,465
 durazno_chip,bench_read_latency_max,5
 durazno_chip,bench_steady_from_ns,1.8024e+06
 durazno_chip,bench_steady_to_ns,2.05132e+06
-durazno_chip,cell_area_um2,1.47603e+06
+durazno_chip,cell_area_um2,1.49663e+06
 durazno_chip,core_area_um2,5.03109e+06
 durazno_chip,die_area_um2,8.91022e+06
-durazno_chip,excepted_endpoints,1318
+durazno_chip,excepted_endpoints,1316
 durazno_chip,exceptions,16
-durazno_chip,hold_slack_ns,0.029458
+durazno_chip,hold_slack_ns,0.020266
 durazno_chip,max_delays_ns,9.76562
 durazno_chip,period_ns,9.76562
-durazno_chip,power_mw,35.2349
-durazno_chip,setup_slack_ns,0.104346
+durazno_chip,power_mw,35.4389
+durazno_chip,setup_slack_ns,0.362639
 durazno_chip,synth_cells,86478
-durazno_chip,timed_endpoints,43924
-durazno_chip,wire_length_um,5.79108e+06
+durazno_chip,timed_endpoints,43923
+durazno_chip,wire_length_um,5.80009e+06
