@@ -71,8 +71,8 @@ proc load_count {net} {
   return $loads
 }
 
-# One stage: the cell, its place, its distance from the cell that drives it, the routed length and load count of
-# the net between them (half perimeter of its cells), its output arrival and the time from the driver's output to its own.
+# One stage: the cell, its place, its distance from the cell that drives it, the span (half perimeter of its
+# cells) and load count of the net between them, its output arrival and the time from the driver's output to its own.
 proc stage {inst} {
   lassign [$inst getLocation] x y
   set net [tree_input_net $inst]
@@ -136,7 +136,7 @@ foreach root [lsort [array names trace_members]] {
   }
 }
 
-# The slowest stages of the clock tree buffers of clk
+# The slowest stages among the tree buffers of every clock
 set stages {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
@@ -152,8 +152,9 @@ foreach inst [$block getInsts] {
 foreach item [lrange [lsort -real -decreasing -index 1 $stages] 0 14] {
   puts "SLOWSTAGE [stage [lindex $item 0]]"
 }
-puts "clock trace: [llength $stages] tree stages timed, $traced leaves traced"
+# The make target passes on the summary line alone, so it is printed only when something was traced.
 if {$traced == 0 || [llength $stages] == 0} {
-  puts "clock trace: nothing traced"
+  puts "clock trace: nothing traced ([llength $stages] tree stages timed, $traced leaves)"
   exit 1
 }
+puts "clock trace: [llength $stages] tree stages timed, $traced leaves traced"

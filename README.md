@@ -23,8 +23,8 @@ The verdict run gives the figures: `make signoff NUM_CORES=8` from a clean clone
 with its sign-off report in `build/signoff/full` and its figures in `runs/signoff.csv`. Two runs came before
 it: the closure run (`make signoff` at 2d57e39, which stopped at the views after an ECO fault) and the
 fixed-ECO run (the fixed ECO at a965745 on the closure run's routed database). The verdict run repeated the
-closure run's stages to the routed database and the fixed-ECO run's ECO lines, bank slack tables and layout
-picture exactly.
+closure run's tree database byte for byte, its global-route log and its figures before the ECO, and the
+fixed-ECO run's ECO lines, bank slack tables and layout picture exactly.
 
 | Target | Bound | Result | Commit, run |
 |---|---|---|---|
