@@ -57,6 +57,7 @@
       "+test=latency",
       "+test=resets",
       "+test=spi_irq_pps",
+      "+test=pps_edge",
       "+test=epoch_len",
       "+test=filter",
       "+test=slot_control",

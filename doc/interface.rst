@@ -108,11 +108,11 @@ writes. Addresses that are not listed read 0.
 ======= ===================== ====== ======== ==============================================
 Address Name                  Access Reset    Contents
 ======= ===================== ====== ======== ==============================================
-0x00    ``ID``                RO     see text ``0x4455_525A`` in [63:32], version 1 in
+0x00    ``ID``                RO     see text ``0x4455_525A`` in [63:32], version 2 in
                                               [15:8], ``NUM_ENGINES`` in [3:0]
 0x01    ``CONTROL``           RW     0        [0] ``SMP_RESET`` (held until cleared),
                                               [1] ``CORE_RESET`` (self-clearing, reads 0),
-                                              [2] ``ATT_ENABLE``
+                                              [2] ``ATT_ENABLE``, [3] ``PPS_FALLING``
 0x02    ``SLOT_ENABLE``       RW     0        one bit per slot, [35:0]
 0x03    ``EPOCH_LEN``         RW     8192     samples per epoch [13:0], 1,024 to 8,192 in
                                               steps of 8; other values are clipped to
@@ -123,7 +123,8 @@ Address Name                  Access Reset    Contents
                                               [3] ``EPOCH_DROP``, [4] ``LOOP_OVERRUN``
 0x06    ``IRQ_ENABLE``        RW     0        same bits as ``IRQ_STATUS``
 0x07    ``PPS_TIME``          RO     0        [47:16] epoch count, [13:0] sample index,
-                                              captured on a rising ``pps``
+                                              captured on the ``pps`` edge that
+                                              ``PPS_FALLING`` selects
 0x08    ``EPOCH_COUNT``       RO     0        [31:0] epochs opened since ``rst_n``,
                                               [47:32] epochs dropped; kept across
                                               ``CORE_RESET``
@@ -171,6 +172,44 @@ holds that slot.
 set. A status bit is set by its event and cleared by writing 1 to it. If the
 event and the clearing write meet in one cycle, the event wins and the bit
 stays set.
+
+A write to ``CONTROL`` sets all its writable bits from the written word.
+Host firmware should therefore build each ``CONTROL`` write from the value it
+last wrote, so that setting ``CORE_RESET`` or changing ``SMP_RESET`` keeps
+``ATT_ENABLE`` and ``PPS_FALLING``.
+
+PPS events
+~~~~~~~~~~
+
+``pps`` is synchronized to ``clk``, and the PPS event is a change of the
+synchronized level from one cycle to the next in the direction that
+``PPS_FALLING`` selects:
+
+=============== ================ ==========================================
+``PPS_FALLING`` Event            Change that does nothing
+=============== ================ ==========================================
+0 (reset)       ``pps`` rises    ``pps`` falls
+1               ``pps`` falls    ``pps`` rises
+=============== ================ ==========================================
+
+The event captures the epoch count and sample index into ``PPS_TIME`` and
+sets ``IRQ_STATUS[2]``. Both are updated on the third or fourth rising ``clk``
+edge after the pin changes, depending on where the change falls in the first
+flop's sampling window.
+
+* Writing ``PPS_FALLING`` never makes an event, whatever level ``pps`` has.
+  Only a change of the pin after the write can.
+* A change that reaches the synchronized level in the cycle in which the
+  ``CONTROL`` write is made is judged by the old setting, and every later
+  change by the new one.
+* After ``rst_n`` the previous level counts as low, so a ``pps`` that is high
+  when the reset ends makes one rising event.
+* ``PPS_FALLING`` is cleared by ``rst_n`` alone and is kept across
+  ``CORE_RESET`` and ``SMP_RESET``.
+
+Apart from the version field, version 2 differs from version 1 only in
+``PPS_FALLING``. On version 1, bit 3 of ``CONTROL`` reads 0 and ignores
+writes, and only a rising ``pps`` counts.
 
 Slot and attitude writes
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -181,6 +181,22 @@ At L = 1,024 an engine has 512 spare cycles an epoch, from which the slot
 change, the last write-back and the loop's last dump are taken. The figure
 ``epoch_spare_cycles`` in the testbench records what is left.
 
+PPS time tag
+------------
+
+The host port tags the second mark of a timing source with the chip's own
+time, the epoch count and the sample index. ``pps`` is asynchronous and
+passes a two-flop synchronizer. Some timing sources mark the second with a
+falling edge, so ``PPS_FALLING`` (``CONTROL[3]``) selects the edge that
+counts: the rising edge at 0, as in version 1, and the falling edge at 1.
+The selected edge captures ``PPS_TIME`` and sets ``IRQ_STATUS[2]``.
+
+The event is a change of the synchronized level in the selected direction,
+not the level itself. A write of ``PPS_FALLING`` therefore makes no event by
+itself, whatever level ``pps`` has, and only the next change of the pin in
+the selected direction does. The interface note gives the register rules and
+the capture delay.
+
 Floorplan
 ---------
 
@@ -261,6 +277,22 @@ Figure                      Meaning                                             
 ``epoch_spare_cycles``      least number of cycles between an engine's last         recorded
                             sample of an epoch and the next epoch's announcement
 =========================== ====================================================== ===========
+
+Revisions
+---------
+
+Host firmware tells the revisions apart by the version field of ``ID``
+(bits [15:8]).
+
+======= ============ ================================================
+Version Releases     Change
+======= ============ ================================================
+1       1.0 and 1.1  none, the first design
+2       1.2          ``PPS_FALLING`` (``CONTROL[3]``) selects the
+                     ``pps`` edge, reset 0 for the rising edge
+======= ============ ================================================
+
+Nothing else differs between the two versions at the pins and registers.
 
 Unit arithmetic
 ---------------

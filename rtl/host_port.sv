@@ -336,9 +336,12 @@ module host_port
   end
 
   // PPS
+  // PPS_FALLING selects which change of the synchronized pin is the event. The event needs a change of the pin, so
+  // writing the bit never makes one.
   logic pps_sync;
   logic pps_last;
-  logic pps_rise;
+  logic pps_falling;                                    // CONTROL[3]
+  logic pps_event;
 
   synchronizer #(
     .WIDTH (1)
@@ -349,7 +352,7 @@ module host_port
     .q     (pps_sync)
   );
 
-  assign pps_rise = pps_sync && !pps_last;
+  assign pps_event = (pps_sync != pps_last) && (pps_sync != pps_falling);
 
   // REGISTER WRITES
   logic [15:0] write_addr;
@@ -385,7 +388,7 @@ module host_port
 
   assign irq_events[IRQ_EPOCH] = epoch_complete;
   assign irq_events[IRQ_FILTER] = filter_done;
-  assign irq_events[IRQ_PPS] = pps_rise;
+  assign irq_events[IRQ_PPS] = pps_event;
   assign irq_events[IRQ_DROP] = epoch_drop;
   assign irq_events[IRQ_OVERRUN] = overrun;
   assign irq_clear = (register_write && (write_addr == REG_IRQ_STATUS)) ? write_data[IRQ_W-1:0] : '0;
@@ -396,6 +399,7 @@ module host_port
       core_reset <= 1'b0;
       core_reset_count <= '0;
       att_enable <= 1'b0;
+      pps_falling <= 1'b0;
       slot_enable <= '0;
       epoch_len <= EPOCH_LEN_RESET;
       epoch_len_write <= 1'b0;
@@ -420,6 +424,7 @@ module host_port
           REG_CONTROL: begin
             smp_reset <= write_data[0];
             att_enable <= write_data[2];
+            pps_falling <= write_data[3];
             if (write_data[1]) begin
               core_reset <= 1'b1;
               core_reset_count <= 5'(CORE_RESET_CYCLES - 1);
@@ -460,7 +465,7 @@ module host_port
       irq_status <= (irq_status & ~irq_clear) | irq_events;
       irq <= |(irq_status & irq_enable);
       pps_last <= pps_sync;
-      if (pps_rise) begin
+      if (pps_event) begin
         pps_time <= {epoch_count, 2'b00, sample_index};
       end
       if (epoch_complete) begin
@@ -477,7 +482,7 @@ module host_port
     register_data = '0;
     case (access_addr)
       REG_ID: register_data = {CHIP_ID, 16'h0000, CHIP_VERSION, 4'h0, 4'(NUM_ENGINES)};
-      REG_CONTROL: register_data = {61'h0, att_enable, 1'b0, smp_reset};
+      REG_CONTROL: register_data = {60'h0, pps_falling, att_enable, 1'b0, smp_reset};
       REG_SLOT_ENABLE: register_data = 64'(slot_enable);
       REG_EPOCH_LEN: register_data = 64'(epoch_len);
       REG_FILTER_INTERVAL: register_data = 64'(filter_interval);

@@ -36,6 +36,8 @@ package durazno_tb_pkg;
   localparam logic [63:0] CONTROL_SMP_RESET = 64'h1;
   localparam logic [63:0] CONTROL_CORE_RESET = 64'h2;
   localparam logic [63:0] CONTROL_ATT_ENABLE = 64'h4;
+  localparam logic [63:0] CONTROL_PPS_FALLING = 64'h8;
+  localparam logic [63:0] CONTROL_STORED = 64'hD;           // bits that read back
 
   localparam int IRQ_EPOCH_DONE = 0;
   localparam int IRQ_FILTER_DONE = 1;
@@ -68,6 +70,7 @@ package durazno_tb_pkg;
   localparam logic [63:0] AIDING_GAIN_RESET = 64'h4000;
   localparam logic [63:0] RESET_STATUS = 64'hDEAD_0000_0000_0001;
   localparam logic [31:0] CHIP_ID = 32'h4455_525A;
+  localparam logic [7:0] CHIP_VERSION = 8'd2;
   localparam int SLOT_WORDS = 7;
   localparam int AT_SLOT_WORDS = 6;
   localparam int AT_GLOBAL = 216;
@@ -717,7 +720,7 @@ module durazno_tb;
   endtask
 
   task automatic set_control(logic [63:0] value);
-    control_shadow = value & 64'h5;
+    control_shadow = value & CONTROL_STORED;
     reg_write(R_CONTROL, value);
   endtask
 
@@ -745,7 +748,7 @@ module durazno_tb;
     logic [63:0] id;
     reg_read(R_ID, id);
     check("ID [63:32]", {32'd0, id[63:32]}, {32'd0, CHIP_ID});
-    check("ID version", {56'd0, id[15:8]}, 64'd1);
+    check("ID version", {56'd0, id[15:8]}, {56'd0, CHIP_VERSION});
     num_engines = int'(id[3:0]);
     if (num_engines < 1 || num_engines > 3) begin
       fail($sformatf("ID gives %0d engines", num_engines));
@@ -935,7 +938,7 @@ module durazno_tb;
     for (int a = 0; a < 32; a++) begin
       expected = 64'd0;
       case (a)
-        int'(R_ID): expected = {CHIP_ID, 16'd0, 8'd1, 4'd0, 4'(num_engines)};
+        int'(R_ID): expected = {CHIP_ID, 16'd0, CHIP_VERSION, 4'd0, 4'(num_engines)};
         int'(R_EPOCH_LEN): expected = 64'd8192;
         int'(R_FILTER_INTERVAL): expected = filter_interval;
         int'(R_LOOP_GAIN): expected = LOOP_GAIN_RESET;
@@ -984,7 +987,7 @@ module durazno_tb;
     reg_write(16'(R_READ_LATENCY + REQ_HOST), 64'd0);
     reg_write(R_CONTROL, 64'hFFFF_FFFF_FFFF_FFFD);
     reg_read(R_CONTROL, value);
-    check("CONTROL writable bits", value, 64'h5);
+    check("CONTROL writable bits", value, CONTROL_STORED);
     set_control(CONTROL_SMP_RESET);
     reg_write(R_SLOT_ENABLE, '1);
     reg_read(R_SLOT_ENABLE, value);
@@ -1009,7 +1012,7 @@ module durazno_tb;
     reg_write(R_LAST_EPOCH, '1);
     reg_write(R_SLOT_BUSY, '1);
     spi_read(T_REG, R_ID, 1, words);
-    check("ID after a write", words[0], {CHIP_ID, 16'd0, 8'd1, 4'd0, 4'(num_engines)});
+    check("ID after a write", words[0], {CHIP_ID, 16'd0, CHIP_VERSION, 4'd0, 4'(num_engines)});
     spi_read(T_REG, R_SLOT_BUSY, 2, words);
     check("SLOT_BUSY after a write", words[0], 64'd0);
     check("LAST_EPOCH after a write", words[1], 64'd0);
@@ -1158,6 +1161,140 @@ module durazno_tb;
 
     reg_read(16'(R_READ_LATENCY + REQ_HOST), latency);
     check("host READ_LATENCY without EB0 to EB3 reads at the end", {48'd0, latency[15:0]}, 64'd0);
+  endtask
+
+  // PPS EDGE SELECT
+  // The first capture of a run fixes the offsets from pin position to sample index and from bench epoch to
+  // epoch count. Every later capture must keep both, the sample index within one sample.
+  int pps_first_epoch = -1;
+  int pps_first_position;
+  int pps_first_index;
+  logic [31:0] pps_first_count;
+
+  // Drives pps at a pin position of the current epoch, or of the next one once the position has passed.
+  task automatic pps_at(input logic level, input int position, output int epoch);
+    epoch = stb_starts.size() - 1;
+    if (edge_index + 4 > stb_starts[epoch] + position) wait_epoch(epoch);
+    wait_sample_index(stb_starts[epoch] + position);
+    #(31.0);
+    pps = level;
+    wait_cycles(20);
+  endtask
+
+  // IRQ_STATUS to EPOCH_COUNT in one frame
+  task automatic read_pps(output logic [63:0] status, output logic [63:0] captured, output logic [63:0] count);
+    logic [63:0] words[$];
+    spi_read(T_REG, R_IRQ_STATUS, 4, words);
+    status = words[0];
+    captured = words[2];
+    count = words[3];
+  endtask
+
+  task automatic expect_capture(input string what, input int epoch, input int position, output logic [63:0] captured);
+    logic [63:0] status;
+    logic [63:0] count;
+    int index;
+    read_pps(status, captured, count);
+    check({what, ": IRQ_STATUS[2]"}, {63'd0, status[IRQ_PPS]}, 64'd1);
+    if (irq !== 1'b1) fail({what, ": irq low"});
+    if (pps_first_epoch < 0) begin
+      check({what, ": PPS_TIME epoch count against EPOCH_COUNT"}, {32'd0, captured[47:16]}, {32'd0, count[31:0]});
+      pps_first_epoch = epoch;
+      pps_first_position = position;
+      pps_first_index = int'(captured[13:0]);
+      pps_first_count = captured[47:16];
+      note($sformatf("pps at pin position %0d of epoch %0d captured sample index %0d", position, epoch,
+                     pps_first_index));
+    end
+    check({what, ": PPS_TIME epoch count"}, {32'd0, captured[47:16]},
+          {32'd0, pps_first_count + 32'(epoch - pps_first_epoch)});
+    index = pps_first_index + position - pps_first_position;
+    if (!near(int'(captured[13:0]), index, 1))
+      fail($sformatf("%s: PPS_TIME sample index %0d, expected %0d within one sample", what, captured[13:0], index));
+    check({what, ": PPS_TIME unused bits"}, captured & 64'hFFFF_0000_0000_C000, 64'd0);
+    reg_write(R_IRQ_STATUS, 64'd1 << IRQ_PPS);
+  endtask
+
+  task automatic expect_no_event(string what, logic [63:0] captured);
+    logic [63:0] status;
+    logic [63:0] seen;
+    logic [63:0] count;
+    read_pps(status, seen, count);
+    check({what, ": IRQ_STATUS[2]"}, {63'd0, status[IRQ_PPS]}, 64'd0);
+    check({what, ": PPS_TIME"}, seen, captured);
+    if (irq !== 1'b0) fail({what, ": irq high"});
+  endtask
+
+  task automatic run_pps_edge();
+    logic [63:0] value;
+    logic [63:0] captured;
+    logic [63:0] words[$];
+    int epoch;
+
+    chip_reset();
+    read_id();
+    reg_read(R_CONTROL, value);
+    check("CONTROL after rst_n", value, 64'd0);
+    reg_write(R_IRQ_ENABLE, 64'd1 << IRQ_PPS);
+    restart_epochs(1024, epoch);
+
+    // PPS_FALLING CLEAR
+    pps_at(1'b1, 200, epoch);
+    expect_capture("rising pps with PPS_FALLING clear", epoch, 200, captured);
+    pps_at(1'b0, 450, epoch);
+    expect_no_event("falling pps with PPS_FALLING clear", captured);
+    pps_at(1'b1, 700, epoch);
+    expect_capture("second rising pps with PPS_FALLING clear", epoch, 700, captured);
+
+    // WRITES WITH PPS HIGH
+    set_control(CONTROL_PPS_FALLING);
+    expect_no_event("PPS_FALLING set with pps high", captured);
+    reg_read(R_CONTROL, value);
+    check("CONTROL with PPS_FALLING set", value, CONTROL_PPS_FALLING);
+    set_control(64'd0);
+    expect_no_event("PPS_FALLING cleared with pps high", captured);
+    reg_read(R_CONTROL, value);
+    check("CONTROL with PPS_FALLING cleared", value, 64'd0);
+    set_control(CONTROL_PPS_FALLING);
+    expect_no_event("PPS_FALLING set again with pps high", captured);
+
+    // PPS_FALLING SET
+    pps_at(1'b0, 300, epoch);
+    expect_capture("falling pps with PPS_FALLING set", epoch, 300, captured);
+
+    // WRITES WITH PPS LOW
+    set_control(64'd0);
+    expect_no_event("PPS_FALLING cleared with pps low", captured);
+    set_control(CONTROL_PPS_FALLING);
+    expect_no_event("PPS_FALLING set with pps low", captured);
+    pps_at(1'b1, 500, epoch);
+    expect_no_event("rising pps with PPS_FALLING set", captured);
+    pps_at(1'b0, 750, epoch);
+    expect_capture("second falling pps with PPS_FALLING set", epoch, 750, captured);
+
+    // KEPT BY SMP_RESET AND CORE_RESET
+    restart_epochs(1024, epoch);
+    set_control(control_shadow | CONTROL_CORE_RESET);
+    wait_cycles(40);
+    reg_read(R_CONTROL, value);
+    check("CONTROL after SMP_RESET and CORE_RESET", value, CONTROL_PPS_FALLING);
+    expect_no_event("SMP_RESET and CORE_RESET with pps low", captured);
+
+    // CLEARED BY RST_N
+    // pps is high when rst_n ends, so the release makes one rising event.
+    pps = 1'b1;
+    wait_cycles(20);
+    #(1.7);
+    rst_n = 1'b0;
+    control_shadow = '0;
+    wait_cycles(20);
+    #(2.9);
+    rst_n = 1'b1;
+    @(posedge clk);
+    spi_read(T_REG, R_CONTROL, 5, words);
+    check("CONTROL after rst_n with PPS_FALLING set", words[0], 64'd0);
+    check("IRQ_STATUS[2] after rst_n with pps high", {63'd0, words[4][IRQ_PPS]}, 64'd1);
+    pps = 1'b0;
   endtask
 
   // EPOCH BANK CONTENTS
@@ -1955,7 +2092,7 @@ module durazno_tb;
         i++;
       end
       if (target == T_REG && address <= R_CONTROL && address + 16'(words.size()) > R_CONTROL)
-        control_shadow = words[R_CONTROL - address] & 64'h5;
+        control_shadow = words[R_CONTROL - address] & CONTROL_STORED;
       spi_write(target, address, words);
     end
   endtask
@@ -2287,6 +2424,7 @@ module durazno_tb;
       "latency": run_latency();
       "resets": run_resets();
       "spi_irq_pps": run_spi_irq_pps();
+      "pps_edge": run_pps_edge();
       "epoch_len": run_epoch_len();
       "filter": run_filter();
       "smoke": run_smoke();

@@ -101,9 +101,20 @@ points are specific to the implementation:
 * ``IRQ_STATUS`` is updated as ``(status & ~clear) | events``, so an event in
   the cycle of a clearing write wins. ``irq`` is registered from
   ``IRQ_STATUS & IRQ_ENABLE`` and follows the status by one cycle.
-* ``pps`` passes a two-flop synchronizer and a rising-edge detector. The edge
-  captures ``epoch_count`` and ``sample_index`` into ``PPS_TIME`` and sets
-  ``IRQ_STATUS[2]``. The capture lags the pad by 3 to 4 cycles.
+* Besides ``CORE_RESET``, ``CONTROL`` holds ``smp_reset``, ``att_enable``
+  and ``pps_falling``, which read back in bits 0, 2 and 3. The first two
+  leave the port for the sample port and the attitude engine, and
+  ``pps_falling`` is used only inside it.
+* ``pps`` passes a two-flop synchronizer, and ``pps_last`` holds the
+  synchronized level of the cycle before. The event is
+  ``(pps_sync != pps_last) && (pps_sync != pps_falling)``, a rise while
+  ``PPS_FALLING`` is 0 and a fall while it is 1. It captures ``epoch_count``
+  and ``sample_index`` into ``PPS_TIME`` and sets ``IRQ_STATUS[2]`` on the
+  next edge. The event needs a change of the pin, so a write of
+  ``PPS_FALLING`` alone never makes one. ``pps_last`` and the synchronizer
+  reset to 0.
+* ``ID`` is built from the package constants ``CHIP_ID``, ``CHIP_VERSION``
+  (2) and ``NUM_ENGINES``.
 * A write to ``READ_LATENCY`` r pulses ``read_latency_clear[r]`` for one
   cycle.
 * ``LOOP_GAIN`` resets to ``0x1004_7835_A4AD_24A4`` and ``AIDING_GAIN`` to
@@ -179,7 +190,11 @@ worst contention (6 refusals before a grant)    data match
 frames cut after 11 and 24 bits, read cut       no access, no lost bit in the next frame
 reserved command bits, targets 10 and 15        ignored, ``spi_miso`` 0
 event in the cycle of its clearing write        status bit stays set
-``pps`` rising                                  ``PPS_TIME`` and ``IRQ_STATUS[2]``
+``pps`` rising, ``PPS_FALLING`` 0               ``PPS_TIME`` and ``IRQ_STATUS[2]``, the fall
+                                                captures nothing
+``PPS_FALLING`` written, ``pps`` steady         no event, ``PPS_TIME`` kept
+``pps`` falling, ``PPS_FALLING`` 1              ``PPS_TIME`` and ``IRQ_STATUS[2]``, the rise
+                                                captures nothing
 ``CORE_RESET``                                  16 cycles, reads 0, registers kept
 read released around the end of a core reset    status word before, data from the first
                                                 ready cycle (44 runs, 4 in that cycle)

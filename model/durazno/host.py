@@ -39,3 +39,44 @@ def attitude_slot_writes(slot, line_of_sight=None, ambiguities=None, fixed=False
         writes.append((bk.AT, base + bk.AT_BASELINE1 + baseline, value << 32 | value))
     return writes
 
+
+# ID AND CONTROL
+
+def id_word(num_engines=bk.NUM_ENGINES):
+    return bk.CHIP_ID << 32 | bk.CHIP_VERSION << 8 | num_engines
+
+
+def control_read(written):
+    """CONTROL as read back after a write of written: CORE_RESET and unused bits read 0."""
+    return written & bk.CONTROL_READ_MASK
+
+
+# PPS
+
+def pps_event(level, last, falling):
+    """Event from the synchronized pin level, its level one cycle before and PPS_FALLING."""
+    return level != last and level != falling
+
+
+def pps_time_word(epoch_count, sample_index):
+    return (epoch_count & bk.MASK32) << 16 | (sample_index & 0x3FFF)
+
+
+class Pps:
+    """PPS capture one clk cycle at a time, from the level after the synchronizer."""
+
+    def __init__(self):
+        self.falling = 0
+        self.last = 0
+        self.time = 0
+
+    def step(self, level, epoch_count=0, sample_index=0):
+        event = pps_event(level, self.last, self.falling)
+        if event:
+            self.time = pps_time_word(epoch_count, sample_index)
+        self.last = level
+        return event
+
+    def write_control(self, data):
+        # Call after step() of the write cycle: the new setting applies from the next cycle.
+        self.falling = int(bool(data & bk.CONTROL_PPS_FALLING))

@@ -7,6 +7,7 @@ module host_port_tb;
   // CLOCKS
   localparam real CLK_HALF = 9.765625 / 2.0;
   localparam real SCK_HALF = 40.0;
+  localparam logic [7:0] VERSION = 8'd2;
 
   logic clk = 1'b0;
 
@@ -369,7 +370,7 @@ module host_port_tb;
     expect_register(16'h02, 64'h0000_000F_1234_5678, "SLOT_ENABLE");
 
     $display("reset values and read-only registers");
-    expect_register(16'h00, {CHIP_ID, 16'h0000, CHIP_VERSION, 4'h0, 4'(NUM_ENGINES)}, "ID");
+    expect_register(16'h00, {CHIP_ID, 16'h0000, VERSION, 4'h0, 4'(NUM_ENGINES)}, "ID");
     expect_register(16'h01, 64'h0, "CONTROL");
     expect_register(16'h03, 64'd8192, "EPOCH_LEN");
     expect_register(16'h04, 64'd50, "FILTER_INTERVAL");
@@ -389,8 +390,8 @@ module host_port_tb;
     expect_register(16'h102, 64'h0, "unlisted 0x102");
 
     $display("control, length clipping and gains");
-    write_register(16'h01, 64'hFFFF_FFFF_FFFF_FFF5);
-    expect_register(16'h01, 64'h5, "CONTROL");
+    write_register(16'h01, 64'hFFFF_FFFF_FFFF_FFFD);
+    expect_register(16'h01, 64'hD, "CONTROL");
     if (!smp_reset || !att_enable) fail("CONTROL bits not driven");
     write_register(16'h01, 64'h0);
     if (smp_reset || att_enable) fail("CONTROL bits not cleared");
@@ -414,7 +415,7 @@ module host_port_tb;
     if (loop_gain != 64'h0123_4567_89AB_CDEF || aiding_gain != 64'h3210) fail("gain outputs");
     write_register(16'h00, 64'h0);
     write_register(16'h08, 64'h0);
-    expect_register(16'h00, {CHIP_ID, 16'h0000, CHIP_VERSION, 4'h0, 4'(NUM_ENGINES)}, "ID after a write");
+    expect_register(16'h00, {CHIP_ID, 16'h0000, VERSION, 4'h0, 4'(NUM_ENGINES)}, "ID after a write");
 
     $display("READ_LATENCY clear");
     foreach (clear_targets[i]) begin
@@ -529,19 +530,44 @@ module host_port_tb;
     #1234.5;
     pps = 1'b1;
     #5000;
-    pps = 1'b0;
     @(posedge clk);
     epoch_count <= 32'hCAFE_0002;
     sample_index <= 14'd5;
+    #1234.5;
+    pps = 1'b0;
+    #5000;
     expect_register(16'h07, {16'h0, 32'hCAFE_0001, 2'b00, 14'd4321}, "PPS_TIME");
     expect_register(16'h05, 64'h04, "IRQ_STATUS after PPS");
 
+    $display("PPS edge select");
+    write_register(16'h05, 64'h04);
+    write_register(16'h01, 64'h8);
+    expect_register(16'h01, 64'h8, "CONTROL with PPS_FALLING");
+    pps = 1'b1;
+    #5000;
+    write_register(16'h01, 64'h0);
+    write_register(16'h01, 64'h8);
+    expect_register(16'h05, 64'h00, "IRQ_STATUS after PPS_FALLING writes and a rising pps");
+    expect_register(16'h07, {16'h0, 32'hCAFE_0001, 2'b00, 14'd4321}, "PPS_TIME after a rising pps with PPS_FALLING");
+    @(posedge clk);
+    epoch_count <= 32'hCAFE_0003;
+    sample_index <= 14'd1000;
+    #1234.5;
+    pps = 1'b0;
+    #5000;
+    expect_register(16'h07, {16'h0, 32'hCAFE_0003, 2'b00, 14'd1000}, "PPS_TIME on a falling pps");
+    expect_register(16'h05, 64'h04, "IRQ_STATUS after a falling pps");
+    write_register(16'h05, 64'h04);
+    write_register(16'h01, 64'h0);
+    write_register(16'h01, 64'h8);
+    expect_register(16'h05, 64'h00, "IRQ_STATUS after PPS_FALLING writes with pps low");
+
     $display("CORE_RESET");
     write_register(16'h02, 64'h5);
-    write_register(16'h01, 64'h6);
+    write_register(16'h01, 64'hE);
     repeat (30) @(posedge clk);
     if (core_reset_last != CORE_RESET_CYCLES) fail($sformatf("CORE_RESET held %0d cycles", core_reset_last));
-    expect_register(16'h01, 64'h4, "CONTROL after CORE_RESET");
+    expect_register(16'h01, 64'hC, "CONTROL after CORE_RESET");
     expect_register(16'h02, 64'h5, "SLOT_ENABLE kept over CORE_RESET");
 
     $display("bank access in and right after a core reset");
@@ -581,6 +607,7 @@ module host_port_tb;
     expect_register(16'h06, 64'h15, "IRQ_ENABLE in the first frame after rst_n");
     expect_register(16'h0C, 64'h1004_7835_A4AD_24A4, "LOOP_GAIN after rst_n");
     expect_register(16'h02, 64'h0, "SLOT_ENABLE after rst_n");
+    expect_register(16'h01, 64'h0, "CONTROL after rst_n");
 
     // RESULTS
     $display("RESULT transfers=%0d loads=%0d longest_response_cycles=%0.1f shortest_margin_sck=%0.2f",
