@@ -12,7 +12,7 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/durazno_chip/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish eco own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing clock-report clock-report-negative clock-trace cell-count pad-list placed-image bank-slack clean \
+.PHONY: synth floorplan place cts route finish eco release-1.1 metal-eco metal-eco-patch metal-eco-nets eco-image gds-compare gds-compare-negative own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing clock-report clock-report-negative clock-trace cell-count pad-list placed-image bank-slack clean \
         test test-generated test-model test-unit test-signoff signoff-early reset-xsim reset-xsim-negative \
         views views-readback views-negative board-timing
 
@@ -33,7 +33,9 @@ grt:
 
 # GDS
 # The streamed GDS gets the kit's seal ring and density fill in its top cell. The sign-off command judges density
-# with the kit's rules.
+# with the kit's rules. A metal-only revision names its release's sealed GDS in BASE_FILL_GDS, whose Activ and
+# GatPoly fill it keeps.
+BASE_FILL_GDS ?=
 GDS_WORK = $(CURDIR)/build/gds
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
@@ -42,8 +44,9 @@ gds:
 	rm -f $(GDS_WORK)/durazno_chip.gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r flow/seal_fill.py \
 	  -rd input_gds=$(RESULTS)/6_final.gds -rd floorplan_def=$(RESULTS)/6_final.def \
-	  -rd output_gds=$(GDS_WORK)/durazno_chip.gds -rd threads=4 > $(GDS_WORK)/seal_fill.log 2>&1 || true
-	grep "^seal ring\|^keep-out\|^FILL\|^wrote" $(GDS_WORK)/seal_fill.log
+	  -rd output_gds=$(GDS_WORK)/durazno_chip.gds -rd threads=4 $(if $(BASE_FILL_GDS),-rd base_fill_gds=$(BASE_FILL_GDS)) \
+	  > $(GDS_WORK)/seal_fill.log 2>&1 || true
+	grep "^seal ring\|^keep-out\|^Activ\|^FILL\|^wrote" $(GDS_WORK)/seal_fill.log
 	test -s $(GDS_WORK)/durazno_chip.gds
 
 # ECO
@@ -93,6 +96,97 @@ eco:
 	echo "ECO database: $$input"; \
 	cp $$input $(ECO_DB); \
 	cp $${input%.odb}.sdc $(ECO_DB:.odb=.sdc)
+
+# RELEASE 1.1
+# Release 1.2 is a metal-only change of release 1.1, so the release 1.1 database is rebuilt from that commit's own
+# files and flow, in a folder of its own. The tag v1.1 names the same commit.
+RELEASE_1_1 = d11450f3fe63dc99d62f7feed14a5d1c50bdb4f2
+RELEASE_1_1_DIR = $(CURDIR)/build/release_1.1
+RELEASE_1_1_RESULTS = $(RELEASE_1_1_DIR)/build/flow/results/ihp-sg13g2/durazno_chip/base
+
+release-1.1:
+	rm -rf $(RELEASE_1_1_DIR)
+	mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) finish gds NUM_CORES=$(NUM_CORES)
+	sha1sum $(RELEASE_1_1_RESULTS)/6_final.odb $(RELEASE_1_1_DIR)/build/gds/durazno_chip.gds
+
+# METAL ECO
+# The spare cells of release 1.1 take the change in eco/pps_edge_spares.txt. Only the nets whose pins changed are
+# routed again, and the flow's final report and GDS then read the result as its fill stage. The constraints are
+# those of release 1.1.
+SPARE_MAP ?= $(CURDIR)/eco/pps_edge_spares.txt
+METAL_ECO_DIR = $(FLOW_WORK)/metal_eco
+
+metal-eco:
+	rm -rf $(METAL_ECO_DIR)
+	mkdir -p $(METAL_ECO_DIR) $(RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_1_metal_eco \
+	  RELEASE_DB=$(RELEASE_1_1_RESULTS)/6_final.odb SPARE_MAP=$(SPARE_MAP) ECO_DB=$(RESULTS)/6_1_fill.odb \
+	  ECO_DIR=$(METAL_ECO_DIR) > /dev/null || true
+	grep "^METAL ECO \(pins\|empty\|antenna\|cells\|done\)" $(LOGS)/6_1_metal_eco.log
+	grep -q "^METAL ECO done" $(LOGS)/6_1_metal_eco.log
+	cp $(RELEASE_1_1_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(RELEASE_1_1_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report do-gds elapsed
+
+# Routed length and worst slack of every net that the ECO routed again, in one session for each mode and corner
+NET_WORK = $(METAL_ECO_DIR)/nets
+NET_LOGS = $(NET_WORK)/logs/ihp-sg13g2/durazno_chip/base
+
+metal-eco-nets:
+	for session in $(CLOCK_SESSIONS); do \
+	  rm -f $(NET_LOGS)/nets_$$session.log; \
+	  $(ORFS) run WORK_HOME=$(NET_WORK) NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/metal_eco_nets.tcl \
+	    RUN_LOG_NAME_STEM=nets_$$session NET_SESSION=$$session ROUTED_DB=$(RESULTS)/6_final.odb \
+	    SPEF_FILE=$(RESULTS)/6_final.spef NET_LIST=$(METAL_ECO_DIR)/touched_nets.txt > /dev/null 2>&1 & \
+	done; \
+	wait
+	python3 flow/net_lengths.py $(RESULTS)/6_final.def $(METAL_ECO_DIR)/touched_nets.txt
+	grep -h "^NET \|^metal eco nets" $(foreach session,$(CLOCK_SESSIONS),$(NET_LOGS)/nets_$(session).log)
+	test $$(cat $(foreach session,$(CLOCK_SESSIONS),$(NET_LOGS)/nets_$(session).log) | grep -c "^metal eco nets") -eq 4
+
+# The ECO area: spares in use, unused spares and the nets routed again
+ECO_IMAGE ?= $(CURDIR)/build/eco_area.png
+
+eco-image:
+	rm -f $(ECO_IMAGE)
+	QT_QPA_PLATFORM=offscreen FINAL_DB=$(RESULTS)/6_final.odb SPARE_MAP=$(SPARE_MAP) \
+	  NET_LIST=$(METAL_ECO_DIR)/touched_nets.txt IMAGE=$(ECO_IMAGE) $(OPENROAD) -gui -no_init flow/eco_image.tcl \
+	  > $(METAL_ECO_DIR)/eco_image.log 2>&1
+	grep "^ECO IMAGE" $(METAL_ECO_DIR)/eco_image.log
+	test -s $(ECO_IMAGE)
+
+# The unrouted, patched database alone, for an equivalence check ahead of routing
+metal-eco-patch:
+	mkdir -p $(METAL_ECO_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_1_metal_eco_patch \
+	  RELEASE_DB=$(RELEASE_1_1_RESULTS)/6_final.odb SPARE_MAP=$(SPARE_MAP) ECO_DIR=$(METAL_ECO_DIR) \
+	  PATCH_DB=$(METAL_ECO_DIR)/patched.odb > /dev/null
+	grep "^METAL ECO \(pins\|empty\|patched\)" $(LOGS)/6_1_metal_eco_patch.log
+
+# GDS COMPARISON
+# Every layer but the metals and vias, fill included, must equal release 1.1's. The changed metal and via layers
+# are listed with their area of change.
+OLD_GDS ?= $(RELEASE_1_1_DIR)/build/gds/durazno_chip.gds
+NEW_GDS ?= $(GDS_WORK)/durazno_chip.gds
+GDS_COMPARE = $(CURDIR)/build/gds_compare
+
+gds-compare:
+	mkdir -p $(GDS_COMPARE)
+	$(PYTHON_EXE) flow/compare_gds.py compare $(OLD_GDS) $(NEW_GDS) > $(GDS_COMPARE)/compare.log 2>&1 || true
+	grep "^LAYER .* changed\|^ERROR\|^gds compare" $(GDS_COMPARE)/compare.log
+	grep -q "^gds compare: PASS" $(GDS_COMPARE)/compare.log
+
+# The comparison must fail on a copy of the new GDS with one standard cell moved by a site, naming base layers.
+gds-compare-negative:
+	mkdir -p $(GDS_COMPARE)
+	$(PYTHON_EXE) flow/compare_gds.py move-cell $(NEW_GDS) $(GDS_COMPARE)/moved_cell.gds > $(GDS_COMPARE)/move_cell.log 2>&1
+	$(PYTHON_EXE) flow/compare_gds.py compare $(NEW_GDS) $(GDS_COMPARE)/moved_cell.gds > $(GDS_COMPARE)/negative.log 2>&1 \
+	  || true
+	grep "^LAYER .* changed\|^gds compare" $(GDS_COMPARE)/negative.log
+	grep -q "^gds compare: FAIL, [1-9][0-9]* of [0-9]* base layers differ" $(GDS_COMPARE)/negative.log
+	rm -f $(GDS_COMPARE)/moved_cell.gds
 
 # CHECKS
 # Each check is judged by the summary line of its log, so a script that stops early fails too.
@@ -263,11 +357,12 @@ placed-image:
 # SIGNOFF_COMMIT names the commit that the run was made at.
 SIGNOFF_RUN ?= $(CURDIR)/build/signoff/full
 SIGNOFF_COMMIT ?=
+SIGNOFF_RUN_NAME ?=
 BOARD_WORK = $(CURDIR)/build/board_timing
 BOARD_SESSIONS = func_slow func_fast shift_slow shift_fast
 
 board-timing:
-	test -n "$(SIGNOFF_COMMIT)"
+	test -n "$(SIGNOFF_COMMIT)" && test -n "$(SIGNOFF_RUN_NAME)"
 	rm -rf $(BOARD_WORK)
 	mkdir -p $(BOARD_WORK)
 	for session in $(BOARD_SESSIONS); do \
@@ -278,9 +373,11 @@ board-timing:
 	$(ORFS) run WORK_HOME=$(BOARD_WORK) NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/keepout_report.tcl \
 	  RUN_LOG_NAME_STEM=keepout FINAL_DB=$(SIGNOFF_RUN)/layout/final.odb KEEPOUT_OUT=$(BOARD_WORK)/keepout.tsv > /dev/null
 	python3 flow/board_notes.py board-timing $(SIGNOFF_RUN) $(BOARD_WORK) --commit $(SIGNOFF_COMMIT) \
-	  > $(BOARD_WORK)/board_timing.rst
+	  --run-name $(SIGNOFF_RUN_NAME) > $(BOARD_WORK)/board_timing.rst
 	python3 flow/board_notes.py integration $(SIGNOFF_RUN) $(BOARD_WORK)/keepout.tsv --commit $(SIGNOFF_COMMIT) \
-	  --scan $(SCAN_SIM)/final/chains.json --eco-logs $(LOGS) > $(BOARD_WORK)/integration.rst
+	  --run-name $(SIGNOFF_RUN_NAME) --scan $(SCAN_SIM)/final/chains.json \
+	  --eco-logs $(RELEASE_1_1_DIR)/build/flow/logs/ihp-sg13g2/durazno_chip/base \
+	  --metal-eco-log $(LOGS)/6_1_metal_eco.log > $(BOARD_WORK)/integration.rst
 	cp $(BOARD_WORK)/board_timing.rst doc/board_timing.rst
 	cp $(BOARD_WORK)/integration.rst doc/integration.rst
 
@@ -369,12 +466,19 @@ views-negative:
 own-checks: scan-sim scan-sim-negative reset-xsim reset-xsim-negative clock-report clock-report-negative \
             check-layers check-layers-negative views-negative
 
+# Release 1.2: release 1.1 rebuilt, the metal ECO on its database, the new RTL synthesized for the equivalence
+# check, then the GDS, its comparison with release 1.1, the views, the own checks and the sign-off run.
 signoff:
 	$(MAKE) clean
-	$(MAKE) finish
-	$(MAKE) gds
+	rm -rf $(RELEASE_1_1_DIR)
+	$(MAKE) release-1.1
+	$(MAKE) synth
+	$(MAKE) metal-eco
+	$(MAKE) gds BASE_FILL_GDS=$(OLD_GDS)
+	$(MAKE) gds-compare gds-compare-negative
 	$(MAKE) views
 	$(MAKE) own-checks
+	$(MAKE) metal-eco-nets eco-image
 	mkdir -p build/signoff
 	signoff run signoff/durazno_chip.toml --record --out build/signoff/full -j $(NUM_CORES) > build/signoff/full.log 2>&1; \
 	  status=$$?; grep -v "^ *note:" build/signoff/full.log | tail -n 60; exit $$status

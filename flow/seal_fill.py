@@ -181,7 +181,7 @@ def move_to_top(layout, top, scratch, spaces):
 
 
 # MAIN
-# input_gds, floorplan_def, output_gds and threads are set by klayout -rd.
+# input_gds, floorplan_def, output_gds, threads and, for a metal-only revision, base_fill_gds are set by klayout -rd.
 start = time.time()
 layout = pya.Layout()
 layout.read(input_gds)
@@ -227,24 +227,43 @@ no_metal_fill = layout.find_layer(*NO_METAL_FILL)
 summary = []
 
 # ACTIV AND GATPOLY
-# Device layers stay off every cell, so this fill takes only the space between instance outlines.
+# A metal-only revision keeps every base mask of its release, fill included, so it takes that release's Activ and
+# GatPoly fill shape for shape (base_fill_gds). Computed afresh, the fill would also steer clear of the new vias.
+# Otherwise device layers stay off every cell, so this fill takes only the space between instance outlines.
 started = time.time()
 indexes = {"Activ": layer_index(layout, 1, FILL_DATATYPE), "GatPoly": layer_index(layout, 5, FILL_DATATYPE)}
-region = free - cells.sized(um(CELL_MARGIN))
-if trans is not None:
-    region -= pya.Region(top.begin_shapes_rec(trans)).sized(um(TRANS_SPACE["feol"]))
-region = region.sized(-GRID)
-scratch = layout.create_cell("fill_scratch")
-for pattern, pitch in ACTIV_PATTERNS:
-    shapes = [(indexes[name], pya.Box(*(um(value) for value in box))) for name, box in pattern]
-    outline = pya.Box()
-    for index, box in shapes:
-        outline += box
-    margin = max(FEOL_SPACE.values()) + PASS_MARGIN
-    region = fill(layout, scratch, region, shapes, outline, (um(pitch[0]), um(pitch[1])), um(margin))
-placed = move_to_top(layout, top, scratch, {indexes[name]: um(space) for name, space in FEOL_SPACE.items()})
-for name, index in indexes.items():
-    summary.append((name, *placed[index]))
+base_fill = globals().get("base_fill_gds", "")
+if base_fill:
+    source = pya.Layout()
+    source.read(base_fill)
+    source_top = source.top_cell()
+    if source_top.name != top.name or source.dbu != layout.dbu:
+        raise RuntimeError(f"{base_fill} has top {source_top.name} at {source.dbu} um, not {top.name}")
+    for name, number in (("Activ", 1), ("GatPoly", 5)):
+        source_index = source.find_layer(number, FILL_DATATYPE)
+        if source_index is None or source_top.shapes(source_index).is_empty():
+            raise RuntimeError(f"{base_fill} has no {name} fill in its top cell")
+        for shape in source_top.shapes(source_index).each():
+            top.shapes(indexes[name]).insert(shape)
+        region = pya.Region(source_top.shapes(source_index))
+        summary.append((name, source_top.shapes(source_index).size(), region.area(), 0))
+    log(f"Activ and GatPoly fill taken from {base_fill}")
+else:
+    region = free - cells.sized(um(CELL_MARGIN))
+    if trans is not None:
+        region -= pya.Region(top.begin_shapes_rec(trans)).sized(um(TRANS_SPACE["feol"]))
+    region = region.sized(-GRID)
+    scratch = layout.create_cell("fill_scratch")
+    for pattern, pitch in ACTIV_PATTERNS:
+        shapes = [(indexes[name], pya.Box(*(um(value) for value in box))) for name, box in pattern]
+        outline = pya.Box()
+        for index, box in shapes:
+            outline += box
+        margin = max(FEOL_SPACE.values()) + PASS_MARGIN
+        region = fill(layout, scratch, region, shapes, outline, (um(pitch[0]), um(pitch[1])), um(margin))
+    placed = move_to_top(layout, top, scratch, {indexes[name]: um(space) for name, space in FEOL_SPACE.items()})
+    for name, index in indexes.items():
+        summary.append((name, *placed[index]))
 log(f"Activ and GatPoly filled in {time.time() - started:.0f} s")
 
 # METALS

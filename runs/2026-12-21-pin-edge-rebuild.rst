@@ -65,9 +65,9 @@ Two stops on the fresh build
 ----------------------------
 
 The SDCs had loaded the sign-off helpers, and two flow scripts relied on that without saying so. Once the
-SDCs stopped loading them, the fresh build stopped at the tree::
+SDCs stopped loading them, the fresh build stopped at the tree (path from the repository root)::
 
-    source /work/main/flow/clock.tcl
+    source flow/clock.tcl
     Error: cts.tcl, 90 invalid command name "::clock_arrival::at_vertex"
 
 The bank clock step and the bank hold report now measure clock latency with ``flow/clock_latency.tcl``, the
