@@ -1,5 +1,7 @@
 # Release 1.2 on the spare cells of release 1.1. Each line connects one pin to a net, after taking the pin off its
-# old net. A net that release 1.1 lacks is made. Spare inputs that no line names stay on their tie cells.
+# old net. A net that release 1.1 lacks is made. Spare inputs that no line names stay on their tie cells. A cluster
+# ties its flop and mux to one tie cell and its gates to the other, so no cluster gives up both of the first pair or
+# all three gates, and every tie cell keeps a load.
 # cell                            pin      net                                 function
 #
 # PPS_FALLING REGISTER (CONTROL[3])
@@ -31,13 +33,13 @@ spare_65_mux                      X        u_core/u_host_port/_2088_           i
 spare_81_nand                     A        u_core/u_host_port/_0598_           register read
 spare_81_nand                     B        u_core/u_host_port/_1210_           address is CONTROL
 spare_81_nand                     Y        u_core/u_host_port/control_read_n
-spare_66_nor                      A        u_core/u_host_port/control_read_n
-spare_66_nor                      B        u_core/u_host_port/_0609_           bank response or reset status overrides
-spare_66_nor                      Y        u_core/u_host_port/control_read
-spare_66_mux                      S        u_core/u_host_port/control_read
-spare_66_mux                      A0       u_core/u_host_port/_2633_           release 1.1 next state of port_data[3]
-spare_66_mux                      A1       u_core/u_host_port/pps_falling
-spare_66_mux                      X        u_core/u_host_port/port_data_3_next
+spare_81_nor                      A        u_core/u_host_port/control_read_n
+spare_81_nor                      B        u_core/u_host_port/_0609_           bank response or reset status overrides
+spare_81_nor                      Y        u_core/u_host_port/control_read
+spare_67_mux                      S        u_core/u_host_port/control_read
+spare_67_mux                      A0       u_core/u_host_port/_2633_           release 1.1 next state of port_data[3]
+spare_67_mux                      A1       u_core/u_host_port/pps_falling
+spare_67_mux                      X        u_core/u_host_port/port_data_3_next
 u_core/u_host_port/req_wdata[3]$_DFF_PN0_ D u_core/u_host_port/port_data_3_next
 #
 # ID READ, version 1 to 2
@@ -52,8 +54,8 @@ spare_51_mux                      S        u_core/u_host_port/id_read
 spare_51_mux                      A0       u_core/u_host_port/_2662_           release 1.1 next state of port_data[8]
 spare_51_mux                      X        u_core/u_host_port/port_data_8_next
 u_core/u_host_port/req_wdata[8]$_DFF_PN0_ D u_core/u_host_port/port_data_8_next
-spare_67_mux                      S        u_core/u_host_port/id_read
-spare_67_mux                      A0       u_core/u_host_port/_2663_           release 1.1 next state of port_data[9]
-spare_67_mux                      A1       u_core/u_host_port/id_read
-spare_67_mux                      X        u_core/u_host_port/port_data_9_next
+spare_52_mux                      S        u_core/u_host_port/id_read
+spare_52_mux                      A0       u_core/u_host_port/_2663_           release 1.1 next state of port_data[9]
+spare_52_mux                      A1       u_core/u_host_port/id_read
+spare_52_mux                      X        u_core/u_host_port/port_data_9_next
 u_core/u_host_port/req_wdata[9]$_DFF_PN0_ D u_core/u_host_port/port_data_9_next

@@ -65,9 +65,8 @@ foreach line $map_lines {
 }
 puts "METAL ECO pins connected: $connected, nets made: $made, nets touched: [dict size $touched]"
 
-# A touched net must keep one driver, which also catches a misspelt net in the map. A net left without loads, such
-# as the tie net of a cluster whose inputs all went into use, is taken off its driver.
-set removed 0
+# A touched net must keep one driver and a load, which also catches a misspelt net in the map. A tie cell left
+# without loads would drop out of the netlist, which counts as a removed cell.
 dict for {name unused} $touched {
   set net [$block findNet $name]
   set drivers 0
@@ -79,19 +78,10 @@ dict for {name unused} $touched {
       incr loads
     }
   }
-  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-    puts "METAL ECO net without loads removed: $name"
-    foreach iterm [$net getITerms] {
-      [$iterm getInst] setDoNotTouch 0
-    }
-    odb::dbNet_destroy $net
-    dict unset touched $name
-    incr removed
-  } elseif {$drivers != 1} {
+  if {$drivers != 1 || $loads + [llength [$net getBTerms]] == 0} {
     utl::error FLW 83 "net $name has $drivers drivers and $loads loads after the patch"
   }
 }
-puts "METAL ECO empty nets removed: $removed"
 
 # An unrouted copy serves a quick equivalence check ahead of routing.
 if {[info exists ::env(PATCH_DB)] && $::env(PATCH_DB) ne ""} {
