@@ -5,8 +5,8 @@ Durazno-BB is a padded chip: one flat core of standard cells and nine SRAM banks
 with seal ring and fill. These notes give what the package, the board and the test floor need beyond the pad
 list ("Durazno-BB pads") and the board timing sheet ("Durazno-BB board timing").
 
-Figures come from the sign-off run ``/var/cache/durazno/verdict3_build/signoff/full`` of commit bdfd55e
-(signoff 1.6d) and from a read of its database.
+Figures come from the sign-off run release-1.2-signoff-c2c017e (``build/signoff/full`` in a checkout of commit
+c2c017e, signoff 1.6d) and from a read of its database.
 
 The figures of this note are filled in by flow/board_notes.py (make board-timing).
 
@@ -30,14 +30,14 @@ Power and IR drop
 -----------------
 
 Power is taken with the activity of the testbench's sustained workload (2.61 ms of simulated time). The
-sign-off run reports "35.44 mW on the run test=workload, mode func, corner typ_1p20V_25C".
+sign-off run reports "35.45 mW on the run test=workload, mode func, corner typ_1p20V_25C".
 
 ================ ==========
 Part             Power (mW)
 ================ ==========
-total            35.44
-clock network    21.51
-registers        13.12
+total            35.45
+clock network    21.52
+registers        13.13
 logic            0.69
 banks            0.040
 pads (core side) 0.077
@@ -48,7 +48,7 @@ leakage          0.030
 Rail Worst drop (mV) Of 1.2 V Limit At (um)
 ==== =============== ======== ===== ================
 VDD  4.8             0.40%    3%    1443.6, 1485.03
-VSS  4.6             0.38%    3%    1394.64, 1330.95
+VSS  4.7             0.39%    3%    1394.64, 1330.95
 ==== =============== ======== ===== ================
 
 The drop is static, with the pads as ideal sources and without the pads' own current. IOVDD and IOVSS feed no
@@ -103,6 +103,26 @@ Scan has four chains on ``clk``, all stitched from the placement:
 4. Capture is one ``clk`` pulse with ``scan_en`` low. The project's scan simulation covers shift only, through
    every chain of the final netlist (tests/scan). Capture is not simulated.
 
+Releases
+--------
+
+======= ============== ======================================================== ==================
+Release ``ID`` version Built by                                                 Masks
+======= ============== ======================================================== ==================
+1.1     1              ``make signoff`` in a checkout of the tag v1.1 (d11450f) all
+1.2     2              ``make signoff`` in a checkout of the tag v1.2           metal and via only
+======= ============== ======================================================== ==================
+
+Release 1.2 adds ``PPS_FALLING`` (``CONTROL[3]``) as a metal-only change of release 1.1. Its ``make signoff``
+rebuilds the release 1.1 database from that commit's own files (``make release-1.1``, into build/release_1.1),
+connects spare cells that the layout already holds (eco/pps_edge_spares.txt) and routes again only the nets
+whose pins changed (36 nets). No cell is added, removed, moved or resized, so every mask below Metal1 and the
+fill on those layers is that of release 1.1. The layer by layer comparison of the two sealed GDS files is
+``make gds-compare``.
+
+The ``PPS_FALLING`` register is a spare flop without scan. It is on no chain, so a scan test neither loads nor
+observes it. It resets to 0 with ``rst_n``. The chains are those of release 1.1.
+
 Views
 -----
 
@@ -141,8 +161,9 @@ the command). Each row gives its figure and cause, and the README repeats them. 
 ports and are drawn on TopMetal2, so the routing check counts the signal ports as nets above Metal5, while
 ``make check-layers`` finds no routed signal wire above Metal5.
 
-The layout took 3 ECO rounds on the routed database, which routed as follows. The ECO keeps the last round
-that routed clean and left no negative shift hold.
+The release 1.1 layout took 3 timing ECO rounds on the routed database, which routed as follows. The ECO keeps
+the last round that routed clean and left no negative shift hold. The metal ECO of release 1.2 repairs no
+timing.
 
 - round 1: ``ECO routed setup wns 0.365 ns tns 0.0 ns, 0 endpoints, hold wns 0.058 ns, 0 endpoints``
 - round 2: ``ECO routed setup wns 0.362 ns tns 0.0 ns, 0 endpoints, hold wns 0.060 ns, 0 endpoints``

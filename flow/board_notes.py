@@ -3,6 +3,7 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import sys
 import textwrap
@@ -133,7 +134,10 @@ def source_lines(run, commit, name, sessions=None):
     lines = [f"Figures come from the sign-off run {name} (``{checkout_path(run)}`` in a checkout of commit {commit},",
              f"signoff {read_report(run)['version']})"]
     if sessions:
-        database = checkout_path(sessions[("func", "slow")]["source"]["database"])
+        # The sessions report the database by its real path, which the build folder's link may hide.
+        inside = os.path.relpath(os.path.realpath(sessions[("func", "slow")]["source"]["database"]),
+                                 os.path.realpath(run))
+        database = f"{checkout_path(run)}/{inside}"
         lines.append(f"and from our own timing sessions on its database (``{database}``) with its")
         lines.append("extracted parasitics and the signed-off SDCs, one mode and corner a session, 10 pF on every output.")
     else:

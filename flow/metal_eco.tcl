@@ -21,7 +21,7 @@ proc cell_state {} {
 set cells_before [cell_state]
 puts "METAL ECO release cells: [dict size $cells_before]"
 
-# The router would otherwise treat the release wires of the touched nets as fixed guides.
+# Between the two incremental calls, global routing is redone only for the nets whose pins or wires change.
 global_route -start_incremental
 
 # SPARE MAP

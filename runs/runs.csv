@@ -29,3 +29,5 @@ date,run,rtl,core_side_um,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,d
 2026-12-21,fixed-eco-release-a965745,418af8f,2245,release sign-off run on the fixed-ECO GDS (closure run's routed database),0.363,0.0,0.020,not reported,0 (KLayout deck),1.497,57.4,2026-12-21-closure-signoff.rst
 2026-12-21,verdict-eco1-bdfd55e,418af8f,2245,routed and extracted before the ECO (make signoff from a clean clone),0.358,0.0,0.004,not reported,0 (router),not reported,not reported,2026-12-21-closure-signoff.rst
 2026-12-21,verdict-signoff-bdfd55e,418af8f,2245,sign-off run of make signoff from a clean clone (SIGNOFF OPEN),0.363,0.0,0.020,not reported,0 (KLayout deck),1.497,57.4,2026-12-21-closure-signoff.rst
+2026-12-22,release-1.1-rebuild-c2c017e,418af8f,2245,release 1.1 rebuilt from d11450f inside make signoff (routed and extracted before the timing ECO),0.358,0.0,0.004,0,0 (router),not reported,not reported,2026-12-22-release-1.2-metal-eco.rst
+2026-12-22,release-1.2-signoff-c2c017e,5184783,2245,sign-off run of make signoff from a clean clone after the metal ECO (SIGNOFF OPEN),0.362,0.0,0.016,not reported,0 (KLayout deck),1.497,57.4,2026-12-22-release-1.2-metal-eco.rst

@@ -8,13 +8,13 @@ durazno_chip,bench_steady_to_ns,2.05132e+06
 durazno_chip,cell_area_um2,1.49663e+06
 durazno_chip,core_area_um2,5.03109e+06
 durazno_chip,die_area_um2,8.91022e+06
-durazno_chip,excepted_endpoints,1316
+durazno_chip,excepted_endpoints,1318
 durazno_chip,exceptions,16
-durazno_chip,hold_slack_ns,0.020266
+durazno_chip,hold_slack_ns,0.016133
 durazno_chip,max_delays_ns,9.76562
 durazno_chip,period_ns,9.76562
-durazno_chip,power_mw,35.4389
-durazno_chip,setup_slack_ns,0.362639
-durazno_chip,synth_cells,86478
-durazno_chip,timed_endpoints,43923
-durazno_chip,wire_length_um,5.80009e+06
+durazno_chip,power_mw,35.4469
+durazno_chip,setup_slack_ns,0.362461
+durazno_chip,synth_cells,86504
+durazno_chip,timed_endpoints,43927
+durazno_chip,wire_length_um,5.80381e+06

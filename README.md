@@ -10,69 +10,112 @@ reads and writes everything over SPI. The chip is one flat core of standard cell
 <img src="runs/routed.png" width="320" alt="Routed core: four epoch banks in the north band, five state banks in the two south rows, the south-east keep-out">
 
 The design is **not signed off**: only SIGNOFF PASS signs off, and two rows of `signoff/pending` stay open.
-`make signoff` as one command, from a clean clone of bdfd55e whose build folder started empty, at eight threads
-(the verdict run, run record "Closure make signoff run"), rebuilt the chip from synthesis to the sealed GDS and
-gave **SIGNOFF OPEN**: 27 checks passed, and the only open rows are the two pending rows. They are the mutant
-score on all modules (83% against 85%) and the signal-layer count, which the sign-off command takes over the 36
-bond-pad ports on TopMetal2 (a `tool:` row, with `make check-layers` standing in). The project's own checks
-passed in the same run.
+Release 1.2 adds `PPS_FALLING` (`CONTROL[3]`, the `pps` edge select) and reads version 2 in `ID`, as a change of
+the metal and via masks of release 1.1 on spare cells that the layout already holds. `make signoff` as one
+command, from a clean clone of c2c017e whose build folder started empty, at eight threads (the release 1.2
+verdict run, run record "Release 1.2 metal-only ECO"), rebuilt release 1.1 from its own commit, applied the
+ECO and gave **SIGNOFF OPEN**. The only open rows are the two pending rows of release 1.1: the mutant score
+on all modules (83% against 85%) and the signal-layer count, which the sign-off command takes over the 36
+bond-pad ports on TopMetal2 (a `tool:` row, with `make check-layers` standing in). The `[frozen]` check and
+the layer by layer GDS comparison with release 1.1 passed, and the project's own checks passed in the same run.
 
 ## Targets and results
 
-The verdict run gives the figures: `make signoff NUM_CORES=8` from a clean clone of bdfd55e, 3 h 17 min,
-with its sign-off report in `build/signoff/full` and its figures in `runs/signoff.csv`. Two runs came before
-it: the closure run (`make signoff` at 2d57e39, which stopped at the views after an ECO fault) and the
-fixed-ECO run (the fixed ECO at a965745 on the closure run's routed database). The verdict run repeated the
-closure run's tree database byte for byte, its global-route log and its figures before the ECO, and the
-fixed-ECO run's ECO lines, bank slack tables and layout picture exactly.
+The release 1.2 verdict run gives the figures: `make signoff NUM_CORES=8` from a clean clone of c2c017e,
+2 h 54 min, with its sign-off report in `build/signoff/full` and its figures in `runs/signoff.csv`. Where a
+figure comes from the release 1.1 layout as it stands in release 1.2, the release 1.1 verdict run
+(`make signoff` from a clean clone of bdfd55e) gave the same value, and the rows say so.
 
 | Target | Bound | Result | Commit, run |
 |---|---|---|---|
-| `engine_rate` | at least 1.0 | 1 | verdict run (bdfd55e), `build/signoff/full` |
+| `engine_rate` | at least 1.0 | 1 | release 1.2 verdict run (c2c017e), `build/signoff/full` |
 | `read_latency_max` | at most 5 | 5 | same |
 | `aiding_epochs` | at most 2 | 2 | same |
 | `epoch_spare_cycles` | recorded | 465 (L = 1,024) | same |
-| testbench runs | all pass | 10 of 10, also on the synthesized and the final netlist (gatesim) | same |
-| line / branch coverage | at least 90% | 97.6% / 97.3% | same |
-| mutants, all / control | 85% / 70% | **83%** (25 of 30) / 85% (17 of 20) | same; see `signoff/pending` |
+| testbench runs | all pass, twelve runs and 40 s at most | 11 of 11, also on the synthesized and the final netlist (gatesim) | same |
+| `PPS_FALLING` and `ID` version 2 at the pins | checked | run `pps_edge`; the release 1.1 RTL and four wrong rules each fail it | same; `tb/plan.rst` |
+| line / branch coverage | at least 90% | 97.6% / 97.3% (2,700 of 2,767 lines, 1,476 of 1,517 branches) | same |
+| mutants, all / control | 85% / 70% | **83%** (25 of 30) / 85% (17 of 20), the same draw and verdicts as release 1.1 | same; see `signoff/pending` |
 | DR-9 planted stall fails the bench | fails | fails (faults check) | same |
-| standard cells | about 33,000 (plan), 66,000 (size limit base) | **74,213** logic cells, buffers and ties aside (at most 99,000) | same |
+| standard cells | about 33,000 (plan), 66,000 (size limit base) | **74,241** logic cells of the new RTL's netlist, buffers and ties aside (at most 99,000) | same |
 | `NUM_ENGINES` | 1 to 3, nearest 33,000 | 1 (74,338 / 93,511 / 111,620 cells for 1 / 2 / 3) | 5bf3e6a, `runs/2026-12-20-engine-count.rst` |
-| die outline goal | 8,910,000 to 8,910,500 um2 | 8,910,225 um2 (2,985 um square) | verdict run |
-| spare cells | about 1% | 135 clusters, 945 cells, 1.02% of 92,663 cells at the tree stage, all in the final database | verdict run |
-| global route, end of stage | recorded | setup -0.095 ns on 21 endpoints, hold +0.012 ns, 0 overflow | verdict run |
-| routed and extracted setup before the ECO | no worse than -0.3 ns | +0.358 ns, hold +0.004 ns | verdict run, ECO round 1 |
-| ECO | one scripted stage, small repairs | 3 rounds, each routed within 7 ps of its estimate; +0.363 ns after the last | verdict run |
-| setup, routed and extracted, every mode and corner | 0 ns | +0.363 ns (func, slow); 42 of 42 slack items met | verdict run, `build/signoff/full` |
-| hold, routed and extracted, every mode and corner | 0 ns | +0.020 ns (shift, fast); func +0.060 ns (fast) | same |
-| recovery, removal, output budgets at the pin edge | 0 ns | met everywhere (least 0.243 ns) | same |
+| die outline goal | 8,910,000 to 8,910,500 um2 | 8,910,225 um2 (2,985 um square) | release 1.2 verdict run |
+| metal-only change | no cell added, removed, moved or resized; base layers as release 1.1 | `[frozen]` 10 of 10: cells added 0, removed 0, resized 0, moved 0, 67 nets rerouted; GDS comparison 0 of 20 base layers differ, 14 metal and via layers changed | same, `make gds-compare` |
+| spare cells | about 1% | 135 clusters, 945 cells; 12 used by release 1.2, 933 left | same |
+| ECO | one scripted stage | one round: 44 pins, 36 nets routed again, 0 route and 0 antenna violations | same, `make metal-eco` |
+| setup, routed and extracted, every mode and corner | 0 ns | +0.362 ns (func, slow); 42 of 42 slack items met | same |
+| hold, routed and extracted, every mode and corner | 0 ns | +0.016 ns (shift, fast: the new flop's D); func +0.060 ns (fast) | same |
+| recovery, removal, output budgets at the pin edge | 0 ns | met everywhere | same |
 | slew / capacitance / fanout (Liberty limits) | none over | none over | same |
 | clock skew at port registers | 0.5 ns (`clk`, func) | 0.179 ns | same |
 | clock-pin slew at typical | 150 ps | 96 ps | same |
-| `clk` register insertion, slow | recorded | 2.333 to 2.994 ns (spread 0.662 ns, 1.14 at 967bbbe); banks 1.09 to 1.41 ns early | verdict run, `make clock-report` in `make own-checks` |
-| signal layers | Metal1 to Metal5 | 0 of 97,440 routed nets above Metal5 (`make check-layers`); the sign-off check counts the 36 bond-pad ports on TopMetal2 | verdict run |
-| scan shift through every chain, final netlist | all chains | 4 of 4 (2,349 / 2,348 / 2,348 / 2,348 flops) | verdict run, `make own-checks` |
+| `clk` register insertion, slow | recorded | 2.333 to 2.994 ns (spread 0.662 ns); banks 1.09 to 1.41 ns early | release 1.1 verdict run; release 1.2 verdict run, `make clock-report` |
+| signal layers | Metal1 to Metal5 | 0 of 97,452 routed nets above Metal5 (`make check-layers`); the sign-off check counts the 36 bond-pad ports on TopMetal2 | release 1.2 verdict run |
+| scan shift through every chain, final netlist | all chains | 4 of 4 (2,349 / 2,348 / 2,348 / 2,348 flops) | same, `make own-checks` |
 | four-state reset simulation | no X at control outputs | 52 of 52 checks | same |
-| hand-off views read back | all | 44 of 44; the damaged copy fails as it should | verdict run, `make views`, `make views-negative` |
-| utilization, routed | recorded | 57.4% (59.1% with decaps) | verdict run, `make clock-report` |
-| equivalence, RTL match, gate simulation | pass | pass | verdict run, `build/signoff/full` |
+| hand-off views read back | all | 44 of 44; the damaged copy fails as it should | same, `make views`, `make views-negative` |
+| utilization, routed | recorded | 57.4% (59.1% with decaps) | release 1.1 verdict run; no cell changed since |
+| equivalence, RTL match, gate simulation | pass | pass, against the new RTL and its netlist | release 1.2 verdict run, `build/signoff/full` |
 | crossings, structure, placement, grid, antenna, macros | pass | pass | same |
-| power at the workload / IR drop | recorded / 3% per rail | 35.44 mW / 0.40% on VDD (4.83 mV), 0.38% on VSS | same |
+| power at the workload / IR drop | recorded / 3% per rail | 35.45 mW / 0.40% on VDD (4.83 mV), 0.39% on VSS | same |
 | DRC, LVS, density | clean | clean: 591 KLayout rules and density, LVS 26 of 26 (557,199 instances) | same |
 
 The cell count is well above the plan's estimate even with one engine: the attitude engine holds 27,958 logic
 cells (planned 6,500), the loop engine 18,386 (4,500) and the correlator engine 16,218 (7,000). No function was
 cut or added to move the count.
 
+## Release 1.2
+
+Release 1.2 is the commit tagged `v1.2`. It is release 1.1 with `PPS_FALLING` and `ID` version 2, made in the
+metal and via masks only: the base-layer masks of release 1.1, its Activ and GatPoly fill included, are reused.
+Its figures come from the release 1.2 verdict run (`release-1.2-signoff-c2c017e` in `runs/runs.csv`),
+`make signoff NUM_CORES=8` as one command on a clean clone of c2c017e with an empty build folder, whose report
+is `build/signoff/full` of that checkout. The commits after c2c017e change no file that `make signoff` uses
+for its result: they add `eco/find_terms.py`, change a comment of the ECO script and the board notes'
+generator, and renew documents and records. That command:
+
+1. rebuilds release 1.1 from the files of d11450f, the commit tagged `v1.1`, with that tree's own flow
+   (`make release-1.1`: `git archive` into `build/release_1.1`, then its `make finish gds`);
+2. synthesizes the new RTL, whose netlist is the sign-off configuration's `files.synth`;
+3. connects twelve spare cells by `eco/pps_edge_spares.txt` and routes again only the nets whose pins changed
+   (`make metal-eco`), then runs the flow's final report and GDS merge on that database;
+4. seals and fills the GDS, keeping release 1.1's Activ and GatPoly fill, and compares it layer by layer with
+   release 1.1's sealed GDS (`make gds-compare`, and `make gds-compare-negative`, in which a moved cell fails);
+5. writes and reads back the views, runs the project's own checks, reports the rerouted nets and draws the ECO
+   area (`make metal-eco-nets eco-image`);
+6. runs `signoff run signoff/durazno_chip.toml --record`, whose `[frozen]` table starts from the rebuilt
+   release 1.1 database.
+
+The verdict was SIGNOFF OPEN; the `[frozen]` check passed with no cell added, removed, resized or moved and
+67 nets rerouted, and the GDS comparison found 0 of 20 base layers changed and 14 metal and
+via layers changed. The run record "Release 1.2 metal-only ECO" gives the map, the round, the timing before and
+after at every mode and corner, each rerouted net's length and slack, the frozen figures and the GDS comparison.
+The board timing sheet and the integration notes were regenerated from the run's report.
+
+<img src="runs/eco_area.png" width="320" alt="ECO area of release 1.2: the twelve spare cells in use (magenta), unused spares (blue) and the 36 nets routed again (yellow)">
+
+What is signed off: nothing, since only SIGNOFF PASS signs off and the two pending rows of release 1.1 stay
+open. Every other check of the sign-off command passed, and so did the project's own checks. The new register
+is a spare flop without scan, on no chain; the integration notes say so.
+
+To build each release from a clean checkout:
+
+| Release | Command | Result |
+|---|---|---|
+| 1.1 | `make release-1.1` on this tree, or `make signoff` in a checkout of `v1.1` (d11450f) | release 1.1 database and sealed GDS in `build/release_1.1/build` (or that checkout's `build`) |
+| 1.2 | `make signoff` | release 1.1 rebuilt, the ECO, the sealed GDS, views, own checks and the sign-off run |
+
+`make finish` on this tree would run the whole flow on the new RTL. That gives a different layout, not a
+release.
+
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. Its figures come from the verdict run, `make signoff NUM_CORES=8` as
+Release 1.1 is the commit tagged `v1.1` (d11450f). Its figures come from its verdict run, `make signoff NUM_CORES=8` as
 one command on a clean clone of bdfd55e with an empty build folder: every stage, the ECO, the final report,
 the GDS with seal ring and fill, the views, the project's own checks (`make own-checks`) and
 `signoff run signoff/durazno_chip.toml --record`, which gave SIGNOFF OPEN and wrote `runs/signoff.csv`. Its
-report, `build/signoff/full` of that run, is the source of the sign-off figures in the table above and of the
-board timing sheet and the integration notes (regenerated from it by `make board-timing`). The run record
-"Closure make signoff run" gives its stages and summary lines.
+report, `build/signoff/full` of that run, was the source of release 1.1's sign-off figures, board timing sheet
+and integration notes. The run record "Closure make signoff run" gives its stages and summary lines.
 
 What is signed off: nothing, since only SIGNOFF PASS signs off and two rows of `signoff/pending` stay open.
 Every other check of the sign-off command passed in the verdict run, and the project's own checks passed. A
@@ -81,13 +124,19 @@ build of release 1.0 (SIGNOFF FAIL on mutants, routing and the `record` comparis
 verdict run has now replaced).
 
 Release 1.0 (tag `v1.0`) had the same chip from the fixed-ECO run; its figures equal the verdict run's. The
-commits after bdfd55e add a report target that no stage of `make signoff` uses (`make clock-trace`, e7e1678)
-and change documents, records, `runs/signoff.csv` and the wording of the two pending rows. After the release
-commit, only documents may change without a new `make signoff` run, and a later commit that changes anything
-else says so.
+commits between bdfd55e and d11450f add a report target that no stage of `make signoff` uses
+(`make clock-trace`, e7e1678) and change documents, records, `runs/signoff.csv` and the wording of the two
+pending rows, so the flow inputs of the two commits are the same.
 
 ## Open items
 
+- The customer's text asks that the frozen design's RTL and scripts stay as they are and that an ECO's RTL change
+  be a patch in `eco/` applied to a copy. Release 1.2 instead changes `rtl/` in place and rebuilds release 1.1
+  from its own commit (`make release-1.1`), which keeps the released database buildable from committed files.
+  The ECO has no sign-off configuration of its own: the one configuration gained the `[frozen]` table, so that
+  the level and pending keys keep their names.
+- The new flop's D input holds by +0.016 ns in shift at the fast corner, now the chip's worst hold. The flop is
+  on no chain, so shift does not use what it captures; no repair was made.
 - Mutants: 25 of 30 caught on all modules against 26 needed. The five survivors (listed with their reasons in
   `signoff/pending` and the testbench plan) change no pin in any of the ten runs; three rounds of tests have not
   caught them. In control logic the score passes, but three mutants survive there too (the engine reader's busy
@@ -117,13 +166,16 @@ else says so.
   and the 64-pad list with bond-pad centres
 - `doc/board_timing.rst`: the board timing sheet, what each interface needs at the pins and what the chip gives
 - `doc/integration.rst`: supplies, power and drop, the keep-out, clocks and reset, scan, views, known misses
+- `eco/pps_edge_spares.txt`: the spare cell map of release 1.2; `eco/find_terms.py` finds the release 1.1 nets
+  that it uses
 - `tb/plan.rst`: the testbench runs; `runs/`: the run table and records
 
 ## RTL freeze
 
-The RTL is frozen at commit 418af8f (`rtl/`, with `NUM_ENGINES` = 1). Every flow, ECO and sign-off figure above
-comes from that RTL; the testbench has gained checks since. From here on an RTL change needs a reason from a
-report, a review finding or a failing test, and the reason goes in its commit message.
+The RTL was frozen at commit 418af8f (`rtl/`, with `NUM_ENGINES` = 1), and release 1.1's layout comes from that
+RTL. The one change since is the release 1.2 change request (5184783), made in the layout as a metal-only ECO.
+An RTL change needs a reason from a change request, a report, a review finding or a failing test, and the
+reason goes in its commit message.
 
 The 52% start utilization gave the outline below, which is a locked goal of the sign-off limits
 (`die_area_um2` between 8,910,000 and 8,910,500 um2):
@@ -132,7 +184,7 @@ The 52% start utilization gave the outline below, which is a locked goal of the 
 |---|---|---|
 | core side (`CORE_SIDE`) | 2,245 um; as built 2,244.48 x 2,241.54 um | `flow/config.mk`, floorplan note |
 | die side | 2,985 um | `flow/config.mk` |
-| `core_area_um2` | 5.0311e6 | verdict run, `build/signoff/full` |
+| `core_area_um2` | 5.0311e6 | release 1.2 verdict run, `build/signoff/full` |
 | `die_area_um2` | 8.9102e6 | same |
 
 ## Building and testing
@@ -146,22 +198,28 @@ testbenches, runs `signoff run --only lock,design,bench,coverage,mutants,faults`
 takes the flow through global placement with its constraint, macro, supply and floorplan checks, runs
 `signoff run --early` on that database, and shows that the floorplan check rejects a bad floorplan.
 
-The full build is `make signoff`. It empties the flow folder, runs every stage to the routed database, the ECO
-rounds on it and the final report (`make finish`), adds the seal ring and fill to the GDS (`make gds`), writes
-and reads back the hand-off views (`make views`), runs the project's own checks (`make own-checks`: scan shift
-simulation through every chain, the four-state reset simulation, the clock report, the signal-layer check and
-the views' read-back, each with its failing case) and then `signoff run signoff/durazno_chip.toml --record` in
-both modes at the three corners, which renews `runs/signoff.csv`. At eight threads the verdict run took 2 h 30
-min to the views, 7 min for the own checks and 40 min for the sign-off run. The design is flat, so the sign-off command's timing is
-the flat timing of the chip. `make clean` removes the flow's build folder.
+The full build is `make signoff`, which builds release 1.2 (section "Release 1.2"). It empties the flow
+folder and `build/release_1.1`, rebuilds release 1.1 there from d11450f with that tree's own `make finish gds`
+(every stage to the routed database, the timing ECO rounds, the final report and the sealed GDS), synthesizes
+the new RTL (`make synth`), runs the metal ECO and the final report on its database (`make metal-eco`), seals
+and fills the GDS with release 1.1's Activ and GatPoly fill (`make gds BASE_FILL_GDS=...`), compares it with
+release 1.1's (`make gds-compare gds-compare-negative`), writes and reads back the hand-off views
+(`make views`), runs the project's own checks (`make own-checks`: scan shift simulation through every chain,
+the four-state reset simulation, the clock report, the signal-layer check and the views' read-back, each with
+its failing case), reports the rerouted nets and draws the ECO area (`make metal-eco-nets eco-image`) and then
+runs `signoff run signoff/durazno_chip.toml --record` in both modes at the three corners, which renews
+`runs/signoff.csv`. At eight threads the release 1.2 verdict run took 1 h 48 min to rebuild release 1.1 to its sealed GDS, 25 min for the synthesis, the metal ECO, the GDS and its comparison, 12 min for the views, the own checks and the net report, and 29 min for the sign-off run. The design is flat, so the sign-off command's timing is the flat timing of the
+chip. `make clean` removes the flow's build folder.
 
 After a sign-off run:
 
 - `make views` writes into build/views the sealed GDS, the abstract LEF with the 64 bond pads, a Liberty model
   for each corner (func mode, each written in a session of its own corner), the netlist with and without
   supplies, the SPEF of each corner and both SDCs. `make views-readback` loads each of them again.
-- `make board-timing SIGNOFF_RUN=... SIGNOFF_COMMIT=...` writes `doc/board_timing.rst` and
-  `doc/integration.rst` from the run's report and database.
+- `make board-timing SIGNOFF_COMMIT=... SIGNOFF_RUN_NAME=...` writes `doc/board_timing.rst` and
+  `doc/integration.rst` from the report and database of `build/signoff/full` (or `SIGNOFF_RUN`), naming the
+  run, its commit and its path inside the checkout.
+- `make metal-eco-patch` writes the patched, unrouted database of the ECO, for a quick equivalence check.
 - `make clock-trace` times every stage of the clock tree and traces the latest registers of each `clk` branch
   up to its root.
 - `make bank-slack` gives the routed slack at the banks, `make pad-list` the pad list and
