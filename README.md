@@ -95,8 +95,9 @@ The board timing sheet and the integration notes were regenerated from the run's
 <img src="runs/eco_area.png" width="320" alt="ECO area of release 1.2: the twelve spare cells in use (magenta), unused spares (blue) and the 36 nets routed again (yellow)">
 
 What is signed off: nothing, since only SIGNOFF PASS signs off and the two pending rows of release 1.1 stay
-open. Every other check of the sign-off command passed, and so did the project's own checks. The new register
-is a spare flop without scan, on no chain; the integration notes say so.
+open. Every other check of the sign-off command passed, and so did the project's own checks. No `--release`
+run was made on the verdict build, since it counts open rows as failures. The new register is a spare flop
+without scan, on no chain; the integration notes say so.
 
 To build each release from a clean checkout:
 
