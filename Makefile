@@ -124,7 +124,7 @@ metal-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_1_metal_eco \
 	  RELEASE_DB=$(RELEASE_1_1_RESULTS)/6_final.odb SPARE_MAP=$(SPARE_MAP) ECO_DB=$(RESULTS)/6_1_fill.odb \
 	  ECO_DIR=$(METAL_ECO_DIR) > /dev/null || true
-	grep "^METAL ECO \(pins\|empty\|antenna\|cells\|done\)" $(LOGS)/6_1_metal_eco.log
+	grep "^METAL ECO \(pins\|antenna\|done\)" $(LOGS)/6_1_metal_eco.log
 	grep -q "^METAL ECO done" $(LOGS)/6_1_metal_eco.log
 	cp $(RELEASE_1_1_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
 	cp $(RELEASE_1_1_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
@@ -163,7 +163,7 @@ metal-eco-patch:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_1_metal_eco_patch \
 	  RELEASE_DB=$(RELEASE_1_1_RESULTS)/6_final.odb SPARE_MAP=$(SPARE_MAP) ECO_DIR=$(METAL_ECO_DIR) \
 	  PATCH_DB=$(METAL_ECO_DIR)/patched.odb > /dev/null
-	grep "^METAL ECO \(pins\|empty\|patched\)" $(LOGS)/6_1_metal_eco_patch.log
+	grep "^METAL ECO \(pins\|patched\)" $(LOGS)/6_1_metal_eco_patch.log
 
 # GDS COMPARISON
 # Every layer but the metals and vias, fill included, must equal release 1.1's. The changed metal and via layers
@@ -470,7 +470,6 @@ own-checks: scan-sim scan-sim-negative reset-xsim reset-xsim-negative clock-repo
 # check, then the GDS, its comparison with release 1.1, the views, the own checks and the sign-off run.
 signoff:
 	$(MAKE) clean
-	rm -rf $(RELEASE_1_1_DIR)
 	$(MAKE) release-1.1
 	$(MAKE) synth
 	$(MAKE) metal-eco

@@ -8,19 +8,6 @@ source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] route_layers.tcl]
 
-# RELEASE STATE
-# Every cell's master, place and orientation, compared again after routing
-proc cell_state {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
-      [$inst getPlacementStatus]]
-  }
-  return $state
-}
-set cells_before [cell_state]
-puts "METAL ECO release cells: [dict size $cells_before]"
-
 # Between the two incremental calls, global routing is redone only for the nets whose pins or wires change.
 global_route -start_incremental
 
@@ -118,20 +105,9 @@ for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
 }
 puts "METAL ECO antenna violations left: $violations"
 
-# FROZEN CELLS
-set cells_after [cell_state]
-set changed 0
-dict for {name state} $cells_before {
-  if {![dict exists $cells_after $name] || [dict get $cells_after $name] ne $state} {
-    puts "METAL ECO cell changed: $name"
-    incr changed
-  }
-}
-puts "METAL ECO cells after routing: [dict size $cells_after], changed or removed $changed"
-
 write_db $::env(ECO_DB)
 
-if {$violations > 0 || $changed > 0 || [dict size $cells_after] != [dict size $cells_before]} {
-  utl::error FLW 82 "metal ECO not clean: $violations antenna nets, $changed cells changed"
+if {$violations > 0} {
+  utl::error FLW 82 "metal ECO not clean: $violations antenna nets"
 }
-puts "METAL ECO done: [dict size $touched] nets routed again, antenna violations 0, cells unchanged"
+puts "METAL ECO done: [dict size $touched] nets routed again, antenna violations 0"

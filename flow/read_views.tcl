@@ -201,8 +201,7 @@ verdict liberty_corner_order [expr {$slow > $typical && $typical > $fast && $fas
 # PARASITICS
 # Every file is read as a parasitics set of its own, so that one file cannot hide a fault of another. Drivers
 # without parasitics may only be the input ports, the output pads' bond pad pins, the clock tree's dummy loads and
-# the spare cells' open outputs (a tie cell too, once its cluster's inputs are all in use), none of which has a
-# routed net.
+# the spare cells' open outputs, none of which has a routed net.
 foreach {corner factor volts degrees} $corners {
   set file $views/durazno_chip_$corner.spef
   set header [exec head -n 20 $file]
@@ -216,7 +215,7 @@ foreach {corner factor volts degrees} $corners {
   set annotation ""
   tee -quiet -variable annotation [list report_parasitic_annotation -name $corner -report_unannotated]
   set unannotated [lsearch -all -inline -regexp [split $annotation \n] {^\s+\S+\s*$}]
-  set unexpected [lsearch -all -inline -not -regexp $unannotated {^\s*([^/]+|clkload\d+/[XY]|spare_\d+_[a-z]+\d?/([QXY]|L_LO)|\S+/pad)\s*$}]
+  set unexpected [lsearch -all -inline -not -regexp $unannotated {^\s*([^/]+|clkload\d+/[XY]|spare_\d+_[a-z]+/[QXY]|\S+/pad)\s*$}]
   set nets [exec grep -c {^\*D_NET } $file]
   verdict spef_nets_$corner [expr {$nets > 0 && [llength $unannotated] > 0 && ![llength $unexpected]}] \
     "$nets nets, [llength $unannotated] drivers without parasitics, unexpected [first_of $unexpected]"

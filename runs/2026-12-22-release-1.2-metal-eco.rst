@@ -107,8 +107,11 @@ route, clears dont_touch on the spares and their tie nets, connects the 44 pins 
 nets touched), stops if a touched net is left without a driver or a load, destroys the wires of the 36 nets,
 closes the incremental global route and runs detailed routing. Antennas are checked after it. The script would
 mend them with ``repair_antennas -jumper_only`` (layer jumps, no diode) and stop if any were left, but none
-came up. It then compares every cell's master, place, orientation and status with release 1.1 and stops on
-any difference. The flow's final report (extraction, drop) and GDS merge read its database as the fill stage.
+came up. In the verdict run it then also compared every cell's master, place, orientation and status with
+release 1.1 (557,199 cells, none changed). That comparison repeated the ``[frozen]`` check of the sign-off
+command and was taken out of the script after the run. It only read the database: the trimmed script, run
+again on the same release 1.1 database, wrote the verdict run's ECO database byte for byte. The flow's final report
+(extraction, drop) and GDS merge read the ECO's database as the fill stage.
 
 =============================== ======================================================================
 Step                            Result
@@ -238,8 +241,11 @@ verdict run. Each fault below was found there and mended before c2c017e:
 - The GDS comparison failed on Activ and GatPoly fill: the fill script keeps Activ fill off every instance of
   the top cell, the routed vias among them, so new vias moved it. A metal-only revision now keeps its release's
   Activ and GatPoly fill.
-- The views' read-back failed on the free outputs of the two tie cells above, and the four-state reset
-  simulation expected version 1. Both were updated.
+- The views' read-back failed on the free outputs of the two tie cells above, and it was relaxed to accept a
+  free tie output. With the final map no tie cell is free, so after the verdict run the relaxation was taken
+  out again: the release 1.1 read-back passes on the verdict build (44 of 44, 1,775 drivers without
+  parasitics, none unexpected). The verdict run itself ran the relaxed read-back.
+- The four-state reset simulation expected version 1 and now expects 2.
 
 Not checked
 -----------

@@ -71,8 +71,12 @@ metal and via masks only: the base-layer masks of release 1.1, its Activ and Gat
 Its figures come from the release 1.2 verdict run (`release-1.2-signoff-c2c017e` in `runs/runs.csv`),
 `make signoff NUM_CORES=8` as one command on a clean clone of c2c017e with an empty build folder, whose report
 is `build/signoff/full` of that checkout. The commits after c2c017e change no file that `make signoff` uses
-for its result: they add `eco/find_terms.py`, change a comment of the ECO script and the board notes'
-generator, and renew documents and records. That command:
+for its result: they add `eco/find_terms.py`, fix the board notes' generator, renew documents and records,
+and after the run take out two things the run still had. The ECO script no longer compares every cell with
+release 1.1, which repeated the sign-off command's `[frozen]` check and only read the database (the trimmed
+script writes the verdict run's ECO database byte for byte), and the
+views' read-back again accepts no free tie output, as in release 1.1 (it passes on the verdict build, 44 of
+44). `make signoff` also no longer clears `build/release_1.1` twice. That command:
 
 1. rebuilds release 1.1 from the files of d11450f, the commit tagged `v1.1`, with that tree's own flow
    (`make release-1.1`: `git archive` into `build/release_1.1`, then its `make finish gds`);
