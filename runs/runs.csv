@@ -31,3 +31,5 @@ date,run,rtl,core_side_um,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,d
 2026-12-21,verdict-signoff-bdfd55e,418af8f,2245,sign-off run of make signoff from a clean clone (SIGNOFF OPEN),0.363,0.0,0.020,not reported,0 (KLayout deck),1.497,57.4,2026-12-21-closure-signoff.rst
 2026-12-22,release-1.1-rebuild-c2c017e,418af8f,2245,release 1.1 rebuilt from d11450f inside make signoff (routed and extracted before the timing ECO),0.358,0.0,0.004,0,0 (router),not reported,not reported,2026-12-22-release-1.2-metal-eco.rst
 2026-12-22,release-1.2-signoff-c2c017e,5184783,2245,sign-off run of make signoff from a clean clone after the metal ECO (SIGNOFF OPEN),0.362,0.0,0.016,not reported,0 (KLayout deck),1.497,57.4,2026-12-22-release-1.2-metal-eco.rst
+2026-12-22,eco-trial-first-map,5184783,2245,metal ECO trial with the first spare map on the release 1.1 verdict build (frozen counted 2 tie cells removed; recomputed Activ and GatPoly fill failed the GDS comparison),0.362,0.0,0.002,not reported,0 (KLayout deck),1.497,57.4,2026-12-22-release-1.2-metal-eco.rst
+2026-12-22,eco-trial-c2c017e-map,5184783,2245,metal ECO trial with the final spare map on the release 1.1 verdict build (frozen 10 of 10; GDS comparison passed with release 1.1's base fill),0.362,0.0,0.016,not reported,not run,1.497,57.4,2026-12-22-release-1.2-metal-eco.rst
