@@ -12,7 +12,7 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/durazno_chip/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish eco release-1.1 metal-eco metal-eco-patch metal-eco-nets eco-image gds-compare gds-compare-negative own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing clock-report clock-report-negative clock-trace cell-count pad-list placed-image bank-slack clean \
+.PHONY: synth floorplan place cts route finish eco release-1.1 metal-eco metal-eco-patch metal-eco-nets eco-image gds-compare gds-compare-negative own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing clock-tree clock-report clock-report-negative clock-trace cell-count pad-list placed-image bank-slack clean \
         test test-generated test-model test-unit test-signoff signoff-early reset-xsim reset-xsim-negative \
         views views-readback views-negative board-timing
 
@@ -255,6 +255,23 @@ report-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing \
 	  PLACED_DB=$(PLACED_DB) > /dev/null
 	grep "^SUMMARY" $(LOGS)/report_timing.log
+
+# Clock tree figures of a database: stages, cells by size and part, wire, insertion and spread per branch, slack
+# and power at default activity. With GATE_ACTIVITY (the summary of tests/power/activity.sh for the same RTL) it
+# adds the workload estimate. TREE_SPEF gives extracted parasitics, else the stage's own estimate is used.
+TREE_DB ?= $(RESULTS)/4_cts.odb
+TREE_SPEF ?=
+TREE_LOG ?= clock_tree
+GATE_ACTIVITY ?=
+TREE_TABLE ?=
+
+clock-tree:
+	rm -f $(LOGS)/$(TREE_LOG).log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree_report.tcl RUN_LOG_NAME_STEM=$(TREE_LOG) PLACED_DB=$(TREE_DB) \
+	  SPEF_FILE=$(TREE_SPEF) GATE_ACTIVITY=$(GATE_ACTIVITY) TREE_TABLE=$(TREE_TABLE) CLOCK_TREE_BUILT=1 > /dev/null 2>&1 || true
+	grep "^TREE" $(LOGS)/$(TREE_LOG).log
+	! grep -q "^TREE FAIL" $(LOGS)/$(TREE_LOG).log
+	grep -q "^TREE done" $(LOGS)/$(TREE_LOG).log
 
 # Hold on every bank input at both corners, with the tree built.
 BANK_DB ?= $(RESULTS)/4_cts.odb

@@ -33,3 +33,6 @@ date,run,rtl,core_side_um,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,d
 2026-12-22,release-1.2-signoff-c2c017e,5184783,2245,sign-off run of make signoff from a clean clone after the metal ECO (SIGNOFF OPEN),0.362,0.0,0.016,not reported,0 (KLayout deck),1.497,57.4,2026-12-22-release-1.2-metal-eco.rst
 2026-12-22,eco-trial-first-map,5184783,2245,metal ECO trial with the first spare map on the release 1.1 verdict build (frozen counted 2 tie cells removed; recomputed Activ and GatPoly fill failed the GDS comparison),0.362,0.0,0.002,not reported,0 (KLayout deck),1.497,57.4,2026-12-22-release-1.2-metal-eco.rst
 2026-12-22,eco-trial-c2c017e-map,5184783,2245,metal ECO trial with the final spare map on the release 1.1 verdict build (frozen 10 of 10; GDS comparison passed with release 1.1's base fill),0.362,0.0,0.016,not reported,not run,1.497,57.4,2026-12-22-release-1.2-metal-eco.rst
+2026-12-22,v12-rebuild,5184783,2245,release 1.2 rebuilt from 4865f5d to the sealed GDS with the sign-off power check alone (35.447 mW) and make clock-tree on its database,not run,not run,not run,not run,not run,1.497,57.4,2026-12-22-power-analysis.rst
+2026-12-22,cts-mix-1.1,418af8f,2245,tree stage on the release 1.1 placement with the tree built for power (clock group 28.5 mW at default activity against 67.8 mW with the release 1.1 settings; database not kept),0.152,not reported,0.045,not run,not run,not reported,not reported,2026-12-22-power-analysis.rst
+2026-12-22,power-trial-t5,register gates (uncommitted at the time),2245,tree stage of the gated RTL with the tree built for power (estimate 6.95 mW for clock network and clk registers; 1796 hold buffers),0.035,not reported,0.034,not run,not run,not reported,not reported,2026-12-22-power-analysis.rst
