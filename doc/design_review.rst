@@ -141,3 +141,66 @@ Own findings
      - low
      - The later value replaces the held one and is sent once the handshake is free
      - bench ``epoch_len``
+
+Power review of release 2.0
+---------------------------
+
+The clocking plan of release 2.0 (the register gates and the tree built for power, "Durazno-BB specification",
+Clock gates and Clock tree) was reviewed before the flow runs of the release, by reading the requirements and
+the plan, and working cases through the RTL and a tree-stage trial of it. The trial figures are placement
+estimates at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - A register gate can only move up to its unit gate, which already sits near the root, so the register arrivals spread from 2.06 to 4.69 ns in the trial (0.66 ns in release 1.2). The tree stage needed 1,796 hold buffers, and the ``irq`` register sat 0.32 ns from the register mean
+     - high
+     - Not changed in release 2.0. Hold repair and the ECO's port-register and clock-slew steps take the cost. Taking the unit condition into each register gate's enable and hanging it on the main tree would remove the nesting, and is left for a later revision
+     - open; ``make clock-tree`` at the tree stage and ``make clock-report`` on the final database give the spread, and the attempt records give the hold buffers
+   * - PR-2
+     - The bank clock step ran after the gates had taken the stages with room, and moved a bank to the stage nearest its target, so CM ended 0.23 ns and the epoch banks about 0.6 ns ahead of their registers. 230 hold buffers landed on bank inputs, and global routing overflowed at the slave bank pins
+     - high
+     - Gates leave one load free on every stage, and a bank moves to the nearest stage that is at least 0.8 ns ahead of the earliest register that feeds it
+     - the ``bank clock`` lines of the tree stage log, ``make bank-hold``, and the global-route overflow of the attempt
+   * - PR-3
+     - The chains are stitched before the tree, so neighbouring flops can sit in branches 2.6 ns apart. The worst hold miss at the tree stage was -2.45 ns on a scan input, and 792 hold buffers drive scan inputs
+     - medium
+     - Not changed. Shift hold is repaired by the flow and the ECO's shift step. Ordering the chains by branch after the tree is left for a later revision
+     - shift hold of the sign-off run at the fast corner; ``make scan-sim`` on the final netlist
+   * - PR-4
+     - Gated groups are spread over their unit, so 180 leaf nets spanned more than 200 um (up to 715 um) and 15 register clock pins were over 150 ps at the typical corner in the trial. 1,152 of the 2,803 tree buffers are of size 16
+     - medium
+     - The ECO buffers clock pins above its slew limit. Keeping each gated group together in placement is left for a later revision
+     - clock slew at typical of the sign-off run; the TREE span, slew and cells lines of ``make clock-tree``
+   * - PR-5
+     - Several groups that loaded every cycle in release 1.2 now hold their value behind their gate (bank and crossbar data stages, the loop's ``strength_sum``), and their correctness rests on conditions such as no read of ``rsp_data`` without ``rsp_valid``. Sign-off equivalence compares the RTL only with its own netlist
+     - medium
+     - A comparison of the two releases' unit ports cycle by cycle over the bench runs. The reviewer's comparison over the eleven chip bench runs matched from the first reset on
+     - open: that comparison is not in the repository. The chip bench and the unit benches pass on the new RTL
+   * - PR-6
+     - Of five enables each with one term left out, two passed every chip bench run: the attitude event gate without ``!att_enable`` (``SLOT_BUSY`` then keeps its aiding bits after ``ATT_ENABLE`` is cleared, until the next loop epoch) and the sample port read gate without the core reset
+     - medium
+     - A simulation check that no flop of a gated group would have changed at an edge that its gate blocked, and chip bench cases for ``ATT_ENABLE`` cleared with aiding owed and for ``CORE_RESET`` with samples flowing. The chip bench is locked for this release
+     - open. The sample port unit bench catches the second edit; the first is caught by no bench
+   * - PR-7
+     - Nothing compares ports, pads, outline or constraints of release 2.0 with release 1.2, since the ``[frozen]`` table of the metal-only change was dropped
+     - medium
+     - A check that the constraint files and the pad placement equal those of ``v1.2``
+     - open. The sign-off command checks the outline goal and the port list against the design
+   * - PR-8
+     - The plan's clock edges a cycle are whole-run averages (346 against 3,191). Over the steady epochs they are 1,052 against 5,133. The tree-stage estimate leaves out the hold buffers
+     - low
+     - Both windows are given in the power analysis record, and the estimate counts only the clock network and the ``clk`` registers, the rest taken from the sign-off split
+     - run record "Power analysis of release 1.2"
+   * - PR-9
+     - The four-state reset simulation watches only the unit-gate clocks, and a register behind a closed gate takes its reset value only when ``rst_n`` falls, which two-state runs without an initial falling edge miss
+     - low
+     - Watch every gate output in the reset simulation
+     - open. The unit benches run with ``--x-initial-edge``

@@ -123,6 +123,81 @@ while it has work, and the gate also opens on every event that starts work for
 the unit (an epoch announcement for the engines, an engine event for the loop
 engine, a loop event or an ``ATT_ENABLE`` change for the attitude engine).
 
+Inside the units, every register group of 8 bits or more that holds its value
+in most cycles has a register gate of its own, also a ``clock_gate``. Its
+enable is the group's load condition, with any synchronous clear added, and
+its test enable is ``scan_en``. The group keeps its load condition in its own
+logic, so a gate that opens too often costs power and never function. A gate
+that sits inside a unit gate passes only the cycles that both open.
+
+========================= ======= ========= ===================================
+Unit                      Gates   Bits      Groups
+========================= ======= ========= ===================================
+crossbar                  31      1,305     bank request and write data stages,
+                                            return data, latency queues
+banks                     9       480       output data register, opened in the
+                                            cycle after a read
+host port                 4       336       configuration, status, request and
+                                            port registers
+sample port (``clk``)     5       224       intake, counters, announcement,
+                                            ``EPOCH_LEN`` handshake
+correlator engine         17      1,509     word queue, slot buffer, dump, swap,
+                                            epoch and statistics registers
+loop engine               16      1,605     operand, divider, CORDIC results,
+                                            read data, queue and slot registers
+attitude engine           35      2,296     register file words, multiplier
+                                            stages, divider, CORDIC, port and
+                                            event registers
+========================= ======= ========= ===================================
+
+Of the 9,125 ``clk`` register bits only 72 stay on the free clock, and in the
+workload run the registers see 346 clock edges a cycle on average, against
+3,191 with the unit gates alone. The rest of the power follows the tree above
+the gates, which is built for it (see Clock tree below).
+
+A gate's enable is timed against the gate's own clock pin, which the tree
+reaches one gate and one subtree ahead of the registers. Enables are existing
+load conditions or a short OR of them, and never include the crossbar's
+``req_ready``, which is its latest signal.
+
+Clock tree
+~~~~~~~~~~
+
+In release 1.2 the ``clk`` tree is 16 to 17 stages deep and holds only
+size-16 buffers, the 2,273 free registers are clocked in every cycle, and the
+clock network and the registers take 34.6 of the 35.45 mW that the chip draws
+on the workload. The run record "Power analysis of release 1.2" gives the
+split. Release 2.0 keeps the function, the clock and the constraints and
+builds the tree for power:
+
+* Every clock gate of the tables above is a sink of the tree like a register,
+  and the tree builder clusters the sinks by placement: at most eight sinks a
+  cluster, the Liberty fanout limit, within 100 um, on a size-4 buffer. The
+  stages above the clusters use size-8 buffers at most 100 um apart and a
+  size-16 root. The builder does not balance the gated branches against the
+  free one (no insertion delay), so it adds no chains of buffers for delay.
+* Each gate then moves up its own branch, through buffers only, to the stage
+  whose arrival brings the mean of its registers closest to the mean of the
+  free registers, unit gates first and the register gates inside them next. A
+  stage that drives seven loads already takes no gate, so that every stage
+  keeps a place for a bank.
+* Each bank moves up its branch to the nearest stage that is at least 0.8 ns
+  ahead of the earliest register that feeds it, which covers the SRAM input
+  hold of up to 1.05 ns.
+* A net left above eight loads gets one size-8 buffer for each group of up to
+  eight of them.
+* The placer puts each gate beside the registers that it clocks, since its
+  output net joins them.
+* A gate's enable is timed against the gate's own clock pin. The flow lists
+  the worst enable paths with their slack at placement and after the tree
+  (``make enable-timing``).
+* In test mode ``scan_en`` opens every gate, so shift reaches every register
+  at every edge, and the four chains are balanced as before.
+
+The placement estimate of the tree stage and the workload's gate fractions
+from the RTL simulation give the power estimate (``make clock-tree`` with
+``GATE_ACTIVITY``) by which the tree is judged before routing.
+
 Read latency
 ------------
 
@@ -288,11 +363,13 @@ Host firmware tells the revisions apart by the version field of ``ID``
 Version Releases     Change
 ======= ============ ================================================
 1       1.0 and 1.1  none, the first design
-2       1.2          ``PPS_FALLING`` (``CONTROL[3]``) selects the
+2       1.2 and 2.0  ``PPS_FALLING`` (``CONTROL[3]``) selects the
                      ``pps`` edge, reset 0 for the rising edge
 ======= ============ ================================================
 
 Nothing else differs between the two versions at the pins and registers.
+Release 2.0 is a new layout of the release 1.2 function for lower power, so
+it keeps version 2.
 
 Unit arithmetic
 ---------------
