@@ -3,6 +3,7 @@ module attitude_engine
   import durazno_pkg::*;
 (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst_n,                                   // core datapath reset
 
   // HOST CONTROLS
@@ -251,6 +252,8 @@ module attitude_engine
   assign walk_k_next = in_pass ? pass_k_next : step_k_next;
 
   // REGISTER FILE
+  // Every register is a flip-flop word of its own generate block, because synthesis leaves an array
+  // whose words have clocks of their own as an unmapped memory.
   logic [31:0] registers [NUM_REGISTERS];
   logic [31:0] read_a;
   logic [31:0] read_b;
@@ -258,14 +261,31 @@ module attitude_engine
   logic write_enable;
   logic [4:0] write_address;
   logic [31:0] write_data;
+  logic [NUM_REGISTERS-1:0] register_load;
+  logic [NUM_REGISTERS-1:0] register_clk;
 
   assign read_a = registers[reg_a];
   assign read_b = registers[reg_b];
 
-  always_ff @(posedge clk) begin
-    if (write_enable) begin
-      registers[write_address] <= write_data;
+  for (genvar r = 0; r < NUM_REGISTERS; r++) begin : g_register
+    assign register_load[r] = write_enable && (write_address == 5'(r));
+
+    clock_gate u_register_gate (
+      .clk         (clk),
+      .enable      (register_load[r]),
+      .test_enable (scan_en),
+      .gclk        (register_clk[r])
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge register_clk[r]) begin
+      if (register_load[r]) begin
+        value <= write_data;
+      end
     end
+
+    assign registers[r] = value;
   end
 
   // READ QUEUE
@@ -499,7 +519,42 @@ module attitude_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A stage loads only when the stage before it holds a valid product, because nothing reads a stage
+  // while its valid is low.
+  logic stage1_clk;
+  logic stage2_clk;
+  logic stage3_clk;
+  logic stage4_clk;
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (mac_issue),
+    .test_enable (scan_en),
+    .gclk        (stage1_clk)
+  );
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gclk        (stage2_clk)
+  );
+
+  clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gclk        (stage3_clk)
+  );
+
+  clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (stage3_valid),
+    .test_enable (scan_en),
+    .gclk        (stage4_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     if (mac_issue) begin
       stage1_first <= flag_first;
       stage1_last <= flag_last;
@@ -512,7 +567,9 @@ module attitude_engine
       stage1_c <= c_fifo ? field_value : 32'd0;
       stage1_c_select <= c_fifo ? c_select : 2'd0;
     end
+  end
 
+  always_ff @(posedge stage2_clk) begin
     stage2_first <= stage1_first;
     stage2_last <= stage1_last;
     stage2_neg <= stage1_neg;
@@ -525,7 +582,9 @@ module attitude_engine
     stage2_low_low <= stage1_a[15:0] * stage1_b[15:0];
     stage2_c <= stage1_c;
     stage2_c_select <= stage1_c_select;
+  end
 
+  always_ff @(posedge stage3_clk) begin
     stage3_first <= stage2_first;
     stage3_last <= stage2_last;
     stage3_neg <= stage2_neg;
@@ -536,7 +595,9 @@ module attitude_engine
     stage3_c_select <= stage2_c_select;
     stage3_outer <= {stage2_high_high, stage2_low_low};
     stage3_middle <= 34'(stage2_high_low) + 34'(stage2_low_high);
+  end
 
+  always_ff @(posedge stage4_clk) begin
     if (stage3_valid) begin
       accumulator <= (stage3_first ? sum_start : accumulator) + outer_term + middle_term
                      + {62'd0, stage3_neg, 1'b0};
@@ -614,7 +675,19 @@ module attitude_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic cordic_load;
+  logic cordic_clk;
+
+  assign cordic_load = cordic_start || cordic_busy;
+
+  clock_gate u_cordic_gate (
+    .clk         (clk),
+    .enable      (cordic_load),
+    .test_enable (scan_en),
+    .gclk        (cordic_clk)
+  );
+
+  always_ff @(posedge cordic_clk) begin
     if (cordic_start) begin
       cordic_fold <= read_a[31] ^ read_a[30];
       cordic_z <= read_a[31] ^ read_a[30] ? read_a + 32'h8000_0000 : read_a;
@@ -670,7 +743,19 @@ module attitude_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic divide_load;
+  logic divide_clk;
+
+  assign divide_load = divide_start || divide_busy;
+
+  clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (divide_load),
+    .test_enable (scan_en),
+    .gclk        (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     if (divide_start) begin
       remainder <= read_a;
       divisor <= read_b;
@@ -914,16 +999,29 @@ module attitude_engine
   logic [INSTR_W-1:0] next_word;
   logic [PC_W-1:0] next_pc;
   logic next_word_valid;
+  logic skid_load;
+  logic skid_clk;
 
   assign take = !instr_valid || execute;
   assign skid_next_valid = !take && (skid_valid || fetched_valid);
   assign next_word = skid_valid ? skid_word : fetched_word;
   assign next_pc = skid_valid ? skid_pc : fetched_pc;
   assign next_word_valid = skid_valid || fetched_valid;
+  assign skid_load = !take && !skid_valid;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gclk        (skid_clk)
+  );
 
   always_ff @(posedge clk) begin
     fetched_word <= program_word;
     fetched_pc <= fetch_pc;
+  end
+
+  always_ff @(posedge skid_clk) begin
     if (!take && !skid_valid) begin
       skid_word <= fetched_word;
       skid_pc <= fetched_pc;
@@ -1081,37 +1179,17 @@ module attitude_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
-      req_write <= 1'b0;
-      req_bank <= '0;
-      req_addr <= '0;
-      req_wdata <= '0;
       port_clears_slot <= 1'b0;
-      port_slot <= '0;
       next_valid <= 1'b0;
-      next_write <= 1'b0;
-      next_bank <= '0;
-      next_addr <= '0;
-      next_wdata <= '0;
       next_clears_slot <= 1'b0;
-      next_slot <= '0;
     end else begin
       if (port_advance) begin
         if (next_valid) begin
           req_valid <= 1'b1;
-          req_write <= next_write;
-          req_bank <= next_bank;
-          req_addr <= next_addr;
-          req_wdata <= next_wdata;
           port_clears_slot <= next_clears_slot;
-          port_slot <= next_slot;
         end else if (port_issue) begin
           req_valid <= 1'b1;
-          req_write <= store_issue;
-          req_bank <= bank;
-          req_addr <= address;
-          req_wdata <= {read_b, read_a};
           port_clears_slot <= store_issue && flag_last;
-          port_slot <= slot;
         end else begin
           req_valid <= 1'b0;
           port_clears_slot <= 1'b0;
@@ -1119,15 +1197,62 @@ module attitude_engine
       end
       if (port_issue && (next_valid || !port_advance)) begin
         next_valid <= 1'b1;
+        next_clears_slot <= store_issue && flag_last;
+      end else if (port_advance) begin
+        next_valid <= 1'b0;
+        next_clears_slot <= 1'b0;
+      end
+    end
+  end
+
+  // The request fields change only on an issue or from the second register, and the gate leaves
+  // out port_advance, because req_ready arrives too late in the cycle for a gate enable.
+  logic port_load;
+  logic port_clk;
+
+  assign port_load = port_issue || next_valid;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gclk        (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_write <= 1'b0;
+      req_bank <= '0;
+      req_addr <= '0;
+      req_wdata <= '0;
+      port_slot <= '0;
+      next_write <= 1'b0;
+      next_bank <= '0;
+      next_addr <= '0;
+      next_wdata <= '0;
+      next_slot <= '0;
+    end else begin
+      if (port_advance) begin
+        if (next_valid) begin
+          req_write <= next_write;
+          req_bank <= next_bank;
+          req_addr <= next_addr;
+          req_wdata <= next_wdata;
+          port_slot <= next_slot;
+        end else if (port_issue) begin
+          req_write <= store_issue;
+          req_bank <= bank;
+          req_addr <= address;
+          req_wdata <= {read_b, read_a};
+          port_slot <= slot;
+        end
+      end
+      if (port_issue && (next_valid || !port_advance)) begin
         next_write <= store_issue;
         next_bank <= bank;
         next_addr <= address;
         next_wdata <= {read_b, read_a};
-        next_clears_slot <= store_issue && flag_last;
         next_slot <= slot;
-      end else if (port_advance) begin
-        next_valid <= 1'b0;
-        next_clears_slot <= 1'b0;
       end
     end
   end
@@ -1175,10 +1300,22 @@ module attitude_engine
     end
   end
 
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (rsp_valid),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (load_issue) begin
       queue_tag[queue_alloc] <= address_tag;
     end
+  end
+
+  always_ff @(posedge queue_clk) begin
     if (rsp_valid) begin
       queue_data[queue_fill] <= rsp_data;
     end
@@ -1203,8 +1340,6 @@ module attitude_engine
       pass_slot <= '0;
       step_slot <= '0;
       walk_w <= '0;
-      used_count <= '0;
-      rejected_count <= '0;
     end else if (aborting) begin
       if (abort_done) begin
         aborting <= 1'b0;
@@ -1249,12 +1384,6 @@ module attitude_engine
                   step_slot <= '0;
                 end
               end
-              CTL_COUNT_USED: used_count <= used_count + 16'd1;
-              CTL_COUNT_REJECTED: rejected_count <= rejected_count + 16'd1;
-              CTL_COUNT_CLEAR: begin
-                used_count <= '0;
-                rejected_count <= '0;
-              end
               default: ;
             endcase
           end
@@ -1288,6 +1417,38 @@ module attitude_engine
     end
   end
 
+  // Filter counts
+  logic control_execute;
+  logic count_clk;
+
+  assign control_execute = execute && op == OP_CTL;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (control_execute),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used_count <= '0;
+      rejected_count <= '0;
+    end else if (!aborting && !(!att_enable && (in_pass || in_step))) begin
+      if (control_execute) begin
+        case (sub)
+          CTL_COUNT_USED: used_count <= used_count + 16'd1;
+          CTL_COUNT_REJECTED: rejected_count <= rejected_count + 16'd1;
+          CTL_COUNT_CLEAR: begin
+            used_count <= '0;
+            rejected_count <= '0;
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
   // EVENTS
   logic epoch_event;
   logic disabled_event;
@@ -1298,6 +1459,8 @@ module attitude_engine
   logic complete_waiting;                               // second pulse of one cycle held back
   logic [EPOCH_W-1:0] complete_waiting_number;
   logic step_due;
+  logic event_load;
+  logic event_clk;
 
   assign epoch_event = loop_epoch_valid && att_enable;
   assign disabled_event = loop_epoch_valid && !att_enable;
@@ -1309,14 +1472,80 @@ module attitude_engine
   assign cut_number = in_pass ? pass_number : pass_request_number;
   assign step_due = filter_interval != 16'd0 && step_count + 16'd1 >= filter_interval;
 
+  // The event gate takes write_transfer through port_clears_slot alone, because req_ready arrives
+  // too late in the cycle for a gate enable. Every other change here follows a control instruction,
+  // an input event, an abort or a held pulse.
+  assign event_load = loop_epoch_valid || !att_enable || abort_done || slot_done_valid || port_clears_slot
+                      || complete_waiting || control_execute;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_load),
+    .test_enable (scan_en),
+    .gclk        (event_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_request <= 1'b0;
+      step_request <= 1'b0;
+      att_enable_seen <= 1'b0;
+      epoch_complete <= 1'b0;
+      complete_waiting <= 1'b0;
+      filter_done <= 1'b0;
+    end else begin
+      att_enable_seen <= att_enable;
+
+      // Requests
+      if (start_pass) begin
+        pass_request <= 1'b0;
+      end
+      if (start_step) begin
+        step_request <= 1'b0;
+      end
+      if (epoch_event) begin
+        pass_request <= 1'b1;
+        if (step_due) begin
+          step_request <= 1'b1;
+        end
+      end
+      if (!att_enable) begin
+        if (abort_done || !(in_pass || in_step)) begin
+          pass_request <= 1'b0;
+          step_request <= 1'b0;
+        end
+      end
+
+      // Pulses
+      epoch_complete <= 1'b0;
+      filter_done <= step_finished;
+      if (complete_waiting) begin
+        epoch_complete <= 1'b1;
+        complete_waiting <= 1'b0;
+      end
+      if (pass_finished || pass_cut) begin
+        if (complete_waiting) begin
+          complete_waiting <= 1'b1;
+        end else begin
+          epoch_complete <= 1'b1;
+        end
+      end
+      if (disabled_event) begin
+        if (complete_waiting || pass_finished || pass_cut) begin
+          complete_waiting <= 1'b1;
+        end else begin
+          epoch_complete <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pass_request_number <= '0;
       pass_request_length <= '0;
       pass_number <= '0;
       pass_length <= '0;
-      step_request <= 1'b0;
       step_request_number <= '0;
       step_request_length <= '0;
       step_request_interval <= '0;
@@ -1326,34 +1555,24 @@ module attitude_engine
       step_count <= '0;
       owed <= '0;
       work <= '0;
-      att_enable_seen <= 1'b0;
-      epoch_complete <= 1'b0;
       epoch_complete_number <= '0;
-      complete_waiting <= 1'b0;
       complete_waiting_number <= '0;
-      filter_done <= 1'b0;
     end else begin
-      att_enable_seen <= att_enable;
-
       // Requests
       if (start_pass) begin
-        pass_request <= 1'b0;
         pass_number <= pass_request_number;
         pass_length <= pass_request_length;
         work <= owed & slot_enable;
       end
       if (start_step) begin
-        step_request <= 1'b0;
         step_number <= step_request_number;
         step_length <= step_request_length;
         step_interval <= step_request_interval;
       end
       if (epoch_event) begin
-        pass_request <= 1'b1;
         pass_request_number <= loop_epoch_number;
         pass_request_length <= loop_epoch_length;
         if (step_due) begin
-          step_request <= 1'b1;
           step_request_number <= loop_epoch_number;
           step_request_length <= loop_epoch_length;
           step_request_interval <= filter_interval;
@@ -1366,10 +1585,6 @@ module attitude_engine
       end
       if (!att_enable) begin
         step_count <= '0;
-        if (abort_done || !(in_pass || in_step)) begin
-          pass_request <= 1'b0;
-          step_request <= 1'b0;
-        end
       end
 
       // Owed aiding
@@ -1388,29 +1603,21 @@ module attitude_engine
         end
       end
 
-      // Pulses
-      epoch_complete <= 1'b0;
-      filter_done <= step_finished;
+      // Pulse numbers
       if (complete_waiting) begin
-        epoch_complete <= 1'b1;
         epoch_complete_number <= complete_waiting_number;
-        complete_waiting <= 1'b0;
       end
       if (pass_finished || pass_cut) begin
         if (complete_waiting) begin
           complete_waiting_number <= pass_finished ? pass_number : cut_number;
-          complete_waiting <= 1'b1;
         end else begin
-          epoch_complete <= 1'b1;
           epoch_complete_number <= pass_finished ? pass_number : cut_number;
         end
       end
       if (disabled_event) begin
         if (complete_waiting || pass_finished || pass_cut) begin
-          complete_waiting <= 1'b1;
           complete_waiting_number <= loop_epoch_number;
         end else begin
-          epoch_complete <= 1'b1;
           epoch_complete_number <= loop_epoch_number;
         end
       end

@@ -1,6 +1,8 @@
 // Master slot state or attitude bank: one 256x64 single-port SRAM with its output data register.
 module bank_256x64 (
   input  logic clk,
+  input  logic scan_en,
+  input  logic capture,                                 // a read word is at A_DOUT this cycle
   input  logic access,
   input  logic write,
   input  logic [7:0] addr,
@@ -31,9 +33,18 @@ module bank_256x64 (
   );
 
   // OUTPUT DATA REGISTER
-  // Taken every cycle without enable or reset, so nothing sits between A_DOUT and the flop. The macro holds
-  // its output between reads, so the register keeps the last read word.
-  always_ff @(posedge clk) begin
+  // The clock gate opens only in the cycle after a read. The enable acts on the clock, never on the data, so that
+  // nothing sits between A_DOUT and the flops.
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     rdata <= dout;
   end
 

@@ -5,6 +5,7 @@ module correlator_engine
   parameter int ENGINE = 0
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst_n,                                   // core datapath reset
 
   // HOST CONTROLS
@@ -322,6 +323,21 @@ module correlator_engine
   logic [COUNT_W-1:0] spare_least_inverted;             // zero at reset reads as all ones
   logic [EPOCH_W-1:0] spare_epoch;
 
+  // GATED CLOCKS
+  logic epoch_clk;
+  logic busy_clk;
+  logic write_clk;
+  logic tag_clk;
+  logic reader_clk;
+  logic [WORD_DEPTH-1:0] word_clk;
+  logic swap_clk;
+  logic buffer_slot_clk;
+  logic buffer_data_clk;
+  logic dump_clk;
+  logic stats_epoch_clk;
+  logic publish_clk;
+  logic spare_clk;
+
   // LOADER DECISIONS
   // SLOT_ENABLE comes from the far host register and is registered before the slot search.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -366,30 +382,13 @@ module correlator_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_valid <= 1'b0;
-      run_pair <= 1'b0;
-      run_length <= '0;
-      run_number <= '0;
-      run_toggle <= 1'b0;
       queue_valid <= 1'b0;
-      queue_pair <= 1'b0;
-      queue_length <= '0;
-      queue_number <= '0;
       close_valid <= 1'b0;
-      close_pair <= 1'b0;
-      close_number <= '0;
-      close_toggle <= 1'b0;
       scan_slot <= '0;
     end else begin
       if (close) begin
         close_valid <= 1'b1;
-        close_pair <= run_pair;
-        close_number <= run_number;
-        close_toggle <= run_toggle;
         run_valid <= queue_valid;
-        run_pair <= queue_pair;
-        run_length <= queue_length;
-        run_number <= queue_number;
-        run_toggle <= ~run_toggle;
         queue_valid <= 1'b0;
         scan_slot <= '0;
       end else if (load) begin
@@ -404,11 +403,50 @@ module correlator_engine
       if (epoch_valid) begin
         if (!run_valid || (close && !queue_valid)) begin
           run_valid <= 1'b1;
+        end else if (!queue_valid || close) begin
+          queue_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // EPOCH FIELDS
+  clock_gate u_epoch_gate (
+    .clk         (clk),
+    .enable      (close | epoch_valid),
+    .test_enable (scan_en),
+    .gclk        (epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_pair <= 1'b0;
+      run_length <= '0;
+      run_number <= '0;
+      run_toggle <= 1'b0;
+      queue_pair <= 1'b0;
+      queue_length <= '0;
+      queue_number <= '0;
+      close_pair <= 1'b0;
+      close_number <= '0;
+      close_toggle <= 1'b0;
+    end else begin
+      if (close) begin
+        close_pair <= run_pair;
+        close_number <= run_number;
+        close_toggle <= run_toggle;
+        run_pair <= queue_pair;
+        run_length <= queue_length;
+        run_number <= queue_number;
+        run_toggle <= ~run_toggle;
+      end
+
+      if (epoch_valid) begin
+        if (!run_valid || (close && !queue_valid)) begin
           run_pair <= epoch_pair;
           run_length <= epoch_length;
           run_number <= epoch_number;
         end else if (!queue_valid || close) begin
-          queue_valid <= 1'b1;
           queue_pair <= epoch_pair;
           queue_length <= epoch_length;
           queue_number <= epoch_number;
@@ -422,20 +460,31 @@ module correlator_engine
     if (!rst_n) begin
       load_valid <= 1'b0;
       dump_valid <= 1'b0;
-      slot_busy <= '0;
       epoch_done <= 1'b0;
     end else begin
       load_valid <= load;
+      dump_valid <= drain_done;
+      epoch_done <= finish_epoch;
+    end
+  end
+
+  clock_gate u_busy_gate (
+    .clk         (clk),
+    .enable      (load | drain_done),
+    .test_enable (scan_en),
+    .gclk        (busy_clk)
+  );
+
+  always_ff @(posedge busy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_busy <= '0;
+    end else begin
       if (load) begin
         slot_busy[found_slot] <= 1'b1;
       end
-
-      dump_valid <= drain_done;
       if (drain_done) begin
         slot_busy[buf_slot] <= 1'b0;
       end
-
-      epoch_done <= finish_epoch;
     end
   end
 
@@ -541,7 +590,14 @@ module correlator_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (drain_launch),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (!req_valid && drain_launch) begin
       req_wdata <= drain_data;
     end
@@ -567,7 +623,14 @@ module correlator_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (accepted && port_read),
+    .test_enable (scan_en),
+    .gclk        (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     if (accepted && port_read) begin
       tag_queue[tag_tail] <= port_tag;
     end
@@ -581,12 +644,26 @@ module correlator_engine
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      word_credit <= '0;
+    end else begin
+      word_credit <= word_credit + 3'(epoch_launch) - 3'(word_pop);
+    end
+  end
+
+  clock_gate u_reader_gate (
+    .clk         (clk),
+    .enable      (reader_start_stream | reader_start_buf | epoch_launch),
+    .test_enable (scan_en),
+    .gclk        (reader_clk)
+  );
+
+  always_ff @(posedge reader_clk or negedge rst_n) begin
+    if (!rst_n) begin
       reader_busy <= 1'b0;
       reader_pair <= 1'b0;
       reader_half <= 1'b0;
       reader_addr <= '0;
       reader_last <= '0;
-      word_credit <= '0;
     end else begin
       if (reader_start_stream || reader_start_buf) begin
         reader_busy <= 1'b1;
@@ -603,7 +680,6 @@ module correlator_engine
           reader_addr <= reader_addr + 1'b1;
         end
       end
-      word_credit <= word_credit + 3'(epoch_launch) - 3'(word_pop);
     end
   end
 
@@ -628,22 +704,30 @@ module correlator_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_push) begin
-      word_queue[word_tail] <= rsp_data;
+  // Each entry has its own gate and takes a clock edge only for its own push.
+  for (genvar i = 0; i < WORD_DEPTH; i++) begin : g_word
+    logic [DATA_W-1:0] entry;
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_push && word_tail == 3'(i)),
+      .test_enable (scan_en),
+      .gclk        (word_clk[i])
+    );
+
+    always_ff @(posedge word_clk[i]) begin
+      if (word_push && word_tail == 3'(i)) begin
+        entry <= rsp_data;
+      end
     end
+
+    assign word_queue[i] = entry;
   end
 
   // WORKING SLOT CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_state <= RUN_IDLE;
-      stream_slot <= '0;
-      stream_base <= '0;
-      stream_pair <= 1'b0;
-      stream_length <= '0;
-      stream_number <= '0;
-      stream_toggle <= 1'b0;
       stream_words <= 1'b0;
       stream_pending <= 1'b0;
       sample_count <= '0;
@@ -657,12 +741,6 @@ module correlator_engine
 
       if (swap) begin
         stream_state <= RUN_STREAM;
-        stream_slot <= buf_slot;
-        stream_base <= buf_base;
-        stream_pair <= buf_pair;
-        stream_length <= buf_length;
-        stream_number <= buf_number;
-        stream_toggle <= buf_toggle;
         stream_words <= buf_words || reader_start_buf;
         stream_pending <= 1'b1;
         sample_count <= issue ? LEN_W'(1) : '0;
@@ -682,6 +760,43 @@ module correlator_engine
           stream_state <= RUN_IDLE;
         end
       end
+    end
+  end
+
+  // WORKING SLOT FIELDS
+  clock_gate u_swap_gate (
+    .clk         (clk),
+    .enable      (swap),
+    .test_enable (scan_en),
+    .gclk        (swap_clk)
+  );
+
+  always_ff @(posedge swap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_slot <= '0;
+      stream_base <= '0;
+      stream_pair <= 1'b0;
+      stream_length <= '0;
+      stream_number <= '0;
+      stream_toggle <= 1'b0;
+    end else begin
+      if (swap) begin
+        stream_slot <= buf_slot;
+        stream_base <= buf_base;
+        stream_pair <= buf_pair;
+        stream_length <= buf_length;
+        stream_number <= buf_number;
+        stream_toggle <= buf_toggle;
+      end
+    end
+  end
+
+  always_ff @(posedge swap_clk) begin
+    if (swap) begin
+      carrier_rate <= buf_carrier_rate;
+      code_rate <= buf_code_rate;
+      tap1 <= buf_tap1;
+      tap2 <= buf_tap2;
     end
   end
 
@@ -716,14 +831,10 @@ module correlator_engine
   always_ff @(posedge clk) begin
     if (swap) begin
       carrier_phase <= buf_carrier_phase;
-      carrier_rate <= buf_carrier_rate;
       code_phase <= buf_code_phase;
-      code_rate <= buf_code_rate;
       g1 <= buf_g1;
       g2 <= buf_g2;
       previous_chip <= buf_previous_chip;
-      tap1 <= buf_tap1;
-      tap2 <= buf_tap2;
     end else begin
       carrier_phase <= carrier_sum;
       code_phase <= code_sum[31:0];
@@ -801,12 +912,6 @@ module correlator_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buf_state <= BUF_EMPTY;
-      buf_slot <= '0;
-      buf_base <= '0;
-      buf_pair <= 1'b0;
-      buf_length <= '0;
-      buf_number <= '0;
-      buf_toggle <= 1'b0;
       buf_words <= 1'b0;
       fill_index <= '0;
       drain_index <= '0;
@@ -826,12 +931,6 @@ module correlator_engine
         BUF_EMPTY: begin
           if (load) begin
             buf_state <= BUF_FILL;
-            buf_slot <= found_slot;
-            buf_base <= 8'(found_global) * 8'd7;
-            buf_pair <= run_pair;
-            buf_length <= run_length;
-            buf_number <= run_number;
-            buf_toggle <= run_toggle;
             buf_words <= 1'b0;
             fill_index <= '0;
           end
@@ -860,6 +959,38 @@ module correlator_engine
         buf_state <= BUF_EMPTY;
       end else if (swap || retire) begin
         buf_state <= BUF_DUMP;
+      end
+    end
+  end
+
+  // SLOT BUFFER FIELDS
+  clock_gate u_buffer_slot_gate (
+    .clk         (clk),
+    .enable      (load | swap | retire),
+    .test_enable (scan_en),
+    .gclk        (buffer_slot_clk)
+  );
+
+  // A load only comes in BUF_EMPTY, and a swap into an idle working slot hands nothing back.
+  always_ff @(posedge buffer_slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buf_slot <= '0;
+      buf_base <= '0;
+      buf_pair <= 1'b0;
+      buf_length <= '0;
+      buf_number <= '0;
+      buf_toggle <= 1'b0;
+    end else begin
+      if (load) begin
+        buf_slot <= found_slot;
+        buf_base <= 8'(found_global) * 8'd7;
+        buf_pair <= run_pair;
+        buf_length <= run_length;
+        buf_number <= run_number;
+        buf_toggle <= run_toggle;
+      end
+
+      if (retire || (swap && stream_state != RUN_IDLE)) begin
         buf_slot <= stream_slot;
         buf_base <= stream_base;
         buf_pair <= stream_pair;
@@ -871,7 +1002,14 @@ module correlator_engine
   end
 
   // SLOT BUFFER DATA
-  always_ff @(posedge clk) begin
+  clock_gate u_buffer_data_gate (
+    .clk         (clk),
+    .enable      (swap | retire | rsp_state),
+    .test_enable (scan_en),
+    .gclk        (buffer_data_clk)
+  );
+
+  always_ff @(posedge buffer_data_clk) begin
     if (swap || retire) begin
       buf_carrier_phase <= carrier_sum;
       buf_code_phase <= code_sum[31:0];
@@ -883,11 +1021,6 @@ module correlator_engine
       for (int k = 1; k < ANTENNAS; k++) begin
         buf_carrier_rate[k] <= carrier_rate[k];
       end
-    end
-
-    if (buf_state == BUF_DUMP && acc_final) begin
-      buf_master_dump <= master_acc;
-      buf_slave_dump <= slave_acc;
     end
 
     if (rsp_state) begin
@@ -923,6 +1056,20 @@ module correlator_engine
     end
   end
 
+  clock_gate u_dump_gate (
+    .clk         (clk),
+    .enable      (buf_state == BUF_DUMP && acc_final),
+    .test_enable (scan_en),
+    .gclk        (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk) begin
+    if (buf_state == BUF_DUMP && acc_final) begin
+      buf_master_dump <= master_acc;
+      buf_slave_dump <= slave_acc;
+    end
+  end
+
   // MEASUREMENT
   // Samples are counted in stage A. An epoch is published when a later one starts or when it finishes.
   assign stats_new = a_valid && (!stats_valid || stats_toggle != stream_toggle);
@@ -932,27 +1079,18 @@ module correlator_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stats_valid <= 1'b0;
-      stats_toggle <= 1'b0;
-      stats_number <= '0;
       stats_clock <= '0;
       stats_span <= '0;
       stats_samples <= '0;
-      stats <= '0;
       spare_armed <= 1'b0;
       spare_count <= '0;
       spare_number <= '0;
-      spare_last <= '0;
-      spare_least_inverted <= '0;
-      spare_epoch <= '0;
     end else begin
       if (stats_publish) begin
-        stats <= {stats_number, stats_samples, stats_span};
         stats_valid <= 1'b0;
       end
       if (stats_new) begin
         stats_valid <= 1'b1;
-        stats_toggle <= stream_toggle;
-        stats_number <= stream_number;
         stats_clock <= COUNT_W'(1);
         stats_span <= COUNT_W'(1);
         stats_samples <= COUNT_W'(1);
@@ -971,17 +1109,70 @@ module correlator_engine
         spare_count <= spare_count + 1'b1;
       end
 
+      if (a_valid) begin
+        spare_armed <= 1'b1;
+      end else if (epoch_valid) begin
+        spare_armed <= 1'b0;
+      end
+    end
+  end
+
+  // PUBLISHED FIGURES
+  clock_gate u_stats_epoch_gate (
+    .clk         (clk),
+    .enable      (stats_new),
+    .test_enable (scan_en),
+    .gclk        (stats_epoch_clk)
+  );
+
+  always_ff @(posedge stats_epoch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stats_toggle <= 1'b0;
+      stats_number <= '0;
+    end else begin
+      if (stats_new) begin
+        stats_toggle <= stream_toggle;
+        stats_number <= stream_number;
+      end
+    end
+  end
+
+  clock_gate u_publish_gate (
+    .clk         (clk),
+    .enable      (stats_publish),
+    .test_enable (scan_en),
+    .gclk        (publish_clk)
+  );
+
+  always_ff @(posedge publish_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stats <= '0;
+    end else begin
+      if (stats_publish) begin
+        stats <= {stats_number, stats_samples, stats_span};
+      end
+    end
+  end
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (epoch_valid && spare_armed),
+    .test_enable (scan_en),
+    .gclk        (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_last <= '0;
+      spare_least_inverted <= '0;
+      spare_epoch <= '0;
+    end else begin
       if (epoch_valid && spare_armed) begin
         spare_last <= spare_value;
         spare_epoch <= spare_number;
         if (spare_value < ~spare_least_inverted) begin
           spare_least_inverted <= ~spare_value;
         end
-      end
-      if (a_valid) begin
-        spare_armed <= 1'b1;
-      end else if (epoch_valid) begin
-        spare_armed <= 1'b0;
       end
     end
   end

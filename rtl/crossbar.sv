@@ -3,6 +3,7 @@ module crossbar
   import durazno_pkg::*;
 (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst_n,                                   // core datapath reset
 
   // REQUESTERS
@@ -20,6 +21,7 @@ module crossbar
   output logic [NUM_BANKS-1:0] bank_write,
   output logic [NUM_BANKS-1:0][ADDR_W-1:0] bank_addr,
   output logic [NUM_BANKS-1:0][DATA_W-1:0] bank_wdata,
+  output logic [NUM_BANKS-1:0] bank_capture,            // read word at the SRAM outputs, clocks the data register
   input  logic [NUM_BANKS-1:0][DATA_W-1:0] bank_rdata,  // bank data registers
 
   // MEASUREMENT
@@ -116,6 +118,8 @@ module crossbar
     logic [NUM_REQ-1:0] read_access;
     logic [NUM_REQ-1:0] read_sram;
     logic [NUM_REQ-1:0] read_data;
+    logic request_clk;
+    logic write_data_clk;
 
     // ARBITER
     // The sample port is never entered in last, so its writes do not move the round-robin order.
@@ -165,7 +169,17 @@ module crossbar
     end
 
     // BANK REQUEST REGISTER
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Clocked while a request is offered or a read is still in the pipeline, so the flags can fall back to zero.
+    // read_access is set only together with access_q. The address loads zero in the idle cycles of a read, which
+    // the bank ignores without access_q.
+    clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      ((|want[b]) | access_q | (|read_sram) | (|read_data)),
+      .test_enable (scan_en),
+      .gclk        (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
       if (!rst_n) begin
         last <= '0;
         access_q <= 1'b0;
@@ -185,8 +199,21 @@ module crossbar
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge request_clk) begin
       addr_q <= addr_next;
+    end
+
+    // The bank takes the data only with write_q, so it is clocked only when a write for the bank is offered. The
+    // enable comes from the requests ahead of arbitration to keep it early, and a write that loses to a read loads
+    // data that is never written.
+    clock_gate u_write_data_gate (
+      .clk         (clk),
+      .enable      (|(want[b] & req_write)),
+      .test_enable (scan_en),
+      .gclk        (write_data_clk)
+    );
+
+    always_ff @(posedge write_data_clk) begin
       wdata_q <= wdata_next;
     end
 
@@ -194,6 +221,7 @@ module crossbar
     assign bank_write[b] = write_q;
     assign bank_addr[b] = ADDR_W'(addr_q);
     assign bank_wdata[b] = DATA_W'(wdata_q);
+    assign bank_capture[b] = |read_sram;
 
     for (genvar r = 0; r < NUM_REQ; r++) begin : g_requester
       assign granted[r][b] = grant_next[r];
@@ -220,8 +248,16 @@ module crossbar
   logic [NUM_REQ-1:0] stray_read;
   logic [NUM_REQ-1:0] stray_sram;
   logic [NUM_REQ-1:0] stray_tag;
+  logic stray_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_stray_gate (
+    .clk         (clk),
+    .enable      ((|stray) | (|stray_read) | (|stray_sram) | (|stray_tag)),
+    .test_enable (scan_en),
+    .gclk        (stray_clk)
+  );
+
+  always_ff @(posedge stray_clk or negedge rst_n) begin
     if (!rst_n) begin
       stray_read <= '0;
       stray_sram <= '0;
@@ -237,13 +273,16 @@ module crossbar
   logic [NUM_REQ-1:0][NUM_BANKS-1:0] answered;         // bank behind rsp_valid, none for stray reads
 
   for (genvar r = 0; r < NUM_REQ; r++) begin : g_return
+    logic valid_next;
     logic valid_q;
+
+    assign valid_next = stray_tag[r] | (|returning[r]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
       end else begin
-        valid_q <= stray_tag[r] | (|returning[r]);
+        valid_q <= valid_next;
       end
     end
 
@@ -253,6 +292,7 @@ module crossbar
       logic [DATA_W-1:0] data_next;
       logic [NUM_BANKS-1:0] bank_q;
       logic [DATA_W-1:0] data_q;
+      logic return_clk;
 
       always_comb begin
         data_next = '0;
@@ -263,7 +303,16 @@ module crossbar
         end
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      // Every requester takes rsp_data and the latency logic reads bank_q only with rsp_valid, so the two hold
+      // their last response between responses instead of clearing.
+      clock_gate u_return_gate (
+        .clk         (clk),
+        .enable      (valid_next),
+        .test_enable (scan_en),
+        .gclk        (return_clk)
+      );
+
+      always_ff @(posedge return_clk or negedge rst_n) begin
         if (!rst_n) begin
           bank_q <= '0;
         end else begin
@@ -271,7 +320,7 @@ module crossbar
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge return_clk) begin
         data_q <= data_next;
       end
 
@@ -322,6 +371,8 @@ module crossbar
       logic longer;
       logic [4*NUM_BANKS-1:0] latency_next;
       logic [4*NUM_BANKS-1:0] latency_q;
+      logic latency_clk;
+      logic entry_clk;
 
       assign push = req_valid[r] & req_ready[r] & ~req_write[r];
       assign empty = head == tail;
@@ -347,7 +398,15 @@ module crossbar
         end
       end
 
-      always_ff @(posedge clk) begin
+      // Every store is a read that r offers, so the offer opens the gate and the arbiter stays off the enable.
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (req_valid[r] & ~req_write[r]),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
         if (store) begin
           entry_first[tail[PTR_W-1:0]] <= ~waiting;
           entry_stamp[tail[PTR_W-1:0]] <= stamp;
@@ -381,7 +440,15 @@ module crossbar
         end
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      // The record changes only on a clear or a response.
+      clock_gate u_latency_gate (
+        .clk         (clk),
+        .enable      (pop | read_latency_clear[r]),
+        .test_enable (scan_en),
+        .gclk        (latency_clk)
+      );
+
+      always_ff @(posedge latency_clk or negedge rst_n) begin
         if (!rst_n) begin
           latency_q <= '0;
         end else begin

@@ -149,6 +149,7 @@ module durazno_core
     .smp_sample       (smp_sample),
     .epoch_stb        (epoch_stb),
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst_n            (chip_rst_n),
     .core_rst_n       (core_rst_n),
     .smp_reset        (smp_reset),
@@ -189,6 +190,7 @@ module durazno_core
       .ENGINE (e)
     ) u_engine (
       .clk               (engine_clk),
+      .scan_en           (scan_en),
       .rst_n             (core_rst_n),
       .slot_enable       (slot_enable),
       .epoch_valid       (epoch_valid),
@@ -240,6 +242,7 @@ module durazno_core
 
   loop_engine u_loop (
     .clk                 (loop_clk),
+    .scan_en             (scan_en),
     .rst_n               (core_rst_n),
     .loop_gain           (loop_gain),
     .dump_valid          (dump_valid),
@@ -294,6 +297,7 @@ module durazno_core
 
   attitude_engine u_attitude (
     .clk                   (att_clk),
+    .scan_en               (scan_en),
     .rst_n                 (core_rst_n),
     .att_enable            (att_enable),
     .slot_enable           (slot_enable),
@@ -330,6 +334,7 @@ module durazno_core
     .spi_miso              (spi_miso),
     .test_mode             (test_mode),
     .clk                   (clk),
+    .scan_en               (scan_en),
     .rst_n                 (chip_rst_n),
     .core_rst_n            (core_rst_n),
     .pps                   (pps),
@@ -374,10 +379,12 @@ module durazno_core
   logic [NUM_BANKS-1:0] bank_write;
   logic [NUM_BANKS-1:0][ADDR_W-1:0] bank_addr;
   logic [NUM_BANKS-1:0][DATA_W-1:0] bank_wdata;
+  logic [NUM_BANKS-1:0] bank_capture;
   logic [NUM_BANKS-1:0][DATA_W-1:0] bank_rdata;
 
   crossbar u_crossbar (
     .clk                (clk),
+    .scan_en            (scan_en),
     .rst_n              (core_rst_n),
     .req_valid          (req_valid),
     .req_write          (req_write),
@@ -391,6 +398,7 @@ module durazno_core
     .bank_write         (bank_write),
     .bank_addr          (bank_addr),
     .bank_wdata         (bank_wdata),
+    .bank_capture       (bank_capture),
     .bank_rdata         (bank_rdata),
     .read_latency       (read_latency),
     .read_latency_clear (read_latency_clear)
@@ -399,44 +407,52 @@ module durazno_core
   // BANKS
   for (genvar b = 0; b < 4; b++) begin : g_epoch_bank
     bank_1024x64 u_bank (
-      .clk    (clk),
-      .access (bank_access[b]),
-      .write  (bank_write[b]),
-      .addr   (bank_addr[b]),
-      .wdata  (bank_wdata[b]),
-      .rdata  (bank_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .capture (bank_capture[b]),
+      .access  (bank_access[b]),
+      .write   (bank_write[b]),
+      .addr    (bank_addr[b]),
+      .wdata   (bank_wdata[b]),
+      .rdata   (bank_rdata[b])
     );
   end
 
   bank_256x64 u_bank_cm (
-    .clk    (clk),
-    .access (bank_access[BANK_CM]),
-    .write  (bank_write[BANK_CM]),
-    .addr   (bank_addr[BANK_CM][7:0]),
-    .wdata  (bank_wdata[BANK_CM]),
-    .rdata  (bank_rdata[BANK_CM])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .capture (bank_capture[BANK_CM]),
+    .access  (bank_access[BANK_CM]),
+    .write   (bank_write[BANK_CM]),
+    .addr    (bank_addr[BANK_CM][7:0]),
+    .wdata   (bank_wdata[BANK_CM]),
+    .rdata   (bank_rdata[BANK_CM])
   );
 
   for (genvar b = 0; b < 3; b++) begin : g_slave_bank
     bank_256x32 u_bank (
-      .clk    (clk),
-      .access (bank_access[BANK_CS1+b]),
-      .write  (bank_write[BANK_CS1+b]),
-      .addr   (bank_addr[BANK_CS1+b][7:0]),
-      .wdata  (bank_wdata[BANK_CS1+b][31:0]),
-      .rdata  (bank_rdata[BANK_CS1+b][31:0])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .capture (bank_capture[BANK_CS1+b]),
+      .access  (bank_access[BANK_CS1+b]),
+      .write   (bank_write[BANK_CS1+b]),
+      .addr    (bank_addr[BANK_CS1+b][7:0]),
+      .wdata   (bank_wdata[BANK_CS1+b][31:0]),
+      .rdata   (bank_rdata[BANK_CS1+b][31:0])
     );
 
     assign bank_rdata[BANK_CS1+b][63:32] = '0;
   end
 
   bank_256x64 u_bank_at (
-    .clk    (clk),
-    .access (bank_access[BANK_AT]),
-    .write  (bank_write[BANK_AT]),
-    .addr   (bank_addr[BANK_AT][7:0]),
-    .wdata  (bank_wdata[BANK_AT]),
-    .rdata  (bank_rdata[BANK_AT])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .capture (bank_capture[BANK_AT]),
+    .access  (bank_access[BANK_AT]),
+    .write   (bank_write[BANK_AT]),
+    .addr    (bank_addr[BANK_AT][7:0]),
+    .wdata   (bank_wdata[BANK_AT]),
+    .rdata   (bank_rdata[BANK_AT])
   );
 
 endmodule

@@ -11,6 +11,7 @@ module host_port
 
   // CORE DOMAIN
   input  logic clk,
+  input  logic scan_en,
   input  logic rst_n,                                   // chip reset, synchronized
   input  logic core_rst_n,                              // core datapath reset, synchronized
   input  logic pps,                                     // raw pad input
@@ -222,6 +223,7 @@ module host_port
   logic request_seen;
   logic go;
   logic [15:0] access_addr;
+  logic request_clk;
 
   synchronizer #(
     .WIDTH (1)
@@ -232,8 +234,15 @@ module host_port
     .q     (request_sync)
   );
 
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      ((request_sync != request_seen) | go),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
   // A write frame header only loads the address. Every other request makes one access and steps the address.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen <= 1'b0;
       go <= 1'b0;
@@ -284,10 +293,20 @@ module host_port
   // BANK PORT
   logic read_wait;
   logic [63:0] register_data;
+  logic port_clk;
 
   assign req_wdata = port_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Between host accesses the port holds still, so its clock runs only from an access until the request and any
+  // read in flight are done.
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (go | req_valid | read_wait),
+    .test_enable (scan_en),
+    .gclk        (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
       req_write <= 1'b0;
@@ -368,6 +387,8 @@ module host_port
   logic [EPOCH_W-1:0] last_epoch;
   logic [SLOT_W-1:0] last_overrun_slot;
   logic [15:0] residual_gain;                           // AIDING_GAIN[15:0]
+  logic control_clk;
+  logic status_clk;
 
   assign write_addr = access_addr;
   assign aiding_gain = {48'h0, residual_gain};
@@ -393,7 +414,16 @@ module host_port
   assign irq_events[IRQ_OVERRUN] = overrun;
   assign irq_clear = (register_write && (write_addr == REG_IRQ_STATUS)) ? write_data[IRQ_W-1:0] : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every host access opens the gate, so that the frame registers of the other clock never reach its enable. The
+  // pulses and the CORE_RESET count keep it open until they end.
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (go | core_reset | epoch_len_write | (|read_latency_clear)),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_reset <= 1'b0;
       core_reset <= 1'b0;
@@ -458,13 +488,26 @@ module host_port
       irq_status <= '0;
       irq <= 1'b0;
       pps_last <= 1'b0;
-      pps_time <= '0;
-      last_epoch <= '0;
-      last_overrun_slot <= '0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_events;
       irq <= |(irq_status & irq_enable);
       pps_last <= pps_sync;
+    end
+  end
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (pps_event | epoch_complete | overrun),
+    .test_enable (scan_en),
+    .gclk        (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pps_time <= '0;
+      last_epoch <= '0;
+      last_overrun_slot <= '0;
+    end else begin
       if (pps_event) begin
         pps_time <= {epoch_count, 2'b00, sample_index};
       end

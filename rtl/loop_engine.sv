@@ -3,6 +3,7 @@ module loop_engine
   import durazno_pkg::*;
 (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst_n,                                   // core datapath reset
 
   // HOST CONTROLS
@@ -112,7 +113,16 @@ module loop_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (|push_accept),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
       if (push_accept[e]) begin
         queue_slot[push_position[e]] <= dump_slot[e];
@@ -291,12 +301,24 @@ module loop_engine
   end
 
   // One 24x13 array takes the low and then the high half of b, so a product can issue every other cycle.
-  always_ff @(posedge clk) begin
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (issue) begin
       mul_a <= issue_a;
       mul_b <= issue_b;
       mul_tag0 <= issue_tag;
     end
+  end
+
+  always_ff @(posedge clk) begin
     part <= part_sum;
     if (mul_high) begin
       mul_tag1 <= mul_tag0;
@@ -328,6 +350,16 @@ module loop_engine
   assign writeback_reference = mul_done && ((mul_tag2.dest == DEST_REF_HIGH) || (mul_tag2.dest == DEST_REF_LOW));
   assign term_shifted = $signed(product[47:24]) >>> mul_tag2.shift;
   assign term = 32'(term_shifted);
+
+  // products taken on mul_done
+  logic writeback_clk;
+
+  clock_gate u_writeback_gate (
+    .clk         (clk),
+    .enable      (mul_done),
+    .test_enable (scan_en),
+    .gclk        (writeback_clk)
+  );
 
   // ACCUMULATOR
   // Products, prompt loads and negations share one adder for each of x and y.
@@ -391,8 +423,20 @@ module loop_engine
     end
   end
 
+  logic accumulator_load;
+  logic accumulator_clk;
+
+  assign accumulator_load = cordic_scaling || x_write || y_write;
+
+  clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (accumulator_load),
+    .test_enable (scan_en),
+    .gclk        (accumulator_clk)
+  );
+
   // The scaling shift bypasses the adder so that the fit test does not lengthen the adder path.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulator_clk) begin
     if (cordic_scaling) begin
       acc_x <= acc_x >>> 4;
       acc_y <= acc_y >>> 4;
@@ -554,7 +598,19 @@ module loop_engine
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  logic angle_load;
+  logic angle_clk;
+
+  assign angle_load = (cordic_state == CORDIC_FINISH);
+
+  clock_gate u_angle_gate (
+    .clk         (clk),
+    .enable      (angle_load),
+    .test_enable (scan_en),
+    .gclk        (angle_clk)
+  );
+
+  always_ff @(posedge angle_clk) begin
     if (cordic_state == CORDIC_FINISH) begin
       case (cordic_dest)
         ANGLE_COSTAS: costas_error <= cordic_rounded;
@@ -610,7 +666,19 @@ module loop_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic divider_load;
+  logic divider_clk;
+
+  assign divider_load = queue_pop || divider_start_code || !divider_idle;
+
+  clock_gate u_divider_gate (
+    .clk         (clk),
+    .enable      (divider_load),
+    .test_enable (scan_en),
+    .gclk        (divider_clk)
+  );
+
+  always_ff @(posedge divider_clk) begin
     if (queue_pop) begin
       divider_remainder <= 41'd256;
       divider_divisor_less <= 41'(queue_length[queue_head] - LEN_W'(1));
@@ -629,15 +697,17 @@ module loop_engine
       end
     end
 
-    if (step == STEP_CODE_ABS) begin
-      divider_negative <= acc_x[ACC_W-1];
-    end
-
     if (divider_finish && divider_code) begin
       code_error <= divider_negative ? -$signed(divider_quotient[15:0]) : $signed(divider_quotient[15:0]);
     end
     if (divider_finish && !divider_code) begin
       reciprocal <= divider_quotient;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step == STEP_CODE_ABS) begin
+      divider_negative <= acc_x[ACC_W-1];
     end
   end
 
@@ -647,10 +717,26 @@ module loop_engine
   logic [20:0] strength_sum;
   logic [15:0] strength_threshold;                      // lim * L / 1024
   logic strength_above;
+  logic strength_load;
+  logic strength_clk;
 
-  always_ff @(posedge clk) begin
+  // The sum is compared only in STEP_COSTAS, which always follows STEP_PROMPT, and in STEP_RES_MUL.
+  // It is formed only in STEP_PROMPT and STEP_RES_MUL.
+  assign strength_load = (step == STEP_PROMPT) || (step == STEP_RES_MUL);
+
+  clock_gate u_strength_gate (
+    .clk         (clk),
+    .enable      (strength_load),
+    .test_enable (scan_en),
+    .gclk        (strength_clk)
+  );
+
+  always_ff @(posedge strength_clk) begin
     strength_sum <= (strength_i[19] ? -21'(strength_i) : 21'(strength_i))
                   + (strength_q[19] ? -21'(strength_q) : 21'(strength_q));
+  end
+
+  always_ff @(posedge writeback_clk) begin
     if (mul_done && (mul_tag2.dest == DEST_LIMIT)) begin
       strength_threshold <= product[25:10];
     end
@@ -1069,7 +1155,16 @@ module loop_engine
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic current_clk;
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (queue_pop),
+    .test_enable (scan_en),
+    .gclk        (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_slot <= '0;
       current_epoch <= '0;
@@ -1086,18 +1181,63 @@ module loop_engine
   end
 
   // DATAPATH REGISTERS
-  always_ff @(posedge clk) begin
+  logic previous_load;
+  logic reference_load;
+  logic rate_load;
+  logic unwrap_load;
+  logic read_clk;
+  logic previous_clk;
+  logic reference_clk;
+  logic rate_clk;
+  logic unwrap_clk;
+
+  assign previous_load = rsp_valid || (step == STEP_FLL);
+  assign reference_load = rsp_valid || reference_write;
+  assign rate_load = rsp_valid || writeback_code || writeback_rate || (step == STEP_GAIN_MUL);
+  assign unwrap_load = (step == STEP_FRACTION) || (step == STEP_DELTA) || (step == STEP_UPDATE);
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (rsp_valid),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (previous_load),
+    .test_enable (scan_en),
+    .gclk        (previous_clk)
+  );
+
+  clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (reference_load),
+    .test_enable (scan_en),
+    .gclk        (reference_clk)
+  );
+
+  clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (rate_load),
+    .test_enable (scan_en),
+    .gclk        (rate_clk)
+  );
+
+  clock_gate u_unwrap_gate (
+    .clk         (clk),
+    .enable      (unwrap_load),
+    .test_enable (scan_en),
+    .gclk        (unwrap_clk)
+  );
+
+  // read words
+  always_ff @(posedge read_clk) begin
     if (rsp_valid) begin
       case (read_count)
         5'd0: begin
           master_i <= rsp_data[19:0];
           master_q <= rsp_data[51:32];
-        end
-        5'd1: begin
-          previous_costas <= rsp_data[15:0];
-          previous_code <= rsp_data[31:16];
-          previous_i <= rsp_data[47:32];
-          previous_q <= rsp_data[63:48];
         end
         5'd2: begin
           early_i <= rsp_data[19:0];
@@ -1125,6 +1265,32 @@ module loop_engine
         5'd15: slave_i[2] <= rsp_data[19:0];
         5'd16: slave_q[2] <= rsp_data[19:0];
         5'd17: rate_difference[2] <= rsp_data[31:0] - master_rate;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // loop state word
+  always_ff @(posedge previous_clk) begin
+    if (rsp_valid && (read_count == 5'd1)) begin
+      previous_costas <= rsp_data[15:0];
+      previous_code <= rsp_data[31:16];
+      previous_i <= rsp_data[47:32];
+      previous_q <= rsp_data[63:48];
+    end
+
+    // the prompt kept for the next epoch replaces the one the FLL products have taken
+    if (step == STEP_FLL) begin
+      previous_i <= quarter_toward_zero(master_i);
+      previous_q <= quarter_toward_zero(master_q);
+    end
+  end
+
+  // unwrap references
+  always_ff @(posedge reference_clk) begin
+    if (rsp_valid) begin
+      case (read_count)
         5'd18: reference[0] <= rsp_data[63:32];
         5'd19: reference[1] <= rsp_data[63:32];
         5'd20: reference[2] <= rsp_data[63:32];
@@ -1134,7 +1300,10 @@ module loop_engine
     end else if (reference_write) begin
       reference[reference_index] <= reference_sum;
     end
+  end
 
+  // loop filter rates
+  always_ff @(posedge rate_clk) begin
     // the code rate is read once and then only updated
     if (rsp_valid && (read_count == 5'd4)) begin
       code_rate <= rsp_data[31:0];
@@ -1149,27 +1318,28 @@ module loop_engine
       rate_new <= rate_new + ((mul_tag2.dest == DEST_RATE_SUB) ? ~term : term)
                 + 32'(mul_tag2.dest == DEST_RATE_SUB);
     end
+  end
 
+  always_ff @(posedge writeback_clk) begin
     if (mul_done && (mul_tag2.dest == DEST_GAIN_A)) begin
       gain_product_a <= product[23:0];
     end
     if (mul_done && (mul_tag2.dest == DEST_GAIN_B)) begin
       gain_product_b <= product[23:0];
     end
+  end
 
-    // the prompt kept for the next epoch replaces the one the FLL products have taken
-    if (step == STEP_FLL) begin
-      previous_i <= quarter_toward_zero(master_i);
-      previous_q <= quarter_toward_zero(master_q);
-    end
-
+  always_ff @(posedge clk) begin
     if (step == STEP_COSTAS) begin
       master_strong <= strength_above;
       prompts_strong <= strength_above;
     end else if ((step == STEP_RES_MUL) && (step_count == 3'd1)) begin
       prompts_strong <= prompts_strong && strength_above;
     end
+  end
 
+  // single difference
+  always_ff @(posedge unwrap_clk) begin
     if (step == STEP_FRACTION) begin
       fraction <= baseline_phase[31:12] + {residual[baseline], 4'd0};
     end
@@ -1190,6 +1360,8 @@ module loop_engine
   logic [BANK_W-1:0] read_bank;
   logic [ADDR_W-1:0] read_addr;
   logic [4:0] slave_read;
+  logic write_step;
+  logic write_clk;
 
   assign slave_read = request_index - 5'd6;
   assign read_load = processing && (request_index < 5'(NUM_READS)) && port_free;
@@ -1222,7 +1394,6 @@ module loop_engine
       req_write <= 1'b0;
       req_bank <= '0;
       req_addr <= '0;
-      req_wdata <= '0;
       request_index <= '0;
       request_is_last <= 1'b0;
       read_count <= '0;
@@ -1238,7 +1409,6 @@ module loop_engine
         req_write <= 1'b1;
         req_bank <= write_bank;
         req_addr <= write_addr;
-        req_wdata <= write_data;
         request_is_last <= write_last;
       end else if (req_ready) begin
         req_valid <= 1'b0;
@@ -1254,9 +1424,31 @@ module loop_engine
     end
   end
 
+  // The write data gate opens on the write steps rather than on write_load, because write_load waits
+  // for req_ready, which arrives too late in the cycle for a gate enable.
+  assign write_step = (step == STEP_WRITE_LOOP) || (step == STEP_WRITE_BASELINE)
+                    || (step == STEP_WRITE_RESIDUAL);
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_step),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_wdata <= '0;
+    end else if (!read_load && write_load) begin
+      req_wdata <= write_data;
+    end
+  end
+
   // SLOT EVENTS
   logic [NUM_SLOTS-1:0] busy_set;
   logic [NUM_SLOTS-1:0] busy_clear;
+  logic slot_update;
+  logic slot_clk;
 
   always_comb begin
     busy_set = '0;
@@ -1266,13 +1458,29 @@ module loop_engine
     busy_clear = last_write_done ? NUM_SLOTS'(1) << current_slot : '0;
   end
 
+  // The gate opens on the pending last write instead of last_write_done, which waits for req_ready.
+  assign slot_update = (|push_accept) || (request_is_last && req_valid);
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_update),
+    .test_enable (scan_en),
+    .gclk        (slot_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_done_valid <= 1'b0;
+    end else begin
+      slot_done_valid <= last_write_done;
+    end
+  end
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       slot_done_slot <= '0;
       slot_busy <= '0;
     end else begin
-      slot_done_valid <= last_write_done;
       if (last_write_done) begin
         slot_done_slot <= current_slot;
       end
@@ -1320,6 +1528,8 @@ module loop_engine
   logic all_reported;
   logic epoch_pending;
   logic epoch_complete;
+  logic epoch_load;
+  logic epoch_clk;
 
   always_comb begin
     all_reported = &reported;
@@ -1337,28 +1547,54 @@ module loop_engine
   end
 
   assign epoch_complete = all_reported && !epoch_pending;
+  assign epoch_load = (|engine_epoch_done) || epoch_complete;
+
+  clock_gate u_epoch_gate (
+    .clk         (clk),
+    .enable      (epoch_load),
+    .test_enable (scan_en),
+    .gclk        (epoch_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reported <= '0;
-      reported_number <= '0;
-      last_length <= '0;
       epoch_done_valid <= 1'b0;
+    end else begin
+      epoch_done_valid <= epoch_complete;
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (engine_epoch_done[e]) begin
+          reported[e] <= 1'b1;
+        end else if (epoch_complete) begin
+          reported[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge epoch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reported_number <= '0;
       epoch_done_number <= '0;
       epoch_done_length <= '0;
     end else begin
-      epoch_done_valid <= epoch_complete;
       if (epoch_complete) begin
         epoch_done_number <= reported_number[0];
         epoch_done_length <= last_length;
       end
       for (int e = 0; e < NUM_ENGINES; e++) begin
         if (engine_epoch_done[e]) begin
-          reported[e] <= 1'b1;
           reported_number[e] <= engine_epoch_number[e];
-        end else if (epoch_complete) begin
-          reported[e] <= 1'b0;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_length <= '0;
+    end else begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
         if (push_accept[e]) begin
           last_length <= dump_length[e];
         end

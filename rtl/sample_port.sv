@@ -11,6 +11,7 @@ module sample_port
 
   // CORE DOMAIN
   input  logic clk,
+  input  logic scan_en,
   input  logic rst_n,                                   // chip reset, synchronized
   input  logic core_rst_n,                              // core datapath reset, synchronized
 
@@ -76,10 +77,18 @@ module sample_port
   logic [STEP_W-1:0] length_held;
   logic length_ack_sync;
   logic length_free;
+  logic length_clk;
 
   assign length_free = (length_toggle == length_ack_sync);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (length_pending | epoch_len_write),
+    .test_enable (scan_en),
+    .gclk        (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
     if (!rst_n) begin
       length_toggle <= 1'b0;
       length_pending <= 1'b0;
@@ -188,6 +197,7 @@ module sample_port
   logic [DEPTH_W:0] read_gray;
   logic [DEPTH_W:0] read_bin_next;
   logic take;
+  logic read_clk;
 
   synchronizer #(
     .WIDTH (DEPTH_W + 1)
@@ -207,8 +217,15 @@ module sample_port
 
   assign read_bin_next = read_bin + 1'b1;
 
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (take | ~core_rst_n),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
   // CORE_RESET moves the read pointer onto the write pointer, which empties the FIFO without a pointer jump.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bin <= '0;
       read_gray <= '0;
@@ -291,9 +308,19 @@ module sample_port
   end
 
   // SAMPLE INTAKE
+  // Besides a taken entry, the gate opens while req_valid or the strobes still have to fall.
+  logic intake_clk;
+
   assign req_write = 1'b1;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  clock_gate u_intake_gate (
+    .clk         (clk),
+    .enable      (take | req_valid | epoch_open),
+    .test_enable (scan_en),
+    .gclk        (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       in_epoch <= 1'b0;
       dropping <= 1'b0;
@@ -363,16 +390,31 @@ module sample_port
   // They step one cycle after the tag, which keeps the 32-bit increment off the FIFO read path.
   logic tag_counted;
   logic drop_counted;
+  logic count_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_counted <= 1'b0;
       drop_counted <= 1'b0;
-      epoch_count <= '0;
-      drop_count <= '0;
     end else begin
       tag_counted <= take && head_valid && head_tag;
       drop_counted <= take && head_valid && head_tag && pair_busy[pair];
+    end
+  end
+
+  // A drop is counted only together with its tag.
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (tag_counted),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_count <= '0;
+      drop_count <= '0;
+    end else begin
       if (tag_counted) begin
         epoch_count <= epoch_count + 1'b1;
       end
@@ -383,7 +425,18 @@ module sample_port
   end
 
   // ANNOUNCEMENT
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // The gate opens whenever the last word is offered, whether or not it is taken, to keep the crossbar grant off
+  // the enable.
+  logic announce_clk;
+
+  clock_gate u_announce_gate (
+    .clk         (clk),
+    .enable      ((req_valid & req_last) | epoch_valid),
+    .test_enable (scan_en),
+    .gclk        (announce_clk)
+  );
+
+  always_ff @(posedge announce_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pair <= 1'b0;
       epoch_valid <= 1'b0;

@@ -8,15 +8,6 @@ synth = "build/flow/results/ihp-sg13g2/durazno_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/durazno_chip/base/6_final.odb"
 gds = "build/gds/durazno_chip.gds"
 
-# Release 1.2 changes metal and vias only, on the spare cells of release 1.1. The PPS_FALLING flop is a spare flop
-# newly hung on a clk leaf, so it alone may differ in the clock tree.
-[frozen]
-start = "build/release_1.1/build/flow/results/ihp-sg13g2/durazno_chip/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopMetal1", "TopMetal2"]
-except = ["spare_66_dff"]
-reason = "spare_66_dff is the PPS_FALLING register, a spare flop that release 1.2 connects to the clk leaf clknet_leaf_374_clk_core_regs"
-
 # The kit's extra rule decks (latch-up and the further front-end rules) run flat on one thread and had not ended
 # after 1 h 40 min on this 3 mm die. A release of over 10,000 cells leaves them out too, so every run does.
 [decks]
@@ -154,3 +145,14 @@ reason = "board load of 10 pF on every output, within the pad's tables but above
 [[fault]]
 patch = "tests/faults/engine_stall.patch"
 fails = "bench"
+
+# UNIT BENCHES
+# They drive the attitude engine's port refusals, aborts and saturated products and the correlator engine's ignored third
+# announcement, which the chip testbench does not reach. They count in every run but a release.
+[[extra_bench]]
+top = "attitude_events_tb"
+files = ["tests/unit/attitude_events_tb.sv"]
+
+[[extra_bench]]
+top = "correlator_engine_tb"
+files = ["tests/unit/correlator_engine_tb.sv"]

@@ -3,6 +3,7 @@ module attitude_engine_tb;
   import durazno_pkg::*;
 
   logic clk = 1'b0;
+  logic scan_en = 1'b0;
   logic rst_n = 1'b0;
 
   always #5 clk = ~clk;

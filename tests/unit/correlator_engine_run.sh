@@ -4,7 +4,10 @@
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/corr
-sources="$root/rtl/durazno_pkg.sv $root/rtl/correlator_engine.sv $root/tests/unit/correlator_engine_tb.sv"
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell
+models="$cells/verilog/sg13g2_udp.v $cells/verilog/sg13g2_stdcell.v"
+sources="$models $root/rtl/durazno_pkg.sv $root/rtl/clock_gate.sv $root/rtl/correlator_engine.sv
+  $root/tests/unit/correlator_engine_tb.sv"
 mkdir -p $out
 status=0
 
@@ -24,7 +27,8 @@ vvp -n $out/correlator_engine_tb.vvp | tee $out/run_icarus.log
 grep -q "correlator_engine_tb ENGINE=0: PASS" $out/run_icarus.log || status=1
 
 cat > $out/netlist.ys <<EOS
-read_slang $root/rtl/durazno_pkg.sv $root/rtl/correlator_engine.sv --top correlator_engine
+read_liberty -lib $cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_slang $root/rtl/durazno_pkg.sv $root/rtl/clock_gate.sv $root/rtl/correlator_engine.sv --top correlator_engine
 synth -top correlator_engine -flatten
 write_verilog -noattr $out/correlator_engine_netlist.v
 EOS
@@ -33,7 +37,7 @@ TMPDIR=/tmp yosys -q -l $out/netlist.log -s $out/netlist.ys > /dev/null
 sed -i 's/^module correlator_engine(/module correlator_engine #(parameter int ENGINE = 0) (/' $out/correlator_engine_netlist.v
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module correlator_engine_tb \
   --Mdir $out/obj_netlist -o correlator_engine_tb \
-  $root/rtl/durazno_pkg.sv $out/correlator_engine_netlist.v $root/tests/unit/correlator_engine_tb.sv \
+  $models $root/rtl/durazno_pkg.sv $out/correlator_engine_netlist.v $root/tests/unit/correlator_engine_tb.sv \
   > $out/build_netlist.log 2>&1
 $out/obj_netlist/correlator_engine_tb | tee $out/run_netlist.log
 grep -q "correlator_engine_tb ENGINE=0: PASS" $out/run_netlist.log || status=1

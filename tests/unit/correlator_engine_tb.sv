@@ -59,6 +59,7 @@ module correlator_engine_tb;
     .ENGINE (ENGINE)
   ) u_engine (
     .clk               (engine_clk),
+    .scan_en           (1'b0),
     .rst_n             (rst_n),
     .slot_enable       (slot_enable),
     .epoch_valid       (epoch_valid),
@@ -526,8 +527,27 @@ module correlator_engine_tb;
     compare_banks("epoch 14 L=8192 twelve slots");
     check("98,304 samples in 98,304 cycles", stats[23:0] == 24'd98304 && stats[47:24] == 24'd98304);
 
+    // a third announcement while one is queued is ignored
+    set_slots(12'b0000_0001_0000);
+    announce(1, 1024, 15);
+    tick(20);
+    announce(0, 1024, 16);
+    tick(20);
+    announce(1, 1024, 17);
+    tick(20);
+    announce(0, 1024, 18);
+    golden_epoch(1, 1024, 15);
+    golden_epoch(0, 1024, 16);
+    golden_epoch(1, 1024, 17);
+    wait_done(13);
+    tick(4000);
+    compare_banks("third announcement, queued epochs");
+    check("epochs 15 to 17 done, 18 ignored", done_count == 13 && done_log[10] == 16'd15 && done_log[11] == 16'd16
+          && done_log[12] == 16'd17);
+
     check("no write outside the engine words", bad_writes == 0);
     $display("correlator_engine_tb ENGINE=%0d: %s", ENGINE, (errors == 0) ? "PASS" : "FAIL");
+    $display("%s", (errors == 0) ? "BENCH PASS" : "BENCH FAIL");
     $finish;
   end
 

@@ -25,12 +25,14 @@ module crossbar_tb;
   logic [NUM_BANKS-1:0] bank_write;
   logic [NUM_BANKS-1:0][ADDR_W-1:0] bank_addr;
   logic [NUM_BANKS-1:0][DATA_W-1:0] bank_wdata;
+  logic [NUM_BANKS-1:0] bank_capture;
   logic [NUM_BANKS-1:0][DATA_W-1:0] bank_rdata;
   logic [NUM_REQ-1:0][4*NUM_BANKS-1:0] read_latency;
   logic [NUM_REQ-1:0] read_latency_clear = '0;
 
   crossbar u_crossbar (
     .clk                (clk),
+    .scan_en            (1'b0),
     .rst_n              (rst_n),
     .req_valid          (req_valid),
     .req_write          (req_write),
@@ -44,6 +46,7 @@ module crossbar_tb;
     .bank_write         (bank_write),
     .bank_addr          (bank_addr),
     .bank_wdata         (bank_wdata),
+    .bank_capture       (bank_capture),
     .bank_rdata         (bank_rdata),
     .read_latency       (read_latency),
     .read_latency_clear (read_latency_clear)
@@ -52,32 +55,38 @@ module crossbar_tb;
   // BANKS
   for (genvar b = 0; b < 4; b++) begin : g_epoch_bank
     bank_1024x64 u_bank (
-      .clk    (clk),
-      .access (bank_access[b]),
-      .write  (bank_write[b]),
-      .addr   (bank_addr[b]),
-      .wdata  (bank_wdata[b]),
-      .rdata  (bank_rdata[b])
+      .clk     (clk),
+      .scan_en (1'b0),
+      .capture (bank_capture[b]),
+      .access  (bank_access[b]),
+      .write   (bank_write[b]),
+      .addr    (bank_addr[b]),
+      .wdata   (bank_wdata[b]),
+      .rdata   (bank_rdata[b])
     );
   end
 
   bank_256x64 u_bank_cm (
-    .clk    (clk),
-    .access (bank_access[BANK_CM]),
-    .write  (bank_write[BANK_CM]),
-    .addr   (bank_addr[BANK_CM][7:0]),
-    .wdata  (bank_wdata[BANK_CM]),
-    .rdata  (bank_rdata[BANK_CM])
+    .clk     (clk),
+    .scan_en (1'b0),
+    .capture (bank_capture[BANK_CM]),
+    .access  (bank_access[BANK_CM]),
+    .write   (bank_write[BANK_CM]),
+    .addr    (bank_addr[BANK_CM][7:0]),
+    .wdata   (bank_wdata[BANK_CM]),
+    .rdata   (bank_rdata[BANK_CM])
   );
 
   for (genvar b = 0; b < 3; b++) begin : g_slave_bank
     bank_256x32 u_bank (
-      .clk    (clk),
-      .access (bank_access[BANK_CS1+b]),
-      .write  (bank_write[BANK_CS1+b]),
-      .addr   (bank_addr[BANK_CS1+b][7:0]),
-      .wdata  (bank_wdata[BANK_CS1+b][31:0]),
-      .rdata  (bank_rdata[BANK_CS1+b][31:0])
+      .clk     (clk),
+      .scan_en (1'b0),
+      .capture (bank_capture[BANK_CS1+b]),
+      .access  (bank_access[BANK_CS1+b]),
+      .write   (bank_write[BANK_CS1+b]),
+      .addr    (bank_addr[BANK_CS1+b][7:0]),
+      .wdata   (bank_wdata[BANK_CS1+b][31:0]),
+      .rdata   (bank_rdata[BANK_CS1+b][31:0])
     );
 
     // Ones here, where the core ties zeros, so the test shows that the crossbar drops these bits itself.
@@ -85,12 +94,14 @@ module crossbar_tb;
   end
 
   bank_256x64 u_bank_at (
-    .clk    (clk),
-    .access (bank_access[BANK_AT]),
-    .write  (bank_write[BANK_AT]),
-    .addr   (bank_addr[BANK_AT][7:0]),
-    .wdata  (bank_wdata[BANK_AT]),
-    .rdata  (bank_rdata[BANK_AT])
+    .clk     (clk),
+    .scan_en (1'b0),
+    .capture (bank_capture[BANK_AT]),
+    .access  (bank_access[BANK_AT]),
+    .write   (bank_write[BANK_AT]),
+    .addr    (bank_addr[BANK_AT][7:0]),
+    .wdata   (bank_wdata[BANK_AT]),
+    .rdata   (bank_rdata[BANK_AT])
   );
 
   // BANK RULES

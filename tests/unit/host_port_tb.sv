@@ -91,6 +91,7 @@ module host_port_tb;
     .spi_miso              (spi_miso),
     .test_mode             (1'b0),
     .clk                   (clk),
+    .scan_en               (1'b0),
     .rst_n                 (rst_n),
     .core_rst_n            (core_rst_n),
     .pps                   (pps),
@@ -617,8 +618,10 @@ module host_port_tb;
     $finish;
   end
 
+  // Driven from the falling edge, because Verilator shows a register on a gated clock the value that a timed
+  // process writes at the same rising edge.
   task automatic pulse_event(input int which);
-    @(posedge clk);
+    @(negedge clk);
     case (which)
       0: begin
         epoch_complete <= 1'b1;
@@ -632,7 +635,7 @@ module host_port_tb;
       end
       default: ;
     endcase
-    @(posedge clk);
+    @(negedge clk);
     epoch_complete <= 1'b0;
     filter_done <= 1'b0;
     epoch_drop <= 1'b0;

@@ -6,7 +6,9 @@ cd "$(dirname "$0")/../.."
 simulator=${1:-verilator}
 out=${2:-build/loop}/$simulator
 mkdir -p $out
-sources="rtl/durazno_pkg.sv rtl/loop_engine.sv tests/unit/loop_engine_tb.sv"
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+sources="$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v rtl/durazno_pkg.sv rtl/clock_gate.sv rtl/loop_engine.sv
+  tests/unit/loop_engine_tb.sv"
 
 if [ $simulator = icarus ]; then
   iverilog -g2012 -o $out/loop_engine_tb.vvp $sources > $out/build.log 2>&1 || { tail -20 $out/build.log; exit 1; }

@@ -17,6 +17,7 @@ module loop_engine_tb;
   localparam logic [7:0] OP_RESET = 8'h09;
 
   logic clk;
+  logic scan_en;
   logic rst_n;
   logic [63:0] loop_gain;
   logic [NUM_ENGINES-1:0] dump_valid;
@@ -46,6 +47,8 @@ module loop_engine_tb;
   logic [DATA_W-1:0] rsp_data;
 
   logic gated_clk;
+
+  assign scan_en = 1'b0;
 
   loop_engine dut (
     .clk (gated_clk),

@@ -21,10 +21,13 @@ simulate() {
 }
 
 # BENCHES
+# Registers behind a clock gate see no clock edge while the reset is held, and the synchronized reset starts low
+# without a falling edge, so --x-initial-edge makes the edge at time zero that applies their reset values.
 run_crossbar() {
-  build crossbar --top-module crossbar_tb -DFUNCTIONAL \
+  build crossbar --top-module crossbar_tb -DFUNCTIONAL --x-initial-edge \
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
     $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+    $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v rtl/clock_gate.sv \
     rtl/durazno_pkg.sv rtl/bank_1024x64.sv rtl/bank_256x64.sv rtl/bank_256x32.sv rtl/crossbar.sv \
     tests/unit/crossbar_tb.sv || return 1
   simulate crossbar > $out/crossbar/run.log 2>&1
@@ -41,8 +44,9 @@ run_clocking() {
 
 run_port() {
   local unit=$1
-  build $unit --top-module ${unit}_tb rtl/durazno_pkg.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv \
-    rtl/$unit.sv tests/unit/${unit}_tb.sv || return 1
+  build $unit --top-module ${unit}_tb --x-initial-edge $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v \
+    rtl/clock_gate.sv rtl/durazno_pkg.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv rtl/$unit.sv \
+    tests/unit/${unit}_tb.sv || return 1
   simulate $unit > $out/$unit/run.log 2>&1
   grep -q "^PASS ${unit}_tb" $out/$unit/run.log
 }
@@ -60,7 +64,8 @@ run_correlator_engine() {
   local status=0
   for ((engine = 0; engine < engines; engine++)); do
     build correlator_engine/engine$engine -GENGINE=$engine --top-module correlator_engine_tb \
-      rtl/durazno_pkg.sv rtl/correlator_engine.sv tests/unit/correlator_engine_tb.sv || return 1
+      $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v rtl/durazno_pkg.sv rtl/clock_gate.sv rtl/correlator_engine.sv \
+      tests/unit/correlator_engine_tb.sv || return 1
     simulate correlator_engine/engine$engine >> $out/correlator_engine/run.log 2>&1
     grep -q "correlator_engine_tb ENGINE=$engine: PASS" $out/correlator_engine/run.log || status=1
   done
@@ -70,8 +75,8 @@ run_correlator_engine() {
 run_loop_engine() {
   local status=0
   local work=$out/loop_engine
-  build loop_engine --top-module loop_engine_tb rtl/durazno_pkg.sv rtl/loop_engine.sv \
-    tests/unit/loop_engine_tb.sv || return 1
+  build loop_engine --top-module loop_engine_tb $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v rtl/clock_gate.sv \
+    rtl/durazno_pkg.sv rtl/loop_engine.sv tests/unit/loop_engine_tb.sv || return 1
   for name in discriminators discriminators_stall data_bit unwrap weak_prompt threshold overrun epoch_done reset; do
     python3 tests/unit/loop_engine_cases.py make $name $work >> $work/run.log 2>&1 || status=1
     simulate loop_engine +ops=$work/$name.ops +log=$work/$name.log > $work/$name.out 2>&1 || status=1
@@ -90,16 +95,23 @@ run_attitude_engine() {
   fi
   python3 tests/unit/attitude_golden.py prepare $work > $work/prepare.log 2>&1 || return 1
   build attitude_engine --top-module attitude_engine_tb +incdir+$work -DBUILD_DIR=\"$work\" \
-    rtl/durazno_pkg.sv rtl/attitude_program.sv rtl/attitude_engine.sv tests/unit/attitude_engine_tb.sv \
-    || return 1
+    $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v rtl/clock_gate.sv rtl/durazno_pkg.sv rtl/attitude_program.sv \
+    rtl/attitude_engine.sv tests/unit/attitude_engine_tb.sv || return 1
   simulate attitude_engine > $work/sim.log 2>&1
   python3 tests/unit/attitude_golden.py check $work $work/sim.log > $work/run.log 2>&1 || status=1
   python3 tests/unit/attitude_crosscheck.py $work >> $work/run.log 2>&1 || status=1
   return $status
 }
 
+run_attitude_events() {
+  build attitude_events --top-module attitude_events_tb $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v rtl/clock_gate.sv \
+    rtl/durazno_pkg.sv rtl/attitude_program.sv rtl/attitude_engine.sv tests/unit/attitude_events_tb.sv || return 1
+  simulate attitude_events > $out/attitude_events/run.log 2>&1
+  grep -q "^BENCH PASS" $out/attitude_events/run.log
+}
+
 # RUN
-benches=${*:-crossbar clocking sample_port host_port correlator_engine loop_engine attitude_engine}
+benches=${*:-crossbar clocking sample_port host_port correlator_engine loop_engine attitude_engine attitude_events}
 passed=0
 failed=0
 

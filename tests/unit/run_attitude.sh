@@ -15,6 +15,8 @@ python3 tests/unit/attitude_golden.py prepare $build
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   +incdir+$build -DBUILD_DIR=\"$PWD/$build\" \
   --top-module attitude_engine_tb -Mdir $build/obj \
+  $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v rtl/clock_gate.sv \
   rtl/durazno_pkg.sv rtl/attitude_program.sv rtl/attitude_engine.sv tests/unit/attitude_engine_tb.sv \
   > $build/verilate.log 2>&1 || { tail -30 $build/verilate.log; exit 1; }
 

@@ -52,6 +52,7 @@ module sample_port_tb;
     .smp_sample       (smp_sample),
     .epoch_stb        (epoch_stb),
     .clk              (clk),
+    .scan_en          (1'b0),
     .rst_n            (rst_n),
     .core_rst_n       (core_rst_n),
     .smp_reset        (smp_reset),
@@ -284,11 +285,13 @@ module sample_port_tb;
   end
 
   // HOST ACTIONS
+  // Driven from the falling edge, because Verilator shows a register on a gated clock the value that a timed
+  // process writes at the same rising edge.
   task automatic write_length(input int value);
-    @(posedge clk);
+    @(negedge clk);
     epoch_len <= LEN_W'(value);
     epoch_len_write <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     epoch_len_write <= 1'b0;
   endtask
 
