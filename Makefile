@@ -12,7 +12,7 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/durazno_chip/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish eco release-1.1 metal-eco metal-eco-patch metal-eco-nets eco-image gds-compare gds-compare-negative own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing clock-tree clock-report clock-report-negative clock-trace cell-count pad-list placed-image bank-slack clean \
+.PHONY: synth floorplan place cts route finish eco release-1.1 metal-eco metal-eco-patch metal-eco-nets eco-image gds-compare gds-compare-negative own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing enable-timing clock-tree clock-report clock-report-negative clock-trace cell-count pad-list placed-image bank-slack clean \
         test test-generated test-model test-unit test-signoff signoff-early reset-xsim reset-xsim-negative \
         views views-readback views-negative board-timing
 
@@ -256,6 +256,18 @@ report-timing:
 	  PLACED_DB=$(PLACED_DB) > /dev/null
 	grep "^SUMMARY" $(LOGS)/report_timing.log
 
+# Worst setup slack of every clock gate's enable against the gate's own clock pin. CLOCK_TREE_BUILT=1 after the
+# tree stage.
+ENABLE_LOG ?= enable_timing
+
+enable-timing:
+	rm -f $(LOGS)/$(ENABLE_LOG).log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/enable_timing.tcl RUN_LOG_NAME_STEM=$(ENABLE_LOG) \
+	  PLACED_DB=$(PLACED_DB) > /dev/null || true
+	grep "^ENABLE" $(LOGS)/$(ENABLE_LOG).log
+	! grep -q "^ENABLE FAIL" $(LOGS)/$(ENABLE_LOG).log
+	grep -q "^ENABLE gates" $(LOGS)/$(ENABLE_LOG).log
+
 # Clock tree figures of a database: stages, cells by size and part, wire, insertion and spread per branch, slack
 # and power at default activity. With GATE_ACTIVITY (the summary of tests/power/activity.sh for the same RTL) it
 # adds the workload estimate. TREE_SPEF gives extracted parasitics, else the stage's own estimate is used.
@@ -393,8 +405,7 @@ board-timing:
 	  --run-name $(SIGNOFF_RUN_NAME) > $(BOARD_WORK)/board_timing.rst
 	python3 flow/board_notes.py integration $(SIGNOFF_RUN) $(BOARD_WORK)/keepout.tsv --commit $(SIGNOFF_COMMIT) \
 	  --run-name $(SIGNOFF_RUN_NAME) --scan $(SCAN_SIM)/final/chains.json \
-	  --eco-logs $(RELEASE_1_1_DIR)/build/flow/logs/ihp-sg13g2/durazno_chip/base \
-	  --metal-eco-log $(LOGS)/6_1_metal_eco.log > $(BOARD_WORK)/integration.rst
+	  --eco-logs $(LOGS) > $(BOARD_WORK)/integration.rst
 	cp $(BOARD_WORK)/board_timing.rst doc/board_timing.rst
 	cp $(BOARD_WORK)/integration.rst doc/integration.rst
 
@@ -483,21 +494,21 @@ views-negative:
 own-checks: scan-sim scan-sim-negative reset-xsim reset-xsim-negative clock-report clock-report-negative \
             check-layers check-layers-negative views-negative
 
-# Release 1.2: release 1.1 rebuilt, the metal ECO on its database, the new RTL synthesized for the equivalence
-# check, then the GDS, its comparison with release 1.1, the views, the own checks and the sign-off run.
+# Release 2.0: the whole flow from rtl/, the GDS, the views, the own checks and the sign-off run. Releases 1.1
+# and 1.2 build from their own tags with their own make signoff. A failed own check still lets the sign-off run
+# go ahead, and then fails the target.
 signoff:
 	$(MAKE) clean
-	$(MAKE) release-1.1
-	$(MAKE) synth
-	$(MAKE) metal-eco
-	$(MAKE) gds BASE_FILL_GDS=$(OLD_GDS)
-	$(MAKE) gds-compare gds-compare-negative
+	$(MAKE) finish
+	$(MAKE) gds
 	$(MAKE) views
-	$(MAKE) own-checks
-	$(MAKE) metal-eco-nets eco-image
 	mkdir -p build/signoff
+	$(MAKE) -k own-checks > build/signoff/own_checks.log 2>&1; echo "own checks: exit status $$?" >> build/signoff/own_checks.log
+	grep "^PASS\|^FAIL\|passed\|failed\|^own checks" build/signoff/own_checks.log | tail -n 40
 	signoff run signoff/durazno_chip.toml --record --out build/signoff/full -j $(NUM_CORES) > build/signoff/full.log 2>&1; \
-	  status=$$?; grep -v "^ *note:" build/signoff/full.log | tail -n 60; exit $$status
+	  status=$$?; grep -v "^ *note:" build/signoff/full.log | tail -n 60; \
+	  grep -q "^own checks: exit status 0$$" build/signoff/own_checks.log || { echo "own checks failed"; exit 1; }; \
+	  exit $$status
 
 # TESTS
 # The repository's test command: generated files, model, unit benches, the sign-off command's function checks, the

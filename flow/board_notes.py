@@ -12,6 +12,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 ANTENNA_PORTS = [f"smp_ant{antenna}_{part}[{bit}]" for antenna in range(1, 5) for part in "iq" for bit in (1, 0)]
+RELEASE_1_2_RUN = "release-1.2-signoff-c2c017e"
+RELEASE_1_2_POWER = {"total": "35.45", "clock network": "21.52", "registers": "13.13", "logic": "0.69",
+                     "banks": "0.040", "pads (core side)": "0.077", "leakage": "0.030"}
 
 
 def fail(message):
@@ -385,6 +388,13 @@ def pad_numbers():
     return numbers
 
 
+def chip_version():
+    match = re.search(r"CHIP_VERSION = 8'd(\d+);", (ROOT / "rtl/durazno_pkg.sv").read_text())
+    if not match:
+        fail("no CHIP_VERSION in rtl/durazno_pkg.sv")
+    return match.group(1)
+
+
 def read_keepout(path):
     if not path.is_file():
         fail(f"{path} is missing")
@@ -413,7 +423,7 @@ def item(report, check, name):
     fail(f"the run has no {check} item {name}")
 
 
-def integration(run, keepout_file, commit, name, scan, eco_logs, metal_eco_log):
+def integration(run, keepout_file, commit, name, scan, eco_logs):
     report = read_report(run)
     figures = report["figures"]
     out = []
@@ -447,17 +457,19 @@ def integration(run, keepout_file, commit, name, scan, eco_logs, metal_eco_log):
     add(heading("Power and IR drop", "-"))
     add(f"Power is taken with the activity of the testbench's sustained workload ({figures['workload_ns'] / 1e6:.2f} ms")
     add("of simulated time). The sign-off run reports")
-    add(f"\"{power}\".")
+    add(f"\"{power}\". The release 1.2 column gives the figures of its sign-off run {RELEASE_1_2_RUN}.")
     add("")
-    add(table(["Part", "Power (mW)"], [
-        ["total", f"{figures['power_mw']:.2f}"],
-        ["clock network", f"{figures['clock_power_mw']:.2f}"],
-        ["registers", f"{figures['sequential_power_mw']:.2f}"],
-        ["logic", f"{figures['combinational_power_mw']:.2f}"],
-        ["banks", f"{figures['macro_power_mw']:.3f}"],
-        ["pads (core side)", f"{figures['pad_power_mw']:.3f}"],
-        ["leakage", f"{figures['leakage_power_mw']:.3f}"],
-    ]))
+    current = {
+        "total": f"{figures['power_mw']:.2f}",
+        "clock network": f"{figures['clock_power_mw']:.2f}",
+        "registers": f"{figures['sequential_power_mw']:.2f}",
+        "logic": f"{figures['combinational_power_mw']:.2f}",
+        "banks": f"{figures['macro_power_mw']:.3f}",
+        "pads (core side)": f"{figures['pad_power_mw']:.3f}",
+        "leakage": f"{figures['leakage_power_mw']:.3f}",
+    }
+    add(table(["Part", "Release 1.2 (mW)", "This run (mW)"],
+              [[part, RELEASE_1_2_POWER[part], value] for part, value in current.items()]))
     add("")
     rows = []
     for net in ("VDD", "VSS"):
@@ -518,6 +530,18 @@ def integration(run, keepout_file, commit, name, scan, eco_logs, metal_eco_log):
     add("- ``test_mode`` must be tied low on the board. High, it routes every clock onto ``clk`` and bypasses the")
     add("  reset synchronizers. ``scan_en`` must be tied low too, because it opens every clock gate.")
     add("")
+    add("Most ``clk`` registers are clocked through a clock gate, the ``clock_gate`` wrapper around")
+    add("``sg13g2_slgcp_1``. A unit gate opens while its unit has work, and a register gate opens in the cycles")
+    add("that load its register group. The test enable of every gate is ``scan_en``, which opens them all, and")
+    add("this is why the board ties it low. The counts below are those of the design (\"Durazno-BB")
+    add("specification\", Clock gates) and are not read from the final database.")
+    add("")
+    add(table(["Gates", "Count", "Clocks"], [
+        ["unit gates", "3", "the correlator engine, the loop engine and the attitude engine"],
+        ["register gates", "117", "register groups inside the units"],
+        ["all", "120", ""],
+    ]))
+    add("")
     add("Scan has four chains on ``clk``, all stitched from the placement:")
     add("")
     add("1. Hold ``rst_n`` high and set ``test_mode`` and ``scan_en`` high. Every clock domain then runs on ``clk``.")
@@ -540,24 +564,18 @@ def integration(run, keepout_file, commit, name, scan, eco_logs, metal_eco_log):
     add("")
 
     # RELEASES
-    metal = re.findall(r"^METAL ECO done: (\d+) nets routed again.*$", metal_eco_log.read_text(), re.M)
-    if not metal:
-        fail(f"no summary line in {metal_eco_log}")
     add(heading("Releases", "-"))
     add(table(["Release", "``ID`` version", "Built by", "Masks"], [
         ["1.1", "1", "``make signoff`` in a checkout of the tag v1.1 (d11450f)", "all"],
         ["1.2", "2", "``make signoff`` in a checkout of the tag v1.2", "metal and via only"],
+        ["2.0", chip_version(), "``make signoff`` in a checkout of the tag v2.0", "all"],
     ]))
     add("")
-    add("Release 1.2 adds ``PPS_FALLING`` (``CONTROL[3]``) as a metal-only change of release 1.1. Its")
-    add("``make signoff`` rebuilds the release 1.1 database from that commit's own files (``make release-1.1``,")
-    add("into build/release_1.1), connects spare cells that the layout already holds (eco/pps_edge_spares.txt)")
-    add(f"and routes again only the nets whose pins changed ({metal[0]} nets). No cell is added, removed, moved or")
-    add("resized, so every mask below Metal1 and the fill on those layers is that of release 1.1. The layer by")
-    add("layer comparison of the two sealed GDS files is ``make gds-compare``.")
+    add("Release 1.2 added ``PPS_FALLING`` (``CONTROL[3]``) to release 1.1 as a change of the metal and via masks")
+    add("only. Release 2.0 keeps the function of release 1.2 in a new layout, built for lower power with register")
+    add("clock gates and a clock tree made for them, and its ``make signoff`` runs the whole flow from the RTL.")
     add("")
-    add("The ``PPS_FALLING`` register is a spare flop without scan. It is on no chain, so a scan test neither")
-    add("loads nor observes it. It resets to 0 with ``rst_n``. The chains are those of release 1.1.")
+    add("``PPS_FALLING`` is on a scan chain like every other register, and it resets to 0 with ``rst_n``.")
     add("")
 
     # VIEWS
@@ -620,9 +638,8 @@ def integration(run, keepout_file, commit, name, scan, eco_logs, metal_eco_log):
     rounds = sorted(eco_logs.glob("6_1_eco_[0-9]*.log"))
     if not rounds:
         fail(f"no ECO round log in {eco_logs}")
-    add(f"The release 1.1 layout took {len(rounds)} timing ECO round{'s' if len(rounds) > 1 else ''} on the routed")
-    add("database, which routed as follows. The ECO keeps the last round that routed clean and left no negative")
-    add("shift hold. The metal ECO of release 1.2 repairs no timing.")
+    add(f"The layout took {len(rounds)} timing ECO round{'s' if len(rounds) > 1 else ''} on the routed database,")
+    add("which routed as follows. The ECO keeps the last round that routed clean and left no negative shift hold.")
     add("")
     for number, log in enumerate(rounds, 1):
         routed = re.findall(r"^ECO routed setup .*$", log.read_text(), re.M)
@@ -640,7 +657,6 @@ def main():
     parser.add_argument("facts", type=Path, help="timing session folder, or the keep-out report")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--run-name", required=True, help="the run's name in the run table")
-    parser.add_argument("--metal-eco-log", type=Path, help="log of the metal ECO")
     parser.add_argument("--scan", type=Path, help="chains.json of the scan simulation on the final netlist")
     parser.add_argument("--eco-logs", type=Path, help="folder with the ECO round logs of the run's flow")
     arguments = parser.parse_args()
@@ -648,11 +664,11 @@ def main():
     if arguments.document == "board-timing":
         sys.stdout.write(board_timing(run, arguments.facts, arguments.commit, arguments.run_name))
     else:
-        if arguments.scan is None or arguments.eco_logs is None or arguments.metal_eco_log is None:
-            fail("the integration notes need --scan, --eco-logs and --metal-eco-log")
+        if arguments.scan is None or arguments.eco_logs is None:
+            fail("the integration notes need --scan and --eco-logs")
         scan = json.loads(arguments.scan.read_text())
         sys.stdout.write(integration(run, arguments.facts, arguments.commit, arguments.run_name, scan,
-                                     arguments.eco_logs, arguments.metal_eco_log))
+                                     arguments.eco_logs))
 
 
 if __name__ == "__main__":

@@ -10,6 +10,11 @@ source [file join [file dirname $::env(POST_CTS_TCL)] gate_clock.tcl]
 # BANK CLOCKS
 source [file join [file dirname $::env(POST_CTS_TCL)] sram_clock.tcl]
 
+# FANOUT
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_fanout.tcl]
+global_connect
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 global_connect

@@ -20,12 +20,15 @@ proc clock_latency {pin corner} {
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
 
-# The net up a clock branch from PIN, through buffers only, whose slow-corner arrival lies closest to TARGET. The
-# walk stops at a clock gate, a mux or an inverter, so a pin moved to that net keeps its clock and its edge.
-proc nearest_branch_stage {pin target} {
+# The stage nearest to PIN, up its branch through buffers only, whose slow-corner arrival is TARGET or earlier,
+# or the highest stage when none is. A stage that this takes over the fanout limit is split afterwards by
+# flow/clock_fanout.tcl.
+proc advance_branch_stage {pin target} {
   set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[clock_latency $pin slow] <= $target} {
+    return $net
+  }
   set best_net $net
-  set best_error [expr {abs([clock_latency $pin slow] - $target)}]
   while {1} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -38,11 +41,8 @@ proc nearest_branch_stage {pin target} {
     if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
     set input [lindex [lmap iterm [$driver_inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
     set net [$input getNet]
-    set arrival [clock_latency [get_pins [$driver_inst getName]/[[$input getMTerm] getName]] slow]
-    if {abs($arrival - $target) < $best_error} {
-      set best_net $net
-      set best_error [expr {abs($arrival - $target)}]
-    }
+    set best_net $net
+    if {[clock_latency [get_pins [$driver_inst getName]/[[$input getMTerm] getName]] slow] <= $target} break
   }
   return $best_net
 }

@@ -92,8 +92,12 @@ export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/spare_cells.tcl
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree is built for power (clocking section of the specification): leaf clusters of up to eight sinks within
+# 100 um on size-4 buffers, size-8 buffers for the stages above them at most 100 um apart, a size-16 root, and no
+# insertion delay balanced across the clock gates, which gate_clock.tcl then moves up their branches.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 -sink_clustering_size 8 \
+                  -dont_use_dummy_load -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16 \
+                  -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_max_diameter 100 -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
@@ -102,6 +106,10 @@ export SETUP_SLACK_MARGIN = 0.15
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+# The gated subtrees add clock wire across each unit, and the power trials of release 2.0 ended global routing
+# with a few dozen overflows in the north band, which stops the stock flow. The detailed router takes them, and
+# the sign-off DRC judges the result.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
 # ECO
