@@ -94,10 +94,13 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/spare_cells.tcl
 # The tree is built for power (clocking section of the specification): leaf clusters of up to eight sinks within
 # 100 um on size-4 buffers, size-8 buffers for the stages above them at most 100 um apart, a size-16 root, and no
-# insertion delay balanced across the clock gates, which gate_clock.tcl then moves up their branches.
+# insertion delay balanced across the clock gates, which gate_clock.tcl then moves up their branches. The roots of
+# the 120 gated subtrees get no double-spacing rule, since global routing otherwise gave up one such rule at a
+# time, each after another 30 rounds, where it was left with overflows.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 -sink_clustering_size 8 \
                   -dont_use_dummy_load -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16 \
-                  -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_max_diameter 100 -no_insertion_delay
+                  -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_max_diameter 100 -no_insertion_delay \
+                  -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
