@@ -36,3 +36,6 @@ date,run,rtl,core_side_um,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,d
 2026-12-22,v12-rebuild,5184783,2245,release 1.2 rebuilt from 4865f5d to the sealed GDS with the sign-off power check alone (35.447 mW) and make clock-tree on its database,not run,not run,not run,not run,not run,1.497,57.4,2026-12-22-power-analysis.rst
 2026-12-22,cts-mix-1.1,418af8f,2245,tree stage on the release 1.1 placement with the tree built for power (clock group 28.5 mW at default activity against 67.8 mW with the release 1.1 settings; database not kept),0.152,not reported,0.045,not run,not run,not reported,not reported,2026-12-22-power-analysis.rst
 2026-12-22,power-trial-t5,register gates (uncommitted at the time),2245,tree stage of the gated RTL with the tree built for power (estimate 6.95 mW for clock network and clk registers; 1796 hold buffers),0.035,not reported,0.034,not run,not run,not reported,not reported,2026-12-22-power-analysis.rst
+2026-12-22,power-trial-t7,1ecf385,2245,tree stage and global route of the gated RTL with the gates leaving a place on each stage and banks at least 0.8 ns ahead within the fanout limit (1610 hold buffers; global route stopped in its rounds),not reported,not reported,not reported,3113 at round 5 (stopped),not run,not reported,not reported,2026-12-22-release-2.0.rst
+2026-12-22,power-trial-t8,1ecf385,2245,tree stage and global route with banks at the nearest stage at least 0.8 ns ahead and full stages split (1858 hold buffers; global route stopped in its rounds),not reported,not reported,not reported,not reported (stopped),not run,not reported,not reported,2026-12-22-release-2.0.rst
+2026-12-22,release-2.0-attempt1-756fc8b,1ecf385,2245,make signoff from a clean clone of 756fc8b stopped in global routing (67 overflows after 30 rounds then one subtree root rule given up per 30 rounds); tree stage estimate 3.25 mW for clock network and clk registers,-0.244 (tree stage),not reported,0.028 (tree stage),67,not run,not reported,not reported,2026-12-22-release-2.0.rst
