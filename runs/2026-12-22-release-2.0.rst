@@ -58,11 +58,12 @@ gave up the double-spacing rule of one gated subtree root at a time and ran anot
 two such rules in 25 minutes, with 120 gated roots left to go, we stopped the run. The next commit builds the
 tree without that rule.
 
-Attempt 2: make signoff at 0c5f50d
+Attempt 2: make signoff at f782c21
 -----------------------------------
 
-The same command from a clean clone of 0c5f50d, whose only change is the tree without the double-spacing rule,
-started 17:41.
+The same command from a clean clone of f782c21, started 17:46. Against 756fc8b it builds the tree without the
+double-spacing rule (0c5f50d) and drops the power goal's pending row (f782c21), since a pending row with
+nothing under it fails the sign-off run. A start at 0c5f50d was stopped in placement for that second change.
 
 Activity of the gated RTL
 -------------------------
@@ -70,6 +71,5 @@ Activity of the gated RTL
 ``tests/power/activity.sh`` on the RTL of 1ecf385 (``runs/power/activity-release-2.0.tsv`` for the groups and
 ``runs/power/gates-release-2.0.txt`` for the gates): the registers see 346 ``clk`` edges a cycle over the
 workload run and 1,052 over the steady epochs, against 3,191 and 5,133 in release 1.2. The engine gate is open
-31% of the run and in every cycle of the steady epochs. The groups load as often as in release 1.2, except those
-that now hold their value behind their gate where they used to follow their input (112 against 129 bits loaded
-a cycle over the run).
+31% of the run and in every cycle of the steady epochs. The bits loaded a cycle over the run fall from 129 to 112,
+since some groups now hold their value behind their gate where they used to follow their input.

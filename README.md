@@ -12,7 +12,7 @@ reads and writes everything over SPI. The chip is one flat core of standard cell
 The design is **not signed off**: only SIGNOFF PASS signs off. The latest signed-off figures are those of
 release 1.2 (`v1.2`), which gave **SIGNOFF OPEN** with two pending rows and draws 35.45 mW on the workload.
 Release 2.0 is a new layout of the release 1.2 function built for lower power (goal: 28.0 mW at most): 117
-register clock gates in the RTL and a clock tree built for power. Its `make signoff` from a clean clone of 0c5f50d is the
+register clock gates in the RTL and a clock tree built for power. Its `make signoff` from a clean clone of f782c21 is the
 release 2.0 run (section "Release 2.0"). Until it has given its verdict, the targets table below holds the
 release 1.2 figures.
 
