@@ -7,6 +7,11 @@ along the core's north and south edges with their pins turned to the logic, and 
 corner stays empty for the temperature monitor of the next revision. The pads are listed in the note
 "Durazno-BB pads".
 
+Release 2.0 keeps this floorplan, outline and pad ring, and lays the cells out afresh. The clock tree section
+describes release 2.0 at its tree stage. The spare cell counts, the routed bank slack tables and the other
+figures from routed databases are those of the release 1.1 layout until the release 2.0 sign-off run renews
+them.
+
 Core and die
 ------------
 
@@ -219,34 +224,42 @@ registers that drive nothing. A later metal-only change would list ``spare*`` un
 Clock tree
 ----------
 
-The stock tree builder runs with clusters of eight and a buffer every 100 um, as the fanout limit of 8 asks.
-The trunk leaves the ``clk`` pad (centre at x 1,878 um on the south side) northward through the gap between
-CS1 and the keep-out, has its first buffer in the south street at (1,641, 896) um, and reaches the root
-buffers near the centre of the core.
-It puts the bank clock pins on a shallow tree of five levels from the pad, and the registers 15 or 16 levels
-deep. ``flow/gate_clock.tcl`` then moves each of the three clock gates up the bank tree, through buffers only, to
-the stage that brings its registers closest to the free ones. The clock hook (``flow/sram_clock.tcl``) measures
-each bank against the registers that feed it and moves a bank clock pin up its own branch when it is less than
-0.8 ns ahead. That covers the 1.05 ns input hold.
+Release 2.0 builds the ``clk`` tree for power ("Durazno-BB specification", Clock tree). The tree builder
+clusters up to eight sinks within 100 um on a size-4 buffer, places size-8 buffers at most 100 um apart above
+them and a size-16 root, adds no dummy loads and balances no insertion delay. Each of the 120 clock gates is a
+sink like a register, and the builder makes a tree of its own under it. The roots get no double-spacing rule,
+since global routing gave those up one at a time over many rounds. ``flow/clock.tcl`` then reads the SDC
+again and runs three hooks before timing repair:
 
-Insertion by branch at the slow corner, on the final database of the fixed-ECO run with its extraction
-(``make clock-report`` at 2c49186). The verdict run (``make signoff`` at bdfd55e, run record "Closure make
-signoff run") gave the same figures in its own checks:
+- ``flow/gate_clock.tcl`` moves each gate up its own branch, through buffers only, to the stage that brings
+  the mean of its registers closest to the free registers' mean, unit gates first and the register gates
+  inside them next. A stage that drives seven loads already takes no gate.
+- ``flow/sram_clock.tcl`` moves each bank to the nearest stage up its branch that is at least 0.8 ns ahead of
+  the earliest register that feeds it, which covers the 1.05 ns input hold.
+- ``flow/clock_fanout.tcl`` splits any clock net above the fanout limit of 8 with size-8 buffers.
 
-=================== ====== ===================== ========= ========
-Branch              Flops  Insertion (ns)        Mean (ns) Spread
-=================== ====== ===================== ========= ========
-free (clock pad)    2,273  2.370 to 2.994        2.552     0.624
-engine 0 gate       2,232  2.485 to 2.642        2.600     0.157
-attitude gate       2,604  2.457 to 2.714        2.608     0.257
-loop gate           1,819  2.333 to 2.757        2.500     0.425
-all registers       8,928  2.333 to 2.994        2.570     0.662
-banks               9      1.279 to 1.467        1.347     0.188
-=================== ====== ===================== ========= ========
+At the tree stage of the release 2.0 runs (placement estimate, slow corner, ``make clock-tree`` on the tree
+database of the run at f782c21, which equals that of 756fc8b):
 
-Every bank is 1.09 to 1.41 ns ahead of the registers that feed it, and the hook moved none. In the rebuild at
-967bbbe, before the gates were moved, the registers spread 1.14 ns (2.40 to 3.54 ns). The run record "Clock
-tree spread of clk" gives the split.
+=================================== ==========================================================
+Item                                Value
+=================================== ==========================================================
+tree buffers                        2,807 (451 size 4, 1,204 size 8, 1,152 size 16), no dummy
+                                    load
+stages from the pad to a register   6 to 13
+nets over eight loads               none (three split, six buffers)
+leaf nets over 200 um               180 of 1,778, up to 715 um
+register insertion                  2.060 to 4.513 ns (spread 2.453 ns)
+free registers (71)                 3.346 to 3.872 ns
+banks                               2.017 to 2.952 ns, 0.57 to 0.96 ns ahead of the earliest
+                                    register that feeds each (estimate after the move)
+hold buffers added by the repair    1,858
+=================================== ==========================================================
+
+Release 1.2 had 3,411 tree cells (2,512 of them size 16 and 1,010 dummy loads), registers 14 to 18 stages from
+the pad and a register spread of 0.662 ns (2.333 to 2.994 ns) on its final database. The wider spread of release
+2.0 comes from the register gates that sit inside the unit gates, which cannot move above them. The design
+review lists it (PR-1). The routed figures of release 2.0 come with its sign-off run.
 
 ``smp_clk`` (300 flops) and ``spi_sck`` (165 flops) get small trees of their own below their muxes.
 
@@ -389,7 +402,8 @@ Target                            Does
 ``make synth``                    synthesis (Yosys with ``read_slang``, hierarchical, ``ABC_AREA``)
 ``make floorplan``                pad ring, banks, keep-out, rows and power grid
 ``make place``                    global placement with the scan chains, resizing and detailed placement
-``make cts``                      clock tree, timing and hold repair against the port budgets
+``make cts``                      clock tree, gate and bank moves, timing and hold repair against the port
+                                  budgets
 ``make grt``                      bank diodes, global routing with repair and antenna repair
 ``make route``                    ``grt``, decaps, detailed routing and fill cells
 ``make eco``                      timing ECO on the routed database, up to three rounds (see below)
@@ -397,8 +411,11 @@ Target                            Does
 ``make gds``                      seal ring and density fill on the streamed GDS (``build/gds``)
 ``make own-checks``               scan shift simulation, four-state reset simulation, clock report and
                                   signal layers, each with its negative case
-``make signoff``                  every stage from an empty flow folder, ``gds``, ``own-checks`` and the
-                                  sign-off command in every mode and at every corner
+``make signoff``                  every stage from an empty flow folder, ``gds``, ``views``, ``own-checks``
+                                  and the sign-off command in every mode and at every corner
+``make enable-timing``            each clock gate's enable slack against its own clock pin
+``make clock-tree``               the ``clk`` tree's stages, cells, wire, insertion and power, and with
+                                  ``GATE_ACTIVITY`` the workload estimate of the clock network and registers
 ``make gpl``                      up to global placement
 ``make ci``                       ``gpl``, then ``ci-checks`` and ``check-floorplan`` on that database
 ``make check-floorplan``          the floorplan rules on ``PLACED_DB`` (default: the placed database)
