@@ -65,6 +65,16 @@ The same command from a clean clone of f782c21, started 17:46. Against 756fc8b i
 double-spacing rule (0c5f50d) and drops the power goal's pending row (f782c21), since a pending row with
 nothing under it fails the sign-off run. A start at 0c5f50d was stopped in placement for that second change.
 
+Its tree stage equals attempt 1's in every ``make clock-tree`` line, and the repair added 1,858 hold buffers.
+Global routing now ended after its 30 rounds (10 min) with 77 overflows (Metal2 20, Metal3 32, Metal4 7,
+Metal5 18) at 24.7% usage, and went on. The flow's repair on the global routes then took 24 min for 905 nets
+(1,310 buffers, 763 cells resized, 1.0% more area), and its legalization failed on five of the new long-wire
+buffers, four in the attitude engine and one in the CS2 wrapper (``DPL-0036``), so the run stopped at
+18:48 after 62 minutes. The routes that detour around the crowded gcells are the long wires that this repair
+buffers. No sign-off figure of release 2.0 exists yet.
+
+TRIAL9_SECTION
+
 Activity of the gated RTL
 -------------------------
 

@@ -12,9 +12,9 @@ reads and writes everything over SPI. The chip is one flat core of standard cell
 The design is **not signed off**: only SIGNOFF PASS signs off. The latest signed-off figures are those of
 release 1.2 (`v1.2`), which gave **SIGNOFF OPEN** with two pending rows and draws 35.45 mW on the workload.
 Release 2.0 is a new layout of the release 1.2 function built for lower power (goal: 28.0 mW at most): 117
-register clock gates in the RTL and a clock tree built for power. Its `make signoff` from a clean clone of f782c21 is the
-release 2.0 run (section "Release 2.0"). Until it has given its verdict, the targets table below holds the
-release 1.2 figures.
+register clock gates in the RTL and a clock tree built for power. Release 2.0 has no verdict yet: its
+second `make signoff` attempt (f782c21) stopped in global routing, where legalization failed on five of the
+repair's long-wire buffers (section "Release 2.0"). The targets table below holds the release 1.2 figures.
 
 ## Targets and results
 
@@ -55,6 +55,7 @@ figure comes from the release 1.1 layout as it stands in release 1.2, the releas
 | equivalence, RTL match, gate simulation | pass | pass, against the new RTL and its netlist | release 1.2 verdict run, `build/signoff/full` |
 | crossings, structure, placement, grid, antenna, macros | pass | pass | same |
 | power at the workload / IR drop | recorded / 3% per rail | 35.45 mW / 0.40% on VDD (4.83 mV), 0.39% on VSS | same |
+| `power_mw` goal of release 2.0 | at most 28.0 mW | release 1.2: 35.45 mW. Release 2.0: no sign-off figure (not built); its tree-stage estimate is 3.25 mW for the clock network and `clk` registers, about 4.6 mW at sign-off by the correlation on release 1.2, before routing's buffers | release 1.2 verdict run; run at f782c21 (attempt 2), `runs/2026-12-22-release-2.0.rst` |
 | DRC, LVS, density | clean | clean: 591 KLayout rules and density, LVS 26 of 26 (557,199 instances) | same |
 
 The cell count is well above the plan's estimate even with one engine: the attitude engine holds 27,958 logic
@@ -82,8 +83,11 @@ At the tree stage of the first `make signoff` attempt (756fc8b), the tree had 2,
 stages, and the workload estimate of the clock network and the `clk` registers was 3.25 mW against 33.05 mW
 for release 1.2 by the same estimate, which the analysis correlates to about 4.6 mW at sign-off before routing
 adds its buffers. That attempt was stopped in global routing, which gave up the double-spacing rule of the
-gated subtree roots one at a time; the tree is now built without it (run record "Release 2.0 power
-recovery").
+gated subtree roots one at a time. The second attempt (f782c21), with the tree built without that rule, ended
+global routing with 77 overflows, and the flow's repair on the global routes then failed to legalize five of
+its 1,310 new buffers (run record "Release 2.0 power recovery"). Release 2.0 is therefore not built: the power
+goal, the routed timing, DRC, LVS and the other targets of release 2.0 have no figure yet. The crowding comes
+from the gated subtrees' clock wire in the north band and at the slave banks (design review, PR-4).
 
 `make signoff` builds release 2.0 from a clean checkout: every flow stage from `rtl/`, the timing ECO rounds,
 the final report, the sealed GDS, the views, the project's own checks and
@@ -96,7 +100,7 @@ To build each release from a clean checkout:
 |---|---|---|
 | 1.1 | `git checkout v1.1 && make signoff` | release 1.1 (d11450f), its views and its sign-off run |
 | 1.2 | `git checkout v1.2 && make signoff` | release 1.1 rebuilt from d11450f, the metal ECO, the GDS comparison, views, own checks and the sign-off run |
-| 2.0 | `make signoff` on this tree (the tag `v2.0` once it is signed off) | the whole flow from `rtl/`, views, own checks and the sign-off run |
+| 2.0 | `make signoff` on this tree (no tag yet: the run stops in global routing) | the whole flow from `rtl/`, views, own checks and the sign-off run |
 
 The sign-off limits of this tree gained the power goal of release 2.0, and a checkout of `v1.1` or `v1.2`
 carries its own limits. Run under the current limits, release 1.1 or 1.2 would count the power goal against
