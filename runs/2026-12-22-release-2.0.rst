@@ -73,7 +73,23 @@ buffers, four in the attitude engine and one in the CS2 wrapper (``DPL-0036``), 
 18:48 after 62 minutes. The routes that detour around the crowded gcells are the long wires that this repair
 buffers. No sign-off figure of release 2.0 exists yet.
 
-TRIAL9_SECTION
+Trial t9: global routing without the repair
+-------------------------------------------
+
+To see whether the routes could go on without the repair that failed, we ran ``make grt`` again on attempt 2's
+tree database with ``SKIP_INCREMENTAL_REPAIR=1`` on the command line, at eight threads. Global routing again
+ended its 30 rounds with overflows and went on, but the incremental global route that follows it in the stage
+has no ``-allow_congestion`` and stopped with ``GRT-0116`` after 14 minutes. The setting was not taken into the
+flow.
+
+What is left
+------------
+
+The gated RTL and its tree meet the power goal by a wide margin at the tree stage, but the layout does not
+yet route. The congestion sits in the north band and at the slave banks, where the gated subtrees add clock
+wire (352 mm of clock net span at the tree stage against 211 mm in release 1.2) and about 1,850 hold buffers
+add data wire. Keeping each gated group together in placement (design review, PR-4) and taking the unit
+condition into the register gates so that they hang on the main tree (PR-1) cut both. Neither was tried here.
 
 Activity of the gated RTL
 -------------------------

@@ -40,3 +40,4 @@ date,run,rtl,core_side_um,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,d
 2026-12-22,power-trial-t8,1ecf385,2245,tree stage and global route with banks at the nearest stage at least 0.8 ns ahead and full stages split (1858 hold buffers; global route stopped in its rounds),not reported,not reported,not reported,not reported (stopped),not run,not reported,not reported,2026-12-22-release-2.0.rst
 2026-12-22,release-2.0-attempt1-756fc8b,1ecf385,2245,make signoff from a clean clone of 756fc8b stopped in global routing (67 overflows after 30 rounds then one subtree root rule given up per 30 rounds); tree stage estimate 3.25 mW for clock network and clk registers,-0.244 (tree stage),not reported,0.028 (tree stage),67,not run,not reported,not reported,2026-12-22-release-2.0.rst
 2026-12-22,release-2.0-attempt2-f782c21,1ecf385,2245,make signoff from a clean clone of f782c21 stopped in global routing: 77 overflows after 30 rounds then the repair on global routes (1310 buffers) failed legalization on 5 long-wire buffers (DPL-0036),not reported,not reported,not reported,77,not run,not reported,not reported,2026-12-22-release-2.0.rst
+2026-12-22,power-trial-t9,1ecf385,2245,global route of attempt 2's tree database with SKIP_INCREMENTAL_REPAIR=1: overflows left after 30 rounds and the stage's later incremental route stopped with GRT-0116,not reported,not reported,not reported,not reported (GRT-0116),not run,not reported,not reported,2026-12-22-release-2.0.rst
