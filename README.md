@@ -31,8 +31,8 @@ figure comes from the release 1.1 layout as it stands in release 1.2, the releas
 | `epoch_spare_cycles` | recorded | 465 (L = 1,024) | same |
 | testbench runs | all pass, twelve runs and 40 s at most | 11 of 11, also on the synthesized and the final netlist (gatesim) | same |
 | `PPS_FALLING` and `ID` version 2 at the pins | checked | run `pps_edge`; the release 1.1 RTL and four wrong rules each fail it | same; `tb/plan.rst` |
-| line / branch coverage | at least 90% | 97.6% / 97.3% (2,700 of 2,767 lines, 1,476 of 1,517 branches) | same |
-| mutants, all / control | 85% / 70% | **83%** (25 of 30) / 85% (17 of 20), the same draw and verdicts as release 1.1 | same; see `signoff/pending` |
+| line / branch coverage | at least 90% | release 1.2: 97.6% / 97.3%. Release 2.0 RTL: 98.85% / 98.20% with the two unit testbenches of `[[extra_bench]]`, 97.53% / 97.01% by the chip testbench alone | release 1.2 verdict run; release 2.0: `signoff run --only coverage` on the files of 1ecf385 before that commit (output not kept); the CI rehearsal at 911c16e passed coverage too |
+| mutants, all / control | 85% / 70% | release 1.2: **83%** (25 of 30) / 85% (17 of 20). Release 2.0 RTL: 90% (27 of 30) / 90% (18 of 20), a new draw, so its pending row is gone | release 1.2 verdict run; release 2.0: `signoff run --only coverage,mutants,faults` on the gated RTL (the CI rehearsal at 911c16e gave the same pass) |
 | DR-9 planted stall fails the bench | fails | fails (faults check) | same |
 | standard cells | about 33,000 (plan), 66,000 (size limit base) | **74,241** logic cells of the new RTL's netlist, buffers and ties aside (at most 99,000) | same |
 | `NUM_ENGINES` | 1 to 3, nearest 33,000 | 1 (74,338 / 93,511 / 111,620 cells for 1 / 2 / 3) | 5bf3e6a, `runs/2026-12-20-engine-count.rst` |
