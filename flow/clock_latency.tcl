@@ -20,29 +20,43 @@ proc clock_latency {pin corner} {
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
 
-# The stage nearest to PIN, up its branch through buffers only, whose slow-corner arrival is TARGET or earlier,
-# or the highest stage when none is. A stage that this takes over the fanout limit is split afterwards by
-# flow/clock_fanout.tcl.
-proc advance_branch_stage {pin target} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {[clock_latency $pin slow] <= $target} {
-    return $net
-  }
-  set best_net $net
-  while {1} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
+  }
+  return NULL
+}
+
+proc net_loads {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+}
+
+# The stages up the branch of PIN, through buffers only, as {net arrival} from the pin's own net upwards. The walk
+# stops at a clock gate, a mux or an inverter, so a pin moved to one of these nets keeps its clock and its edge.
+proc branch_stages {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set stages [list [list $net [clock_latency $pin slow]]]
+  while {1} {
+    set driver [net_driver $net]
     if {$driver eq "NULL"} break
     set driver_inst [$driver getInst]
     if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
     set input [lindex [lmap iterm [$driver_inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
     set net [$input getNet]
-    set best_net $net
-    if {[clock_latency [get_pins [$driver_inst getName]/[[$input getMTerm] getName]] slow] <= $target} break
+    if {$net eq "NULL"} break
+    lappend stages [list $net [clock_latency [get_pins [$driver_inst getName]/[[$input getMTerm] getName]] slow]]
   }
-  return $best_net
+  return $stages
+}
+
+# The nearest stage whose slow-corner arrival is TARGET or earlier, or the highest stage when none is. A stage
+# that this takes over the fanout limit is split afterwards by flow/clock_fanout.tcl.
+proc advance_branch_stage {pin target} {
+  foreach stage [branch_stages $pin] {
+    lassign $stage net arrival
+    if {$arrival <= $target} break
+  }
+  return $net
 }

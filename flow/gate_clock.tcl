@@ -17,25 +17,6 @@ proc is_tree_buffer {inst} {
   return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc net_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
-}
-
 # The nearest clock gate above a net, or "" for the free branch. Answers are kept per net.
 proc gate_above {net} {
   set walked {}
@@ -107,21 +88,14 @@ proc leaf_mean {net through_gates} {
   return [list $sum $count]
 }
 
-# The stage up the branch of PIN, through buffers only, whose arrival lies closest to TARGET, among the stages
-# whose driver has room for one more load. The pin's own net is always a choice.
+# The stage up the branch of PIN whose arrival lies closest to TARGET, among the stages with room for one more
+# load. The pin's own net is always a choice.
 proc gate_branch_stage {pin target} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  set best_net $net
-  set best_error [expr {abs([clock_latency $pin slow] - $target)}]
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} break
-    set driver_inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
-    set input [lindex [lmap iterm [$driver_inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    set net [$input getNet]
-    if {$net eq "NULL"} break
-    set arrival [clock_latency [get_pins [$driver_inst getName]/[[$input getMTerm] getName]] slow]
+  set stages [branch_stages $pin]
+  lassign [lindex $stages 0] best_net arrival
+  set best_error [expr {abs($arrival - $target)}]
+  foreach stage [lrange $stages 1 end] {
+    lassign $stage net arrival
     if {abs($arrival - $target) < $best_error && [net_loads $net] < $::gate_fanout_limit} {
       set best_net $net
       set best_error [expr {abs($arrival - $target)}]
