@@ -137,16 +137,38 @@ in 912 nets, which shows the stage repeats at eight threads), and the legalizati
 all 106,286 cells (``DPL-0005: Max displacement: +/- 2083 sites horizontally, +/- 132 rows vertically``, no
 failure). The stage's setup repair ended at -0.568 ns on ``scan_out[1]``, a port path, and its hold repair
 started from 1,164 endpoints, the worst -0.509 ns at an address pin of CM, which it did not improve. The stage
-wrote its database after 64 minutes. Its own report line and ``make report-timing`` on that database (slow and
-fast corner, global-route parasitics) read:
+wrote its database after 64 minutes. Its own report line and ``make report-timing CLOCK_TREE_BUILT=1`` on that
+database (slow and fast corner, propagated clocks, global-route parasitics) read the same:
 
     GRT setup wns -1.357 ns tns -4.8 ns, 13 endpoints, hold wns -0.461 ns, 154 endpoints
     GRT slew 23, capacitance 8
-    SUMMARY setup wns -1.226 ns tns -119.9 ns, 316 violating endpoints
-    SUMMARY hold wns -0.632 ns tns -126.2 ns, 358 violating endpoints
+    SUMMARY setup wns -1.357 ns tns -4.8 ns, 13 violating endpoints
+    SUMMARY hold wns -0.461 ns tns -15.1 ns, 154 violating endpoints
 
-The worst setup path runs from EB2's read data into its ``rdata`` register (-1.063 ns at the slow corner), and
-the worst hold misses sit at CM's address pins. Neither was traced further here.
+Without ``CLOCK_TREE_BUILT=1`` the target times the database with ideal clocks, which does not describe a built
+tree (it reads -1.226 ns on 316 endpoints and -0.632 ns on 358).
+
+Two causes show in the worst paths of that database (traced with ``report_checks``, and with ``openroad -python
+-exit flow/bank_sinks.py`` for the read registers' places):
+
+* **EB2's and EB3's read registers.** EB2 and EB3 stand mirrored, with their pins on their top edge, facing the
+  epoch channel. The placer left 31 of EB2's 64 read data registers and 39 of EB3's below the bank, on its far
+  side from the pins; no other bank has a read register beyond its far
+  edge. On the worst path, to EB2's ``rdata[36]``: 8.129 ns from ``A_CLK`` to ``A_DOUT[36]``, 0.313 ns in the
+  repair's buffer beside the pin, then 1.725 ns of wire round the bank to the register, whose setup time is
+  0.815 ns at that slew (-1.357 ns).
+* **Bank clock slew.** The bank step hangs EB0 and EB2 on ``clkbuf_2_1_1_clk_core``, a trunk stage at
+  (981, 1527) um with eight loads (0.443 pF), three of them gates of the loop engine, up to 770 um from it. At
+  the fast corner EB0's clock pin sees 1.055 ns of slew, beyond the SRAM's tables (0.38 ns), and the bank's
+  address hold time grows to 1.112 ns there, against about 0.35 ns at a slew of 0.035 ns. EB0's clock then
+  comes only 0.18 ns ahead of the crossbar's address register at the fast corner, and its address pins miss hold
+  by up to 0.416 ns behind a delay cell. The ECO gives a bank clock pin over its limit a buffer of its own.
+
+The other worst hold misses are scan inputs between the loop engine's ``phase_difference`` registers. Their
+leaf buffers lie about 370 um below their stages (``clkbuf_4_4_0`` and ``clkbuf_4_5_0`` of the loop's read
+clock, both at y = 983 um, the leaves at 605 to 640 um). On the worst one the capture branch's stage drives
+0.468 pF and its leaf output comes 0.903 ns after it at the fast corner, against 0.289 ns on the launch branch
+(-0.443 ns).
 
 ``make route NUM_CORES=8`` then took the trial's global-route database on, in the same clone, from 07:31. The
 detailed router ended its first pass with no violation. The antenna check after it found one net, and the
