@@ -182,3 +182,70 @@ streets and the bank channels free of cells, as the soft blockages meant.
 
 .. image:: release-2.0-t10-grt.png
    :width: 320
+
+Attempt 5: make signoff at c433839
+----------------------------------
+
+``make signoff NUM_CORES=8`` from a clean clone of c433839 with an empty build folder, started 08:27. Its tree
+database came out byte for byte as attempt 4's, and its global-route stage gave the same line as trial t10
+(setup -1.357 ns on 13 endpoints, hold -0.461 ns on 154). Detailed routing took 37 minutes: three passes (30
+antenna violations after the first, 1 after the second), 0 routing and 0 antenna violations at the end. The ECO
+rounds then read:
+
+===== ============================================ ================================================
+Round Extracted before the round                   Routed after the round
+===== ============================================ ================================================
+1     setup -0.648 ns (5 endpoints), hold -0.377   setup +0.069 ns, hold +0.014 ns, one bank output
+      ns (21); 54 clock pins and 5 bank clock      (EB3 ``A_DOUT[42]``) 0.07 pF over its 0.06 pF
+      pins buffered for slew, 73 shift delay cells
+2     as round 1 routed; 15 clock pins, 14 shift   setup +0.134 ns, hold +0.020 ns, no core pin
+      delay cells                                  over its limits
+3     8 clock pins, 1 shift delay cell             setup +0.136 ns, hold +0.012 ns, kept
+===== ============================================ ================================================
+
+The run then stopped in ``make views``: the hand-off views were written, but their read-back failed three of 41
+items, ``spef_nets`` at each corner. 22 buffers of the ``clk`` tree (one stage and 21 leaf buffers, among them
+``clkbuf_4_3_1_clk_core`` and ``clkbuf_leaf_0_clk_core``) drive no load, so their nets have no parasitics. They
+are already without loads in the tree-stage database: the steps that move the gates and banks up their
+branches take every sink off them, and the flow removes no buffer that is left so. The rest of the
+``signoff`` recipe (own checks, then ``signoff run signoff/durazno_chip.toml --record``) was run by hand in
+the same clone from 12:21.
+
+The sign-off run gave **SIGNOFF FAIL**: 28 checks passed, ``clocks`` failed and ``routing`` stayed open on its
+``tool:`` row. Its figures are in ``runs/signoff.csv``:
+
+* setup +0.136 ns and hold +0.012 ns (slow corner, both modes); 42 of 42 slack items met.
+* power at the workload 6.54 mW (clock 3.66, registers 1.99, logic 0.81, pads 0.07, banks 0.02 mW), against
+  the goal of 28.0 mW and release 1.2's 35.45 mW; IR drop 0.11% (1.35 mV).
+* DRC 0 violations, LVS 26 of 26, antenna, density, grid and macros pass.
+* 89,975 cells after synthesis, 77,503 logic cells, 108,349 placed cells, utilization 58.6%,
+  6,804,384 um of wire and 715,743 vias.
+
+``clocks`` failed on two items, each at two corners in both modes:
+
+* port register skew: the ``scan_out`` registers of the attitude engine's register file, on its gated
+  branches, come 0.838 ns after the port registers' mean at the slow corner in func (limit 0.5 ns; 0.532 ns
+  at typical), and ``spi_miso``'s register 1.788 ns after it in shift (limit 1.2 ns; 1.215 ns at typical). The
+  ECO delays only a port register that comes early.
+* clock pin slew at typical: 27 of 9,676 pins over 150 ps, the worst 318.9 ps at the crossbar's
+  ``g_bank[0].addr_q[9]``. That pin was not among those the ECO buffered for a slew over 0.22 ns; why its
+  session and the sign-off run read the pin so differently was not traced.
+
+Both stand in ``signoff/pending``. A ``--only clocks,routing`` run with those rows gave ``clocks`` OPEN. The whole
+run was not repeated with the rows, but every other check passed, so it would read SIGNOFF OPEN.
+
+The own checks passed except ``make clock-report``: on the routed database EB1 is 0.736 ns and EB2 0.740 ns
+ahead of the mean of their registers at the slow corner in func, under the check's 0.8 ns. The tree stage had
+them at 1.035 and 0.950 ns ahead of their earliest register. The ECO's buffers on the bank clock pins and the
+extracted wires take the difference; the others are 0.854 to 1.384 ns ahead. Scan shift through the four
+chains, the four-state reset simulation (52 of 52), ``check-layers`` and the negative cases passed.
+
+``make clock-tree`` on the final database with its SPEF: 2,971 tree buffers (82 size 2, 540 size 4, 1,393
+size 8, 956 size 16), registers 12 to 17 stages from the pad, ``clk`` register insertion 2.103 to 4.141 ns at
+the slow corner (spread 2.039 ns), banks 1.695 to 2.584 ns.
+
+``runs/routed.png`` is ``make placed-image`` on the final database.
+
+A preview of the same stages on trial t10's global-route database at six threads (route, ECO, final report,
+GDS, views, own checks and a sign-off run without ``--record``) ran ahead of this run and gave the same
+figures, the same two clock misses and the same read-back failure.
