@@ -13,15 +13,21 @@ The design is **not signed off**: only SIGNOFF PASS signs off. The latest signed
 release 1.2 (`v1.2`), which gave **SIGNOFF OPEN** with two pending rows and draws 35.45 mW on the workload.
 Release 2.0 is a new layout of the function for lower power (goal: 28.0 mW at most), with register clock
 gates in the RTL and a clock tree built for power. Its RTL now also refers the single differences to the NCO
-phase (`ID` version 3) and hangs the register gates on the free clock. Release 2.0 has no verdict yet: its
-fourth `make signoff` attempt (152fc11) routed globally with no overflow and then stopped when the flow's
-repair on the global routes left one buffer it could not legalize (section "Release 2.0"). The targets table
-below holds the release 1.2 layout figures and the function figures of the current RTL.
+phase (`ID` version 3) and hangs the register gates on the free clock. Release 2.0's fifth attempt, `make
+signoff` from a clean clone of c433839, routed clean and met setup and hold, and gave **SIGNOFF FAIL** on one
+check, `clocks` (port register skew and clock pin slew at typical), at **6.54 mW** on the workload. The run
+stopped at the views read-back (22 tree buffers without a load), and its own checks and sign-off run were then
+made by hand in the same clone; `make clock-report` also fails on two banks' advance (section "Release 2.0").
+The two clock misses now stand in `signoff/pending`. The targets table gives the release 2.0 figures from that
+run where it has them.
 
 ## Targets and results
 
-The release 1.2 verdict run gives the figures: `make signoff NUM_CORES=8` from a clean clone of c2c017e,
-2 h 54 min, with its sign-off report in `build/signoff/full` and its figures in `runs/signoff.csv`. Where a
+The release 2.0 run (attempt 5) is `make signoff NUM_CORES=8` from a clean clone of c433839, which stopped at
+`make views`, then `make -k own-checks` and `signoff run signoff/durazno_chip.toml --record` by hand in that
+clone; its figures are in `runs/signoff.csv` and the run record "Single differences, bank clock and the third
+layout of release 2.0". Rows that name the release 1.2 verdict run (`make signoff NUM_CORES=8` from a clean
+clone of c2c017e, 2 h 54 min) keep its figures. Where a
 figure comes from the release 1.1 layout as it stands in release 1.2, the release 1.1 verdict run
 (`make signoff` from a clean clone of bdfd55e) gave the same value, and the rows say so.
 
@@ -43,8 +49,12 @@ figure comes from the release 1.1 layout as it stands in release 1.2, the releas
 | metal-only change | no cell added, removed, moved or resized; base layers as release 1.1 | `[frozen]` 10 of 10: cells added 0, removed 0, resized 0, moved 0, 67 nets rerouted; GDS comparison 0 of 20 base layers differ, 14 metal and via layers changed | same, `make gds-compare` |
 | spare cells | about 1% | 135 clusters, 945 cells; 12 used by release 1.2, 933 left | same |
 | ECO | one scripted stage | one round: 44 pins, 36 nets routed again, 0 route and 0 antenna violations | same, `make metal-eco` |
-| setup, routed and extracted, every mode and corner | 0 ns | +0.362 ns (func, slow); 42 of 42 slack items met | same |
-| hold, routed and extracted, every mode and corner | 0 ns | +0.016 ns (shift, fast: the new flop's D); func +0.060 ns (fast) | same |
+| setup, routed and extracted, every mode and corner | 0 ns | release 2.0: +0.136 ns (func, slow); 42 of 42 slack items met. Release 1.2: +0.362 ns | release 2.0 run (c433839); release 1.2 verdict run |
+| hold, routed and extracted, every mode and corner | 0 ns | release 2.0: +0.012 ns (slow, both modes). Release 1.2: +0.016 ns | same |
+| clock skew at port registers, release 2.0 | 0.5 ns (`clk`, func), 1.2 ns (shift) | **0.838 ns** (func, slow: attitude `scan_out` registers late), **1.788 ns** (shift, slow: `spi_miso`); pending | release 2.0 run (c433839) |
+| clock-pin slew at typical, release 2.0 | 150 ps | **318.9 ps**, 27 of 9,676 pins over; pending | same |
+| bank advance, routed (`make clock-report`) | 0.8 ns | **EB1 0.736, EB2 0.740 ns**; the other banks 0.854 to 1.384 ns | same, own checks |
+| hand-off views read back, release 2.0 | all | **38 of 41**: `spef_nets` fails at each corner on 22 tree buffers that drive no load | same, `make views` |
 | recovery, removal, output budgets at the pin edge | 0 ns | met everywhere | same |
 | slew / capacitance / fanout (Liberty limits) | none over | none over | same |
 | clock skew at port registers | 0.5 ns (`clk`, func) | 0.179 ns | same |
@@ -58,8 +68,8 @@ figure comes from the release 1.1 layout as it stands in release 1.2, the releas
 | equivalence, RTL match, gate simulation | pass | pass, against the new RTL and its netlist | release 1.2 verdict run, `build/signoff/full` |
 | crossings, structure, placement, grid, antenna, macros | pass | pass | same |
 | power at the workload / IR drop | recorded / 3% per rail | 35.45 mW / 0.40% on VDD (4.83 mV), 0.39% on VSS | same |
-| `power_mw` goal of release 2.0 | at most 28.0 mW | release 1.2: 35.45 mW. Release 2.0: no sign-off figure (not built). The tree stage of the gated RTL of 1ecf385 gave a workload estimate of 3.25 mW for the clock network and `clk` registers, about 4.6 mW at sign-off by the correlation on release 1.2, before routing's buffers | release 1.2 verdict run; run at f782c21 (attempt 2), `runs/2026-12-22-release-2.0.rst` |
-| DRC, LVS, density | clean | clean: 591 KLayout rules and density, LVS 26 of 26 (557,199 instances) | release 1.2 verdict run |
+| `power_mw` goal of release 2.0 | at most 28.0 mW | release 2.0: **6.54 mW** (clock 3.66, registers 1.99, logic 0.81, pads 0.07, banks 0.02); IR drop 0.11%. Release 1.2: 35.45 mW | release 2.0 run (c433839); release 1.2 verdict run |
+| DRC, LVS, density | clean | release 2.0: clean, DRC 0 violations, LVS 26 of 26. Release 1.2: clean (591 KLayout rules and density, LVS 26 of 26) | release 2.0 run (c433839); release 1.2 verdict run |
 
 The cell count is well above the plan's estimate even with one engine: the attitude engine holds 27,958 logic
 cells (planned 6,500), the loop engine 18,386 (4,500) and the correlator engine 16,218 (7,000). No function was
@@ -107,12 +117,12 @@ channels between side-by-side banks and out of the epoch streets.
 | 2 | f782c21 | 77 overflows; the repair on the global routes left five buffers it could not legalize (DPL-0036) |
 | 3 | 3b2490c | 474 overflows around the street between EB2 and EB3; stopped after global routing |
 | 4 | 152fc11 | no overflow; the repair on the global routes (1,054 buffers) left one buffer it could not legalize (DPL-0036) |
+| 5 | c433839 | routed clean, setup +0.136 ns and hold +0.012 ns after three ECO rounds; stopped at the views read-back (22 tree buffers without a load); own checks and sign-off by hand: SIGNOFF FAIL on `clocks` only, 6.54 mW |
 
-Release 2.0 is therefore not built: the power goal, the routed timing, DRC, LVS and the other layout targets of
-release 2.0 have no figure yet. dbdbb33 widens the legalizer's search in that stage, and a trial of the stage
-on attempt 4's tree database (t10) then legalized every cell. The trial's detailed routing ended its first two
-passes with no routing violation and one antenna violation; its third pass, the ECO rounds and the sign-off run
-were not reached in this session.
+dbdbb33 widens the legalizer's search in the global-route stage, and attempt 5 then went through. Its misses
+are the port register skew and 27 clock pins' slew (in `signoff/pending`), two banks' routed advance under
+0.8 ns, and the views read-back, which finds 22 buffers of the tree that the gate and bank steps left without a
+load. Release 2.0 is not tagged: `make signoff` still stops at `make views`.
 
 `make signoff` builds release 2.0 from a clean checkout: every flow stage from `rtl/`, the timing ECO rounds,
 the final report, the sealed GDS, the views, the project's own checks and
@@ -125,7 +135,7 @@ To build each release from a clean checkout:
 |---|---|---|
 | 1.1 | `git checkout v1.1 && make signoff` | release 1.1 (d11450f), its views and its sign-off run |
 | 1.2 | `git checkout v1.2 && make signoff` | release 1.1 rebuilt from d11450f, the metal ECO, the GDS comparison, views, own checks and the sign-off run |
-| 2.0 | `make signoff` on this tree (no tag yet: the run stops in the global-route stage) | the whole flow from `rtl/`, views, own checks and the sign-off run |
+| 2.0 | `make signoff` on this tree (no tag yet: the run stops at the views read-back) | the whole flow from `rtl/`, views, own checks and the sign-off run |
 
 The sign-off limits of this tree gained the power goal of release 2.0, and a checkout of `v1.1` or `v1.2`
 carries its own limits. Run under the current limits, release 1.1 or 1.2 would count the power goal against
@@ -205,9 +215,13 @@ pending rows, so the flow inputs of the two commits are the same.
   above the keep-out, and the 100 um street between EB2 and EB3 that the lower epoch banks' wires cross to
   their pins in the epoch channel. The flow puts soft placement blockages over both (attempt 4); section
   "Release 2.0" gives what that attempt reached.
-- The global-route stage of trial t10 (attempt 4's tree database, dbdbb33's hook) ended at -1.357 ns setup
-  on 13 endpoints, the worst on EB2's read data into its `rdata` register, and -0.461 ns hold on 154, the
-  worst at CM's address pins, which its hold repair did not improve. Neither was traced further.
+- Release 2.0 (attempt 5, c433839): the port registers' clock skew (0.838 ns in func, 1.788 ns in shift) and
+  27 clock pins over 150 ps at typical fail the sign-off `clocks` check (pending rows); EB1 and EB2 end 0.736
+  and 0.740 ns ahead of their registers once routed, under `make clock-report`'s 0.8 ns; 22 tree buffers drive
+  no load, so the views read-back fails and `make signoff` stops there. At global route the worst setup came
+  from EB2's and EB3's read registers, 31 and 39 of which the placer left beyond the banks' far edges
+  (`flow/bank_sinks.py`), and the worst bank hold from a trunk stage driving EB0's and EB2's clock pins with
+  1.055 ns of slew at the fast corner; the ECO closed both. None of these is mended yet.
 - A data bit edge in an epoch in which the master NCO crosses a sector edge near 0 Hz leaves that epoch's
   single difference about 0.1 cycle off with the strong flag set (design review SD-1).
 - Coverage by the chip testbench alone, which is what binds at a `--release` run, is 97.7% of lines and
