@@ -55,14 +55,14 @@ figure comes from the release 1.1 layout as it stands in release 1.2, the releas
 | clock-pin slew at typical, release 2.0 | 150 ps | **318.9 ps**, 27 of 9,676 pins over; pending | same |
 | bank advance, routed (`make clock-report`) | 0.8 ns | **EB1 0.736, EB2 0.740 ns**; the other banks 0.854 to 1.384 ns | same, own checks |
 | hand-off views read back, release 2.0 | all | **38 of 41**: `spef_nets` fails at each corner on 22 tree buffers that drive no load | same, `make views` |
-| recovery, removal, output budgets at the pin edge | 0 ns | met everywhere | same |
-| slew / capacitance / fanout (Liberty limits) | none over | none over | same |
-| clock skew at port registers | 0.5 ns (`clk`, func) | 0.179 ns | same |
-| clock-pin slew at typical | 150 ps | 96 ps | same |
+| recovery, removal, output budgets at the pin edge | 0 ns | met everywhere | release 1.2 verdict run |
+| slew / capacitance / fanout (Liberty limits) | none over | none over | release 1.2 verdict run |
+| clock skew at port registers | 0.5 ns (`clk`, func) | 0.179 ns | release 1.2 verdict run |
+| clock-pin slew at typical | 150 ps | 96 ps | release 1.2 verdict run |
 | `clk` register insertion, slow | recorded | 2.333 to 2.994 ns (spread 0.662 ns); banks 1.09 to 1.41 ns early | release 1.1 verdict run; release 1.2 verdict run, `make clock-report` |
 | signal layers | Metal1 to Metal5 | 0 of 97,452 routed nets above Metal5 (`make check-layers`); the sign-off check counts the 36 bond-pad ports on TopMetal2 | release 1.2 verdict run |
-| scan shift through every chain, final netlist | all chains | 4 of 4 (2,349 / 2,348 / 2,348 / 2,348 flops) | same, `make own-checks` |
-| four-state reset simulation | no X at control outputs | 52 of 52 checks | same |
+| scan shift through every chain, final netlist | all chains | 4 of 4 (2,349 / 2,348 / 2,348 / 2,348 flops); release 2.0: 4 of 4 | same, `make own-checks` |
+| four-state reset simulation | no X at control outputs | 52 of 52 checks; release 2.0: 52 of 52 | same |
 | hand-off views read back | all | 44 of 44; the damaged copy fails as it should | same, `make views`, `make views-negative` |
 | utilization, routed | recorded | 57.4% (59.1% with decaps) | release 1.1 verdict run; no cell changed since |
 | equivalence, RTL match, gate simulation | pass | pass, against the new RTL and its netlist | release 1.2 verdict run, `build/signoff/full` |
