@@ -236,8 +236,9 @@ run was not repeated with the rows, but every other check passed, so it would re
 
 The own checks passed except ``make clock-report``: on the routed database EB1 is 0.736 ns and EB2 0.740 ns
 ahead of the mean of their registers at the slow corner in func, under the check's 0.8 ns. The tree stage had
-them at 1.035 and 0.950 ns ahead of their earliest register. The ECO's buffers on the bank clock pins and the
-extracted wires take the difference; the others are 0.854 to 1.384 ns ahead. Scan shift through the four
+them at 1.035 and 0.950 ns ahead of their earliest register. The difference was not traced; the ECO gave five
+bank clock pins a buffer of their own, which costs a bank about 0.1 ns. The other banks are 0.854 to 1.384 ns
+ahead. Scan shift through the four
 chains, the four-state reset simulation (52 of 52), ``check-layers`` and the negative cases passed.
 
 ``make clock-tree`` on the final database with its SPEF: 2,971 tree buffers (82 size 2, 540 size 4, 1,393
