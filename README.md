@@ -63,7 +63,7 @@ figure comes from the release 1.1 layout as it stands in release 1.2, the releas
 | signal layers | Metal1 to Metal5 | 0 of 97,452 routed nets above Metal5 (`make check-layers`); the sign-off check counts the 36 bond-pad ports on TopMetal2 | release 1.2 verdict run |
 | scan shift through every chain, final netlist | all chains | 4 of 4 (2,349 / 2,348 / 2,348 / 2,348 flops); release 2.0: 4 of 4 | release 1.2 verdict run and release 2.0 run (c433839), `make own-checks` |
 | four-state reset simulation | no X at control outputs | 52 of 52 checks; release 2.0: 52 of 52 | same two runs |
-| hand-off views read back | all | 44 of 44; the damaged copy fails as it should | same, `make views`, `make views-negative` |
+| hand-off views read back | all | 44 of 44; the damaged copy fails as it should | release 1.2 verdict run, `make views`, `make views-negative` |
 | utilization, routed | recorded | 57.4% (59.1% with decaps) | release 1.1 verdict run; no cell changed since |
 | equivalence, RTL match, gate simulation | pass | pass, against the new RTL and its netlist | release 1.2 verdict run, `build/signoff/full` |
 | crossings, structure, placement, grid, antenna, macros | pass | pass | same |
