@@ -12,7 +12,7 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/durazno_chip/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish eco release-1.1 metal-eco metal-eco-patch metal-eco-nets eco-image gds-compare gds-compare-negative own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing enable-timing clock-tree clock-report clock-report-negative clock-trace cell-count pad-list placed-image bank-slack clean \
+.PHONY: synth floorplan place cts route finish eco release-1.1 metal-eco metal-eco-patch metal-eco-nets eco-image gds-compare gds-compare-negative own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing enable-timing clock-tree clock-report clock-report-negative clock-trace port-skew cell-count pad-list placed-image bank-slack clean \
         test test-generated test-model test-unit test-signoff signoff-early reset-xsim reset-xsim-negative \
         views views-readback views-negative board-timing
 
@@ -75,6 +75,7 @@ eco:
 	  fi; \
 	  if [ $$round -gt 1 ] && grep -q "$(ECO_CLEAN)" $(LOGS)/6_1_eco_$$((round - 1)).log \
 	    && grep -q "^ECO routed core pins over slew or capacitance: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
+	    && grep -q "^ECO routed clock pins over the slew bound: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
 	    && grep -q "^ECO shift hold endpoints below the margin: 0$$" $(LOGS)/6_1_eco_shift_$$round.log; then \
 	    echo "ECO round $$((round - 1)) left nothing to repair"; \
 	    break; \
@@ -284,6 +285,16 @@ clock-tree:
 	grep "^TREE" $(LOGS)/$(TREE_LOG).log
 	! grep -q "^TREE FAIL" $(LOGS)/$(TREE_LOG).log
 	grep -q "^TREE done" $(LOGS)/$(TREE_LOG).log
+
+# The registers at the far end of every port path of one mode (func or shift) and their clk arrival against the
+# mean, from a tree-stage or later database. TREE_SPEF gives extracted parasitics. A diagnostic: it judges nothing.
+PORT_MODE ?= func
+port-skew:
+	rm -f $(LOGS)/port_skew_$(PORT_MODE).log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_skew_report.tcl RUN_LOG_NAME_STEM=port_skew_$(PORT_MODE) \
+	  PLACED_DB=$(TREE_DB) SPEF_FILE=$(TREE_SPEF) PORT_MODE=$(PORT_MODE) CLOCK_TREE_BUILT=1 \
+	  FLOW_SDC=$(CURDIR)/flow/durazno_chip_$(PORT_MODE).sdc > /dev/null 2>&1 || true
+	grep "^PORT" $(LOGS)/port_skew_$(PORT_MODE).log
 
 # Hold on every bank input at both corners, with the tree built.
 BANK_DB ?= $(RESULTS)/4_cts.odb

@@ -10,8 +10,14 @@ source [file join [file dirname $::env(POST_CTS_TCL)] gate_clock.tcl]
 # BANK CLOCKS
 source [file join [file dirname $::env(POST_CTS_TCL)] sram_clock.tcl]
 
+# PORT REGISTERS AND TEST CLOCKS
+source [file join [file dirname $::env(POST_CTS_TCL)] port_clock.tcl]
+
 # FANOUT
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_fanout.tcl]
+
+# UNLOADED BUFFERS
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_dead.tcl]
 global_connect
 estimate_parasitics -placement
 

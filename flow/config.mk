@@ -129,8 +129,9 @@ export ECO_CLOCK_BUFFER = sg13g2_buf_2
 export ECO_DRIVE_BUFFER = sg13g2_buf_4
 export ECO_WEAK_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_PORT_SKEW = 0.35
-# Sign-off allows 150 ps at a register clock pin at the typical corner, about 230 ps at the slow one.
-export ECO_CLOCK_SLEW = 0.22
+# Sign-off allows 150 ps at a register clock pin at the typical corner. A bound of 0.22 ns at the slow corner left
+# 27 pins over 150 ps at typical in release 2.0's attempt 5, so the ECO aims at 0.20 ns.
+export ECO_CLOCK_SLEW = 0.20
 export SHIFT_SDC = $(FLOW_DIR)/durazno_chip_shift.sdc
 
 # ROUTING

@@ -254,5 +254,16 @@ write_eco_database
 # RESULT
 report_state routed
 report_core_electrical routed
+# Clock pins over the ECO's own clock slew bound on the routed wires: the next round buffers them, and a round
+# leaves nothing to repair only with none.
+set over_slew 0
+foreach clock_pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
+  if {[[$inst getMaster] isBlock]} continue
+  if {[get_property $clock_pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+    incr over_slew
+  }
+}
+puts "ECO routed clock pins over the slew bound: $over_slew"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

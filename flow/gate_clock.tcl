@@ -89,22 +89,6 @@ proc leaf_mean {net through_gates} {
   return [list $sum $count]
 }
 
-# The stage up the branch of PIN whose arrival lies closest to TARGET, among the stages with room for one more
-# load. The pin's own net is always a choice.
-proc gate_branch_stage {pin target} {
-  set stages [branch_stages $pin]
-  lassign [lindex $stages 0] best_net arrival
-  set best_error [expr {abs($arrival - $target)}]
-  foreach stage [lrange $stages 1 end] {
-    lassign $stage net arrival
-    if {abs($arrival - $target) < $best_error && [net_loads $net] < $::gate_fanout_limit} {
-      set best_net $net
-      set best_error [expr {abs($arrival - $target)}]
-    }
-  }
-  return $best_net
-}
-
 # FREE REGISTERS
 set free_sum 0.0
 set free_count 0
