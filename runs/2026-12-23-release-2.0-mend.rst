@@ -250,3 +250,53 @@ the slow corner (spread 2.039 ns), banks 1.695 to 2.584 ns.
 A preview of the same stages on trial t10's global-route database at six threads (route, ECO, final report,
 GDS, views, own checks and a sign-off run without ``--record``) ran ahead of this run and gave the same
 figures, the same two clock misses and the same read-back failure.
+
+Attempt 6: port registers, test clocks and unloaded tree buffers
+----------------------------------------------------------------
+
+Three causes of attempt 5's misses were traced on the placement of the same RTL (``make place`` from a clean
+clone of ccb9b53, then the tree stage with no repair, read with ``make port-skew``, which lists the registers at
+the far end of each port path of a mode and their slow-corner ``clk`` arrival against the mean over all
+registers that the sign-off command's SDC helper gives):
+
+* **Test clocks.** The tree builder hung each clock mux's ``clk`` input (the test-mode clock of the sample and
+  SPI registers) on a leaf: the SPI mux on ``clknet_leaf_13`` at 3.404 ns, the sample mux on a stage at
+  3.198 ns. In shift the SPI registers then saw ``clk`` about 1.0 ns after the mean, and ``spi_miso``'s
+  register, which takes the falling edge, +1.823 ns, since the ``clk`` pad passes a falling edge about 1 ns
+  slower at the slow corner. Routed, attempt 5 read 1.788 ns there.
+* **Late port registers in func.** Against the mean over all registers (3.279 ns), ``irq``'s register came
+  +0.632 ns, the two attitude ``scan_out`` registers +0.579 and +0.591 ns and the slave bank's ``rdata[1]``
+  +0.413 ns. Routed, attempt 5 read 0.838 ns at the attitude registers.
+* **Unloaded buffers.** The gate and bank steps move every sink off some buffers of the tree. 39 buffers
+  (counting the stages above them that are left with nothing) drove no load, which the views read-back fails.
+
+The tree stage now has two more steps (``flow/port_clock.tcl``, ``flow/clock_dead.tcl``):
+
+* each clock mux's ``clk`` input moves up its own branch, through buffers only, to the stage whose rising- and
+  falling-edge register groups under the mux lie nearest the mean; the mux's delay and its subtree are read
+  from the functional clock, which takes the same arcs from the mux output down. Functional mode does not time
+  that input, so no functional path changes;
+* each port register of the flow's session more than 0.15 ns after the mean moves its clock pin up its own
+  branch to the stage nearest the mean, and, if that still leaves it late at a clock gate, the gate moves up its
+  branch by what is left; the step reads the arrivals again and repeats once;
+* every clock buffer or inverter whose output drives nothing is removed with its net, repeated until none is
+  left.
+
+The ECO's clock slew bound is now 0.20 ns at the slow corner (0.22 left 27 pins over 150 ps at typical), and
+each round reports the routed clock pins over that bound; a round leaves nothing to repair only with none.
+
+On the tree stage of attempt 6 (``make port-skew`` on its ``4_cts.odb``, after the stage's repair):
+
+=============================================== ==================== ====================
+Port registers against the mean (slow)          before (attempt 5's  attempt 6
+                                                tree, no repair)
+=============================================== ==================== ====================
+func, ``irq``, ``scan_in``, ``scan_out``        +0.096 to +0.632 ns  -0.125 to +0.276 ns
+shift, ``spi_miso`` (falling edge)              +1.823 ns            +0.329 ns
+shift, SPI capture registers (``spi_mosi``)     +0.964 to +0.977 ns  -0.600 ns
+shift, sample capture registers                 up to +0.934 ns      up to +0.494 ns
+=============================================== ==================== ====================
+
+The mux steps put the sample mux's input on ``clknet_3_3_0`` and the SPI mux's on ``clknet_2_1_0``; four port
+registers and two attitude register gates moved; 39 unloaded buffers went. The banks ended 0.877 to 1.186 ns
+ahead of their earliest register (FLW-0055).
