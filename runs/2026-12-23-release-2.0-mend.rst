@@ -300,3 +300,49 @@ shift, sample capture registers                 up to +0.934 ns      up to +0.49
 The mux steps put the sample mux's input on ``clknet_3_3_0`` and the SPI mux's on ``clknet_2_1_0``; four port
 registers and two attitude register gates moved; 39 unloaded buffers went. The banks ended 0.877 to 1.186 ns
 ahead of their earliest register (FLW-0055).
+
+The run: ``make place`` in a clean clone of ccb9b53 (12 minutes), then, in the same folder after ``git pull``
+to a8bf414 and with the tree stage's results removed, the steps of ``make signoff`` after its ``make clean``
+(``make finish``, ``make gds``, ``make views``, ``make -k own-checks``, ``signoff run signoff/durazno_chip.toml
+--record``), at eight threads; the views and the own checks ran at four threads beside the sign-off run. The
+inputs of synthesis, floorplan and placement are the same at both commits. Before the sign-off run the
+pending file was brought to 75e2ffa (the port skew row removed, the slew row renewed), from the readings
+below.
+
+* Global route: setup +0.063 ns, hold -0.436 ns (47 endpoints) before the detailed route; detailed routing
+  ended with 0 violations.
+* ECO rounds (routed, after each): setup +0.113 / +0.114 / +0.114 ns, hold -0.012 / -0.012 / +0.060 ns;
+  65 / 13 / 10 clock pins buffered for slew, 6 bank clock pins, 141 / 70 / 21 shift delay cells; routed clock
+  pins over the 0.20 ns bound 33 / 22 / 10. The third round's database is the result.
+* ``make port-skew`` on that database with its extraction (slow, mid arrival): func port registers -0.105 to
+  +0.439 ns from the mean of 3.009 ns (attempt 5 at sign-off: 0.838 ns); shift: ``spi_miso`` +0.338 ns,
+  sample capture registers up to +0.545 ns (attempt 5: 1.788 ns).
+* A typical-corner reading of the same database (its nominal extraction) found 12 of 9,832 clock pins over
+  150 ps, the worst 289.5 ps at the crossbar's ``g_bank[0].addr_q[7]``.
+* ``make views``: 44 of 44 read back; the unloaded-buffer step removed the cause of attempt 5's failure.
+* Own checks: all pass except ``make clock-report``, where EB1 is 0.735 ns and EB2 0.745 ns ahead of their
+  registers (0.8 ns), the same shortfall as in attempt 5; EB0 1.150, EB3 0.876, CS1 to CS3 1.040 to 1.263,
+  AT 1.067 and CM 0.893 ns. Scan shift 4 of 4 chains, reset simulation, check-layers and every negative case
+  pass.
+
+Sign-off (``signoff run signoff/durazno_chip.toml --record``, which renews ``runs/signoff.csv``): **SIGNOFF
+FAIL**, 27 checks passed, ``slack`` failed, ``clocks`` and ``routing`` open on their pending rows.
+
+* ``clocks``: the port register skew now passes in both modes at every corner (the check's figure
+  ``port_skew_ns`` reads 0.889 ns). Clock pin slew at typical still fails, 9 of 9,676 register pins over
+  150 ps, the worst 289.5 ps at ``u_crossbar/g_bank[0].addr_q[7]`` (pending row).
+* ``slack``: setup +0.114 ns (func, slow) and functional hold +0.060 ns are met, but shift hold fails at all
+  three corners: -0.406 ns slow, -0.235 ns typical, -0.125 ns fast, 18 of 20,045 endpoints. The worst paths
+  go from the host port's SPI frame registers (``frame_addr``), which the test-clock step now clocks at about
+  2.30 ns in test mode, to its request registers behind the request gate at about 4.05 ns; three ECO delay
+  cells already stand on the worst one. Five more start at ``rst_n``, a clocked input in shift, and end at
+  the reset synchronizers. The test-clock step took the stage whose worse group lay nearest the mean (SPI
+  rising-edge registers -0.603 ns, ``spi_miso`` +0.325 ns at the tree stage); a stage one level lower would
+  have left both inside the shift bound of 1.2 ns and the SPI registers about 0.3 ns later. That was not tried.
+  The miss now stands in ``signoff/pending``; the run itself was made without that row.
+* Power at the workload 6.01 mW (clock 3.13, registers 1.99, logic 0.81, pads 0.07, banks 0.02 mW), IR drop
+  0.11% (1.29 mV). DRC 3 of 3, LVS 26 of 26, antenna, density, grid, macros, equivalence, gatesim, bench,
+  coverage and mutants pass. 77,503 logic cells, 108,420 placed cells, utilization 58.6%, 6,783,199 um of wire.
+
+``runs/routed.png`` is ``make placed-image`` on this run's final database. The board timing sheet was not
+renewed from this run.

@@ -9,16 +9,16 @@ durazno_chip,bench_epoch_spare_cycles,465
 durazno_chip,bench_read_latency_max,5
 durazno_chip,bench_steady_from_ns,1.8024e+06
 durazno_chip,bench_steady_to_ns,2.05132e+06
-durazno_chip,cell_area_um2,1.55844e+06
+durazno_chip,cell_area_um2,1.5579e+06
 durazno_chip,core_area_um2,5.03109e+06
 durazno_chip,die_area_um2,8.91022e+06
 durazno_chip,excepted_endpoints,1320
 durazno_chip,exceptions,16
-durazno_chip,hold_slack_ns,0.012058
+durazno_chip,hold_slack_ns,-0.406131
 durazno_chip,max_delays_ns,9.76562
 durazno_chip,period_ns,9.76562
-durazno_chip,power_mw,6.54327
-durazno_chip,setup_slack_ns,0.135922
+durazno_chip,power_mw,6.01221
+durazno_chip,setup_slack_ns,0.114484
 durazno_chip,synth_cells,89975
 durazno_chip,timed_endpoints,45290
-durazno_chip,wire_length_um,6.80438e+06
+durazno_chip,wire_length_um,6.7832e+06
