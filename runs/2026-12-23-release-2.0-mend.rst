@@ -337,8 +337,9 @@ FAIL**, 27 checks passed, ``slack`` failed, ``clocks`` and ``routing`` open on t
   2.30 ns in test mode, to its request registers behind the request gate at about 4.05 ns; three ECO delay
   cells already stand on the worst one. Five more start at ``rst_n``, a clocked input in shift, and end at
   the reset synchronizers. The test-clock step took the stage whose worse group lay nearest the mean (SPI
-  rising-edge registers -0.603 ns, ``spi_miso`` +0.325 ns at the tree stage); a stage one level lower would
-  have left both inside the shift bound of 1.2 ns and the SPI registers about 0.3 ns later. That was not tried.
+  rising-edge registers -0.603 ns, ``spi_miso`` +0.325 ns at the tree stage), without regard to shift hold.
+  Taking a later stage for the SPI mux, or giving the ECO more shift-hold rounds, may close it; neither was
+  tried.
   The miss now stands in ``signoff/pending``; the run itself was made without that row.
 * Power at the workload 6.01 mW (clock 3.13, registers 1.99, logic 0.81, pads 0.07, banks 0.02 mW), IR drop
   0.11% (1.29 mV). DRC 3 of 3, LVS 26 of 26, antenna, density, grid, macros, equivalence, gatesim, bench,
