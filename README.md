@@ -13,20 +13,22 @@ The design is **not signed off**: only SIGNOFF PASS signs off. The latest signed
 release 1.2 (`v1.2`), which gave **SIGNOFF OPEN** with two pending rows and draws 35.45 mW on the workload.
 Release 2.0 is a new layout of the function for lower power (goal: 28.0 mW at most), with register clock
 gates in the RTL and a clock tree built for power. Its RTL now also refers the single differences to the NCO
-phase (`ID` version 3) and hangs the register gates on the free clock. Release 2.0's fifth attempt, `make
-signoff` from a clean clone of c433839, routed clean and met setup and hold, and gave **SIGNOFF FAIL** on one
-check, `clocks` (port register skew and clock pin slew at typical), at **6.54 mW** on the workload. The run
-stopped at the views read-back (22 tree buffers without a load), and its own checks and sign-off run were then
-made by hand in the same clone; `make clock-report` also fails on two banks' advance (section "Release 2.0").
-The two clock misses now stand in `signoff/pending`. The targets table gives the release 2.0 figures from that
-run where it has them.
+phase (`ID` version 3) and hangs the register gates on the free clock. Release 2.0's sixth attempt (the steps
+of `make signoff` at a8bf414, section "Release 2.0") routed clean, read back all 44 views, passed the port
+register skew that attempt 5 missed, and gave **SIGNOFF FAIL** on one check, `slack`: shift-mode hold misses by
+0.406 ns on 18 endpoints. Clock pin slew at typical (9 pins over 150 ps) stays open on its pending row, and
+`make clock-report` fails on two banks' advance. It draws **6.01 mW** on the workload. The shift hold miss now
+stands in `signoff/pending` too. The targets table gives the release 2.0 figures from that run where it has
+them.
 
 ## Targets and results
 
-The release 2.0 run (attempt 5) is `make signoff NUM_CORES=8` from a clean clone of c433839, which stopped at
-`make views`, then `make -k own-checks` and `signoff run signoff/durazno_chip.toml --record` by hand in that
-clone; its figures are in `runs/signoff.csv` and the run record "Single differences, bank clock and the third
-layout of release 2.0". Rows that name the release 1.2 verdict run (`make signoff NUM_CORES=8` from a clean
+The release 2.0 run (attempt 6) is `make place` in a clean clone of ccb9b53, then, in the same folder at
+a8bf414 (whose synthesis, floorplan and placement inputs are the same), the steps of `make signoff` after its
+clean: `make finish`, `make gds`, `make views`, `make -k own-checks` and `signoff run
+signoff/durazno_chip.toml --record` with the pending file of 75e2ffa. Its figures are in `runs/signoff.csv`
+and the run record "Single differences, bank clock and the third layout of release 2.0" (attempt 6). Rows that
+name attempt 5 (`make signoff` from a clean clone of c433839) keep that run's figures. Rows that name the release 1.2 verdict run (`make signoff NUM_CORES=8` from a clean
 clone of c2c017e, 2 h 54 min) keep its figures. Where a
 figure comes from the release 1.1 layout as it stands in release 1.2, the release 1.1 verdict run
 (`make signoff` from a clean clone of bdfd55e) gave the same value, and the rows say so.
@@ -49,27 +51,27 @@ figure comes from the release 1.1 layout as it stands in release 1.2, the releas
 | metal-only change | no cell added, removed, moved or resized; base layers as release 1.1 | `[frozen]` 10 of 10: cells added 0, removed 0, resized 0, moved 0, 67 nets rerouted; GDS comparison 0 of 20 base layers differ, 14 metal and via layers changed | same, `make gds-compare` |
 | spare cells | about 1% | 135 clusters, 945 cells; 12 used by release 1.2, 933 left | same |
 | ECO | one scripted stage | one round: 44 pins, 36 nets routed again, 0 route and 0 antenna violations | same, `make metal-eco` |
-| setup, routed and extracted, every mode and corner | 0 ns | release 2.0: +0.136 ns (func, slow); 42 of 42 slack items met. Release 1.2: +0.362 ns | release 2.0 run (c433839); release 1.2 verdict run |
-| hold, routed and extracted, every mode and corner | 0 ns | release 2.0: +0.012 ns (slow, both modes). Release 1.2: +0.016 ns | same |
-| clock skew at port registers, release 2.0 | 0.5 ns (`clk`, func), 1.2 ns (shift) | **0.838 ns** (func, slow: attitude `scan_out` registers late), **1.788 ns** (shift, slow: `spi_miso`); pending | release 2.0 run (c433839) |
-| clock-pin slew at typical, release 2.0 | 150 ps | **318.9 ps**, 27 of 9,676 pins over; pending | same |
-| bank advance, routed (`make clock-report`) | 0.8 ns | **EB1 0.736, EB2 0.740 ns**; the other banks 0.854 to 1.384 ns | same, own checks |
-| hand-off views read back, release 2.0 | all | **38 of 41**: `spef_nets` fails at each corner on 22 tree buffers that drive no load | same, `make views` |
+| setup, routed and extracted, every mode and corner | 0 ns | release 2.0: +0.114 ns (func, slow). Release 1.2: +0.362 ns | release 2.0 run (attempt 6, a8bf414); release 1.2 verdict run |
+| hold, routed and extracted, every mode and corner | 0 ns | release 2.0: func +0.060 ns, **shift -0.406 ns** (slow; -0.235 typical, -0.125 fast; 18 endpoints, host port SPI frame to request registers and `rst_n` to the reset synchronizers); pending. Attempt 5: +0.012 ns. Release 1.2: +0.016 ns | release 2.0 run (attempt 6, a8bf414); attempt 5 (c433839); release 1.2 verdict run |
+| clock skew at port registers, release 2.0 | 0.5 ns (`clk`, func), 1.2 ns (shift) | passed at every corner in both modes (`port_skew_ns` 0.889 ns); `make port-skew` read func -0.105 to +0.439 ns and shift up to +0.545 ns from the mean (slow). Attempt 5: 0.838 ns (func), 1.788 ns (shift), failing | release 2.0 run (attempt 6, a8bf414); attempt 5 (c433839) |
+| clock-pin slew at typical, release 2.0 | 150 ps | **289.5 ps**, 9 of 9,676 pins over; pending. Attempt 5: 318.9 ps, 27 pins | same two runs |
+| bank advance, routed (`make clock-report`) | 0.8 ns | **EB1 0.735, EB2 0.745 ns**; the other banks 0.876 to 1.263 ns | release 2.0 run (attempt 6, a8bf414), own checks |
+| hand-off views read back, release 2.0 | all | 44 of 44. Attempt 5: 38 of 41 (22 tree buffers without a load) | same, `make views`; attempt 5 (c433839) |
 | recovery, removal, output budgets at the pin edge | 0 ns | met everywhere | release 1.2 verdict run |
 | slew / capacitance / fanout (Liberty limits) | none over | none over | release 1.2 verdict run |
 | clock skew at port registers | 0.5 ns (`clk`, func) | 0.179 ns | release 1.2 verdict run |
 | clock-pin slew at typical | 150 ps | 96 ps | release 1.2 verdict run |
 | `clk` register insertion, slow | recorded | 2.333 to 2.994 ns (spread 0.662 ns); banks 1.09 to 1.41 ns early | release 1.1 verdict run; release 1.2 verdict run, `make clock-report` |
 | signal layers | Metal1 to Metal5 | 0 of 97,452 routed nets above Metal5 (`make check-layers`); the sign-off check counts the 36 bond-pad ports on TopMetal2 | release 1.2 verdict run |
-| scan shift through every chain, final netlist | all chains | 4 of 4 (2,349 / 2,348 / 2,348 / 2,348 flops); release 2.0: 4 of 4 | release 1.2 verdict run and release 2.0 run (c433839), `make own-checks` |
-| four-state reset simulation | no X at control outputs | 52 of 52 checks; release 2.0: 52 of 52 | same two runs |
+| scan shift through every chain, final netlist | all chains | 4 of 4 (2,349 / 2,348 / 2,348 / 2,348 flops); release 2.0: 4 of 4 (2,419 / 2,418 / 2,418 / 2,418 shift cycles) | release 1.2 verdict run and release 2.0 run (attempt 6, a8bf414), `make own-checks` |
+| four-state reset simulation | no X at control outputs | 52 of 52 checks; release 2.0: 52 of 52 | release 1.2 verdict run and release 2.0 run (attempt 6, a8bf414) |
 | hand-off views read back | all | 44 of 44; the damaged copy fails as it should | release 1.2 verdict run, `make views`, `make views-negative` |
 | utilization, routed | recorded | 57.4% (59.1% with decaps) | release 1.1 verdict run; no cell changed since |
 | equivalence, RTL match, gate simulation | pass | pass, against the new RTL and its netlist | release 1.2 verdict run, `build/signoff/full` |
 | crossings, structure, placement, grid, antenna, macros | pass | pass | same |
 | power at the workload / IR drop | recorded / 3% per rail | 35.45 mW / 0.40% on VDD (4.83 mV), 0.39% on VSS | same |
-| `power_mw` goal of release 2.0 | at most 28.0 mW | release 2.0: **6.54 mW** (clock 3.66, registers 1.99, logic 0.81, pads 0.07, banks 0.02); IR drop 0.11%. Release 1.2: 35.45 mW | release 2.0 run (c433839); release 1.2 verdict run |
-| DRC, LVS, density | clean | release 2.0: clean, DRC 0 violations, LVS 26 of 26. Release 1.2: clean (591 KLayout rules and density, LVS 26 of 26) | release 2.0 run (c433839); release 1.2 verdict run |
+| `power_mw` goal of release 2.0 | at most 28.0 mW | release 2.0: **6.01 mW** (clock 3.13, registers 1.99, logic 0.81, pads 0.07, banks 0.02); IR drop 0.11%. Attempt 5: 6.54 mW. Release 1.2: 35.45 mW | release 2.0 run (attempt 6, a8bf414); attempt 5 (c433839); release 1.2 verdict run |
+| DRC, LVS, density | clean | release 2.0: clean, DRC 3 of 3, LVS 26 of 26. Release 1.2: clean (591 KLayout rules and density, LVS 26 of 26) | release 2.0 run (attempt 6, a8bf414); release 1.2 verdict run |
 
 The cell count is well above the plan's estimate even with one engine: the attitude engine holds 27,958 logic
 cells (planned 6,500), the loop engine 18,386 (4,500) and the correlator engine 16,218 (7,000). No function was
@@ -118,11 +120,15 @@ channels between side-by-side banks and out of the epoch streets.
 | 3 | 3b2490c | 474 overflows around the street between EB2 and EB3; stopped after global routing |
 | 4 | 152fc11 | no overflow; the repair on the global routes (1,054 buffers) left one buffer it could not legalize (DPL-0036) |
 | 5 | c433839 | routed clean, setup +0.136 ns and hold +0.012 ns after three ECO rounds; stopped at the views read-back (22 tree buffers without a load); own checks and sign-off by hand: SIGNOFF FAIL on `clocks` only, 6.54 mW |
+| 6 | a8bf414 | tree stage moves the clock muxes' test clock inputs and late port registers toward the mean and removes unloaded buffers; routed clean, views 44 of 44, port skew passes; SIGNOFF FAIL on shift hold only (-0.406 ns), clock slew open, 6.01 mW |
 
-dbdbb33 widens the legalizer's search in the global-route stage, and attempt 5 then went through. Its misses
-are the port register skew and 27 clock pins' slew (in `signoff/pending`), two banks' routed advance under
-0.8 ns, and the views read-back, which finds 22 buffers of the tree that the gate and bank steps left without a
-load. Release 2.0 is not tagged: `make signoff` still stops at `make views`.
+dbdbb33 widens the legalizer's search in the global-route stage, and attempt 5 then went through. Attempt 6
+adds two tree-stage steps (`flow/port_clock.tcl`: each clock mux's test clock input and each late port
+register move up their branch toward the mean clk arrival; `flow/clock_dead.tcl`: buffers that drive nothing
+are removed) and counts the routed clock pins over the ECO's slew bound in each round. Its misses are shift
+hold (18 endpoints, -0.406 ns), 9 clock pins' slew at typical, and two banks' routed advance under 0.8 ns.
+Release 2.0 is not tagged, since its verdict is FAIL. `make port-skew` lists the port registers of a mode
+against the mean; it is a diagnostic and judges nothing.
 
 `make signoff` builds release 2.0 from a clean checkout: every flow stage from `rtl/`, the timing ECO rounds,
 the final report, the sealed GDS, the views, the project's own checks and
@@ -135,7 +141,7 @@ To build each release from a clean checkout:
 |---|---|---|
 | 1.1 | `git checkout v1.1 && make signoff` | release 1.1 (d11450f), its views and its sign-off run |
 | 1.2 | `git checkout v1.2 && make signoff` | release 1.1 rebuilt from d11450f, the metal ECO, the GDS comparison, views, own checks and the sign-off run |
-| 2.0 | `make signoff` on this tree (no tag yet: the run stops at the views read-back) | the whole flow from `rtl/`, views, own checks and the sign-off run |
+| 2.0 | `make signoff` on this tree (no tag yet: the verdict is FAIL on shift hold) | the whole flow from `rtl/`, views, own checks and the sign-off run |
 
 The sign-off limits of this tree gained the power goal of release 2.0, and a checkout of `v1.1` or `v1.2`
 carries its own limits. Run under the current limits, release 1.1 or 1.2 would count the power goal against
@@ -215,13 +221,16 @@ pending rows, so the flow inputs of the two commits are the same.
   above the keep-out, and the 100 um street between EB2 and EB3 that the lower epoch banks' wires cross to
   their pins in the epoch channel. The flow puts soft placement blockages over both (attempt 4); section
   "Release 2.0" gives what that attempt reached.
-- Release 2.0 (attempt 5, c433839): the port registers' clock skew (0.838 ns in func, 1.788 ns in shift) and
-  27 clock pins over 150 ps at typical fail the sign-off `clocks` check (pending rows); EB1 and EB2 end 0.736
-  and 0.740 ns ahead of their registers once routed, under `make clock-report`'s 0.8 ns; 22 tree buffers drive
-  no load, so the views read-back fails and `make signoff` stops there. At global route the worst setup came
-  from EB2's and EB3's read registers, 31 and 39 of which the placer left beyond the banks' far edges
-  (`flow/bank_sinks.py`), and the worst bank hold from a trunk stage driving EB0's and EB2's clock pins with
-  1.055 ns of slew at the fast corner; the ECO closed both. None of these is mended yet.
+- Release 2.0 (attempt 6, a8bf414): shift-mode hold misses by 0.406 ns on 18 endpoints. The worst go from
+  the host port's SPI frame registers, which the test-clock step clocks at about 2.30 ns in test mode, to
+  request registers behind a clock gate at about 4.05 ns; the others from `rst_n` to the reset synchronizers.
+  The step chooses the SPI mux's stage without regard to shift hold, and the ECO's three rounds ended with 21
+  shift endpoints below its margin; a later stage or more rounds were not tried. Nine register clock pins are
+  over 150 ps at typical, four of them the crossbar's `g_bank[0]` address registers, which the ECO does not
+  buffer for a reason not traced. EB1 and EB2 end 0.735 and 0.745 ns ahead of their registers once routed
+  (`make clock-report`'s bound is 0.8 ns; 1.035 and 0.950 at the tree stage in attempt 5), also not traced.
+  At global route in attempt 5 the worst setup came from EB2's and EB3's read registers, 31 and 39 of which the
+  placer left beyond the banks' far edges (`flow/bank_sinks.py`); the ECO closes it.
 - A data bit edge in an epoch in which the master NCO crosses a sector edge near 0 Hz leaves that epoch's
   single difference about 0.1 cycle off with the strong flag set (design review SD-1).
 - Coverage by the chip testbench alone, which is what binds at a `--release` run, is 97.7% of lines and
