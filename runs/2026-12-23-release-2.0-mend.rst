@@ -328,8 +328,10 @@ below.
 Sign-off (``signoff run signoff/durazno_chip.toml --record``, which renews ``runs/signoff.csv``): **SIGNOFF
 FAIL**, 27 checks passed, ``slack`` failed, ``clocks`` and ``routing`` open on their pending rows.
 
-* ``clocks``: the port register skew now passes in both modes at every corner (the check's figure
-  ``port_skew_ns`` reads 0.889 ns). Clock pin slew at typical still fails, 9 of 9,676 register pins over
+* ``clocks``: the port register skew now passes in both modes at every corner: ``clk`` 0.439 ns in func at
+  the slow corner (limit 0.5 ns, at ``u_attitude/g_register[0].value[20]``, 3.448 ns against a mean of
+  3.009 ns, the same as ``make port-skew`` read), 0.848 ns in shift (limit 1.2 ns); ``spi_sck`` 0.889 ns
+  against its 2.4 ns (the figure ``port_skew_ns``). Clock pin slew at typical still fails, 9 of 9,676 register pins over
   150 ps, the worst 289.5 ps at ``u_crossbar/g_bank[0].addr_q[7]`` (pending row).
 * ``slack``: setup +0.114 ns (func, slow) and functional hold +0.060 ns are met, but shift hold fails at all
   three corners: -0.406 ns slow, -0.235 ns typical, -0.125 ns fast, 18 of 20,045 endpoints. The worst paths
