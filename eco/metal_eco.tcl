@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
-source [file join [file dirname [info script]] route_layers.tcl]
+source [file join [file dirname [info script]] .. flow route_layers.tcl]
 
 # Between the two incremental calls, global routing is redone only for the nets whose pins or wires change.
 global_route -start_incremental

@@ -1,6 +1,6 @@
 # One mode and one corner a session, as in the clock report
 lassign [split $::env(NET_SESSION) _] check_mode check_corner
-set flow_dir [file dirname [info script]]
+set flow_dir [file join [file dirname [info script]] .. flow]
 set ::env(CORNERS) $check_corner
 set ::env(FLOW_SDC) [file join $flow_dir durazno_chip_$check_mode.sdc]
 set ::env(PLACED_DB) $::env(ROUTED_DB)

@@ -260,11 +260,11 @@ pending rows, so the flow inputs of the two commits are the same.
   and the 64-pad list with bond-pad centres
 - `doc/board_timing.rst`: the board timing sheet, what each interface needs at the pins and what the chip gives
 - `doc/integration.rst`: supplies, power and drop, the keep-out, clocks and reset, scan, views, known misses
-- `eco/pps_edge_spares.txt`: the spare cell map of release 1.2; `eco/find_terms.py` finds the release 1.1 nets
-  that it uses. They, `flow/metal_eco*.tcl`, `flow/eco_image.tcl`, `flow/compare_gds.py` and the Makefile
-  targets `release-1.1`, `metal-eco`, `metal-eco-nets`, `metal-eco-patch`, `eco-image`, `gds-compare` and
-  `gds-compare-negative` belong to release 1.2's metal-only change. No stage of `make signoff` or `make test`
-  runs them any more; they run at `v1.2` (4865f5d), whose `make signoff` uses them
+- `eco/`: release 1.2's metal-only change, outside the build and CI. `eco/pps_edge_spares.txt` is its spare cell
+  map, `eco/find_terms.py` finds the release 1.1 nets that it uses, and `eco/release_1_2.mk` holds the targets
+  `release-1.1`, `metal-eco`, `metal-eco-nets`, `metal-eco-patch`, `eco-image`, `gds-compare` and
+  `gds-compare-negative` with their scripts beside it. No target of the Makefile includes them. They run at
+  `v1.2` (4865f5d), whose `make signoff` uses them from its own `flow/` folder
 - `tb/plan.rst`: the testbench runs; `runs/`: the run table and records; `runs/power/`: the workload's
   register activity of releases 1.2 and 2.0, written by `tests/power/activity.sh`
 
