@@ -415,18 +415,24 @@ own-checks: scan-sim scan-sim-negative reset-xsim reset-xsim-negative clock-repo
             check-layers check-layers-negative views-negative
 
 # Release 2.0: the whole flow from rtl/, the GDS, the views, the own checks and the sign-off run. Releases 1.1
-# and 1.2 build from their own tags with their own make signoff. A failed own check still lets the sign-off run
-# go ahead, and then fails the target.
+# and 1.2 build from their own tags with their own make signoff. The own checks read the final database beside the
+# sign-off run, on four threads of their own. A failed own check still lets the sign-off run go ahead, and then
+# fails the target.
+OWN_CHECK_CORES ?= 4
+SIGNOFF_CORES ?= 11
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) finish
 	$(MAKE) gds
 	$(MAKE) views
 	mkdir -p build/signoff
-	$(MAKE) -k own-checks > build/signoff/own_checks.log 2>&1; echo "own checks: exit status $$?" >> build/signoff/own_checks.log
-	grep "^PASS\|^FAIL\|passed\|failed\|^own checks" build/signoff/own_checks.log | tail -n 40
-	signoff run signoff/durazno_chip.toml --record --out build/signoff/full -j $(NUM_CORES) > build/signoff/full.log 2>&1; \
-	  status=$$?; grep -v "^ *note:" build/signoff/full.log | tail -n 60; \
+	{ $(MAKE) -k own-checks NUM_CORES=$(OWN_CHECK_CORES) > build/signoff/own_checks.log 2>&1; \
+	  echo "own checks: exit status $$?" >> build/signoff/own_checks.log; } & \
+	signoff run signoff/durazno_chip.toml --record --out build/signoff/full -j $(SIGNOFF_CORES) > build/signoff/full.log 2>&1; \
+	  status=$$?; wait; \
+	  grep "^PASS\|^FAIL\|passed\|failed\|^own checks" build/signoff/own_checks.log | tail -n 40; \
+	  grep -v "^ *note:" build/signoff/full.log | tail -n 60; \
 	  grep -q "^own checks: exit status 0$$" build/signoff/own_checks.log || { echo "own checks failed"; exit 1; }; \
 	  exit $$status
 
