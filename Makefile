@@ -533,6 +533,8 @@ test-generated:
 	mkdir -p $(GENERATED)
 	python3 rtl/attitude_program.py $(GENERATED)/attitude_program.sv > /dev/null
 	cmp $(GENERATED)/attitude_program.sv rtl/attitude_program.sv
+	python3 rtl/oscillator_tangent.py $(GENERATED)/oscillator_tangent.sv > /dev/null
+	cmp $(GENERATED)/oscillator_tangent.sv rtl/oscillator_tangent.sv
 
 test-model:
 	python3 -m pytest -q model/tests

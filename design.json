@@ -11,6 +11,7 @@
     "rtl/bank_256x32.sv",
     "rtl/crossbar.sv",
     "rtl/sample_port.sv",
+    "rtl/oscillator_tangent.sv",
     "rtl/correlator_engine.sv",
     "rtl/loop_engine.sv",
     "rtl/attitude_program.sv",

@@ -6,8 +6,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/corr
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell
 models="$cells/verilog/sg13g2_udp.v $cells/verilog/sg13g2_stdcell.v"
-sources="$models $root/rtl/durazno_pkg.sv $root/rtl/clock_gate.sv $root/rtl/correlator_engine.sv
-  $root/tests/unit/correlator_engine_tb.sv"
+sources="$models $root/rtl/durazno_pkg.sv $root/rtl/clock_gate.sv $root/rtl/oscillator_tangent.sv
+  $root/rtl/correlator_engine.sv $root/tests/unit/correlator_engine_tb.sv"
 mkdir -p $out
 status=0
 
@@ -28,7 +28,8 @@ grep -q "correlator_engine_tb ENGINE=0: PASS" $out/run_icarus.log || status=1
 
 cat > $out/netlist.ys <<EOS
 read_liberty -lib $cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_slang $root/rtl/durazno_pkg.sv $root/rtl/clock_gate.sv $root/rtl/correlator_engine.sv --top correlator_engine
+read_slang $root/rtl/durazno_pkg.sv $root/rtl/clock_gate.sv $root/rtl/oscillator_tangent.sv $root/rtl/correlator_engine.sv \
+  --top correlator_engine
 synth -top correlator_engine -flatten
 write_verilog -noattr $out/correlator_engine_netlist.v
 EOS

@@ -64,8 +64,8 @@ run_correlator_engine() {
   local status=0
   for ((engine = 0; engine < engines; engine++)); do
     build correlator_engine/engine$engine -GENGINE=$engine --top-module correlator_engine_tb \
-      $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v rtl/durazno_pkg.sv rtl/clock_gate.sv rtl/correlator_engine.sv \
-      tests/unit/correlator_engine_tb.sv || return 1
+      $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v rtl/durazno_pkg.sv rtl/clock_gate.sv rtl/oscillator_tangent.sv \
+      rtl/correlator_engine.sv tests/unit/correlator_engine_tb.sv || return 1
     simulate correlator_engine/engine$engine >> $out/correlator_engine/run.log 2>&1
     grep -q "correlator_engine_tb ENGINE=$engine: PASS" $out/correlator_engine/run.log || status=1
   done
