@@ -51,8 +51,9 @@ module correlator_engine
   localparam int SLAVES = 3;
   localparam int ACC_W = 20;
   localparam int WIPE_W = 5;
-  localparam int OFFSET_W = 24;                         // LO offset sum, units of 2^-12 cycle
-  localparam int STEP_W = 11;
+  localparam int WEIGHT_W = 12;                         // wiped value times the tangent weight
+  localparam int TANGENT_W = 25;
+  localparam int TANGENT_SHIFT = 9;
   localparam int COUNT_W = 24;
   localparam int WORD_DEPTH = 5;                        // epoch words buffered or in flight
   localparam int TAG_DEPTH = 4;
@@ -144,18 +145,19 @@ module correlator_engine
     return {{(32-ACC_W){quadrature[ACC_W-1]}}, quadrature, {(32-ACC_W){in_phase[ACC_W-1]}}, in_phase};
   endfunction
 
-  // The upper 12 bits of a slave's dump words carry its LO offset sum, the low half with I and the high half with Q.
-  function automatic logic [63:0] slave_dump(input logic [ACC_W-1:0] value, input logic [OFFSET_W-1:0] offset,
-                                             input logic high);
-    return {32'd0, high ? offset[23:12] : offset[11:0], value};
+  function automatic logic [63:0] slave_dump(input logic [ACC_W-1:0] value, input logic [15:0] tangent);
+    return {16'd0, tangent, {(32-ACC_W){value[ACC_W-1]}}, value};
   endfunction
 
-  // NCO phase less the LO angle of its sector, in units of 2^-12 cycle
-  function automatic logic [STEP_W-1:0] oscillator_offset(input logic [2:0] sector, input logic [8:0] position);
-    case (sector)
-      3'd1, 3'd3, 3'd5, 3'd7: return STEP_W'(position) - STEP_W'(210);
-      default: return STEP_W'(position) - STEP_W'(302);
-    endcase
+  function automatic logic [WEIGHT_W-1:0] weighted(input logic [WIPE_W-1:0] value, input logic [7:0] tangent);
+    return $signed({{(WEIGHT_W-WIPE_W){value[WIPE_W-1]}}, value}) * $signed({{(WEIGHT_W-8){tangent[7]}}, tangent});
+  endfunction
+
+  function automatic logic [TANGENT_W-1:0] tangent_term(input logic [WEIGHT_W-1:0] value, input logic chip);
+    logic [TANGENT_W-1:0] extended;
+
+    extended = {{(TANGENT_W-WEIGHT_W){value[WEIGHT_W-1]}}, value};
+    return chip ? -extended : extended;
   endfunction
 
   // EPOCH QUEUE
@@ -232,7 +234,7 @@ module correlator_engine
   logic [SLAVES-1:0] buf_match;                         // aided rate tag equals the epoch
   logic [5:0][ACC_W-1:0] buf_master_dump;
   logic [2*SLAVES-1:0][ACC_W-1:0] buf_slave_dump;
-  logic [SLAVES-1:0][OFFSET_W-1:0] buf_offset;
+  logic [2*ANTENNAS-1:0][15:0] buf_tangent;           // tangent sums shifted down, I and Q of each antenna
 
   // CROSSBAR PORT
   logic [3:0] port_tag;
@@ -304,7 +306,8 @@ module correlator_engine
   logic b_last;
   logic [ANTENNAS-1:0][3:0] b_sample;
   logic [ANTENNAS-1:0][2:0] b_sector;
-  logic [ANTENNAS-1:0][8:0] b_position;                 // phase[28:20], position inside the sector
+  logic [ANTENNAS-1:0][7:0] tangent_weight;
+  logic [ANTENNAS-1:0][7:0] b_tangent;                  // tangent of the NCO offset from the LO angle
   logic b_early;
   logic b_prompt;
   logic b_late;
@@ -317,11 +320,12 @@ module correlator_engine
   logic c_early;
   logic c_late;
   logic [ANTENNAS-1:0] c_prompt;                        // one copy per antenna path
-  logic [SLAVES-1:0][STEP_W-1:0] c_offset;              // slave LO offset minus the master's
+  logic [ANTENNAS-1:0][WEIGHT_W-1:0] c_weighted_i;
+  logic [ANTENNAS-1:0][WEIGHT_W-1:0] c_weighted_q;
 
   logic [5:0][ACC_W-1:0] master_acc;                    // EI, EQ, PI, PQ, LI, LQ
   logic [2*SLAVES-1:0][ACC_W-1:0] slave_acc;            // PI, PQ of each slave
-  logic [SLAVES-1:0][OFFSET_W-1:0] offset_acc;
+  logic [2*ANTENNAS-1:0][TANGENT_W-1:0] tangent_acc;   // I and Q of each antenna
   logic acc_final;                                      // accumulators hold a finished slot
 
   // MEASUREMENT
@@ -549,7 +553,7 @@ module correlator_engine
     endcase
     case (drain_index)
       5'd0: drain_data = {buf_carrier_phase[0], buf_code_phase};
-      5'd1: drain_data = {32'd0, buf_tap2, buf_tap1, 3'd0, buf_previous_chip, buf_g2, buf_g1};
+      5'd1: drain_data = {buf_tangent[1], buf_tangent[0], buf_tap2, buf_tap1, 3'd0, buf_previous_chip, buf_g2, buf_g1};
       5'd2: drain_data = master_dump(buf_master_dump[0], buf_master_dump[1]);
       5'd3: drain_data = master_dump(buf_master_dump[2], buf_master_dump[3]);
       5'd4: drain_data = master_dump(buf_master_dump[4], buf_master_dump[5]);
@@ -561,8 +565,8 @@ module correlator_engine
         drain_word = 3'(drain_index - 5'(5 + 4*k));
         case (2'(drain_index - 5'(5 + 4*k)))
           2'd0: drain_data = {32'd0, buf_carrier_phase[k+1]};
-          2'd1: drain_data = slave_dump(buf_slave_dump[2*k], buf_offset[k], 1'b0);
-          2'd2: drain_data = slave_dump(buf_slave_dump[2*k+1], buf_offset[k], 1'b1);
+          2'd1: drain_data = slave_dump(buf_slave_dump[2*k], buf_tangent[2*k+2]);
+          2'd2: drain_data = slave_dump(buf_slave_dump[2*k+1], buf_tangent[2*k+3]);
           default: drain_data = {32'd0, buf_carrier_rate[k+1]};
         endcase
       end
@@ -889,12 +893,20 @@ module correlator_engine
     end
   end
 
+  // TANGENT WEIGHTS
+  for (genvar k = 0; k < ANTENNAS; k++) begin : g_tangent
+    oscillator_tangent u_tangent (
+      .phase   (carrier_phase[k][29:20]),
+      .tangent (tangent_weight[k])
+    );
+  end
+
   // Stage B keeps one sample field per antenna and a single copy of the three chips.
   always_ff @(posedge clk) begin
     for (int k = 0; k < ANTENNAS; k++) begin
       b_sample[k] <= a_sample[4*k +: 4];
       b_sector[k] <= 3'(carrier_phase[k] >> 29);
-      b_position[k] <= 9'(carrier_phase[k] >> 20);
+      b_tangent[k] <= tangent_weight[k];
     end
     b_early <= chip_early;
     b_prompt <= chip_now;
@@ -902,21 +914,17 @@ module correlator_engine
   end
 
   // CARRIER WIPE-OFF
+  // The tangent products are registered here with the wiped values, so that the accumulators see no multiplier.
   always_ff @(posedge clk) begin
     for (int k = 0; k < ANTENNAS; k++) begin
       c_wipe_i[k] <= wipe_in_phase(b_sample[k], b_sector[k]);
       c_wipe_q[k] <= wipe_quadrature(b_sample[k], b_sector[k]);
+      c_weighted_i[k] <= weighted(wipe_in_phase(b_sample[k], b_sector[k]), b_tangent[k]);
+      c_weighted_q[k] <= weighted(wipe_quadrature(b_sample[k], b_sector[k]), b_tangent[k]);
       c_prompt[k] <= b_prompt;
     end
     c_early <= b_early;
     c_late <= b_late;
-  end
-
-  // LO OFFSET STEP
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < SLAVES; k++) begin
-      c_offset[k] <= oscillator_offset(b_sector[k+1], b_position[k+1]) - oscillator_offset(b_sector[0], b_position[0]);
-    end
   end
 
   // CODE WIPE-OFF AND ACCUMULATE
@@ -932,7 +940,10 @@ module correlator_engine
       for (int k = 0; k < SLAVES; k++) begin
         slave_acc[2*k] <= (c_first ? '0 : slave_acc[2*k]) + signed_term(c_wipe_i[k+1], c_prompt[k+1]);
         slave_acc[2*k+1] <= (c_first ? '0 : slave_acc[2*k+1]) + signed_term(c_wipe_q[k+1], c_prompt[k+1]);
-        offset_acc[k] <= (c_first ? '0 : offset_acc[k]) + OFFSET_W'($signed(c_offset[k]));
+      end
+      for (int k = 0; k < ANTENNAS; k++) begin
+        tangent_acc[2*k] <= (c_first ? '0 : tangent_acc[2*k]) + tangent_term(c_weighted_i[k], c_prompt[k]);
+        tangent_acc[2*k+1] <= (c_first ? '0 : tangent_acc[2*k+1]) + tangent_term(c_weighted_q[k], c_prompt[k]);
       end
     end
   end
@@ -1096,7 +1107,9 @@ module correlator_engine
     if (buf_state == BUF_DUMP && acc_final) begin
       buf_master_dump <= master_acc;
       buf_slave_dump <= slave_acc;
-      buf_offset <= offset_acc;
+      for (int i = 0; i < 2*ANTENNAS; i++) begin
+        buf_tangent[i] <= tangent_acc[i][TANGENT_SHIFT +: 16];
+      end
     end
   end
 
