@@ -44,7 +44,7 @@ module loop_engine
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int NUM_READS = 21;
+  localparam int NUM_READS = 22;
   localparam int ACC_W = 42;
   localparam int CORDIC_W = 24;
   localparam int ANGLE_W = 20;
@@ -152,7 +152,6 @@ module loop_engine
     STEP_TERM_MUL,
     STEP_SHARE_MUL,
     STEP_REF_MUL,
-    STEP_OFFSET_MUL,
     STEP_WRITE_LOOP,
     STEP_FRACTION,
     STEP_DELTA,
@@ -196,7 +195,11 @@ module loop_engine
   logic [2:0][31:0] phase_difference;                   // slave minus master phase
   logic [2:0][19:0] slave_i;
   logic [2:0][19:0] slave_q;
-  logic [2:0][23:0] offset_sum;                         // slave LO offset sum, units of 2^-12 cycle
+  logic [15:0] slave_tangent_i;                         // held from word 1 until word 2 returns
+  logic [20:0] residual_master_i;                       // prompts referred to the NCO phase
+  logic [20:0] residual_master_q;
+  logic [2:0][20:0] residual_slave_i;
+  logic [2:0][20:0] residual_slave_q;
   logic [2:0][31:0] rate_difference;                    // slave minus master rate
   logic [2:0][31:0] reference;                          // updated in place
 
@@ -230,8 +233,7 @@ module loop_engine
     DEST_CODE_SUB,
     DEST_REF_HIGH,
     DEST_REF_LOW,
-    DEST_LIMIT,
-    DEST_OFFSET
+    DEST_LIMIT
   } dest_t;
 
   typedef struct packed {
@@ -605,12 +607,10 @@ module loop_engine
     endcase
   end
 
-  logic offset_correct;
   logic angle_load;
   logic angle_clk;
 
-  assign offset_correct = mul_done && (mul_tag2.dest == DEST_OFFSET);
-  assign angle_load = (cordic_state == CORDIC_FINISH) || offset_correct;
+  assign angle_load = (cordic_state == CORDIC_FINISH);
 
   clock_gate u_angle_gate (
     .clk         (free_clk),
@@ -628,11 +628,6 @@ module loop_engine
         ANGLE_RESIDUAL2: residual[1] <= cordic_rounded;
         default: residual[2] <= cordic_rounded;
       endcase
-    end
-
-    // The LO offset term is taken off in place, so the residual must already hold its angle.
-    if (offset_correct) begin
-      residual[mul_tag2.index] <= residual[mul_tag2.index] - product[43:28];
     end
   end
 
@@ -925,15 +920,19 @@ module loop_engine
         end
       end
 
-      // slave prompt times the conjugate of the master prompt
+      // slave prompt times the conjugate of the master prompt, both referred to the NCO phase
       STEP_RES_MUL: begin
-        step_ready = (read_count >= 5'(9 + 4 * baseline)) && acc_free;
+        step_ready = (read_count >= 5'(10 + 4 * baseline)) && acc_free;
         issue = step_ready && mul_accept;
         last_action = step_count == 3'd3;
         strength_i = slave_i[baseline];
         strength_q = slave_q[baseline];
-        issue_a = (step_count[0] ^ step_count[1]) ? 24'($signed(slave_q[baseline])) : 24'($signed(slave_i[baseline]));
-        issue_b = step_count[0] ? 24'(master_q) : 24'(master_i);
+        if (step_count[0] ^ step_count[1]) begin
+          issue_a = 24'($signed(residual_slave_q[baseline]));
+        end else begin
+          issue_a = 24'($signed(residual_slave_i[baseline]));
+        end
+        issue_b = step_count[0] ? 24'($signed(residual_master_q)) : 24'($signed(residual_master_i));
         case (step_count[1:0])
           2'd0: issue_tag.dest = DEST_X_LOAD;
           2'd1: issue_tag.dest = DEST_X_ADD;
@@ -1059,20 +1058,6 @@ module loop_engine
           issue_a = 24'($signed(baseline_rate[31:12]));
           issue_tag.dest = DEST_REF_HIGH;
         end
-        if (issue && last_action) begin
-          step_next = STEP_OFFSET_MUL;
-        end
-      end
-
-      // LO offset sum times the reciprocal of L, once every residual angle is in
-      STEP_OFFSET_MUL: begin
-        step_ready = (cordic_state == CORDIC_IDLE);
-        issue = step_ready && mul_accept;
-        last_action = step_count == 3'd2;
-        issue_a = offset_sum[step_count[1:0]];
-        issue_b = 24'(reciprocal);
-        issue_tag.dest = DEST_OFFSET;
-        issue_tag.index = step_count[1:0];
         if (issue && last_action) begin
           step_next = STEP_WRITE_LOOP;
         end
@@ -1259,6 +1244,16 @@ module loop_engine
     .gclk        (unwrap_clk)
   );
 
+  // A prompt is referred to its NCO phase by adding or taking off twice the other component's tangent sum.
+  // A correlator dump needs 18 bits for it, but every 20-bit prompt word is taken exactly.
+  function automatic logic [20:0] referred(input logic [19:0] prompt, input logic [15:0] tangent, input logic negate);
+    logic [20:0] extended;
+    logic [20:0] twice;
+    extended = {prompt[19], prompt};
+    twice = {{4{tangent[15]}}, tangent, 1'b0};
+    return negate ? extended - twice : extended + twice;
+  endfunction
+
   // read words
   always_ff @(posedge read_clk) begin
     if (rsp_valid) begin
@@ -1281,36 +1276,43 @@ module loop_engine
         5'd5: begin
           master_phase <= rsp_data[63:32];
         end
-        5'd6: phase_difference[0] <= rsp_data[31:0] - master_phase;
-        5'd7: begin
-          slave_i[0] <= rsp_data[19:0];
-          offset_sum[0][11:0] <= rsp_data[31:20];
+        5'd6: begin
+          residual_master_i <= referred(master_i, rsp_data[63:48], 1'b0);
+          residual_master_q <= referred(master_q, rsp_data[47:32], 1'b1);
         end
+        5'd7: phase_difference[0] <= rsp_data[31:0] - master_phase;
         5'd8: begin
+          slave_i[0] <= rsp_data[19:0];
+          slave_tangent_i <= rsp_data[47:32];
+        end
+        5'd9: begin
           slave_q[0] <= rsp_data[19:0];
-          offset_sum[0][23:12] <= rsp_data[31:20];
+          residual_slave_i[0] <= referred(slave_i[0], rsp_data[47:32], 1'b0);
+          residual_slave_q[0] <= referred(rsp_data[19:0], slave_tangent_i, 1'b1);
         end
-        5'd9: rate_difference[0] <= rsp_data[31:0] - master_rate;
-        5'd10: phase_difference[1] <= rsp_data[31:0] - master_phase;
-        5'd11: begin
-          slave_i[1] <= rsp_data[19:0];
-          offset_sum[1][11:0] <= rsp_data[31:20];
-        end
+        5'd10: rate_difference[0] <= rsp_data[31:0] - master_rate;
+        5'd11: phase_difference[1] <= rsp_data[31:0] - master_phase;
         5'd12: begin
+          slave_i[1] <= rsp_data[19:0];
+          slave_tangent_i <= rsp_data[47:32];
+        end
+        5'd13: begin
           slave_q[1] <= rsp_data[19:0];
-          offset_sum[1][23:12] <= rsp_data[31:20];
+          residual_slave_i[1] <= referred(slave_i[1], rsp_data[47:32], 1'b0);
+          residual_slave_q[1] <= referred(rsp_data[19:0], slave_tangent_i, 1'b1);
         end
-        5'd13: rate_difference[1] <= rsp_data[31:0] - master_rate;
-        5'd14: phase_difference[2] <= rsp_data[31:0] - master_phase;
-        5'd15: begin
-          slave_i[2] <= rsp_data[19:0];
-          offset_sum[2][11:0] <= rsp_data[31:20];
-        end
+        5'd14: rate_difference[1] <= rsp_data[31:0] - master_rate;
+        5'd15: phase_difference[2] <= rsp_data[31:0] - master_phase;
         5'd16: begin
-          slave_q[2] <= rsp_data[19:0];
-          offset_sum[2][23:12] <= rsp_data[31:20];
+          slave_i[2] <= rsp_data[19:0];
+          slave_tangent_i <= rsp_data[47:32];
         end
-        5'd17: rate_difference[2] <= rsp_data[31:0] - master_rate;
+        5'd17: begin
+          slave_q[2] <= rsp_data[19:0];
+          residual_slave_i[2] <= referred(slave_i[2], rsp_data[47:32], 1'b0);
+          residual_slave_q[2] <= referred(rsp_data[19:0], slave_tangent_i, 1'b1);
+        end
+        5'd18: rate_difference[2] <= rsp_data[31:0] - master_rate;
         default: begin
         end
       endcase
@@ -1337,9 +1339,9 @@ module loop_engine
   always_ff @(posedge reference_clk) begin
     if (rsp_valid) begin
       case (read_count)
-        5'd18: reference[0] <= rsp_data[63:32];
-        5'd19: reference[1] <= rsp_data[63:32];
-        5'd20: reference[2] <= rsp_data[63:32];
+        5'd19: reference[0] <= rsp_data[63:32];
+        5'd20: reference[1] <= rsp_data[63:32];
+        5'd21: reference[2] <= rsp_data[63:32];
         default: begin
         end
       endcase
@@ -1409,7 +1411,7 @@ module loop_engine
   logic write_step;
   logic write_clk;
 
-  assign slave_read = request_index - 5'd6;
+  assign slave_read = request_index - 5'd7;
   assign read_load = processing && (request_index < 5'(NUM_READS)) && port_free;
   assign last_write_done = request_is_last && req_valid && req_ready;
 
@@ -1423,9 +1425,10 @@ module loop_engine
       5'd3: read_addr = ADDR_W'(cm_base + 8'(CM_DUMP_L));
       5'd4: read_addr = ADDR_W'(cm_base + 8'(CM_RATE));
       5'd5: read_addr = ADDR_W'(cm_base + 8'(CM_PHASE));
-      5'd18, 5'd19, 5'd20: begin
+      5'd6: read_addr = ADDR_W'(cm_base + 8'(CM_CODE_GEN));
+      5'd19, 5'd20, 5'd21: begin
         read_bank = BANK_AT;
-        read_addr = ADDR_W'(at_base) + ADDR_W'(AT_BASELINE1) + ADDR_W'(request_index - 5'd18);
+        read_addr = ADDR_W'(at_base) + ADDR_W'(AT_BASELINE1) + ADDR_W'(request_index - 5'd19);
       end
       default: begin
         read_bank = BANK_W'(BANK_CS1 + BANK_W'(slave_read[4:2]));
