@@ -51,6 +51,7 @@ module correlator_engine
   localparam int SLAVES = 3;
   localparam int ACC_W = 20;
   localparam int WIPE_W = 5;
+  localparam int MULTIPLE_W = 10;                       // tangent weight times 1 or 3, signed
   localparam int WEIGHT_W = 12;                         // wiped value times the tangent weight
   localparam int TANGENT_W = 25;
   localparam int TANGENT_SHIFT = 9;
@@ -149,15 +150,14 @@ module correlator_engine
     return {16'd0, tangent, {(32-ACC_W){value[ACC_W-1]}}, value};
   endfunction
 
-  function automatic logic [WEIGHT_W-1:0] weighted(input logic [WIPE_W-1:0] value, input logic [7:0] tangent);
-    return $signed({{(WEIGHT_W-WIPE_W){value[WIPE_W-1]}}, value}) * $signed({{(WEIGHT_W-8){tangent[7]}}, tangent});
-  endfunction
+  // A sample value times a carrier coefficient times the tangent weight t. The sample picks t or 3t with its sign,
+  // and a coefficient of 2 doubles it, so the wipe-off of the tangent sums needs no multiplier.
+  function automatic logic [WEIGHT_W-1:0] tangent_part(input logic [1:0] code, input logic [WIPE_W-1:0] coefficient,
+                                                      input logic negate, input logic [3:0][MULTIPLE_W-1:0] multiple);
+    logic [MULTIPLE_W-1:0] value;
 
-  function automatic logic [TANGENT_W-1:0] tangent_term(input logic [WEIGHT_W-1:0] value, input logic chip);
-    logic [TANGENT_W-1:0] extended;
-
-    extended = {{(TANGENT_W-WEIGHT_W){value[WEIGHT_W-1]}}, value};
-    return chip ? -extended : extended;
+    value = multiple[{code[1] ^ coefficient[WIPE_W-1] ^ negate, code[0]}];
+    return coefficient[0] ? {{2{value[MULTIPLE_W-1]}}, value} : {value[MULTIPLE_W-1], value, 1'b0};
   endfunction
 
   // EPOCH QUEUE
@@ -234,7 +234,7 @@ module correlator_engine
   logic [SLAVES-1:0] buf_match;                         // aided rate tag equals the epoch
   logic [5:0][ACC_W-1:0] buf_master_dump;
   logic [2*SLAVES-1:0][ACC_W-1:0] buf_slave_dump;
-  logic [2*ANTENNAS-1:0][15:0] buf_tangent;           // tangent sums shifted down, I and Q of each antenna
+  logic [2*ANTENNAS-1:0][15:0] buf_tangent;             // tangent sums shifted down, I and Q of each antenna
 
   // CROSSBAR PORT
   logic [3:0] port_tag;
@@ -308,6 +308,7 @@ module correlator_engine
   logic [ANTENNAS-1:0][2:0] b_sector;
   logic [ANTENNAS-1:0][7:0] tangent_weight;
   logic [ANTENNAS-1:0][7:0] b_tangent;                  // tangent of the NCO offset from the LO angle
+  logic [ANTENNAS-1:0][3:0][MULTIPLE_W-1:0] tangent_multiple;  // t, 3t, -t, -3t
   logic b_early;
   logic b_prompt;
   logic b_late;
@@ -320,12 +321,12 @@ module correlator_engine
   logic c_early;
   logic c_late;
   logic [ANTENNAS-1:0] c_prompt;                        // one copy per antenna path
-  logic [ANTENNAS-1:0][WEIGHT_W-1:0] c_weighted_i;
+  logic [ANTENNAS-1:0][WEIGHT_W-1:0] c_weighted_i;      // wiped prompt times the tangent weight
   logic [ANTENNAS-1:0][WEIGHT_W-1:0] c_weighted_q;
 
   logic [5:0][ACC_W-1:0] master_acc;                    // EI, EQ, PI, PQ, LI, LQ
   logic [2*SLAVES-1:0][ACC_W-1:0] slave_acc;            // PI, PQ of each slave
-  logic [2*ANTENNAS-1:0][TANGENT_W-1:0] tangent_acc;   // I and Q of each antenna
+  logic [2*ANTENNAS-1:0][TANGENT_W-1:0] tangent_acc;    // I and Q of each antenna
   logic acc_final;                                      // accumulators hold a finished slot
 
   // MEASUREMENT
@@ -914,17 +915,34 @@ module correlator_engine
   end
 
   // CARRIER WIPE-OFF
-  // The tangent products are registered here with the wiped values, so that the accumulators see no multiplier.
   always_ff @(posedge clk) begin
     for (int k = 0; k < ANTENNAS; k++) begin
       c_wipe_i[k] <= wipe_in_phase(b_sample[k], b_sector[k]);
       c_wipe_q[k] <= wipe_quadrature(b_sample[k], b_sector[k]);
-      c_weighted_i[k] <= weighted(wipe_in_phase(b_sample[k], b_sector[k]), b_tangent[k]);
-      c_weighted_q[k] <= weighted(wipe_quadrature(b_sample[k], b_sector[k]), b_tangent[k]);
       c_prompt[k] <= b_prompt;
     end
     c_early <= b_early;
     c_late <= b_late;
+  end
+
+  // TANGENT WIPE-OFF
+  // The prompt chip is applied here with the signs, so that the tangent sums only add.
+  always_comb begin
+    for (int k = 0; k < ANTENNAS; k++) begin
+      tangent_multiple[k][0] = MULTIPLE_W'($signed(b_tangent[k]));
+      tangent_multiple[k][1] = MULTIPLE_W'($signed(b_tangent[k])) * MULTIPLE_W'(3);
+      tangent_multiple[k][2] = -MULTIPLE_W'($signed(b_tangent[k]));
+      tangent_multiple[k][3] = -(MULTIPLE_W'($signed(b_tangent[k])) * MULTIPLE_W'(3));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ANTENNAS; k++) begin
+      c_weighted_i[k] <= tangent_part(b_sample[k][3:2], carrier_cos(b_sector[k]), b_prompt, tangent_multiple[k])
+                       + tangent_part(b_sample[k][1:0], carrier_sin(b_sector[k]), b_prompt, tangent_multiple[k]);
+      c_weighted_q[k] <= tangent_part(b_sample[k][1:0], carrier_cos(b_sector[k]), b_prompt, tangent_multiple[k])
+                       + tangent_part(b_sample[k][3:2], carrier_sin(b_sector[k]), !b_prompt, tangent_multiple[k]);
+    end
   end
 
   // CODE WIPE-OFF AND ACCUMULATE
@@ -942,8 +960,8 @@ module correlator_engine
         slave_acc[2*k+1] <= (c_first ? '0 : slave_acc[2*k+1]) + signed_term(c_wipe_q[k+1], c_prompt[k+1]);
       end
       for (int k = 0; k < ANTENNAS; k++) begin
-        tangent_acc[2*k] <= (c_first ? '0 : tangent_acc[2*k]) + tangent_term(c_weighted_i[k], c_prompt[k]);
-        tangent_acc[2*k+1] <= (c_first ? '0 : tangent_acc[2*k+1]) + tangent_term(c_weighted_q[k], c_prompt[k]);
+        tangent_acc[2*k] <= (c_first ? '0 : tangent_acc[2*k]) + TANGENT_W'($signed(c_weighted_i[k]));
+        tangent_acc[2*k+1] <= (c_first ? '0 : tangent_acc[2*k+1]) + TANGENT_W'($signed(c_weighted_q[k]));
       end
     end
   end
