@@ -76,12 +76,12 @@ class Scenario:
     """Four antennas on short baselines receiving GPS C/A signals, quantized to the 2-bit code."""
 
     def __init__(self, satellites, platform=None, seed=1, threshold=1.0,
-                 intermediate_frequency=0.0, noise=True):
+                 intermediate_frequency=0.0, noise=1.0):
         self.satellites = list(satellites)
         self.platform = platform or Platform()
         self.threshold = threshold
         self.intermediate_frequency = intermediate_frequency
-        self.noise = noise
+        self.noise = noise             # standard deviation per component, 0 for none
         self.rng = np.random.default_rng(seed)
         self.position = 0
         self.chips = {sat.prn: ca_code.chip_values(ca_code.code_chips(sat.prn)) for sat in self.satellites}
@@ -139,7 +139,7 @@ class Scenario:
                 phase = master + offsets[antenna] + rates[antenna] * (times - middle)
                 signal[antenna + 1] += envelope * np.exp(2j * np.pi * phase)
         if self.noise:
-            signal += self.rng.standard_normal((4, count)) + 1j * self.rng.standard_normal((4, count))
+            signal += self.noise * (self.rng.standard_normal((4, count)) + 1j * self.rng.standard_normal((4, count)))
         self.position += count
         return pack_samples(self.quantize(signal.real), self.quantize(signal.imag))
 

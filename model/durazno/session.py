@@ -40,6 +40,7 @@ class Case:
     aiding_gain: int = att.AIDING_GAIN_RESET
     zero_ambiguities: bool = False     # references at the whole true single differences
     truth_bound: float = 0.0           # cycles, 0 to expect the model's words
+    noise: float = 1.0                 # per component, against a quantizer threshold of 1
 
 
 # SKY
@@ -157,7 +158,7 @@ class Session:
 
     def __init__(self, case):
         self.case = case
-        self.sim = scenario.Scenario(case.satellites, case.platform, seed=case.seed)
+        self.sim = scenario.Scenario(case.satellites, case.platform, seed=case.seed, noise=case.noise)
         self.core = core.Core(attitude=att.Attitude())
         self.writes, self.slot_enable, control = setup_writes(case, self.sim)
         for write in self.writes:

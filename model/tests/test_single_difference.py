@@ -58,3 +58,41 @@ def test_single_differences_follow_the_sky(name):
         errors.append(bk.sign_extend(model.banks.read(target, address) - data, 32))
         assert abs(errors[-1]) <= tolerance * make_cases.TOLERANCE_STEP, (address, errors[-1] / (1 << 20))
     assert len(errors) == 3 * len(case.tracks)
+
+
+# DATA BIT EDGE IN A STRONG EPOCH
+
+def edge_epoch(case):
+    """Errors of the last epoch's single differences against the sky, in cycles, and its strong flag."""
+    model = core.Core(attitude=att.Attitude())
+    _, _, expectations, _, _ = make_cases.build(case, model=model)
+    errors = [bk.sign_extend(model.banks.read(target, address) - data, 32) / (1 << 20)
+              for _, target, address, _, data in expectations]
+    strong = model.banks.attitude(case.tracks[0].slot, bk.AT_RESIDUAL) >> 48 & 1
+    return errors, strong
+
+
+@pytest.mark.parametrize("frequency", [-320.0, -3000.0, 3200.0])
+def test_bit_edge_epoch_follows_the_sky(frequency):
+    errors, strong = edge_epoch(make_cases.bit_edge_case("bit_edge", frequency))
+    assert strong
+    assert max(abs(error) for error in errors) <= make_cases.EDGE_BOUND, errors
+
+
+def test_bit_edges_at_low_carriers():
+    # Twenty skies with the edge near a third or two thirds of the epoch, each run at a low carrier and again
+    # at a high one with the same edge, phase and noise.
+    rng = np.random.default_rng(71)
+    largest = {"low": [], "high": []}
+    for _ in range(20):
+        sign = rng.choice([-1.0, 1.0])
+        fraction = rng.choice([1 / 3, 2 / 3]) + rng.uniform(-1 / 32, 1 / 32)
+        phase = rng.uniform(0.0, 1.0)
+        seed = int(rng.integers(1000, 2000))
+        carriers = {"low": sign * rng.uniform(250.0, 450.0), "high": sign * rng.uniform(2500.0, 4000.0)}
+        for band, frequency in carriers.items():
+            errors, strong = edge_epoch(make_cases.bit_edge_case("bit_edge", frequency, fraction, phase, seed))
+            assert strong, (band, frequency, fraction)
+            largest[band].append(max(abs(error) for error in errors))
+    assert max(largest["high"]) <= make_cases.EDGE_BOUND, largest["high"]
+    assert max(largest["low"]) <= make_cases.EDGE_BOUND, largest["low"]
