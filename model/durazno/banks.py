@@ -60,6 +60,9 @@ CONTROL_ATT_ENABLE = 1 << 2
 CONTROL_PPS_FALLING = 1 << 3
 CONTROL_READ_MASK = CONTROL_SMP_RESET | CONTROL_ATT_ENABLE | CONTROL_PPS_FALLING
 
+MASTER_TANGENT_SHIFT = 9              # 16 bits in CM word 7s+2
+SLAVE_TANGENT_SHIFT = 13              # 12 bits above each dump in the 32-bit CS words
+
 CHIP_ID = 0x4455_525A
 CHIP_VERSION = 3
 
@@ -82,14 +85,32 @@ def unpack_dump(word):
     return sign_extend(word, 20), sign_extend(word >> 32, 20)
 
 
-def pack_slave_dump(value, offset):
-    """Slave dump word: 12 bits of the offset sum in [31:20], the dump in [19:0]."""
-    return (offset & 0xFFF) << 20 | (wrap(value, 20) & 0xFFFFF)
+def pack_code_word(generator, tangent_i, tangent_q):
+    """Code generator word with the master's tangent sums, shifted to 16 bits, in [47:32] and [63:48]."""
+    fields = (tangent_q >> MASTER_TANGENT_SHIFT & 0xFFFF) << 16 | (tangent_i >> MASTER_TANGENT_SHIFT & 0xFFFF)
+    return fields << 32 | (generator & 0xFF1FFFFF)
 
 
-def unpack_slave_offset(word_i, word_q):
-    """Offset sum of a slave from its prompt I and Q words, 24 bits signed."""
-    return sign_extend((word_q >> 20 & 0xFFF) << 12 | (word_i >> 20 & 0xFFF), 24)
+def tangent_value(field, shift):
+    """A dumped tangent sum in prompt units, taken at the middle of its truncation step."""
+    # The middle removes the bias of the floor shift, and a negated sum then reads exactly negated, so a
+    # data bit still only flips the sign of the corrected prompt.
+    step = 1 << (shift - 8)            # the weights carry a factor of 256
+    return step * field + step // 2
+
+
+def unpack_code_tangents(word):
+    return (tangent_value(sign_extend(word >> 32, 16), MASTER_TANGENT_SHIFT),
+            tangent_value(sign_extend(word >> 48, 16), MASTER_TANGENT_SHIFT))
+
+
+def pack_slave_dump(value, tangent):
+    """Slave dump word: the tangent sum shifted to 12 bits in [31:20], the dump in [19:0]."""
+    return (tangent >> SLAVE_TANGENT_SHIFT & 0xFFF) << 20 | (wrap(value, 20) & 0xFFFFF)
+
+
+def unpack_slave_dump(word):
+    return sign_extend(word, 20), tangent_value(sign_extend(word >> 20, 12), SLAVE_TANGENT_SHIFT)
 
 
 class Banks:

@@ -1,3 +1,5 @@
+import math
+
 import numpy as np
 
 from . import banks as bk
@@ -6,7 +8,7 @@ from . import nco
 from .samples import unpack_samples
 
 ACCUMULATOR_BITS = 20
-OFFSET_BITS = 24
+TANGENT_BITS = 25
 
 
 def wrap20(values):
@@ -26,6 +28,12 @@ def select_slave_rate(tags_word, rate_run, rate_even, rate_odd, epoch):
 def wipe_off(in_phase, quadrature, phases):
     cos, sin = nco.local_oscillator(phases)
     return in_phase * cos + quadrature * sin, quadrature * cos - in_phase * sin
+
+
+def tangent_sums(prompt_i, prompt_q, phases):
+    """Prompt integrands weighted by the tangent of the NCO offset from the oscillator angle."""
+    weight = nco.tangent_weight(nco.sector_offset(phases))
+    return int(np.sum(prompt_i * weight)), int(np.sum(prompt_q * weight))
 
 
 # CODE TRAJECTORY
@@ -63,7 +71,7 @@ def correlate(samples, master, slaves):
     samples: 16-bit sample words of the epoch.
     master: dict with carrier_phase, code_phase, carrier_rate, code_rate, generator.
     slaves: list of three dicts with phase and rate.
-    Returns the end state and the dumps in the same dict form, each slave with its offset sum.
+    Returns the end state and the dumps in the same dict form, each prompt with its tangent sums.
     """
     count = len(samples)
     in_phase, quadrature = unpack_samples(samples)
@@ -82,10 +90,10 @@ def correlate(samples, master, slaves):
     late = ca_code.chip_values(np.where(half == 1, current, before))
 
     wiped_i, wiped_q = wipe_off(in_phase[0], quadrature[0], carrier_phases)
-    master_offset = nco.sector_offset(carrier_phases)
     dumps = {}
     for name, code in (("early", early), ("prompt", prompt), ("late", late)):
         dumps[name] = (int(wrap20(np.sum(wiped_i * code))), int(wrap20(np.sum(wiped_q * code))))
+    dumps["tangent"] = tangent_sums(wiped_i * prompt, wiped_q * prompt, carrier_phases)
 
     slave_results = []
     for antenna, slave in enumerate(slaves, start=1):
@@ -95,7 +103,7 @@ def correlate(samples, master, slaves):
             "phase": phase_end,
             "rate": slave["rate"],
             "prompt": (int(wrap20(np.sum(wiped_i * prompt))), int(wrap20(np.sum(wiped_q * prompt)))),
-            "offset": bk.wrap(int(np.sum(nco.sector_offset(phases) - master_offset)), OFFSET_BITS),
+            "tangent": tangent_sums(wiped_i * prompt, wiped_q * prompt, phases),
         })
 
     master_result = {
@@ -117,7 +125,7 @@ def correlate_literal(samples, master, slaves):
     slave_phases = [slave["phase"] for slave in slaves]
     master_sums = {name: [0, 0] for name in ("early", "prompt", "late")}
     slave_sums = [[0, 0] for _ in slaves]
-    offset_sums = [0 for _ in slaves]
+    tangent_accumulators = [[0, 0] for _ in range(len(slaves) + 1)]
 
     for word in samples:
         in_phase, quadrature = unpack_samples([word])
@@ -133,25 +141,23 @@ def correlate_literal(samples, master, slaves):
         early = 1 - 2 * (following if half else current)
         late = 1 - 2 * (current if half else generator.previous)
 
-        sector = carrier >> 29
-        cos, sin = int(nco.SECTOR_COS[sector]), int(nco.SECTOR_SIN[sector])
-        master_offset = ((carrier >> 20) & 0x1FF) - (nco.SECTOR_ANGLE_ODD if sector & 1 else nco.SECTOR_ANGLE_EVEN)
-        wiped_i = in_phase[0] * cos + quadrature[0] * sin
-        wiped_q = quadrature[0] * cos - in_phase[0] * sin
-        for name, chip in (("early", early), ("prompt", prompt), ("late", late)):
-            master_sums[name][0] = bk.wrap(master_sums[name][0] + wiped_i * chip, ACCUMULATOR_BITS)
-            master_sums[name][1] = bk.wrap(master_sums[name][1] + wiped_q * chip, ACCUMULATOR_BITS)
-
-        for index, phase in enumerate(slave_phases):
+        for antenna, phase in enumerate([carrier] + slave_phases):
             sector = phase >> 29
             cos, sin = int(nco.SECTOR_COS[sector]), int(nco.SECTOR_SIN[sector])
-            antenna = index + 1
+            offset = ((phase >> 20) & 0x1FF) - (nco.SECTOR_ANGLE_ODD if sector & 1 else nco.SECTOR_ANGLE_EVEN)
+            weight = round(256 * math.tan(2 * math.pi * offset / 4096))
             wiped_i = in_phase[antenna] * cos + quadrature[antenna] * sin
             wiped_q = quadrature[antenna] * cos - in_phase[antenna] * sin
-            slave_sums[index][0] = bk.wrap(slave_sums[index][0] + wiped_i * prompt, ACCUMULATOR_BITS)
-            slave_sums[index][1] = bk.wrap(slave_sums[index][1] + wiped_q * prompt, ACCUMULATOR_BITS)
-            offset = ((phase >> 20) & 0x1FF) - (nco.SECTOR_ANGLE_ODD if sector & 1 else nco.SECTOR_ANGLE_EVEN)
-            offset_sums[index] = bk.wrap(offset_sums[index] + offset - master_offset, OFFSET_BITS)
+            if antenna == 0:
+                for name, chip in (("early", early), ("prompt", prompt), ("late", late)):
+                    master_sums[name][0] = bk.wrap(master_sums[name][0] + wiped_i * chip, ACCUMULATOR_BITS)
+                    master_sums[name][1] = bk.wrap(master_sums[name][1] + wiped_q * chip, ACCUMULATOR_BITS)
+            else:
+                slave_sums[antenna - 1][0] = bk.wrap(slave_sums[antenna - 1][0] + wiped_i * prompt, ACCUMULATOR_BITS)
+                slave_sums[antenna - 1][1] = bk.wrap(slave_sums[antenna - 1][1] + wiped_q * prompt, ACCUMULATOR_BITS)
+            sums = tangent_accumulators[antenna]
+            sums[0] = bk.wrap(sums[0] + wiped_i * prompt * weight, TANGENT_BITS)
+            sums[1] = bk.wrap(sums[1] + wiped_q * prompt * weight, TANGENT_BITS)
 
         carrier = (carrier + master["carrier_rate"]) & nco.MASK32
         for index, slave in enumerate(slaves):
@@ -161,6 +167,7 @@ def correlate_literal(samples, master, slaves):
         if code_sum >> 32:
             generator.step()
 
+    master_sums["tangent"] = tangent_accumulators[0]
     master_result = {
         "carrier_phase": carrier,
         "code_phase": code,
@@ -170,8 +177,8 @@ def correlate_literal(samples, master, slaves):
         "dumps": {name: tuple(sums) for name, sums in master_sums.items()},
     }
     slave_results = [
-        {"phase": phase, "rate": slave["rate"], "prompt": tuple(sums), "offset": offset}
-        for phase, slave, sums, offset in zip(slave_phases, slaves, slave_sums, offset_sums)
+        {"phase": phase, "rate": slave["rate"], "prompt": tuple(sums), "tangent": tuple(tangent)}
+        for phase, slave, sums, tangent in zip(slave_phases, slaves, slave_sums, tangent_accumulators[1:])
     ]
     return master_result, slave_results
 
@@ -206,15 +213,16 @@ def write_back(banks, slot, master, slaves):
     writes = []
     writes.append((bk.CM, bk.SLOT_WORDS * slot + bk.CM_PHASE,
                    (master["carrier_phase"] << 32) | master["code_phase"]))
-    writes.append((bk.CM, bk.SLOT_WORDS * slot + bk.CM_CODE_GEN, master["generator"].pack()))
+    writes.append((bk.CM, bk.SLOT_WORDS * slot + bk.CM_CODE_GEN,
+                   bk.pack_code_word(master["generator"].pack(), *master["dumps"]["tangent"])))
     for word, name in ((bk.CM_DUMP_E, "early"), (bk.CM_DUMP_P, "prompt"), (bk.CM_DUMP_L, "late")):
         writes.append((bk.CM, bk.SLOT_WORDS * slot + word, bk.pack_dump(*master["dumps"][name])))
     for antenna, slave in enumerate(slaves):
         target = bk.CS1 + antenna
         base = bk.SLOT_WORDS * slot
         writes.append((target, base + bk.CS_PHASE, slave["phase"]))
-        writes.append((target, base + bk.CS_DUMP_I, bk.pack_slave_dump(slave["prompt"][0], slave["offset"])))
-        writes.append((target, base + bk.CS_DUMP_Q, bk.pack_slave_dump(slave["prompt"][1], slave["offset"] >> 12)))
+        writes.append((target, base + bk.CS_DUMP_I, bk.pack_slave_dump(slave["prompt"][0], slave["tangent"][0])))
+        writes.append((target, base + bk.CS_DUMP_Q, bk.pack_slave_dump(slave["prompt"][1], slave["tangent"][1])))
         writes.append((target, base + bk.CS_RATE_RUN, slave["rate"]))
     for target, address, data in writes:
         banks.write(target, address, data)

@@ -68,9 +68,9 @@ def gain_term(value, mantissa, shift, reciprocal):
     return ((value * mantissa) * reciprocal) >> (24 + shift)
 
 
-def oscillator_correction(offset, reciprocal):
-    """Mean oscillator offset of a baseline over the epoch, signed Q0.16 cycles."""
-    return (offset * reciprocal) >> 28
+def refer_to_nco(prompt_i, prompt_q, tangent_i, tangent_q):
+    """Prompt turned by its tangent sums, so that its angle is taken against the NCO phase."""
+    return prompt_i + tangent_q, prompt_q - tangent_i
 
 
 # GAINS
@@ -140,6 +140,7 @@ def process_dump(banks, slot, epoch_len, gain=None, trace=None):
     carrier_rate = sx(rates >> 32, 32)
     code_rate = sx(rates, 32)
     master_phase = banks.cm[base + bk.CM_PHASE] >> 32
+    master_i, master_q = refer_to_nco(prompt_i, prompt_q, *bk.unpack_code_tangents(banks.cm[base + bk.CM_CODE_GEN]))
 
     reciprocal = divide(256, epoch_len, 24)
     threshold = strength_threshold(gain, epoch_len)
@@ -180,17 +181,15 @@ def process_dump(banks, slot, epoch_len, gain=None, trace=None):
     baseline_words = []
     for antenna in range(3):
         slave_phase = banks.cs[antenna][base + bk.CS_PHASE]
-        slave_i = sx(banks.cs[antenna][base + bk.CS_DUMP_I], 20)
-        slave_q = sx(banks.cs[antenna][base + bk.CS_DUMP_Q], 20)
-        offset = bk.unpack_slave_offset(banks.cs[antenna][base + bk.CS_DUMP_I], banks.cs[antenna][base + bk.CS_DUMP_Q])
+        slave_i, tangent_i = bk.unpack_slave_dump(banks.cs[antenna][base + bk.CS_DUMP_I])
+        slave_q, tangent_q = bk.unpack_slave_dump(banks.cs[antenna][base + bk.CS_DUMP_Q])
         slave_rate = sx(banks.cs[antenna][base + bk.CS_RATE_RUN], 32)
         reference = banks.attitude(slot, bk.AT_BASELINE1 + antenna) >> 32
         strong = strong and abs(slave_i) + abs(slave_q) > threshold
 
-        # The prompts were wiped off at the sector angles, so their mean offset from the NCO phases is taken out.
-        residual = sx(angle(slave_i * prompt_i + slave_q * prompt_q,
-                            slave_q * prompt_i - slave_i * prompt_q, full=True)
-                      - oscillator_correction(offset, reciprocal), 16)
+        corrected_i, corrected_q = refer_to_nco(slave_i, slave_q, tangent_i, tangent_q)
+        residual = angle(corrected_i * master_i + corrected_q * master_q,
+                         corrected_q * master_i - corrected_i * master_q, full=True)
         residuals.append(residual)
 
         advance = (wrap32(slave_rate - carrier_rate) * epoch_len) >> 12

@@ -1,3 +1,5 @@
+import math
+
 import numpy as np
 
 SAMPLE_RATE = 8.192e6
@@ -13,6 +15,12 @@ SECTOR_SIN = np.array([1, 2, 2, 1, -1, -2, -2, -1], dtype=np.int64)
 # table angle inside its sector, 2^-12 cycle
 SECTOR_ANGLE_EVEN = 302
 SECTOR_ANGLE_ODD = 210
+
+# tangent weight of an offset o from -302 to 301, at index o + 302
+OFFSET_LOW = -SECTOR_ANGLE_EVEN
+OFFSET_HIGH = 511 - SECTOR_ANGLE_ODD
+TANGENT_TABLE = np.array([round(256 * math.tan(2 * math.pi * offset / 4096))
+                          for offset in range(OFFSET_LOW, OFFSET_HIGH + 1)], dtype=np.int64)
 
 
 def to_signed32(value):
@@ -69,3 +77,8 @@ def sector_offset(phases):
     phases = np.asarray(phases, dtype=np.int64)
     inside = (phases >> 20) & 0x1FF
     return inside - np.where((phases >> 29) & 1, SECTOR_ANGLE_ODD, SECTOR_ANGLE_EVEN)
+
+
+def tangent_weight(offsets):
+    """round(256 tan(o)) of an offset from the oscillator angle, 8 bits signed."""
+    return TANGENT_TABLE[np.asarray(offsets, dtype=np.int64) - OFFSET_LOW]

@@ -1,3 +1,5 @@
+import math
+
 import numpy as np
 import pytest
 
@@ -103,35 +105,86 @@ def test_write_back_leaves_owned_words():
             assert banks.cs[antenna][base + word] == before.cs[antenna][base + word]
 
 
-def test_offset_sum_of_parked_phases():
-    # master at 0.0512 cycle in sector 0, slaves in sectors 1, 2 and 7
-    samples = np.full(1024, 0x4444)
+def test_tangent_table():
+    table = {offset: int(nco.tangent_weight(offset)) for offset in range(nco.OFFSET_LOW, nco.OFFSET_HIGH + 1)}
+    assert (nco.OFFSET_LOW, nco.OFFSET_HIGH) == (-302, 301)
+    assert table[-302] == -128 and table[301] == 127 and table[0] == 0
+    for offset, weight in table.items():
+        exact = 256 * math.tan(2 * math.pi * offset / 4096)
+        assert abs(weight - exact) < 0.5
+        assert abs(abs(exact - math.floor(exact)) - 0.5) > 5e-4
+        if offset > -302:
+            assert table[offset - 1] <= weight
+        if abs(offset) <= 301:
+            assert table[-offset] == -weight
+
+
+def test_tangent_sums_of_parked_phases():
+    # I = Q = +3 on every antenna; the master in sector 0 at offset 209 - 302, slaves in sectors 1, 2 and 7
+    samples = np.full(1024, 0x5555)
     master = {"carrier_phase": nco.phase_word(0.0512), "code_phase": 0, "carrier_rate": 0, "code_rate": 0,
               "generator": ca_code.generator_for_prn(1)}
     slaves = [{"phase": nco.phase_word(phase), "rate": 0} for phase in (0.1988, 0.3012, 0.99)]
     fast, fast_slaves = correlator.correlate(samples, master, slaves)
-    _, slow_slaves = correlator.correlate_literal(samples, master, slaves)
-    master_offset = 209 - 302
-    expected = [302 - 210 - master_offset, 209 - 302 - master_offset, 471 - 210 - master_offset]
-    assert [slave["offset"] for slave in fast_slaves] == [1024 * value for value in expected]
-    assert [slave["offset"] for slave in slow_slaves] == [1024 * value for value in expected]
+    slow, slow_slaves = correlator.correlate_literal(samples, master, slaves)
+    assert fast["dumps"] == slow["dumps"]
+    assert fast_slaves == slow_slaves
+    chip = 1 - 2 * master["generator"].chip()
+    sectors = [(0, 209 - 302), (1, 302 - 210), (2, 209 - 302), (7, 471 - 210)]
+    results = [fast["dumps"]["tangent"]] + [slave["tangent"] for slave in fast_slaves]
+    for (sector, offset), tangent in zip(sectors, results):
+        cos, sin = nco.SECTOR_COS[sector], nco.SECTOR_SIN[sector]
+        weight = round(256 * math.tan(2 * math.pi * offset / 4096))
+        assert tangent == (1024 * (3 * cos + 3 * sin) * chip * weight, 1024 * (3 * cos - 3 * sin) * chip * weight)
 
 
-def test_offset_sum_in_the_dump_words():
+@pytest.mark.parametrize("chip_bit", [0, 1])
+def test_largest_tangent_sums_fit_their_fields(chip_bit):
+    # wi = 9 on every sample of L = 8,192 at offset -302, where the weight is -128
+    samples = np.full(8192, 0x5555)
+    generator = ca_code.GeneratorWord(0x3FF, 0x3FE if chip_bit else 0x3FF, 0, 1, 0)
+    assert generator.chip() == chip_bit
+    master = {"carrier_phase": 0, "code_phase": 0, "carrier_rate": 0, "code_rate": 0, "generator": generator}
+    slaves = [{"phase": 0, "rate": 0}] * 3
+    result, slave_results = correlator.correlate(samples, master, slaves)
+    largest = 9 * 128 * 8192 * (1 if chip_bit else -1)
+    assert result["dumps"]["tangent"][0] == largest
+    assert slave_results[0]["tangent"][0] == largest
+    word = bk.pack_code_word(generator.pack(), *result["dumps"]["tangent"])
+    assert bk.sign_extend(word >> 32, 16) == largest // 512 == (18432 if chip_bit else -18432)
+    slave_word = bk.pack_slave_dump(slave_results[0]["prompt"][0], slave_results[0]["tangent"][0])
+    assert bk.sign_extend(slave_word >> 20, 12) == largest // 8192 == (1152 if chip_bit else -1152)
+    assert bk.sign_extend(slave_word, 20) == slave_results[0]["prompt"][0]
+
+
+def test_tangent_sums_in_the_dump_words():
     banks = bk.Banks()
-    banks.set_master(3, bk.CM_CODE_GEN, ca_code.generator_for_prn(2, 100).pack())
+    generator = ca_code.generator_for_prn(2, 100)
+    banks.set_master(3, bk.CM_CODE_GEN, generator.pack() | 0xFEDC_BA98 << 32 | 7 << 21)
     banks.set_master(3, bk.CM_PHASE, nco.phase_word(0.74) << 32)
+    banks.set_master(3, bk.CM_RATE, nco.carrier_rate(310.0) << 32 | nco.code_rate(0.0))
     for antenna, phase in enumerate((0.01, 0.12, 0.62)):
         banks.set_slave(antenna, 3, bk.CS_PHASE, nco.phase_word(phase))
+        banks.set_slave(antenna, 3, bk.CS_RATE_RUN, nco.carrier_rate(-270.0))
     rng = np.random.default_rng(4)
-    correlator.run_slot(banks, 3, 9, rng.integers(0, 1 << 16, 8192))
-    for antenna, phase in enumerate((0.01, 0.12, 0.62)):
+    samples = rng.integers(0, 1 << 16, 8192)
+    master, slaves = correlator.load_slot(banks, 3, 9)
+    clean = banks.copy()
+    clean.set_master(3, bk.CM_CODE_GEN, generator.pack())
+    assert correlator.load_slot(clean, 3, 9) == (master, slaves)
+
+    master_end, slaves_end = correlator.correlate(samples, master, slaves)
+    correlator.run_slot(banks, 3, 9, samples)
+    word = banks.master(3, bk.CM_CODE_GEN)
+    assert word & 0xFFFF_FFFF == master_end["generator"].pack()
+    assert word >> 21 & 7 == 0
+    tangent_i, tangent_q = master_end["dumps"]["tangent"]
+    assert (bk.sign_extend(word >> 32, 16), bk.sign_extend(word >> 48, 16)) == (tangent_i >> 9, tangent_q >> 9)
+    for antenna, slave in enumerate(slaves_end):
         word_i = banks.slave(antenna, 3, bk.CS_DUMP_I)
         word_q = banks.slave(antenna, 3, bk.CS_DUMP_Q)
-        offset = bk.unpack_slave_offset(word_i, word_q)
-        inside = int(phase * 4096) % 512
-        table = 210 if int(phase * 8) % 2 else 302
-        assert offset == 8192 * ((inside - table) - (int(0.74 * 4096) % 512 - 210))
-        assert word_i >> 20 == offset & 0xFFF
-        assert word_q >> 20 == (offset >> 12) & 0xFFF
         assert word_i < 1 << 32 and word_q < 1 << 32
+        assert bk.sign_extend(word_i, 20) == slave["prompt"][0]
+        assert bk.sign_extend(word_q, 20) == slave["prompt"][1]
+        assert bk.sign_extend(word_i >> 20, 12) == slave["tangent"][0] >> 13
+        assert bk.sign_extend(word_q >> 20, 12) == slave["tangent"][1] >> 13

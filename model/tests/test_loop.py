@@ -50,26 +50,37 @@ def test_gain_register_layout():
     assert loop.LoopGain().pack() == loop.LOOP_GAIN_RESET
 
 
-def slot_banks(prompt, slaves, rates=(0x00100000, 0x20000000), state=0, offsets=(0, 0, 0)):
+def slot_banks(prompt, slaves, rates=(0x00100000, 0x20000000), state=0, tangents=((0, 0),) * 4):
+    """Dump words of slot 0. tangents holds the undumped tangent sums of the master and the three slaves."""
     banks = bk.Banks()
     banks.set_master(0, bk.CM_DUMP_P, bk.pack_dump(*prompt))
     banks.set_master(0, bk.CM_DUMP_E, bk.pack_dump(prompt[0] // 2, prompt[1] // 2))
     banks.set_master(0, bk.CM_DUMP_L, bk.pack_dump(prompt[0] // 2, prompt[1] // 2))
     banks.set_master(0, bk.CM_RATE, rates[0] << 32 | rates[1])
     banks.set_master(0, bk.CM_LOOP, state)
-    for antenna, ((i, q), offset) in enumerate(zip(slaves, offsets)):
-        banks.set_slave(antenna, 0, bk.CS_DUMP_I, bk.pack_slave_dump(i, offset))
-        banks.set_slave(antenna, 0, bk.CS_DUMP_Q, bk.pack_slave_dump(q, offset >> 12))
+    banks.set_master(0, bk.CM_CODE_GEN, bk.pack_code_word(0, *tangents[0]))
+    for antenna, ((i, q), (tangent_i, tangent_q)) in enumerate(zip(slaves, tangents[1:])):
+        banks.set_slave(antenna, 0, bk.CS_DUMP_I, bk.pack_slave_dump(i, tangent_i))
+        banks.set_slave(antenna, 0, bk.CS_DUMP_Q, bk.pack_slave_dump(q, tangent_q))
         banks.set_slave(antenna, 0, bk.CS_RATE_RUN, rates[0])
     return banks
 
 
+def before_correction(corrected, shift):
+    """The prompt that zero tangent sums turn into corrected, since a dumped sum is read at its step's middle."""
+    half = bk.tangent_value(0, shift)
+    return corrected[0] - half, corrected[1] + half
+
+
 def test_data_bit_leaves_loop_unchanged():
+    # A data bit negates every integrand, so the tangent sums too.
     prompt = (2000, 300)
     slaves = [(1900, 500), (2100, -200), (1500, 900)]
+    tangents = [(81_234, -40_001), (-260_000, 17_777), (5_003, 1_234_567), (-900_001, -33)]
     state = (400 & 0xFFFF) << 32 | (60 & 0xFFFF) << 48
-    plain = slot_banks(prompt, slaves, state=state)
-    flipped = slot_banks((-prompt[0], -prompt[1]), [(-i, -q) for i, q in slaves], state=state)
+    plain = slot_banks(prompt, slaves, state=state, tangents=tangents)
+    flipped = slot_banks((-prompt[0], -prompt[1]), [(-i, -q) for i, q in slaves], state=state,
+                         tangents=[(-i, -q) for i, q in tangents])
     first = {}
     second = {}
     loop.process_dump(plain, 0, 8192, trace=first)
@@ -106,7 +117,8 @@ def test_unwrap_reference_survives_bit_edge_epoch():
         amplitude = 3000 if strong else 100
         phase = 2 * math.pi * measured
         slave = (int(amplitude * math.cos(phase)), int(amplitude * math.sin(phase)))
-        banks.set_master(0, bk.CM_DUMP_P, bk.pack_dump(amplitude, 0))
+        slave = before_correction(slave, bk.SLAVE_TANGENT_SHIFT)
+        banks.set_master(0, bk.CM_DUMP_P, bk.pack_dump(*before_correction((amplitude, 0), bk.MASTER_TANGENT_SHIFT)))
         banks.set_slave(0, 0, bk.CS_DUMP_I, bk.pack_slave_dump(slave[0], 0))
         banks.set_slave(0, 0, bk.CS_DUMP_Q, bk.pack_slave_dump(slave[1], 0))
         trace = {}
@@ -151,21 +163,49 @@ def test_weak_prompt_holds_the_loop():
     assert not trace["held"]
 
 
-@pytest.mark.parametrize("epoch_len", [1024, 2048, 8184, 8192])
-def test_oscillator_offset_leaves_the_residual(epoch_len):
-    # a mean offset of +0.1 cycle, -0.05 cycle and the most negative sum, as the correlator would write them
-    offsets = (round(0.1 * 4096) * epoch_len, round(-0.05 * 4096) * epoch_len, -(1 << 23))
-    plain = slot_banks((3000, 0), [(3000, 0)] * 3)
-    shifted = slot_banks((3000, 0), [(3000, 0)] * 3, offsets=offsets)
-    first = {}
-    second = {}
-    loop.process_dump(plain, 0, epoch_len, trace=first)
-    loop.process_dump(shifted, 0, epoch_len, trace=second)
-    reciprocal = (1 << 32) // epoch_len
-    for baseline, offset in enumerate(offsets):
-        correction = (offset * reciprocal) >> 28
-        assert second["residuals"][baseline] == bk.sign_extend(first["residuals"][baseline] - correction, 16)
-    assert second["residuals"][0] == pytest.approx(-0.1 * 65536, abs=20)
-    assert second["residuals"][1] == pytest.approx(0.05 * 65536, abs=20)
-    assert second["single_differences"][0] - first["single_differences"][0] == 16 * (second["residuals"][0]
-                                                                                      - first["residuals"][0])
+def nco_prompt(amplitude, offset):
+    """Prompt and undumped tangent sums of a signal that sits on an NCO at offset cycles from the oscillator."""
+    angle = 2 * math.pi * offset
+    prompt = (round(amplitude * math.cos(angle)), round(amplitude * math.sin(angle)))
+    weight = 256 * math.tan(angle)
+    return prompt, (round(prompt[0] * weight), round(prompt[1] * weight))
+
+
+@pytest.mark.parametrize("master_offset", [0.0, -0.06, 0.0735])
+def test_tangent_sums_refer_the_residual_to_the_nco(master_offset):
+    # Each antenna's signal sits exactly on its NCO, so every residual is zero whatever the oscillator offsets.
+    master, master_tangents = nco_prompt(3000, master_offset)
+    slaves = [nco_prompt(amplitude, offset) for amplitude, offset in ((2900, 0.07), (3100, -0.05), (2000, -0.0737))]
+    banks = slot_banks(master, [prompt for prompt, _ in slaves],
+                       tangents=[master_tangents] + [tangents for _, tangents in slaves])
+    trace = {}
+    loop.process_dump(banks, 0, 2048, trace=trace)
+    for residual in trace["residuals"]:
+        assert abs(residual) / 65536 < 0.002
+
+    # with zero tangent sums the residuals are the differences of the offsets
+    plain = slot_banks(master, [prompt for prompt, _ in slaves])
+    loop.process_dump(plain, 0, 2048, trace=trace)
+    for residual, offset in zip(trace["residuals"], (0.07, -0.05, -0.0737)):
+        assert residual / 65536 == pytest.approx(offset - master_offset, abs=0.003)
+
+
+@pytest.mark.parametrize("master_field, slave_field", [(32767, 2047), (-32768, -2048), (18432, -1152),
+                                                       (-18432, 1152)])
+def test_residual_at_the_field_ends(master_field, slave_field):
+    master = (73728, -73728)
+    slaves = [(-73728, 73728), (73728, 73728), (-524288, 524287)]
+    banks = slot_banks(master, slaves)
+    banks.set_master(0, bk.CM_CODE_GEN, (master_field & 0xFFFF) << 48 | (-master_field & 0xFFFF) << 32)
+    for antenna, (i, q) in enumerate(slaves):
+        banks.set_slave(antenna, 0, bk.CS_DUMP_I, (slave_field & 0xFFF) << 20 | (i & 0xFFFFF))
+        banks.set_slave(antenna, 0, bk.CS_DUMP_Q, (-slave_field - 1 & 0xFFF) << 20 | (q & 0xFFFFF))
+    trace = {}
+    loop.process_dump(banks, 0, 8192, trace=trace)
+    master_i = master[0] + 2 * master_field + 1
+    master_q = master[1] - 2 * bk.sign_extend(-master_field, 16) - 1
+    for (i, q), residual in zip(slaves, trace["residuals"]):
+        slave_i = i + 32 * (-slave_field - 1) + 16
+        slave_q = q - 32 * slave_field - 16
+        expected = math.atan2(slave_q * master_i - slave_i * master_q, slave_i * master_i + slave_q * master_q)
+        assert abs((residual / 65536 - expected / (2 * math.pi) + 0.5) % 1.0 - 0.5) < 3e-5
