@@ -158,20 +158,28 @@ package durazno_tb_pkg;
     logic [19:0] late_q;
     logic [19:0] slave_i[3];
     logic [19:0] slave_q[3];
-    logic [23:0] slave_offset[3];
+    logic [15:0] tangent_i;                         // master, tangent sum >>> 9
+    logic [15:0] tangent_q;
+    logic [11:0] slave_tangent_i[3];                // tangent sum >>> 13
+    logic [11:0] slave_tangent_q[3];
   } slot_dumps_t;
 
   function automatic logic [63:0] dump_word(logic [19:0] i_value, logic [19:0] q_value);
     return {{12{q_value[19]}}, q_value, {12{i_value[19]}}, i_value};
   endfunction
 
-  function automatic logic [63:0] slave_word(logic [19:0] value, logic [11:0] offset);
-    return {32'd0, offset, value};
+  function automatic logic [63:0] slave_word(logic [19:0] value, logic [11:0] tangent);
+    return {32'd0, tangent, value};
   endfunction
 
   // Phase against the table angle of its sector, in 2^-12 cycle
   function automatic int sector_offset(logic [31:0] phase);
     return int'(phase[28:20]) - (phase[29] ? 210 : 302);
+  endfunction
+
+  // round(256 tan(o)) of that offset; no value lies near a tie
+  function automatic int tangent_weight(logic [31:0] phase);
+    return int'(256.0 * $tan(2.0 * 3.141592653589793 * real'(sector_offset(phase)) / 4096.0));
   endfunction
 
   // REFERENCE CORRELATION
@@ -186,7 +194,8 @@ package durazno_tb_pkg;
     logic [19:0] acc_ei, acc_eq, acc_pi, acc_pq, acc_li, acc_lq;
     logic [19:0] acc_si[3];
     logic [19:0] acc_sq[3];
-    logic [23:0] acc_so[3];
+    logic [24:0] acc_ti[4];
+    logic [24:0] acc_tq[4];
     logic [32:0] code_sum;
 
     slot = start;
@@ -199,7 +208,10 @@ package durazno_tb_pkg;
     for (int k = 0; k < 3; k++) begin
       acc_si[k] = '0;
       acc_sq[k] = '0;
-      acc_so[k] = '0;
+    end
+    for (int a = 0; a < 4; a++) begin
+      acc_ti[a] = '0;
+      acc_tq[a] = '0;
     end
 
     for (int s = 0; s < length; s++) begin
@@ -213,6 +225,7 @@ package durazno_tb_pkg;
       int c;
       int sn;
       int prompt;
+      int weight;
 
       sample = samples[first + s];
 
@@ -233,6 +246,9 @@ package durazno_tb_pkg;
       acc_pq += 20'(prompt * wq);
       acc_li += 20'(chip_late ? -wi : wi);
       acc_lq += 20'(chip_late ? -wq : wq);
+      weight = tangent_weight(slot.carrier_phase);
+      acc_ti[0] += 25'(prompt * wi * weight);
+      acc_tq[0] += 25'(prompt * wq * weight);
 
       // slave antennas
       for (int k = 0; k < 3; k++) begin
@@ -242,7 +258,9 @@ package durazno_tb_pkg;
         wq = sample_q(sample, k + 1) * c - sample_i(sample, k + 1) * sn;
         acc_si[k] += 20'(prompt * wi);
         acc_sq[k] += 20'(prompt * wq);
-        acc_so[k] += 24'(sector_offset(slot.slave_phase[k]) - sector_offset(slot.carrier_phase));
+        weight = tangent_weight(slot.slave_phase[k]);
+        acc_ti[k + 1] += 25'(prompt * wi * weight);
+        acc_tq[k + 1] += 25'(prompt * wq * weight);
         slot.slave_phase[k] += slot.slave_rate[k];
       end
 
@@ -264,10 +282,13 @@ package durazno_tb_pkg;
     dumps.prompt_q = acc_pq;
     dumps.late_i = acc_li;
     dumps.late_q = acc_lq;
+    dumps.tangent_i = acc_ti[0][24:9];
+    dumps.tangent_q = acc_tq[0][24:9];
     for (int k = 0; k < 3; k++) begin
       dumps.slave_i[k] = acc_si[k];
       dumps.slave_q[k] = acc_sq[k];
-      dumps.slave_offset[k] = acc_so[k];
+      dumps.slave_tangent_i[k] = acc_ti[k + 1][24:13];
+      dumps.slave_tangent_q[k] = acc_tq[k + 1][24:13];
     end
   endfunction
 
@@ -902,14 +923,15 @@ module durazno_tb;
     spi_read(T_CM, 16'(base), 7, words);
     check({tag, " CM phase"}, words[0], {state.carrier_phase, state.code_phase});
     check({tag, " CM rate"}, words[1], {state.carrier_rate, state.code_rate});
-    check({tag, " CM generator"}, words[2], {32'd0, state.generator});
     if (model_valid[slot]) begin
+      check({tag, " CM generator"}, words[2], {dumps.tangent_q, dumps.tangent_i, state.generator});
       check({tag, " CM early"}, words[3], dump_word(dumps.early_i, dumps.early_q));
       check({tag, " CM prompt"}, words[4], dump_word(dumps.prompt_i, dumps.prompt_q));
       check({tag, " CM late"}, words[5], dump_word(dumps.late_i, dumps.late_q));
       check({tag, " CM loop state prompt"}, {32'd0, words[6][63:32]},
             {32'd0, previous_prompt(dumps.prompt_q), previous_prompt(dumps.prompt_i)});
     end else begin
+      check({tag, " CM generator"}, words[2], {32'd0, state.generator});
       check({tag, " CM early untouched"}, words[3], DUMP_MARK);
       check({tag, " CM prompt untouched"}, words[4], DUMP_MARK ^ 64'h1);
       check({tag, " CM late untouched"}, words[5], DUMP_MARK ^ 64'h2);
@@ -920,9 +942,9 @@ module durazno_tb;
       check($sformatf("%s CS%0d phase", tag, k + 1), words[0], {32'd0, state.slave_phase[k]});
       if (model_valid[slot]) begin
         check($sformatf("%s CS%0d prompt I", tag, k + 1), words[1],
-              slave_word(dumps.slave_i[k], dumps.slave_offset[k][11:0]));
+              slave_word(dumps.slave_i[k], dumps.slave_tangent_i[k]));
         check($sformatf("%s CS%0d prompt Q", tag, k + 1), words[2],
-              slave_word(dumps.slave_q[k], dumps.slave_offset[k][23:12]));
+              slave_word(dumps.slave_q[k], dumps.slave_tangent_q[k]));
       end else begin
         check($sformatf("%s CS%0d prompt I untouched", tag, k + 1), words[1], {32'd0, DUMP_MARK[31:0]});
         check($sformatf("%s CS%0d prompt Q untouched", tag, k + 1), words[2], {32'd0, DUMP_MARK[63:32]});
@@ -2419,10 +2441,14 @@ module durazno_tb;
   endtask
 
   // BASELINE CASES
-  localparam string BASELINE_CASES[2] = '{"baseline_0hz", "baseline_3khz"};
+  localparam string BASELINE_CASES[3] = '{"baseline_0hz", "baseline_3khz", "bit_edge_low"};
 
-  // The single differences of the last epoch are compared with the sky's true values within the case's bound.
+  // The single differences of the last expected epoch are compared with the sky's true values within the
+  // case's bound, and each compared slot must have written that epoch with the strong flag set.
   task automatic run_baseline(string name);
+    logic [63:0] value;
+    real largest;
+    real mean;
     bit ok;
     int last;
     start_case(name, ok);
@@ -2435,11 +2461,26 @@ module durazno_tb;
       fail("no word compared within a tolerance");
       return;
     end
-    $display("FIGURE %s_error_max %0.4f", name, real'(tolerance_error_max) / 1048576.0);
-    $display("FIGURE %s_error_mean %0.4f", name, real'(tolerance_error_sum) / real'(tolerance_words) / 1048576.0);
+    for (int i = 0; i < expect_count; i++) begin
+      int address;
+      address = int'(case_expect[i][95:80]);
+      if (case_expect[i][99:96] != T_AT || address % AT_SLOT_WORDS != 2) continue;
+      bank_read(T_AT, 16'(address + 3), value);
+      if (!value[48]) fail($sformatf("%s: slot %0d not strong in epoch %0d", name, address / AT_SLOT_WORDS, last));
+    end
+    largest = real'(tolerance_error_max) / 1048576.0;
+    mean = real'(tolerance_error_sum) / real'(tolerance_words) / 1048576.0;
+    note($sformatf("%s: largest error %0.4f cycle, mean %0.4f cycle", name, largest, mean));
+
+    // The bit edge case prints no figure, since sign-off has none for it.
+    if (name != "bit_edge_low") begin
+      $display("FIGURE %s_error_max %0.4f", name, largest);
+      $display("FIGURE %s_error_mean %0.4f", name, mean);
+    end
   endtask
 
-  // Both cases in one run, the 3 kHz one giving the accuracy that the 0 Hz one must reach
+  // The three cases in one run. The 3 kHz case gives the accuracy that the 0 Hz one must reach, and the bit edge
+  // case a strong epoch with a data bit edge at -320 Hz.
   task automatic run_baselines();
     foreach (BASELINE_CASES[i]) begin
       tolerance_error_max = 0;
@@ -2457,8 +2498,8 @@ module durazno_tb;
     void'($value$plusargs("case=%s", case_name));
     case (test_name)
       "workload", "filter": watchdog_us = 8000.0;
-      "slot_control", "baseline_0hz", "baseline_3khz": watchdog_us = 10000.0;
-      "baseline": watchdog_us = 20000.0;
+      "slot_control", "baseline_0hz", "baseline_3khz", "bit_edge_low": watchdog_us = 10000.0;
+      "baseline": watchdog_us = 25000.0;
       "epoch_len": watchdog_us = 12000.0;
       default: watchdog_us = 6000.0;
     endcase
@@ -2486,7 +2527,7 @@ module durazno_tb;
       "test_mode": run_test_mode();
       "full_length": run_full_length();
       "slot_control": run_slot_control();
-      "baseline_0hz", "baseline_3khz": run_baseline(test_name);
+      "baseline_0hz", "baseline_3khz", "bit_edge_low": run_baseline(test_name);
       "baseline": run_baselines();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
