@@ -228,12 +228,17 @@ module correlator_engine_tb;
     return {{12{q20[19]}}, q20, {12{i20[19]}}, i20};
   endfunction
 
-  function automatic logic [31:0] dump_single(int value, logic [11:0] offset);
-    return {offset, 20'(value)};
+  function automatic logic [31:0] dump_single(int value, int tangent);
+    return {12'(tangent >>> 13), 20'(value)};
   endfunction
 
   function automatic int oscillator_offset(logic [31:0] phase);
     return int'(phase[28:20]) - (phase[29] ? 210 : 302);
+  endfunction
+
+  // round(256 tan(o)); no offset lies near a tie
+  function automatic int tangent_weight(int offset);
+    return int'(256.0 * $tan(2.0 * 3.141592653589793 * real'(offset) / 4096.0));
   endfunction
 
   task automatic golden_slot(int slot, int pair, int length, int number);
@@ -251,7 +256,7 @@ module correlator_engine_tb;
     logic [3:0] t2 = golden_cm[base+2][31:28];
     int master [6];
     int slave [3][2];
-    logic [23:0] offset [3];
+    int tangent [4][2];
 
     phase[0] = golden_cm[base][63:32];
     rate[0] = golden_cm[base+1][63:32];
@@ -262,10 +267,13 @@ module correlator_engine_tb;
       rate[k+1] = (tag == 16'(number)) ? golden_cs[k][base+4+number%2] : golden_cs[k][base+3];
       slave[k][0] = 0;
       slave[k][1] = 0;
-      offset[k] = '0;
     end
     for (int e = 0; e < 6; e++) begin
       master[e] = 0;
+    end
+    for (int a = 0; a < 4; a++) begin
+      tangent[a][0] = 0;
+      tangent[a][1] = 0;
     end
 
     for (int s = 0; s < length; s++) begin
@@ -281,9 +289,6 @@ module correlator_engine_tb;
       chip[0] = 1 - 2 * int'(code_phase[31] ? ahead : now);
       chip[1] = 1 - 2 * int'(now);
       chip[2] = 1 - 2 * int'(code_phase[31] ? now : previous);
-      for (int k = 0; k < 3; k++) begin
-        offset[k] += 24'(oscillator_offset(phase[k+1]) - oscillator_offset(phase[0]));
-      end
       for (int a = 0; a < 4; a++) begin
         int i_value = sample_value(sample[4*a+2 +: 2]);
         int q_value = sample_value(sample[4*a +: 2]);
@@ -291,7 +296,10 @@ module correlator_engine_tb;
         int n = sin_table[phase[a][31:29]];
         int wi = i_value * c + q_value * n;
         int wq = q_value * c - i_value * n;
+        int weight = tangent_weight(oscillator_offset(phase[a]));
 
+        tangent[a][0] += wi * chip[1] * weight;
+        tangent[a][1] += wq * chip[1] * weight;
         if (a == 0) begin
           for (int e = 0; e < 3; e++) begin
             master[2*e] += wi * chip[e];
@@ -313,14 +321,14 @@ module correlator_engine_tb;
     end
 
     golden_cm[base] = {phase[0], code_phase};
-    golden_cm[base+2] = {32'd0, t2, t1, 3'd0, previous, g2, g1};
+    golden_cm[base+2] = {16'(tangent[0][1] >>> 9), 16'(tangent[0][0] >>> 9), t2, t1, 3'd0, previous, g2, g1};
     for (int e = 0; e < 3; e++) begin
       golden_cm[base+3+e] = dump_pair(master[2*e], master[2*e+1]);
     end
     for (int k = 0; k < 3; k++) begin
       golden_cs[k][base] = phase[k+1];
-      golden_cs[k][base+1] = dump_single(slave[k][0], offset[k][11:0]);
-      golden_cs[k][base+2] = dump_single(slave[k][1], offset[k][23:12]);
+      golden_cs[k][base+1] = dump_single(slave[k][0], tangent[k+1][0]);
+      golden_cs[k][base+2] = dump_single(slave[k][1], tangent[k+1][1]);
       golden_cs[k][base+3] = rate[k+1];
     end
   endtask
@@ -403,7 +411,10 @@ module correlator_engine_tb;
   int loads_before;
   int done_before;
   int base;
-  int offset_sum [3];
+  int weights [4];
+  int prompt [4][2];
+  int field [4][2];
+  logic fields_match;
 
   initial begin
     if (ENGINE >= NUM_ENGINES) begin
@@ -426,7 +437,8 @@ module correlator_engine_tb;
 
       cm[a] = {$urandom, $urandom};
       if (word == CM_RATE) cm[a][31:0] = $urandom_range(32'h8000_0000, 32'h1000_0000);
-      if (word == CM_CODE_GEN) cm[a] = {32'd0, t2, t1, 3'd0, 1'($urandom), 20'($urandom)};
+      // the load must ignore the old tangent sums above the generator and bits 21 to 23
+      if (word == CM_CODE_GEN) cm[a] = {$urandom, t2, t1, 3'($urandom), 1'($urandom), 20'($urandom)};
       for (int k = 0; k < 3; k++) begin
         cs[k][a] = $urandom;
       end
@@ -557,8 +569,8 @@ module correlator_engine_tb;
     check("epochs 15 to 17 done, 18 ignored", done_count == 13 && done_log[10] == 16'd15 && done_log[11] == 16'd16
           && done_log[12] == 16'd17);
 
-    // Carrier rate 0 leaves every NCO in one place, so each LO offset sum is L times the offset of that place.
-    // The master offset is -262 (sector 0, position 40), and the slave offsets are 189, -110 and 209.
+    // Carrier rate 0 leaves every NCO in one place, so each tangent sum is its prompt times one weight. The
+    // offsets are -262 (master, sector 0, position 40), 189, -110 and 209, whose weights are -109, 76, -44 and 85.
     slot = FIRST_SLOT + 5;
     base = SLOT_WORDS * slot;
     cm[base][63:32] = {3'd0, 9'd40, 20'h12345};
@@ -583,12 +595,26 @@ module correlator_engine_tb;
     golden_epoch(1, 1024, 19);
     wait_done(14);
     compare_banks("epoch 19, carrier rate 0");
+    weights = '{-109, 76, -44, 85};
+    prompt[0][0] = int'($signed(cm[base+4][19:0]));
+    prompt[0][1] = int'($signed(cm[base+4][51:32]));
+    field[0][0] = int'($signed(cm[base+2][47:32]));
+    field[0][1] = int'($signed(cm[base+2][63:48]));
     for (int k = 0; k < 3; k++) begin
-      offset_sum[k] = int'($signed({cs[k][base+2][31:20], cs[k][base+1][31:20]}));
+      prompt[k+1][0] = int'($signed(cs[k][base+1][19:0]));
+      prompt[k+1][1] = int'($signed(cs[k][base+2][19:0]));
+      field[k+1][0] = int'($signed(cs[k][base+1][31:20]));
+      field[k+1][1] = int'($signed(cs[k][base+2][31:20]));
     end
-    $display("  LO offset sums %0d %0d %0d", offset_sum[0], offset_sum[1], offset_sum[2]);
-    check("LO offset sums at carrier rate 0", offset_sum[0] == 451 * 1024 && offset_sum[1] == 152 * 1024
-          && offset_sum[2] == 471 * 1024);
+    fields_match = 1'b1;
+    for (int a = 0; a < 4; a++) begin
+      for (int c = 0; c < 2; c++) begin
+        fields_match &= field[a][c] == (prompt[a][c] * weights[a]) >>> ((a == 0) ? 9 : 13);
+      end
+      $display("  antenna %0d prompt %0d %0d, tangent fields %0d %0d", a + 1, prompt[a][0], prompt[a][1], field[a][0],
+               field[a][1]);
+    end
+    check("tangent sums at carrier rate 0", fields_match);
 
     check("no write outside the engine words", bad_writes == 0);
     $display("correlator_engine_tb ENGINE=%0d: %s", ENGINE, (errors == 0) ? "PASS" : "FAIL");

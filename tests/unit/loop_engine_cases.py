@@ -11,13 +11,13 @@ import re
 import sys
 from pathlib import Path
 
-from loop_golden import LOOP_GAIN_RESET, MASK32, process_dump, sx
+from loop_golden import LOOP_GAIN_RESET, MASK32, master_tangent, process_dump, slave_tangent, sx
 
 BANK_CM, BANK_CS1, BANK_AT = 4, 5, 8
 SLOTS_PER_ENGINE = 12
 BANK_NAMES = {4: "CM", 5: "CS1", 6: "CS2", 7: "CS3", 8: "AT"}
 CYCLE_BUDGET = 300
-OFFSET_LIMIT = 603 * 8192                               # largest LO offset sum the correlator can form
+TANGENT_LIMIT = 9 * 128 * 8192                          # largest tangent sum the correlator can form
 
 OP_END, OP_BANK_WRITE, OP_DUMP, OP_LOAD, OP_EPOCH_DONE = 0, 1, 2, 3, 4
 OP_STEP, OP_WAIT_IDLE, OP_GAIN, OP_STALL, OP_RESET = 5, 6, 7, 8, 9
@@ -35,14 +35,28 @@ def pack_dump(i, q):
     return (mask(q, 32) << 32) | mask(i, 32)
 
 
-def slave_words(i, q, offset):
-    """Slave prompt words, with the LO offset sum split over their upper 12 bits."""
-    offset = mask(offset, 24)
-    return ((offset & 0xFFF) << 20) | mask(i, 20), ((offset >> 12) << 20) | mask(q, 20)
+def slave_words(i, q, tangent_i=0, tangent_q=0):
+    """Slave prompt words, each with its 12-bit tangent sum in bits [31:20]."""
+    return (mask(tangent_i, 12) << 20) | mask(i, 20), (mask(tangent_q, 12) << 20) | mask(q, 20)
 
 
-def flip_prompt(word):
-    return (word & ~0xFFFFF) | mask(-sx(word, 20), 20)
+def code_word(tangent_i=0, tangent_q=0, generator=0):
+    """Code generator word with the master's 16-bit tangent sums in [47:32] and [63:48]."""
+    return (mask(tangent_q, 16) << 48) | (mask(tangent_i, 16) << 32) | generator
+
+
+def flip_slave(word):
+    # A data bit negates the undumped sum, and a floor shift of a negated sum gives the complement.
+    return (mask(~(word >> 20), 12) << 20) | mask(-sx(word, 20), 20)
+
+
+def flip_code_word(word):
+    return (mask(~(word >> 32), 32) << 32) | (word & MASK32)
+
+
+def before_correction(i, q, tangent):
+    """The prompt that zero tangent sums, read at the middle of their step, turn into (i, q)."""
+    return i - tangent(0), q + tangent(0)
 
 
 def cycles(value):
@@ -96,7 +110,7 @@ class Case:
         """Processes every queued dump in the golden model, in queue order."""
         for slot, epoch, length in self.queue:
             c, a = 7 * slot, 6 * slot
-            self.reads.append([[BANK_CM, c + w] for w in (4, 6, 3, 5, 1, 0)]
+            self.reads.append([[BANK_CM, c + w] for w in (4, 6, 3, 5, 1, 0, 2)]
                               + [[BANK_CS1 + k, c + w] for k in range(3) for w in range(4)]
                               + [[BANK_AT, a + 2 + k] for k in range(3)])
             writes, detail = process_dump(slot, length, self.loop_gain, self.cm, self.cs, self.at)
@@ -110,10 +124,11 @@ class Case:
         self.op(OP_WAIT_IDLE)
         self.run_queue()
 
-    def set_slot(self, slot, master, early, late, loop_word, rates, phase, slaves, references):
+    def set_slot(self, slot, master, early, late, loop_word, rates, phase, slaves, references, generator):
         c = 7 * slot
         self.bank_write(BANK_CM, c + 0, phase << 32)
         self.bank_write(BANK_CM, c + 1, rates)
+        self.bank_write(BANK_CM, c + 2, generator)
         self.bank_write(BANK_CM, c + 3, pack_dump(*early))
         self.bank_write(BANK_CM, c + 4, pack_dump(*master))
         self.bank_write(BANK_CM, c + 5, pack_dump(*late))
@@ -160,19 +175,25 @@ def random_slot_state(rng, corner):
     loop_word = rng.getrandbits(64) if corner else (rng.getrandbits(32) << 32) | mask(rng.randint(-16384, 16384), 16)
     rates = rng.getrandbits(64)
     phase = rng.getrandbits(32)
+    # tangent sums up to the largest the correlator forms, and at the ends of their fields
+    master_extremes = [0, -1, 18432, -18432, 32767, -32768, 1]
+    slave_extremes = [0, -1, 1152, -1152, 2047, -2048, 1]
+    generator = code_word(rng.randint(-TANGENT_LIMIT, TANGENT_LIMIT) >> 9, rng.randint(-TANGENT_LIMIT, TANGENT_LIMIT) >> 9,
+                          rng.getrandbits(32) & 0xFF1F_FFFF)
+    if corner:
+        generator = code_word(master_extremes[corner % 7], master_extremes[(corner + 3) % 7])
     slaves = []
     master_rate = sx(rates >> 32, 32)
-    offset_extremes = [0, -(1 << 23), (1 << 23) - 1, OFFSET_LIMIT, -OFFSET_LIMIT, -1, 1]
     for k in range(3):
         s_i, s_q = random_vector(rng, rng.choice([100, 1000, 60000]))
-        offset = rng.randint(-OFFSET_LIMIT, OFFSET_LIMIT)
+        tangents = [rng.randint(-TANGENT_LIMIT, TANGENT_LIMIT) >> 13 for _ in range(2)]
         if corner:
             s_i, s_q = master
-            offset = offset_extremes[(corner + k) % len(offset_extremes)]
+            tangents = [slave_extremes[(corner + k) % 7], slave_extremes[(corner + k + 2) % 7]]
         s_rate = mask(master_rate + rng.randint(-5000, 5000), 32) if rng.random() < 0.7 else rng.getrandbits(32)
-        slaves.append((rng.getrandbits(32), *slave_words(s_i, s_q, offset), s_rate))
+        slaves.append((rng.getrandbits(32), *slave_words(s_i, s_q, *tangents), s_rate))
     references = [rng.getrandbits(64) for _ in range(3)]
-    return master, early, late, loop_word, rates, phase, slaves, references
+    return master, early, late, loop_word, rates, phase, slaves, references, generator
 
 
 def case_discriminators(stall):
@@ -198,12 +219,12 @@ def case_data_bit():
     rng = random.Random(11)
     case = Case()
     for n in range(6):
-        master, early, late, loop_word, rates, phase, slaves, references = random_slot_state(rng, 0)
-        flipped_slaves = [(p, flip_prompt(i), flip_prompt(q), r) for p, i, q, r in slaves]
+        master, early, late, loop_word, rates, phase, slaves, references, generator = random_slot_state(rng, 0)
+        flipped_slaves = [(p, flip_slave(i), flip_slave(q), r) for p, i, q, r in slaves]
         flip = lambda vector: (-vector[0], -vector[1])
-        case.set_slot(2 * n, master, early, late, loop_word, rates, phase, slaves, references)
+        case.set_slot(2 * n, master, early, late, loop_word, rates, phase, slaves, references, generator)
         case.set_slot(2 * n + 1, flip(master), flip(early), flip(late), loop_word, rates, phase,
-                      flipped_slaves, references)
+                      flipped_slaves, references, flip_code_word(generator))
         case.dump(0, 2 * n, n, 4096)
         case.step()
         case.dump(0, 2 * n + 1, n, 4096)
@@ -233,12 +254,13 @@ def case_unwrap():
         (-0.03, 3000, 3),     # next good epoch
     ]
     for residual, amplitude, epoch in epochs:
-        master = (amplitude, 0)
+        master = before_correction(amplitude, 0, master_tangent)
         angle = 2 * math.pi * residual
-        slave = (int(amplitude * math.cos(angle)), int(amplitude * math.sin(angle)))
-        slaves = [(0x4000_0000, *slave_words(*slave, 0), rates >> 32)] * 3
+        slave = before_correction(int(amplitude * math.cos(angle)), int(amplitude * math.sin(angle)), slave_tangent)
+        slaves = [(0x4000_0000, *slave_words(*slave), rates >> 32)] * 3
         case.bank_write(BANK_CM, c + 0, 0x4000_0000 << 32)
         case.bank_write(BANK_CM, c + 1, rates)
+        case.bank_write(BANK_CM, c + 2, code_word())
         case.bank_write(BANK_CM, c + 3, pack_dump(amplitude // 2, 0))
         case.bank_write(BANK_CM, c + 4, pack_dump(*master))
         case.bank_write(BANK_CM, c + 5, pack_dump(amplitude // 2, 0))
@@ -271,7 +293,7 @@ def load_prompts(case, slot, master, slave, rates):
     case.bank_write(BANK_CM, c + 3, pack_dump(master[0] // 2, master[1] // 2))
     case.bank_write(BANK_CM, c + 4, pack_dump(*master))
     case.bank_write(BANK_CM, c + 5, pack_dump(master[0] // 3, master[1] // 3))
-    words = slave_words(*slave, 0)
+    words = slave_words(*slave)
     for k in range(3):
         case.bank_write(BANK_CS1 + k, c + 1, words[0])
         case.bank_write(BANK_CS1 + k, c + 2, words[1])
@@ -344,7 +366,8 @@ def case_threshold():
 
 
 def case_offset():
-    """At 0 Hz, with every NCO on its signal, the residual is zero and the single difference is the true one."""
+    """At 0 Hz, with every NCO on its signal, the residual is zero and the single difference is the true one,
+    whatever the NCOs' offsets from their oscillator angles."""
     case = Case()
     slot = 8
     c = 7 * slot
@@ -359,6 +382,11 @@ def case_offset():
     def oscillator_offset(phase):
         return ((phase >> 20) & 0x1FF) - (210 if (phase >> 29) & 1 else 302)
 
+    def tangent_sums(phase, shift):
+        # every sample of the epoch has the same integrand and weight, so the sums are the prompt times the weight
+        weight = round(256 * math.tan(2 * math.pi * oscillator_offset(phase) / 4096))
+        return [value * weight >> shift for value in prompt(phase)]
+
     # baselines of 0.11, 1.19 and -2.08 cycles, slaves in sectors 0, 1 and 7
     master_phase = round(0.01 * 2 ** 32)
     truth = [0.11, 1.19, -2.08]
@@ -367,13 +395,13 @@ def case_offset():
         master = prompt(master_phase)
         case.bank_write(BANK_CM, c + 0, master_phase << 32)
         case.bank_write(BANK_CM, c + 1, 0)
+        case.bank_write(BANK_CM, c + 2, code_word(*tangent_sums(master_phase, 9)))
         case.bank_write(BANK_CM, c + 3, pack_dump(master[0] // 2, master[1] // 2))
         case.bank_write(BANK_CM, c + 4, pack_dump(*master))
         case.bank_write(BANK_CM, c + 5, pack_dump(master[0] // 2, master[1] // 2))
         case.bank_write(BANK_CM, c + 6, 0)
         for k, phase in enumerate(slave_phases):
-            offset = length * (oscillator_offset(phase) - oscillator_offset(master_phase))
-            words = slave_words(*prompt(phase), offset)
+            words = slave_words(*prompt(phase), *tangent_sums(phase, 13))
             case.bank_write(BANK_CS1 + k, c + 0, phase)
             case.bank_write(BANK_CS1 + k, c + 1, words[0])
             case.bank_write(BANK_CS1 + k, c + 2, words[1])
@@ -382,7 +410,7 @@ def case_offset():
         case.dump(0, slot, epoch + 1, length)
         case.step()
         case.wait_idle()
-        # Without the offset term the residual keeps the LO's error, 0.11 cycle on the first baseline.
+        # Without the tangent sums the residual keeps the oscillators' error, 0.11 cycle on the first baseline.
         assert abs(case.details[-1]["angles"][0] / 2 ** 16 - 0.11) < 0.002, case.details[-1]["angles"]
         first = 6 * epoch
         for k in range(3):
@@ -502,6 +530,15 @@ CASES = {
 
 # CHECKING
 
+def is_code_word(read):
+    return read[0] == BANK_CM and read[1] % 7 == 2
+
+
+def same_dump_reads(seen, expected):
+    return (sorted(seen) == sorted(expected)
+            and [r for r in seen if not is_code_word(r)] == [r for r in expected if not is_code_word(r)])
+
+
 def check(name, directory):
     expect = json.load(open(f"{directory}/{name}.json"))
     writes, reads, slot_done, epoch_done, overrun, dumps, errors = [], [], [], [], [], [], []
@@ -536,18 +573,22 @@ def check(name, directory):
                 failures.append(f"  first: got {BANK_NAMES[a[0]]} {a[1]} {a[2]:016x}, expected "
                                 f"{BANK_NAMES[b[0]]} {b[1]} {b[2]:016x}")
                 break
-    flat_reads = [r for dump in expect["reads"] for r in dump]
-    if name == "reset":
-        # abandoned dumps leave some of their reads behind, so each completed dump is looked up in order
-        position, found = 0, []
-        for dump in expect["reads"]:
-            while position < len(reads) and reads[position:position + len(dump)] != dump:
+    # The code generator word may be read at any place in a dump's reads, the rest in the order of the golden model.
+    position, places = 0, set()
+    for dump in expect["reads"]:
+        if name == "reset":
+            # abandoned dumps leave some of their reads behind, so each completed dump is looked up in order
+            while position < len(reads) and not same_dump_reads(reads[position:position + len(dump)], dump):
                 position += 1
-            found.extend(reads[position:position + len(dump)])
-            position += len(dump)
-        reads = found
-    if reads != flat_reads:
-        failures.append(f"read sequence differs ({len(reads)} reads, {len(flat_reads)} expected)")
+        window = reads[position:position + len(dump)]
+        if not same_dump_reads(window, dump):
+            failures.append(f"read sequence differs at read {position} ({len(reads)} reads, "
+                            f"{sum(len(d) for d in expect['reads'])} expected)")
+            break
+        places.update(index for index, read in enumerate(window) if is_code_word(read))
+        position += len(dump)
+    if places:
+        print(f"  code generator word read as r{', r'.join(str(place) for place in sorted(places))}")
     if [s for s, _ in slot_done] != expect["slot_done"]:
         failures.append(f"slot_done {[s for s, _ in slot_done]} != {expect['slot_done']}")
     if [e[:2] for e in epoch_done] != expect["epoch_done"]:

@@ -68,10 +68,19 @@ def code_share(rate):
     return ((rate >> 8) * AID_SCALE) >> 24
 
 
-def offset_term(cs_i, cs_q, recip):
-    """LO offset term of a slave in Q0.16 cycles, from the offset sum in bits [31:20] of its prompt words."""
-    offset = sx(((cs_q >> 20) & 0xFFF) << 12 | ((cs_i >> 20) & 0xFFF), 24)
-    return (offset * recip) >> 28
+def referred(i, q, tangent_i, tangent_q):
+    """Prompt turned by its tangent sums, given in prompt units."""
+    return i + tangent_q, q - tangent_i
+
+
+def master_tangent(field):
+    """A 16-bit master tangent sum (shift 9) in prompt units, at the middle of its step."""
+    return 2 * sx(field, 16) + 1
+
+
+def slave_tangent(field):
+    """A 12-bit slave tangent sum (shift 13) in prompt units, at the middle of its step."""
+    return 32 * sx(field, 12) + 16
 
 
 def quarter_toward_zero(v):
@@ -92,6 +101,7 @@ def process_dump(slot, length, loop_gain, cm, cs, at):
     ep_prev, dc_prev = sx(cm[c + 6], 16), sx(cm[c + 6] >> 16, 16)
     rm, rc = sx(cm[c + 1] >> 32, 32), sx(cm[c + 1], 32)
     pm = (cm[c] >> 32) & MASK32
+    im_ref, qm_ref = referred(im, qm, master_tangent(cm[c + 2] >> 32), master_tangent(cm[c + 2] >> 48))
 
     recip = divide(256, length, 24)
     threshold = (g["lim"] * length) >> 10
@@ -122,8 +132,9 @@ def process_dump(slot, length, loop_gain, cm, cs, at):
         ik, qk = sx(cs[k][c + 1], 20), sx(cs[k][c + 2], 20)
         rk = sx(cs[k][c + 3], 32)
         strong = strong and abs(ik) + abs(qk) > threshold
+        ik_ref, qk_ref = referred(ik, qk, slave_tangent(cs[k][c + 1] >> 20), slave_tangent(cs[k][c + 2] >> 20))
         angles.append(angle(ik * im + qk * qm, qk * im - ik * qm, True))
-        residuals.append(sx(angles[-1] - offset_term(cs[k][c + 1], cs[k][c + 2], recip), 16))
+        residuals.append(angle(ik_ref * im_ref + qk_ref * qm_ref, qk_ref * im_ref - ik_ref * qm_ref, True))
         dk = sx(rk - rm, 32)
         ak = sx(dk >> 12, 20) * length + (((dk & 0xFFF) * length) >> 12)
         assert ak == (dk * length) >> 12
