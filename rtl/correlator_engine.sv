@@ -54,7 +54,8 @@ module correlator_engine
   localparam int MULTIPLE_W = 10;                       // tangent weight times 1 or 3, signed
   localparam int WEIGHT_W = 12;                         // wiped value times the tangent weight
   localparam int TANGENT_W = 25;
-  localparam int TANGENT_SHIFT = 9;
+  localparam int MASTER_SHIFT = 9;                      // tangent sums kept in the dump words
+  localparam int SLAVE_SHIFT = 13;
   localparam int COUNT_W = 24;
   localparam int WORD_DEPTH = 5;                        // epoch words buffered or in flight
   localparam int TAG_DEPTH = 4;
@@ -146,8 +147,9 @@ module correlator_engine
     return {{(32-ACC_W){quadrature[ACC_W-1]}}, quadrature, {(32-ACC_W){in_phase[ACC_W-1]}}, in_phase};
   endfunction
 
-  function automatic logic [63:0] slave_dump(input logic [ACC_W-1:0] value, input logic [15:0] tangent);
-    return {16'd0, tangent, {(32-ACC_W){value[ACC_W-1]}}, value};
+  // The slave banks keep 32 bits, so a slave's tangent sum takes the 12 bits above its dump.
+  function automatic logic [63:0] slave_dump(input logic [ACC_W-1:0] value, input logic [11:0] tangent);
+    return {32'd0, tangent, value};
   endfunction
 
   // A sample value times a carrier coefficient times the tangent weight t. The sample picks t or 3t with its sign,
@@ -234,7 +236,8 @@ module correlator_engine
   logic [SLAVES-1:0] buf_match;                         // aided rate tag equals the epoch
   logic [5:0][ACC_W-1:0] buf_master_dump;
   logic [2*SLAVES-1:0][ACC_W-1:0] buf_slave_dump;
-  logic [2*ANTENNAS-1:0][15:0] buf_tangent;             // tangent sums shifted down, I and Q of each antenna
+  logic [1:0][15:0] buf_master_tangent;                 // tangent sums shifted down, I and Q
+  logic [2*SLAVES-1:0][11:0] buf_slave_tangent;
 
   // CROSSBAR PORT
   logic [3:0] port_tag;
@@ -554,7 +557,7 @@ module correlator_engine
     endcase
     case (drain_index)
       5'd0: drain_data = {buf_carrier_phase[0], buf_code_phase};
-      5'd1: drain_data = {buf_tangent[1], buf_tangent[0], buf_tap2, buf_tap1, 3'd0, buf_previous_chip, buf_g2, buf_g1};
+      5'd1: drain_data = {buf_master_tangent, buf_tap2, buf_tap1, 3'd0, buf_previous_chip, buf_g2, buf_g1};
       5'd2: drain_data = master_dump(buf_master_dump[0], buf_master_dump[1]);
       5'd3: drain_data = master_dump(buf_master_dump[2], buf_master_dump[3]);
       5'd4: drain_data = master_dump(buf_master_dump[4], buf_master_dump[5]);
@@ -566,8 +569,8 @@ module correlator_engine
         drain_word = 3'(drain_index - 5'(5 + 4*k));
         case (2'(drain_index - 5'(5 + 4*k)))
           2'd0: drain_data = {32'd0, buf_carrier_phase[k+1]};
-          2'd1: drain_data = slave_dump(buf_slave_dump[2*k], buf_tangent[2*k+2]);
-          2'd2: drain_data = slave_dump(buf_slave_dump[2*k+1], buf_tangent[2*k+3]);
+          2'd1: drain_data = slave_dump(buf_slave_dump[2*k], buf_slave_tangent[2*k]);
+          2'd2: drain_data = slave_dump(buf_slave_dump[2*k+1], buf_slave_tangent[2*k+1]);
           default: drain_data = {32'd0, buf_carrier_rate[k+1]};
         endcase
       end
@@ -1125,8 +1128,11 @@ module correlator_engine
     if (buf_state == BUF_DUMP && acc_final) begin
       buf_master_dump <= master_acc;
       buf_slave_dump <= slave_acc;
-      for (int i = 0; i < 2*ANTENNAS; i++) begin
-        buf_tangent[i] <= tangent_acc[i][TANGENT_SHIFT +: 16];
+      for (int i = 0; i < 2; i++) begin
+        buf_master_tangent[i] <= tangent_acc[i][MASTER_SHIFT +: 16];
+      end
+      for (int i = 0; i < 2*SLAVES; i++) begin
+        buf_slave_tangent[i] <= tangent_acc[i+2][SLAVE_SHIFT +: 12];
       end
     end
   end

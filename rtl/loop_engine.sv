@@ -195,7 +195,7 @@ module loop_engine
   logic [2:0][31:0] phase_difference;                   // slave minus master phase
   logic [2:0][19:0] slave_i;
   logic [2:0][19:0] slave_q;
-  logic [15:0] slave_tangent_i;                         // held from word 1 until word 2 returns
+  logic [11:0] slave_tangent_i;                         // held from word 1 until word 2 returns
   logic [20:0] residual_master_i;                       // prompts referred to the NCO phase
   logic [20:0] residual_master_q;
   logic [2:0][20:0] residual_slave_i;
@@ -1244,14 +1244,22 @@ module loop_engine
     .gclk        (unwrap_clk)
   );
 
-  // A prompt is referred to its NCO phase by adding or taking off twice the other component's tangent sum.
-  // A correlator dump needs 18 bits for it, but every 20-bit prompt word is taken exactly.
-  function automatic logic [20:0] referred(input logic [19:0] prompt, input logic [15:0] tangent, input logic negate);
+  // A dumped tangent sum is read at the middle of its truncation step, in prompt units. The middle has no bias,
+  // and a sum negated by a data bit then reads exactly negated.
+  function automatic logic [20:0] master_tangent(input logic [15:0] field);
+    return 21'($signed({field, 1'b1}));
+  endfunction
+
+  function automatic logic [20:0] slave_tangent(input logic [11:0] field);
+    return 21'($signed({field, 5'b10000}));
+  endfunction
+
+  // A prompt is referred to its NCO phase by adding or taking off the other component's tangent sum. A
+  // correlator dump needs 18 bits for it, but every 20-bit prompt word is taken exactly.
+  function automatic logic [20:0] referred(input logic [19:0] prompt, input logic [20:0] tangent, input logic negate);
     logic [20:0] extended;
-    logic [20:0] twice;
     extended = {prompt[19], prompt};
-    twice = {{4{tangent[15]}}, tangent, 1'b0};
-    return negate ? extended - twice : extended + twice;
+    return negate ? extended - tangent : extended + tangent;
   endfunction
 
   // read words
@@ -1277,40 +1285,40 @@ module loop_engine
           master_phase <= rsp_data[63:32];
         end
         5'd6: begin
-          residual_master_i <= referred(master_i, rsp_data[63:48], 1'b0);
-          residual_master_q <= referred(master_q, rsp_data[47:32], 1'b1);
+          residual_master_i <= referred(master_i, master_tangent(rsp_data[63:48]), 1'b0);
+          residual_master_q <= referred(master_q, master_tangent(rsp_data[47:32]), 1'b1);
         end
         5'd7: phase_difference[0] <= rsp_data[31:0] - master_phase;
         5'd8: begin
           slave_i[0] <= rsp_data[19:0];
-          slave_tangent_i <= rsp_data[47:32];
+          slave_tangent_i <= rsp_data[31:20];
         end
         5'd9: begin
           slave_q[0] <= rsp_data[19:0];
-          residual_slave_i[0] <= referred(slave_i[0], rsp_data[47:32], 1'b0);
-          residual_slave_q[0] <= referred(rsp_data[19:0], slave_tangent_i, 1'b1);
+          residual_slave_i[0] <= referred(slave_i[0], slave_tangent(rsp_data[31:20]), 1'b0);
+          residual_slave_q[0] <= referred(rsp_data[19:0], slave_tangent(slave_tangent_i), 1'b1);
         end
         5'd10: rate_difference[0] <= rsp_data[31:0] - master_rate;
         5'd11: phase_difference[1] <= rsp_data[31:0] - master_phase;
         5'd12: begin
           slave_i[1] <= rsp_data[19:0];
-          slave_tangent_i <= rsp_data[47:32];
+          slave_tangent_i <= rsp_data[31:20];
         end
         5'd13: begin
           slave_q[1] <= rsp_data[19:0];
-          residual_slave_i[1] <= referred(slave_i[1], rsp_data[47:32], 1'b0);
-          residual_slave_q[1] <= referred(rsp_data[19:0], slave_tangent_i, 1'b1);
+          residual_slave_i[1] <= referred(slave_i[1], slave_tangent(rsp_data[31:20]), 1'b0);
+          residual_slave_q[1] <= referred(rsp_data[19:0], slave_tangent(slave_tangent_i), 1'b1);
         end
         5'd14: rate_difference[1] <= rsp_data[31:0] - master_rate;
         5'd15: phase_difference[2] <= rsp_data[31:0] - master_phase;
         5'd16: begin
           slave_i[2] <= rsp_data[19:0];
-          slave_tangent_i <= rsp_data[47:32];
+          slave_tangent_i <= rsp_data[31:20];
         end
         5'd17: begin
           slave_q[2] <= rsp_data[19:0];
-          residual_slave_i[2] <= referred(slave_i[2], rsp_data[47:32], 1'b0);
-          residual_slave_q[2] <= referred(rsp_data[19:0], slave_tangent_i, 1'b1);
+          residual_slave_i[2] <= referred(slave_i[2], slave_tangent(rsp_data[31:20]), 1'b0);
+          residual_slave_q[2] <= referred(rsp_data[19:0], slave_tangent(slave_tangent_i), 1'b1);
         end
         5'd18: rate_difference[2] <= rsp_data[31:0] - master_rate;
         default: begin
