@@ -311,7 +311,6 @@ module correlator_engine
   logic [ANTENNAS-1:0][2:0] b_sector;
   logic [ANTENNAS-1:0][7:0] tangent_weight;
   logic [ANTENNAS-1:0][7:0] b_tangent;                  // tangent of the NCO offset from the LO angle
-  logic [ANTENNAS-1:0][3:0][MULTIPLE_W-1:0] tangent_multiple;  // t, 3t, -t, -3t
   logic b_early;
   logic b_prompt;
   logic b_late;
@@ -930,21 +929,23 @@ module correlator_engine
 
   // TANGENT WIPE-OFF
   // The prompt chip is applied here with the signs, so that the tangent sums only add.
-  always_comb begin
-    for (int k = 0; k < ANTENNAS; k++) begin
-      tangent_multiple[k][0] = MULTIPLE_W'($signed(b_tangent[k]));
-      tangent_multiple[k][1] = MULTIPLE_W'($signed(b_tangent[k])) * MULTIPLE_W'(3);
-      tangent_multiple[k][2] = -MULTIPLE_W'($signed(b_tangent[k]));
-      tangent_multiple[k][3] = -(MULTIPLE_W'($signed(b_tangent[k])) * MULTIPLE_W'(3));
-    end
-  end
+  for (genvar k = 0; k < ANTENNAS; k++) begin : g_weighted
+    logic [3:0][MULTIPLE_W-1:0] multiple;               // t, 3t, -t, -3t
+    logic [WIPE_W-1:0] cosine;
+    logic [WIPE_W-1:0] sine;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < ANTENNAS; k++) begin
-      c_weighted_i[k] <= tangent_part(b_sample[k][3:2], carrier_cos(b_sector[k]), b_prompt, tangent_multiple[k])
-                       + tangent_part(b_sample[k][1:0], carrier_sin(b_sector[k]), b_prompt, tangent_multiple[k]);
-      c_weighted_q[k] <= tangent_part(b_sample[k][1:0], carrier_cos(b_sector[k]), b_prompt, tangent_multiple[k])
-                       + tangent_part(b_sample[k][3:2], carrier_sin(b_sector[k]), !b_prompt, tangent_multiple[k]);
+    assign multiple[0] = MULTIPLE_W'($signed(b_tangent[k]));
+    assign multiple[1] = multiple[0] + {multiple[0][MULTIPLE_W-2:0], 1'b0};
+    assign multiple[2] = -multiple[0];
+    assign multiple[3] = -multiple[1];
+    assign cosine = carrier_cos(b_sector[k]);
+    assign sine = carrier_sin(b_sector[k]);
+
+    always_ff @(posedge clk) begin
+      c_weighted_i[k] <= tangent_part(b_sample[k][3:2], cosine, b_prompt, multiple)
+                       + tangent_part(b_sample[k][1:0], sine, b_prompt, multiple);
+      c_weighted_q[k] <= tangent_part(b_sample[k][1:0], cosine, b_prompt, multiple)
+                       + tangent_part(b_sample[k][3:2], sine, !b_prompt, multiple);
     end
   end
 
@@ -1129,10 +1130,10 @@ module correlator_engine
       buf_master_dump <= master_acc;
       buf_slave_dump <= slave_acc;
       for (int i = 0; i < 2; i++) begin
-        buf_master_tangent[i] <= tangent_acc[i][MASTER_SHIFT +: 16];
+        buf_master_tangent[i] <= 16'(tangent_acc[i] >> MASTER_SHIFT);
       end
       for (int i = 0; i < 2*SLAVES; i++) begin
-        buf_slave_tangent[i] <= tangent_acc[i+2][SLAVE_SHIFT +: 12];
+        buf_slave_tangent[i] <= 12'(tangent_acc[i+2] >> SLAVE_SHIFT);
       end
     end
   end

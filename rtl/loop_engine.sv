@@ -1246,11 +1246,11 @@ module loop_engine
 
   // A dumped tangent sum is read at the middle of its truncation step, in prompt units. The middle has no bias,
   // and a sum negated by a data bit then reads exactly negated.
-  function automatic logic [20:0] master_tangent(input logic [15:0] field);
+  function automatic logic [20:0] master_tangent_value(input logic [15:0] field);
     return 21'($signed({field, 1'b1}));
   endfunction
 
-  function automatic logic [20:0] slave_tangent(input logic [11:0] field);
+  function automatic logic [20:0] slave_tangent_value(input logic [11:0] field);
     return 21'($signed({field, 5'b10000}));
   endfunction
 
@@ -1285,8 +1285,8 @@ module loop_engine
           master_phase <= rsp_data[63:32];
         end
         5'd6: begin
-          residual_master_i <= referred(master_i, master_tangent(rsp_data[63:48]), 1'b0);
-          residual_master_q <= referred(master_q, master_tangent(rsp_data[47:32]), 1'b1);
+          residual_master_i <= referred(master_i, master_tangent_value(rsp_data[63:48]), 1'b0);
+          residual_master_q <= referred(master_q, master_tangent_value(rsp_data[47:32]), 1'b1);
         end
         5'd7: phase_difference[0] <= rsp_data[31:0] - master_phase;
         5'd8: begin
@@ -1295,8 +1295,8 @@ module loop_engine
         end
         5'd9: begin
           slave_q[0] <= rsp_data[19:0];
-          residual_slave_i[0] <= referred(slave_i[0], slave_tangent(rsp_data[31:20]), 1'b0);
-          residual_slave_q[0] <= referred(rsp_data[19:0], slave_tangent(slave_tangent_i), 1'b1);
+          residual_slave_i[0] <= referred(slave_i[0], slave_tangent_value(rsp_data[31:20]), 1'b0);
+          residual_slave_q[0] <= referred(rsp_data[19:0], slave_tangent_value(slave_tangent_i), 1'b1);
         end
         5'd10: rate_difference[0] <= rsp_data[31:0] - master_rate;
         5'd11: phase_difference[1] <= rsp_data[31:0] - master_phase;
@@ -1306,8 +1306,8 @@ module loop_engine
         end
         5'd13: begin
           slave_q[1] <= rsp_data[19:0];
-          residual_slave_i[1] <= referred(slave_i[1], slave_tangent(rsp_data[31:20]), 1'b0);
-          residual_slave_q[1] <= referred(rsp_data[19:0], slave_tangent(slave_tangent_i), 1'b1);
+          residual_slave_i[1] <= referred(slave_i[1], slave_tangent_value(rsp_data[31:20]), 1'b0);
+          residual_slave_q[1] <= referred(rsp_data[19:0], slave_tangent_value(slave_tangent_i), 1'b1);
         end
         5'd14: rate_difference[1] <= rsp_data[31:0] - master_rate;
         5'd15: phase_difference[2] <= rsp_data[31:0] - master_phase;
@@ -1317,8 +1317,8 @@ module loop_engine
         end
         5'd17: begin
           slave_q[2] <= rsp_data[19:0];
-          residual_slave_i[2] <= referred(slave_i[2], slave_tangent(rsp_data[31:20]), 1'b0);
-          residual_slave_q[2] <= referred(rsp_data[19:0], slave_tangent(slave_tangent_i), 1'b1);
+          residual_slave_i[2] <= referred(slave_i[2], slave_tangent_value(rsp_data[31:20]), 1'b0);
+          residual_slave_q[2] <= referred(rsp_data[19:0], slave_tangent_value(slave_tangent_i), 1'b1);
         end
         5'd18: rate_difference[2] <= rsp_data[31:0] - master_rate;
         default: begin
