@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reading the requirements and the
 plan only, working concrete cases through it. A second reading of the plan
 against the requirements added the R2 rows, and our own reading while writing
-the interface note added the O rows. Each row gives the failing case, its
+the interface note and the reference model added the O rows. Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. Testbench runs are
 named by their ``+test=`` argument (see the test plan in tb/plan.rst).
 
@@ -141,6 +141,16 @@ Own findings
      - low
      - The later value replaces the held one and is sent once the handshake is free
      - bench ``epoch_len``
+   * - O-5
+     - Slave tangent sums of 16 bits (the SD-1 fix) beside the 20-bit prompt dumps need 36 bits in CS words 1 and 2, but the slave banks are 256x32 and keep bits [31:0] only, so the slave sums would be lost and the slave prompts left uncorrected
+     - high
+     - The slave sums are dumped as TI >>> 13 and TQ >>> 13 into the 12 bits [31:20]. The master's stay at 16 bits (>>> 9) in CM word 7s+2 [63:32]. Read at the middle of its step a slave field is within 16 units of a prompt, at most 0.002 cycle at the prompt size of a bit-edge epoch
+     - model test ``test_largest_tangent_sums_fit_their_fields``; correlator unit bench; CS words of ``smoke``, ``workload``, ``epoch_len`` and ``filter``
+   * - O-6
+     - A data bit negates a slot's tangent sums, and a floor shift of a negated sum gives the complement, so corrected prompts read at the floor differ by 2 units (master) or 32 (slave) between the two polarities. The data-bit pairs then give unequal residuals, and every slave correction is biased by 16 units
+     - low
+     - The loop engine reads each sum at the middle of its step (2*TQ + 1 for the master, 32*TQ + 16 for a slave), which a complemented field negates exactly
+     - model test ``test_data_bit_leaves_loop_unchanged`` (fails with the floor reading); loop unit bench case ``data_bit``
 
 Power review of release 2.0
 ---------------------------
@@ -225,8 +235,8 @@ and the chip testbench were not part of the review.
    * - SD-1
      - A data bit edge in an epoch in which the master NCO crosses a sector edge near 0 Hz. The offset sum weights the samples before and after the edge alike, while the prompt subtracts them, so one satellite at 59 dB-Hz and 1 Hz with the edge at 25% of an epoch of L = 2,048 gave single differences 0.093 and 0.108 cycle off with the strong flag set (epochs before it within 0.032)
      - medium
-     - Not changed. It costs one epoch per such edge and moves the reference by 1/16 of the error. The specification lists it under what the correction leaves. Clearing the strong flag on a master prompt well below the previous one would keep it out of the reference
-     - open
+     - Each prompt is referred to its NCO phase sample by sample. The correlator sums, beside every prompt, its integrands weighted by round(256 tan(o)) of the NCO's offset o, and the loop engine turns the prompts by these sums before the residual, so a data bit weights the correction as it weights the prompt. The offset sums and their term are gone (O-5, O-6)
+     - bench ``baseline``, case ``bit_edge_low`` (-320 Hz, edge 0.657 into the last epoch, strong, within 0.05 cycle of the sky); model tests ``test_bit_edge_epoch_follows_the_sky`` and ``test_bit_edge_residual_follows_the_nco_phase``. The sweep over twenty low-carrier skies (``test_bit_edges_at_low_carriers``) stays an expected failure at 0.051 cycle against 0.05, from the 2-bit quantization of the samples
    * - SD-2
      - The 0 Hz case had no stated statistic or bound, and the unmended chip runs reach down to 0.086 cycle. Satellites at one Doppler also leave a bias from C/A cross-correlation that the oscillator does not cause
      - medium
@@ -235,7 +245,7 @@ and the chip testbench were not part of the review.
    * - SD-3
      - Tests that model a data bit by negating whole CS words 1 and 2 also negate the offset sum in [31:20], so the pair's residuals differ (1,131 against 1,132) and the data-bit test fails
      - low
-     - The data-bit cases write the offset sum once for both slots of a pair and negate only [19:0]
+     - The data-bit cases write the offset sum once for both slots of a pair and negate only [19:0]. With the tangent sums (SD-1) a data bit negates the sums as well, and the cases complement the tangent fields
      - model test ``test_data_bit_leaves_loop_unchanged``; loop unit bench case ``data_bit``
    * - SD-4
      - A host that reads CS word 1 as a sign-extended dump (I = -500 with an offset sum of 1,000) reads 1,049,624,076

@@ -214,9 +214,10 @@ flop's sampling window.
   ``CORE_RESET`` and ``SMP_RESET``.
 
 Apart from the version field, version 3 differs from version 2 in bits [31:20]
-of the slave words 1 and 2, which carry the oscillator offset sum where
-version 2 repeated the sign of the dump, and in the residuals and single
-differences, which version 3 refers to the NCO phase. Version 2 differs from
+of the slave words 1 and 2 and bits [63:32] of the code generator word, which
+carry the tangent sums where version 2 repeated the sign of the dump or wrote
+zero, and in the residuals and single differences, which version 3 refers to
+the NCO phase. Version 2 differs from
 version 1 only in ``PPS_FALLING``. On version 1, bit 3 of ``CONTROL`` reads 0
 and ignores writes, and only a rising ``pps`` counts.
 
@@ -343,7 +344,7 @@ Word Contents                                         Writer      Host init
 ==== ================================================ =========== ===========
 0    [63:32] carrier phase, [31:0] code phase          engine      yes
 1    [63:32] carrier rate, [31:0] code rate            loop        yes
-2    code generator, see below                         engine      yes
+2    code generator, tangent sums, see below          engine      yes
 3    early dump: [51:32] Q, [19:0] I                   engine      no
 4    prompt dump: [51:32] Q, [19:0] I                  engine      no
 5    late dump: [51:32] Q, [19:0] I                    engine      no
@@ -356,7 +357,11 @@ complement numbers, and each field is sign-extended to its 32-bit half.
 
 Code generator word: [9:0] G1 register, [19:10] G2 register, [20] the
 previous chip, [27:24] first G2 tap, [31:28] second G2 tap (tap numbers 1 to
-10). The taps select the satellite and are carried through unchanged.
+10), [47:32] and [63:48] the master's tangent sums I and Q of the slot's last
+epoch, shifted right by 9 (signed). The taps select the satellite and are
+carried through unchanged. The engine writes bits [23:21] as zero, and a load
+ignores them and bits [63:32], so the host may write any value there when it
+initializes the word.
 
 Slave slot words (CS1 to CS3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,17 +370,19 @@ Slave slot words (CS1 to CS3)
 Word Contents                                         Writer      Host init
 ==== ================================================ =========== ===========
 0    carrier phase                                    engine      yes
-1    [19:0] prompt I dump, [31:20] offset sum [11:0]  engine      no
-2    [19:0] prompt Q dump, [31:20] offset sum [23:12] engine      no
+1    [19:0] prompt I dump, [31:20] tangent sum I      engine      no
+2    [19:0] prompt Q dump, [31:20] tangent sum Q      engine      no
 3    running carrier rate                             engine      yes
 4    aided rate for even target epochs                attitude    no
 5    aided rate for odd target epochs                 attitude    no
 6    [15:0] tag of word 4, [31:16] tag of word 5      attitude    yes
 ==== ================================================ =========== ===========
 
-The offset sum is the slave's 24-bit oscillator offset sum of the slot's
-last epoch, signed, in units of 2^-12 cycle (specification, Correlator engine,
-Arithmetic).
+A tangent sum is the slave's prompt integrand weighted by the tangent of its
+NCO's offset from the oscillator angle, summed over the slot's last epoch and
+shifted right by 13 (12 bits, signed). The specification gives the arithmetic
+("Durazno-BB specification", Correlator engine, Arithmetic). Bits [31:20]
+therefore do not repeat the sign of the dump.
 
 An engine that loads a slot for epoch m takes word ``4 + (m mod 2)`` as the
 slave carrier rate if the tag of that word equals ``m mod 2^16``, and

@@ -28,9 +28,10 @@ When an epoch is complete, each correlator engine runs its 12 slots over it,
 one slot after the other, one sample of all four antennas per cycle. The
 master path of a slot has a code NCO, a C/A generator with early, prompt and
 late chips, a carrier NCO and six accumulators. Each slave path has its own
-carrier NCO, aided from the attitude solution, two prompt accumulators on
-the master's prompt chip and a sum of its oscillator offset against the
-master's, which the loop engine uses to refer the residual to the NCO phases.
+carrier NCO, aided from the attitude solution, and two prompt accumulators on
+the master's prompt chip. Beside every prompt the engine sums the prompt
+integrands weighted by the tangent of the NCO's offset from the oscillator
+angle, which the loop engine uses to refer the residual to the NCO phases.
 
 The loop engine takes every slot's dumps, closes the master loops and writes
 new master rates, and forms the single differences of the three baselines.

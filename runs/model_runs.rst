@@ -11,8 +11,8 @@ reset ``AIDING_GAIN`` (0.25) and the reset ``LOOP_GAIN``. Its lim of 256 gives
 a prompt strength threshold of 2,048 at this length, because the loop engine
 scales lim by L/1,024. The filter is off, so the attitude state stays as the
 host wrote it. The held DR-7 run, DR-8 and the R2-2 example were repeated on
-the model with the oscillator correction of the residual, and the ungated and
-C/N0 variants of DR-7 were not.
+the model with the tangent sums, and the ungated and C/N0 variants of DR-7
+were not.
 
 ================ ==================================================== =======
 Run              Command                                              Time
@@ -26,30 +26,35 @@ DR-7, C/N0       ``python3 model/runs/dr7_bit_edges.py                1 min
 R2-2 example     ``python3 model/runs/unwrap_bit_edge.py``            1 s
 DR-8             ``python3 model/runs/dr8_rate_error.py``             3 min
 truth bound      ``python3 model/runs/single_difference_bound.py``    40 s
+bit edge bound   ``python3 model/runs/bit_edge_bound.py``             5 s
 ================ ==================================================== =======
 
 Unit checks
 -----------
 
-All 109 checks pass. They cover the sample code and word layouts, the first
-ten chips of PRN 1 to 5 (octal 1440, 1620, 1710, 1744 and 1133, IS-GPS-200
-table 3-Ia), a sample-by-sample form of the correlator against the vector
-form on random states (including an all-zero G1 register and code rates that
-carry on every sample), the oscillator offset sums and their place in the
-slave dump words, the CORDICs and dividers of the loop and attitude engines,
-the data bit symmetry of the loop, the offset correction of the residual, the
-tag parity of the aiding writes, the filter counter, the prompt strength
-threshold at L = 1,024 and 8,192, the loop hold on a weak master prompt, the
-single differences of noise-free carriers parked at 0 Hz, the
-``baseline_0hz`` and ``baseline_3khz`` cases against the simulated sky, and
-that the committed test vectors are what ``model/make_cases.py`` writes now.
+121 checks pass and one is an expected failure. They cover the sample code
+and word layouts, the first ten chips of PRN 1 to 5 (octal 1440, 1620, 1710,
+1744 and 1133, IS-GPS-200 table 3-Ia), a sample-by-sample form of the
+correlator against the vector form on random states (including an all-zero G1
+register and code rates that carry on every sample), the tangent weights, the
+tangent sums of parked NCOs, the largest sums and their fields in CM word 7s+2
+and the slave dump words, the CORDICs and dividers of the loop and attitude
+engines, the data bit symmetry of the loop, the residual of signals sitting
+on NCOs away from their oscillator angles, the tag parity of the aiding
+writes, the filter counter, the prompt strength threshold at L = 1,024 and
+8,192, the loop hold on a weak master prompt, the single differences of
+noise-free carriers parked at 0 Hz, the ``baseline_0hz``, ``baseline_3khz``
+and ``bit_edge_low`` cases against the simulated sky, and that the committed
+test vectors are what ``model/make_cases.py`` writes now. The expected failure
+is the sweep over twenty low-carrier skies (Data bit edge at a low carrier).
 
 We also compared the model once with the golden models of the loop and
 attitude unit testbenches, which were written separately from the same
 sections: 3,000 random dumps through the loop engine, and 300 random
 prediction passes and filter steps (36 accepted and 972 rejected scalar
 updates) through the attitude engine, gave no difference in any written word.
-That comparison is not part of the committed checks.
+With the tangent sums in both, 300 random dumps through the loop engine gave
+no difference either. That comparison is not part of the committed checks.
 
 DR-7, data bit edges
 --------------------
@@ -65,8 +70,8 @@ prompt is at or below the threshold, as the loop section now specifies:
     costas |Ep| cycles: quiet p99 0.074 max 0.109; edge epochs max 0.250; epoch after edge max 0.107
     pll: net half-cycle slips per slot [0, 0, 0, 0, 0, 0], largest phase error off the lock point per slot [0.046, 0.047, 0.069, 0.046, 0.036, 0.023] cycle
     pll: frequency error rms 1.47 Hz, max per slot [5.4, 5.3, 5.3, 6.5, 5.0, 4.8] Hz
-    weak epochs: 951 of 11700, 494 of them at a bit edge; loop held in 585, 447 of them at a bit edge
-    single differences on a wrong cycle in strong epochs: reference unwrap 0 epochs, 0 of 18 series end off, last-value unwrap 9236 epochs, 6 of 18 series end off
+    weak epochs: 963 of 11700, 493 of them at a bit edge; loop held in 585, 447 of them at a bit edge
+    single differences on a wrong cycle in strong epochs: reference unwrap 0 epochs, 0 of 18 series end off, last-value unwrap 11164 epochs, 8 of 18 series end off
     four-quadrant costas and fll, 400 epochs: net half-cycle slips per slot [11, 4, 0, -4, -5, 3]
 
 The two-quadrant Costas and FLL values are unchanged by a sign change away
@@ -138,7 +143,7 @@ start                 +0.0200   +0.0200    +0.0200
 
 The last-value unwrap keeps the whole-cycle error for good, and the smoothed
 reference gives one bad value in the bit-edge epoch and none after it. In
-the DR-7 signal run the same comparison over 18 baseline series shows 6
+the DR-7 signal run the same comparison over 18 baseline series shows 8
 series ending a cycle off with the last-value unwrap and none with the
 reference.
 
@@ -154,9 +159,9 @@ Rate error      G     Drift        Residual mean,     Single difference Epochs o
 (deg/s)               (cycle/epoch last 1,000 epochs  largest error     wrong cycle
                       at most)                        (cycle)
 =============== ===== ============ ================== ================= ==============
-1.0             0.25  4.2e-5       -0.0004 to +0.0003 0.146             0
-0.1             0.25  4.2e-6       -0.0004 to +0.0002 0.147             0
-1.0             0     4.2e-5       -0.0571 to +0.0617 0.150             0
+1.0             0.25  4.2e-5       -0.0004 to +0.0003 0.142             0
+0.1             0.25  4.2e-6       -0.0004 to +0.0002 0.144             0
+1.0             0     4.2e-5       -0.0574 to +0.0615 0.144             0
 =============== ===== ============ ================== ================= ==============
 
 With the residual gain the mean residual stays within the noise of its
@@ -207,6 +212,71 @@ both cases. A separate run of PRN 19 alone at 3 kHz (60 draws, not part of
 the script) gave 0.011 cycle rms and at most 0.003 cycle mean error on its
 three words.
 
+Data bit edge at a low carrier
+------------------------------
+
+The case ``bit_edge_low`` has one satellite at -320 Hz and a data bit edge
+0.657 into its last epoch, whose prompts are then about a third of the others
+and still strong (Test vectors, Cases). ``bit_edge_bound.py`` runs the case
+over 300 noise draws at -320 Hz and with the carrier at -3,000 and +3,200 Hz,
+and beside the chip's arithmetic it forms the single differences of an exact
+wipe-off with the NCO phase, once from the 2-bit samples and once from the
+signal before the quantizer. We ran it on the model with the mean oscillator
+offset taken off the residual and on the model with the tangent sums:
+
+=============================== ============== ============== ========== ==========
+Figure (cycle)                  -320 Hz,       -320 Hz,       -3,000 Hz  +3,200 Hz
+                                offset term    tangent sums
+=============================== ============== ============== ========== ==========
+committed noise, errors         +0.160 +0.023  +0.014 -0.016  +0.012     +0.012
+                                +0.176         +0.009         +0.011     +0.008
+                                                              +0.005     -0.009
+rms error of a word             0.117          0.026          0.015      0.014
+mean error by baseline          +0.124 +0.017  -0.014 -0.031  at most    at most
+                                +0.156         -0.016         0.001      0.0003
+largest of 3, median            0.156          0.032          0.018      0.018
+largest of 3, 99th percentile   0.186          0.069          0.042      0.037
+draws over 0.05                 100%           10.7%          0%         0%
+=============================== ============== ============== ========== ==========
+
+The 3 kHz columns are those of the tangent sums. We set the bound at 0.05
+cycle, the 99th percentile at -3,000 and +3,200 Hz rounded up, and every draw
+at -320 Hz exceeds it with the offset term. The committed draw of the case
+lies within it with the tangent sums, but 10.7% of the other draws at -320 Hz
+do not, and their errors have a mean of up to 0.031 cycle.
+
+That remainder is in the samples, not in the arithmetic. The exact wipe-off
+of the same 2-bit samples gives the same figures (rms 0.026, means -0.013,
+-0.031 and -0.016, 10.7% over the bound), and that of the signal before the
+quantizer gives rms 0.011 with means within 0.004 at -320 Hz, as at 3 kHz. At
+an amplitude of 0.45 against noise of 0.3 the noise dithers the 1.0
+threshold little, so the quantized phase leans toward the sector angles. At a
+few kHz the carrier turns through every angle within an epoch and the
+distortion averages out. At a few hundred Hz it does not, and a bit edge
+weights the two parts of the epoch with opposite signs. The model tests hold
+the edge epoch's residuals of three low-carrier skies within 0.01 cycle of the
+exact wipe-off of the same samples (at most 0.0023 with the tangent sums,
+0.169 with the offset term).
+
+Over twenty skies with the carrier between 250 and 450 Hz of either sign and
+the edge within L/32 of a third or two thirds of the epoch, each run again
+with the carrier at 2.5 to 4 kHz:
+
+=================================== ============ ============
+Figure (cycle)                      offset term  tangent sums
+=================================== ============ ============
+low carrier, largest                0.172        0.051
+low carrier, runs at 0.08 or more   10 of 20     0 of 20
+low carrier, rms of the largest     0.096        0.031
+high carrier, largest               0.044        0.028
+exact wipe-off, low, largest        0.055        0.055
+=================================== ============ ============
+
+Every run was strong. The model test on these skies requires both bands
+within 0.05 cycle and is kept as an expected failure, since one low-carrier
+sky reaches 0.051 cycle, within 0.005 of what the exact wipe-off of its
+samples gives.
+
 Findings for the specification
 ------------------------------
 
@@ -239,5 +309,8 @@ Not run
   the same table as before the loop hold. Multipath, front-end
   clock drift and changes of ``EPOCH_LEN`` are not simulated.
 * The attitude filter is not part of the DR runs. It is exercised in the
-  eight epochs of the ``filter`` test case and the 26 epochs of the two
-  baseline cases.
+  eight epochs of the ``filter`` test case, the 26 epochs of the two
+  baseline cases and the five of ``bit_edge_low``.
+* The noise draws of ``bit_edge_low`` keep one sky, one carrier phase and one
+  edge place per carrier. A bit edge at a low carrier on a moving platform,
+  or with a noise level other than 0.3, has not been run.

@@ -33,7 +33,13 @@ For each sample s = 0 to L-1 of the epoch, in order:
 
        o_a = phase[28:20] - (phase[29] ? 210 : 302)
 
-   a signed number from -302 to +301 in units of 2^-12 cycle.
+   a signed number from -302 to +301 in units of 2^-12 cycle. Its tangent
+   weight is::
+
+       t_a = round(256 * tan(2*pi * o_a / 4096))
+
+   an 8-bit signed number from -128 to +127. No offset falls within 0.0009 of
+   a rounding tie, so any exact evaluation gives the same table.
 2. Carrier wipe-off of the sample (I, Q) of each antenna, with the values of
    the sample table in the interface note::
 
@@ -52,23 +58,31 @@ For each sample s = 0 to L-1 of the epoch, in order:
 4. Accumulation, 20-bit two's complement: the master adds ``wi*chip`` and
    ``wq*chip`` of antenna 1 into its early, prompt and late I and Q
    accumulators. Slave k adds ``wi*prompt`` and ``wq*prompt`` of antenna k+1
-   into its prompt I and Q accumulators, and ``o_(k+1) - o_1`` into its
-   24-bit offset sum O_k. O_k stays within 603 * 8,192, which is below 2^23,
-   so it never wraps.
-5. NCO steps, all modulo 2^32: every carrier phase adds its rate, and the
+   into its prompt I and Q accumulators.
+5. Tangent sums, 25-bit two's complement: every antenna a adds its prompt
+   integrands times its weight, ``wi*prompt*t_a`` into TI_a and
+   ``wq*prompt*t_a`` into TQ_a. Antenna 1 is the master's prompt, antenna
+   k+1 that of slave k. A sum stays within 9 * 128 * 8,192 = 9,437,184,
+   which is below 2^24, so it never wraps.
+6. NCO steps, all modulo 2^32: every carrier phase adds its rate, and the
    code phase adds the code rate. If the code addition carries out of bit 31
    (unsigned), the generator steps once: the previous chip takes c(k), then
    G1 and G2 shift.
 
-Accumulators and offset sums start from zero at every slot. After sample
-L-1 they are the dumps.
+Accumulators and tangent sums start from zero at every slot. After sample
+L-1 they are the dumps. The master's tangent sums are dumped as
+``TI_1 >>> 9`` and ``TQ_1 >>> 9`` (16 bits, at most 18,432 in magnitude), and
+each slave's as ``TI >>> 13`` and ``TQ >>> 13`` (12 bits, at most 1,152),
+because the slave words have only 12 bits to spare.
 
 The prompts are wiped off with the oscillator angle, not with the NCO phase,
-so each prompt's angle contains that antenna's offset averaged over the
-epoch. The loop engine takes O_k / L back out of the residual (Loop engine,
-Residuals and single differences). Over an epoch in which the phase sweeps
-many sectors the offsets average to nearly zero, but at a carrier frequency
-below about one sector per epoch they do not.
+so each sample's contribution is turned by its antenna's offset o. Since
+``exp(-j*o) = cos(o) * (1 - j*tan(o))``, the sum P - jT/256 has, sample by
+sample, the angle of a wipe-off with the NCO phase. The factor 1/cos(o)
+only weights the samples. The loop engine forms this corrected prompt before
+the residual (Loop engine, Residuals and single differences). A data bit
+negates a sample's integrand in the prompt and in the tangent sum alike, so an
+edge inside the epoch leaves the correction right.
 
 C/A generator
 ~~~~~~~~~~~~~
@@ -99,10 +113,21 @@ Write-back
 
 After the last sample of a slot the engine writes CM words 0, 2, 3, 4 and 5
 and CS words 0 to 3 of each slave. It never writes CM words 1 and 6 or CS
-words 4 to 6. CS word 1 carries O_k[11:0] in bits [31:20] above the prompt I
-dump, and CS word 2 carries O_k[23:12] above the prompt Q dump. Bits 21 to 23
-and 32 to 63 of the code generator word are written as zero. The slot's dump
-event goes to the loop engine once every write-back has been granted.
+words 4 to 6. Three of the words also carry the tangent sums:
+
+====== ==================== ====================================================
+Bank   Word                 Contents
+====== ==================== ====================================================
+CM     7s+2                 [31:0] code generator, bits 21 to 23 zero,
+                            [47:32] ``TI_1 >>> 9``, [63:48] ``TQ_1 >>> 9``
+CSk    7s+1                 [19:0] prompt I dump, [31:20] ``TI_(k+1) >>> 13``
+CSk    7s+2                 [19:0] prompt Q dump, [31:20] ``TQ_(k+1) >>> 13``
+====== ==================== ====================================================
+
+A load takes G1, G2, the previous chip and the taps from bits [20:0] and
+[31:24] of the code generator word and ignores the rest, which holds the
+tangent sums of the last epoch. The slot's dump event goes to the loop engine
+once every write-back has been granted.
 
 Pipeline
 ~~~~~~~~
@@ -124,11 +149,10 @@ B, NCO and code step  carrier and code phases, G1, G2,       NCO state of the sa
                       ``b_position``, ``b_early``,           ``phase[28:20]`` per antenna, one copy of
                       ``b_prompt``, ``b_late``               the three chips
 C, carrier wipe-off   ``c_wipe_i``, ``c_wipe_q``,            wiped I and Q per antenna (5 bits, -12 to
-                      ``c_offset``, ``c_prompt``,            12), ``o_(k+1) - o_1`` per slave (11
-                      ``c_early``, ``c_late``                bits), and the chips again with one prompt
-                                                             copy per antenna path
-D, code wipe-off and  six master and six slave accumulators, running sums of 20 bits, offset sums of
-accumulate            three offset sums                      24 bits
+                      ``c_prompt``, ``c_early``,             12), and the chips again with one prompt
+                      ``c_late``                             copy per antenna path
+D, code wipe-off and  six master and six slave accumulators, running sums of 20 bits, tangent sums of
+accumulate            eight tangent sums                     25 bits
 ===================== ====================================== ==========================================
 
 Only the adder and its register sit in the phase and accumulator loops:
@@ -310,12 +334,14 @@ word for word after every epoch. Slot state is random, with code rates from
 taps. The slave tags make CS1 take the aided word, CS2 hold its matching tag
 in the other parity's half, and CS3 mostly fall back to word 3.
 
-The script runs the bench for engines 0 and 1 in Verilator, for engine 0 in
-Icarus with four-state values, and for engine 0 on a generic yosys netlist of
-the engine. All four runs pass every check:
+The code generator words start with random bits in [63:32] and [23:21],
+which a load must ignore. The script runs the bench for every engine of the
+package in Verilator, for engine 0 in Icarus with four-state values, and for
+engine 0 on a generic yosys netlist of the engine. A run passes when every
+check below holds:
 
 =================================================== ================================
-Check                                               Result
+Check                                               Passes when
 =================================================== ================================
 after reset                                         ``active`` low, no output unknown
 epochs 5 and 6, L = 1,024, slots 0, 2, 3, 7, 11      banks equal the golden model
@@ -332,14 +358,20 @@ idle after the last epoch                           ``active`` low
 epoch 13, L = 1,024, every epoch read waits 1       banks equal, 12,288 samples in
 cycle and every slot access 4                       12,288 cycles
 epoch 14, L = 8,192, twelve slots                   98,304 samples in 98,304 cycles
-epoch 19, every carrier rate 0                      offset sums 1,024 times 451, 152
-                                                    and 471, banks equal
+epoch 19, every carrier rate 0                      each tangent field equals its
+                                                    prompt times the weight of its
+                                                    parked NCO (-109, 76, -44, 85),
+                                                    shifted, and banks equal
 every write                                         CM 0, 2 to 5 and CS 0 to 3 of
                                                     the engine's own slots only
 =================================================== ================================
 
-We also checked the bench against hand-made faults in a copy of the RTL. It
-fails for each of these: the aided word read without regard to parity, late
+We ran the bench with the tangent sums in its golden model only on an RTL
+that still forms offset sums (Verilator, engine 0, and Icarus). There every
+bank comparison and the carrier rate 0 check fail, and the other checks pass.
+
+Before the tangent sums we also checked the bench against hand-made faults in
+a copy of the RTL. It fails for each of these: the aided word read without regard to parity, late
 or early chip taken from the wrong state, the accumulator not cleared at a
 slot start, the generator stepped on the wrong carry, the second tap ignored,
 the same-slot wait removed, the span counted exclusively, disabled slots
@@ -349,9 +381,8 @@ Size
 ~~~~
 
 The quick count in IHP SG13G2 cells (slow corner library) is 11,934 cells,
-2,441 of them flip-flops, against 7,000 planned. The oscillator offset sums
-add 1,154 cells and 213 flip-flops of these, in a yosys map of the engine
-alone without sizing. The two slot state sets, the
+2,441 of them flip-flops, against 7,000 planned. The count predates the
+tangent sums. The two slot state sets, the
 accumulators and the word queue alone take about 1,500 flip-flops. In a trial
 synthesis with buffering and ideal wires the engine closes at 8.0 ns at the
 slow corner, 1.8 ns inside the clock period. It has not yet been placed.

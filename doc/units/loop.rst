@@ -57,10 +57,13 @@ no room. This cannot happen while the cycle budget holds.
 Bank accesses
 ~~~~~~~~~~~~~
 
-For a dump of slot s the engine reads 21 words and writes 6, in this order.
-Reads go out back to back, and the computation starts as soon as the words it
-needs have returned. The two CM writes go out once the loop filters are done,
-and each AT baseline write as soon as its single difference is formed.
+For a dump of slot s the engine reads 22 words and writes 6. Reads go out back
+to back, and the computation starts as soon as the words it needs have
+returned. The table gives the order of the reads and writes, except that CM
+word 7s+2 (the master's tangent sums) is read once among the reads at a place
+that the sequencer is free to choose. The two CM writes go out once the loop
+filters are done, and each AT baseline write as soon as its single difference
+is formed.
 
 ====== ===== ============ ===================================================
 Order  Bank  Word         Use
@@ -71,11 +74,12 @@ r2     CM    7s+3         early I and Q
 r3     CM    7s+5         late I and Q
 r4     CM    7s+1         carrier and code rate used in this epoch
 r5     CM    7s+0         master carrier phase [63:32]
-r6-9   CS1   7s+0 to 7s+3 slave phase, prompt I and Q with the offset sum, rate
-                           used
+r6-9   CS1   7s+0 to 7s+3 slave phase, prompt I and Q with their tangent sums,
+                           rate used
 r10-13 CS2   7s+0 to 7s+3 same
 r14-17 CS3   7s+0 to 7s+3 same
 r18-20 AT    6s+2 to 6s+4 unwrap reference [63:32] of baselines 1 to 3
+any    CM    7s+2         tangent sums of the master [63:32]
 w0     CM    7s+1         new carrier rate [63:32], new code rate [31:0]
 w1     CM    7s+6         new loop state
 w2-4   AT    6s+2 to 6s+4 single difference [31:0], reference [63:32]
@@ -148,10 +152,12 @@ The inputs of a dump of slot s, epoch length L, are:
   ``Dc0 = sx(CM[7s+6][31:16])``
 * carrier rate ``rm = sx(CM[7s+1][63:32])``, code rate
   ``rc = sx(CM[7s+1][31:0])`` and master phase ``pm = CM[7s+0][63:32]``
+* master tangent sums ``TIm = sx(CM[7s+2][47:32])`` and
+  ``TQm = sx(CM[7s+2][63:48])``
 * for baseline k (1 to 3) in bank CSk: phase ``pk = CSk[7s]``, prompt
-  ``Ik = sx(CSk[7s+1][19:0])``, ``Qk = sx(CSk[7s+2][19:0])``, oscillator
-  offset sum ``Ok = sx({CSk[7s+2][31:20], CSk[7s+1][31:20]})`` (24 bits),
-  rate ``rk = sx(CSk[7s+3])``, and reference ``Rk = AT[6s+1+k][63:32]``
+  ``Ik = sx(CSk[7s+1][19:0])``, ``Qk = sx(CSk[7s+2][19:0])``, tangent sums
+  ``TIk = sx(CSk[7s+1][31:20])`` and ``TQk = sx(CSk[7s+2][31:20])``, rate
+  ``rk = sx(CSk[7s+3])``, and reference ``Rk = AT[6s+1+k][63:32]``
 
 Divider
 ~~~~~~~
@@ -222,11 +228,10 @@ Products                            Count   Operand widths
 =================================== ======= ==============================
 FLL dot and cross                   4       16 x 20
 early and late power                8       20 x 20
-baseline vectors                    12      20 x 20
+baseline vectors                    12      21 x 21
 gain mantissas                      6       16 x 8
 strength threshold                  1       12 x 14
 gain terms times r                  6       23 x 23
-oscillator offsets times r          3       24 x 23
 code aiding                         2       24 x 23
 reference advance                   6       20 x 14 and 12 x 14
 =================================== ======= ==============================
@@ -331,26 +336,34 @@ off at the reset gains. Unless the master prompt is weak, the engine writes
 Residuals and single differences
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For baseline k the residual is the angle of the slave prompt times the
-conjugate of the master prompt, in which the data bit cancels, less the mean
-oscillator offset of the baseline over the epoch::
+The correlator wipes each prompt off with the oscillator angle of its sector
+and sums, beside it, the prompt integrands weighted by the tangent of the
+NCO's offset from that angle (Correlator engine, Arithmetic). Turning a
+prompt by its tangent sums refers it to the NCO phase. Each dumped sum is
+taken at the middle of its truncation step::
 
-    Xk   = Ik*Im + Qk*Qm
-    Yk   = Qk*Im - Ik*Qm
-    ck   = (Ok * r) >>> 28
-    resk = (ang(Xk, Yk, full) - ck) mod 2^16, signed
+    Im~ = Im + (2*TQm + 1)          Qm~ = Qm - (2*TIm + 1)
+    Ik~ = Ik + (32*TQk + 16)        Qk~ = Qk - (32*TIk + 16)
 
-The correlator wipes each prompt off with the oscillator angle of its
-sector, so the angle of Xk and Yk compares each signal with that angle rather
-than with its NCO phase. ck is the mean of ``o_(k+1) - o_1`` (Correlator
-engine, Arithmetic) in Q0.16 cycles, and its magnitude stays below 0.15
-cycle. With ck removed the residual is the slave's phase error against its
-NCO minus the master's, which is what the NCO phase difference needs. Without
-it a carrier that stays in one sector over the epoch biases the single
-difference by the difference of the two offsets, up to 603 x 2^-12 = 0.147
-cycle. The
-multiplier forms ``Ok * r`` once the CORDIC has written the angle, and the
-product is taken off the residual in place.
+The middle of the step removes the bias of the floor shift. It also makes the
+corrected value of a negated sum exactly the negated value, so a data bit,
+which negates the prompt and its tangent sums, still only changes the sign of
+the corrected prompt. Because 2*TQm and 32*TQk have zero low bits, the added
+constants are single bits of the operands. Within the correlator's ranges the
+corrected prompts stay within 110,608 in magnitude, and with any field values
+within 21 bits.
+
+For baseline k the residual is the angle of the corrected slave prompt times
+the conjugate of the corrected master prompt, in which the data bit cancels::
+
+    Xk   = Ik~*Im~ + Qk~*Qm~
+    Yk   = Qk~*Im~ - Ik~*Qm~
+    resk = ang(Xk, Yk, full) mod 2^16, signed
+
+It is the slave's phase error against its NCO minus the master's. The
+corrected prompts serve the residuals only. The Costas and FLL
+discriminators, the prompt strength and the loop state word take the prompts
+as dumped.
 
 The single difference is the slave NCO phase minus the master NCO phase plus
 the residual. It is a signed Q12.20 number of cycles, and it is unwrapped
@@ -389,19 +402,17 @@ cycle. A weak epoch leaves the reference on its exact NCO track. The
 reference carries a truncation error below 2^-20 cycle per epoch in Ak, which
 the correction removes while the prompts are strong.
 
-The oscillator correction leaves these errors:
+The tangent correction leaves these errors:
 
-* ck is the mean offset, while the prompt carries the angle of the summed
-  offset phasors. The two differ by at most 0.0021 cycle per antenna over
-  linear phase sweeps that straddle a sector edge at L = 1,024 and 8,192, and
-  not at all for a phase that stays put.
+* The weights are rounded to 1/256, which turns a sample by at most 1/512 rad
+  (0.0003 cycle).
+* The dumped tangent sums are truncated, and read at the middle of the step
+  they are within 1 unit of a master prompt and 16 units of a slave prompt.
+  At the prompt size of an epoch with a data bit edge at L = 2,048 (about
+  1,400) the slave's share is at most 0.002 cycle.
 * The offsets use phase[28:20] and table angles rounded to 2^-12 cycle, which
   adds at most 1.5 x 2^-12 = 0.00037 cycle per baseline. Much of it cancels
   between two antennas in the same sector.
-* A data bit edge negates part of the prompt but not of the offset sum. In an
-  epoch in which the master NCO also crosses a sector edge near 0 Hz, the
-  single difference of that epoch can be about 0.1 cycle off with the strong
-  flag set, which moves the reference by 1/16 of the error.
 * The master's Costas discriminator still measures against the oscillator
   angle, so near 0 Hz the master carrier loop keeps a discriminator offset of
   up to 0.074 cycle and can hunt between two sectors. Where the NCO settles does
@@ -411,7 +422,11 @@ In the ``baseline_0hz`` and ``baseline_3khz`` cases of the chip testbench the
 single differences at 0 Hz and at 3 kHz are equally accurate within the noise.
 Satellites that share one Doppler, as in those cases, still leave a small bias
 from the cross-correlation of their C/A codes, which the oscillator does not
-cause.
+cause. The 2-bit samples themselves carry a phase distortion that averages out
+over an epoch at a few kHz but not at a few hundred Hz. With the amplitude and
+noise of ``bit_edge_low`` it reaches 0.03 cycle in the mean of one baseline in
+an epoch with a data bit edge, and an exact wipe-off with the NCO phase shows
+the same error (Model runs, Data bit edge at a low carrier).
 
 Events
 ~~~~~~
@@ -460,8 +475,9 @@ Cycle budget
 A dump must finish within 300 cycles, from the cycle after ``dump_valid``
 to the ``slot_done_valid`` pulse, with an empty queue and every request
 granted at once. Three engines at L = 1,024 finish a slot every 341 cycles.
-The sequence takes 182 to 196 cycles, depending on how far the CORDIC inputs
-must be scaled. About 110 cycles are CORDIC runs, which the multiplier and
+The sequence took 182 to 196 cycles with the offset term, depending on how
+far the CORDIC inputs must be scaled. The tangent sums add one read and remove
+three products. About 110 cycles are CORDIC runs, which the multiplier and
 the divider overlap where their operands allow.
 
 Verification
@@ -471,45 +487,49 @@ The unit testbench (``tests/unit/loop_engine_run.sh``) plays dumps and engine
 events against a behavioural model of the banks and of the crossbar port, and
 clocks the engine through a model of its clock gate, whose enable it also
 drives on ``unit_enable``. The golden arithmetic is
-a Python transcription of this section. Every bank write is compared bit for
-bit, together with the read sequence and every event. Every case passes under
-Verilator and under Icarus, whose four-state run also shows that no write or
-event carries an unknown bit after reset.
+a Python transcription of this section, and it agreed with the reference
+model's loop engine on 300 random dumps. Every bank write is compared bit for
+bit, together with the read sequence and every event. The read of CM word
+7s+2 may come anywhere among a dump's reads, and the check prints where it
+came. A case passes under Verilator and under Icarus, whose four-state run
+also shows whether a write or event carries an unknown bit after reset.
 
-==================== ========================================================= ======
-Case                 What it covers                                            Result
-==================== ========================================================= ======
-discriminators       40 dumps on random slots, lengths and gains, with zero,   pass
-                     axis and full-scale prompts every third dump, and the
-                     cycle count per dump
-discriminators_stall the same with ``req_ready`` low about half the time       pass
-data_bit             six pairs of slots that differ by a data bit on every     pass
-                     prompt give the same rates, discriminators and baseline
-                     words
-unwrap               settled at 0.02 cycle, a weak bit-edge epoch reading      pass
-                     0.48, then a strong epoch at -0.03 that stays at -0.03
-weak_prompt          five epochs at L = 8,192 with a cancelled master prompt   pass
-                     in the third. It writes the rates and Ep0, Dc0 of the
-                     second with a zero prompt, and Ef of the fourth is zero
-threshold            a master prompt equal to lambda and one above it at       pass
-                     L = 1,024, 8,192, 8,184 and 4,096, and a slave prompt
-                     equal to lambda
-overrun              a load of a queued slot, a load after its dump is done,   pass
-                     and five dumps in three cycles against four entries
-epoch_done           two engines, one reporting early, and an epoch without    pass
-                     dumps
-reset                a core reset among the reads of a dump and with a dump    pass
-                     queued, then a dump offered in the first cycle after it
-offset               master at 0.01 cycle and slaves 0.11, 1.19 and -2.08      pass
-                     cycles away at L = 2,048 and 8,192, with the offset sums
-                     of NCOs at the signals' phases: residuals within 0.001
-                     cycle of 0 and single differences within 0.001 cycle of
-                     the true ones
-==================== ========================================================= ======
+==================== ==============================================================
+Case                 What it covers
+==================== ==============================================================
+discriminators       40 dumps on random slots, lengths and gains, with zero, axis
+                     and full-scale prompts every third dump, tangent sums up to
+                     the largest the correlator forms and at the ends of their
+                     fields, and the cycle count per dump
+discriminators_stall the same with ``req_ready`` low about half the time
+data_bit             six pairs of slots that differ by a data bit on every prompt,
+                     with the tangent fields complemented as the correlator would
+                     dump the negated sums, give the same rates, discriminators
+                     and baseline words
+unwrap               settled at 0.02 cycle, a weak bit-edge epoch reading 0.48,
+                     then a strong epoch at -0.03 that stays at -0.03
+weak_prompt          five epochs at L = 8,192 with a cancelled master prompt in the
+                     third. It writes the rates and Ep0, Dc0 of the second with a
+                     zero prompt, and Ef of the fourth is zero
+threshold            a master prompt equal to lambda and one above it at L = 1,024,
+                     8,192, 8,184 and 4,096, and a slave prompt equal to lambda
+overrun              a load of a queued slot, a load after its dump is done, and
+                     five dumps in three cycles against four entries
+epoch_done           two engines, one reporting early, and an epoch without dumps
+reset                a core reset among the reads of a dump and with a dump queued,
+                     then a dump offered in the first cycle after it
+offset               master at 0.01 cycle and slaves 0.11, 1.19 and -2.08 cycles
+                     away at L = 2,048 and 8,192, the NCOs at the signals' phases
+                     with the tangent sums of their offsets: residuals within 0.001
+                     cycle of 0 and single differences within 0.001 cycle of the
+                     true ones
+==================== ==============================================================
 
-Each dump took 182 to 196 cycles in the first case. The old rule of
-unwrapping against the last single difference would have written 0.97 in the
-third epoch of the unwrap case.
+With these cases we have run the bench only against an RTL that still forms
+offset sums. Every case fails there on its read sequence and on its baseline
+words. The old rule of unwrapping against
+the last single difference would have written 0.97 in the third epoch of the
+unwrap case.
 
 We also mapped the unit on its own to the slow-corner library. These figures
 come before placement, so wires are not included.
@@ -526,7 +546,7 @@ setup slack at 9.77 ns           -0.75 ns before sizing, 0.00   yosys with prefi
 
 The prompt strength threshold and the loop hold added 336 cells, 17 of them
 flip-flops. The slack figures were taken before that and have not been
-repeated. The flip-flops are mostly operand storage. The library has no flip-flop with
+repeated, and none of the figures include the tangent sums. The flip-flops are mostly operand storage. The library has no flip-flop with
 an enable, so each held bit also costs a multiplexer. The multiplier array
 takes about 1,500 cells. The longest paths before sizing run through the
 42-bit accumulator adder and the Booth array.

@@ -20,13 +20,16 @@ def q20(cycles):
 
 
 def load_epoch(banks, measured, amplitude):
-    banks.set_master(SLOT, bk.CM_DUMP_P, bk.pack_dump(amplitude, 0))
+    # Zero tangent sums are read at the middle of their step, so the prompts are written that much short.
+    master = bk.tangent_value(0, bk.MASTER_TANGENT_SHIFT)
+    slave = bk.tangent_value(0, bk.SLAVE_TANGENT_SHIFT)
+    banks.set_master(SLOT, bk.CM_DUMP_P, bk.pack_dump(amplitude - master, master))
     banks.set_master(SLOT, bk.CM_DUMP_E, bk.pack_dump(amplitude // 2, 0))
     banks.set_master(SLOT, bk.CM_DUMP_L, bk.pack_dump(amplitude // 2, 0))
     angle = 2 * math.pi * measured
     for antenna in range(3):
-        banks.set_slave(antenna, SLOT, bk.CS_DUMP_I, bk.pack_slave_dump(round(amplitude * math.cos(angle)), 0))
-        banks.set_slave(antenna, SLOT, bk.CS_DUMP_Q, bk.pack_slave_dump(round(amplitude * math.sin(angle)), 0))
+        banks.set_slave(antenna, SLOT, bk.CS_DUMP_I, bk.pack_slave_dump(round(amplitude * math.cos(angle)) - slave, 0))
+        banks.set_slave(antenna, SLOT, bk.CS_DUMP_Q, bk.pack_slave_dump(round(amplitude * math.sin(angle)) + slave, 0))
 
 
 def last_value_unwrap(previous, measured):
