@@ -240,6 +240,21 @@ def bit_edge_low():
     return bit_edge_case("bit_edge_low", -320.0)
 
 
+def edge_skies(count=20, seed=71):
+    """Bit edge skies with the edge near a third or two thirds of the epoch: a low and a high carrier for each."""
+    rng = np.random.default_rng(seed)
+    skies = []
+    for _ in range(count):
+        sign = rng.choice([-1.0, 1.0])
+        fraction = rng.choice([1 / 3, 2 / 3]) + rng.uniform(-1 / 32, 1 / 32)
+        phase = rng.uniform(0.0, 1.0)
+        noise_seed = int(rng.integers(1000, 2000))
+        low = sign * rng.uniform(250.0, 450.0)
+        high = sign * rng.uniform(2500.0, 4000.0)
+        skies.append({"low": (low, fraction, phase, noise_seed), "high": (high, fraction, phase, noise_seed)})
+    return skies
+
+
 CASES = {"smoke": smoke, "workload": workload, "epoch_len": epoch_len, "filter": filter_case,
          "baseline_0hz": baseline_0hz, "baseline_3khz": baseline_3khz, "bit_edge_low": bit_edge_low}
 

@@ -98,15 +98,7 @@ def main():
                 print("  " + summary(label, [result[index] for result in results]))
 
         # TWENTY SKIES
-        rng = np.random.default_rng(71)
-        jobs = {"low": [], "high": []}
-        for _ in range(20):
-            sign = rng.choice([-1.0, 1.0])
-            fraction = rng.choice([1 / 3, 2 / 3]) + rng.uniform(-1 / 32, 1 / 32)
-            phase = rng.uniform(0.0, 1.0)
-            seed = int(rng.integers(1000, 2000))
-            jobs["low"].append((sign * rng.uniform(250.0, 450.0), fraction, phase, seed))
-            jobs["high"].append((sign * rng.uniform(2500.0, 4000.0), fraction, phase, seed))
+        jobs = {band: [sky[band] for sky in make_cases.edge_skies()] for band in ("low", "high")}
         print("twenty skies, edge near a third or two thirds of the epoch")
         for band, band_jobs in jobs.items():
             results = pool.map(edge_errors, band_jobs)

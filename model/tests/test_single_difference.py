@@ -126,19 +126,12 @@ def test_bit_edge_residual_follows_the_nco_phase(frequency, fraction, phase):
                    "carriers but not at a few hundred Hz, so one low-carrier sky reaches 0.051 cycle; the arithmetic "
                    "follows the NCO phase (test_bit_edge_residual_follows_the_nco_phase)")
 def test_bit_edges_at_low_carriers():
-    # Twenty skies with the edge near a third or two thirds of the epoch, each run at a low carrier and again
-    # at a high one with the same edge, phase and noise.
-    rng = np.random.default_rng(71)
+    # Each sky runs at a low carrier and again at a high one with the same edge, phase and noise.
     largest = {"low": [], "high": []}
-    for _ in range(20):
-        sign = rng.choice([-1.0, 1.0])
-        fraction = rng.choice([1 / 3, 2 / 3]) + rng.uniform(-1 / 32, 1 / 32)
-        phase = rng.uniform(0.0, 1.0)
-        seed = int(rng.integers(1000, 2000))
-        carriers = {"low": sign * rng.uniform(250.0, 450.0), "high": sign * rng.uniform(2500.0, 4000.0)}
-        for band, frequency in carriers.items():
-            errors, strong = edge_epoch(make_cases.bit_edge_case("bit_edge", frequency, fraction, phase, seed))
-            assert strong, (band, frequency, fraction)
+    for sky in make_cases.edge_skies():
+        for band, job in sky.items():
+            errors, strong = edge_epoch(make_cases.bit_edge_case("bit_edge", *job))
+            assert strong, (band, job)
             largest[band].append(max(abs(error) for error in errors))
     assert max(largest["high"]) <= make_cases.EDGE_BOUND, largest["high"]
     assert max(largest["low"]) <= make_cases.EDGE_BOUND, largest["low"]

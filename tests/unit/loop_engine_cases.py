@@ -178,8 +178,8 @@ def random_slot_state(rng, corner):
     # tangent sums up to the largest the correlator forms, and at the ends of their fields
     master_extremes = [0, -1, 18432, -18432, 32767, -32768, 1]
     slave_extremes = [0, -1, 1152, -1152, 2047, -2048, 1]
-    generator = code_word(rng.randint(-TANGENT_LIMIT, TANGENT_LIMIT) >> 9, rng.randint(-TANGENT_LIMIT, TANGENT_LIMIT) >> 9,
-                          rng.getrandbits(32) & 0xFF1F_FFFF)
+    sums = [rng.randint(-TANGENT_LIMIT, TANGENT_LIMIT) >> 9 for _ in range(2)]
+    generator = code_word(*sums, rng.getrandbits(32) & 0xFF1F_FFFF)
     if corner:
         generator = code_word(master_extremes[corner % 7], master_extremes[(corner + 3) % 7])
     slaves = []
