@@ -51,16 +51,21 @@ def true_single_differences(case, sim, number, sample):
     return lines
 
 
-def build(case, first_epoch=FIRST_EPOCH, model=None):
-    sim = scenario.Scenario(case.satellites, case.platform, seed=case.seed, noise=case.noise)
+def start(case, model, simulator=scenario.Scenario):
+    """The case's sample stream, and the model set up as the testbench sets the chip up."""
+    sim = simulator(case.satellites, case.platform, seed=case.seed, noise=case.noise)
     samples = sim.next_samples(sum(case.epoch_lengths))
-
-    model = model or core.Core(attitude=att.Attitude())
     writes, slot_enable, control = setup_writes(case, sim)
     for write in writes:
         model.host_write(*write)
     model.host_write(bk.REGISTERS, bk.REG_SLOT_ENABLE, slot_enable)
     model.host_write(bk.REGISTERS, bk.REG_CONTROL, control)
+    return sim, samples, writes, slot_enable, control
+
+
+def build(case, first_epoch=FIRST_EPOCH, model=None):
+    model = model or core.Core(attitude=att.Attitude())
+    sim, samples, writes, slot_enable, control = start(case, model)
 
     per_engine = max(len(core.correlator.enabled_slots(slot_enable, engine)) for engine in range(bk.NUM_ENGINES))
     plan = core.plan_epochs(case.epoch_lengths, per_engine)

@@ -14,7 +14,6 @@ from durazno import attitude as att  # noqa: E402
 from durazno import banks as bk  # noqa: E402
 from durazno import ca_code, core, correlator, nco, scenario  # noqa: E402
 from durazno.samples import unpack_samples  # noqa: E402
-from durazno.session import setup_writes  # noqa: E402
 
 
 class RecordingScenario(scenario.Scenario):
@@ -34,12 +33,8 @@ def edge_errors(job):
     of the 2-bit samples and of the signal before the quantizer."""
     frequency, fraction, phase, seed = job
     case = make_cases.bit_edge_case("bit_edge", frequency, fraction, phase, seed)
-    sim = RecordingScenario(case.satellites, case.platform, seed=case.seed, noise=case.noise)
-    samples = sim.next_samples(sum(case.epoch_lengths))
     model = core.Core(attitude=att.Attitude())
-    writes, slot_enable, control = setup_writes(case, sim)
-    for write in writes + [(bk.REGISTERS, bk.REG_SLOT_ENABLE, slot_enable), (bk.REGISTERS, bk.REG_CONTROL, control)]:
-        model.host_write(*write)
+    sim, samples, _, _, _ = make_cases.start(case, model, RecordingScenario)
     start = 0
     for number, length in enumerate(case.epoch_lengths, start=make_cases.FIRST_EPOCH):
         master, slaves = correlator.load_slot(model.banks, 0, number)

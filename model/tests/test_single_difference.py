@@ -5,9 +5,8 @@ import pytest
 
 from durazno import attitude as att
 from durazno import banks as bk
-from durazno import ca_code, core, correlator, loop, nco, scenario
+from durazno import ca_code, core, correlator, loop, nco
 from durazno.samples import pack_samples, unpack_samples
-from durazno.session import setup_writes
 
 import make_cases
 
@@ -82,12 +81,8 @@ def test_bit_edge_epoch_follows_the_sky(frequency):
 
 def nco_wipe_off_gaps(case):
     """Residuals of the last epoch less those of a wipe-off with the exact NCO phases of the same samples."""
-    sim = scenario.Scenario(case.satellites, case.platform, seed=case.seed, noise=case.noise)
-    samples = sim.next_samples(sum(case.epoch_lengths))
     model = core.Core(attitude=att.Attitude())
-    writes, slot_enable, control = setup_writes(case, sim)
-    for write in writes + [(bk.REGISTERS, bk.REG_SLOT_ENABLE, slot_enable), (bk.REGISTERS, bk.REG_CONTROL, control)]:
-        model.host_write(*write)
+    _, samples, _, _, _ = make_cases.start(case, model)
     start = 0
     for number, length in enumerate(case.epoch_lengths):
         epoch = samples[start:start + length]
