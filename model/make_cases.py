@@ -51,16 +51,21 @@ def true_single_differences(case, sim, number, sample):
     return lines
 
 
-def build(case, first_epoch=FIRST_EPOCH, model=None):
-    sim = scenario.Scenario(case.satellites, case.platform, seed=case.seed, noise=case.noise)
+def start(case, model, simulator=scenario.Scenario):
+    """The case's sample stream, and the model set up as the testbench sets the chip up."""
+    sim = simulator(case.satellites, case.platform, seed=case.seed, noise=case.noise)
     samples = sim.next_samples(sum(case.epoch_lengths))
-
-    model = model or core.Core(attitude=att.Attitude())
     writes, slot_enable, control = setup_writes(case, sim)
     for write in writes:
         model.host_write(*write)
     model.host_write(bk.REGISTERS, bk.REG_SLOT_ENABLE, slot_enable)
     model.host_write(bk.REGISTERS, bk.REG_CONTROL, control)
+    return sim, samples, writes, slot_enable, control
+
+
+def build(case, first_epoch=FIRST_EPOCH, model=None):
+    model = model or core.Core(attitude=att.Attitude())
+    sim, samples, writes, slot_enable, control = start(case, model)
 
     per_engine = max(len(core.correlator.enabled_slots(slot_enable, engine)) for engine in range(bk.NUM_ENGINES))
     plan = core.plan_epochs(case.epoch_lengths, per_engine)
@@ -238,6 +243,21 @@ def bit_edge_case(name, frequency, edge_fraction=EDGE_FRACTION, phase=0.37, seed
 
 def bit_edge_low():
     return bit_edge_case("bit_edge_low", -320.0)
+
+
+def edge_skies(count=20, seed=71):
+    """Bit edge skies with the edge near a third or two thirds of the epoch: a low and a high carrier for each."""
+    rng = np.random.default_rng(seed)
+    skies = []
+    for _ in range(count):
+        sign = rng.choice([-1.0, 1.0])
+        fraction = rng.choice([1 / 3, 2 / 3]) + rng.uniform(-1 / 32, 1 / 32)
+        phase = rng.uniform(0.0, 1.0)
+        noise_seed = int(rng.integers(1000, 2000))
+        low = sign * rng.uniform(250.0, 450.0)
+        high = sign * rng.uniform(2500.0, 4000.0)
+        skies.append({"low": (low, fraction, phase, noise_seed), "high": (high, fraction, phase, noise_seed)})
+    return skies
 
 
 CASES = {"smoke": smoke, "workload": workload, "epoch_len": epoch_len, "filter": filter_case,

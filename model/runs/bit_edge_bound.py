@@ -14,7 +14,6 @@ from durazno import attitude as att  # noqa: E402
 from durazno import banks as bk  # noqa: E402
 from durazno import ca_code, core, correlator, nco, scenario  # noqa: E402
 from durazno.samples import unpack_samples  # noqa: E402
-from durazno.session import setup_writes  # noqa: E402
 
 
 class RecordingScenario(scenario.Scenario):
@@ -34,12 +33,8 @@ def edge_errors(job):
     of the 2-bit samples and of the signal before the quantizer."""
     frequency, fraction, phase, seed = job
     case = make_cases.bit_edge_case("bit_edge", frequency, fraction, phase, seed)
-    sim = RecordingScenario(case.satellites, case.platform, seed=case.seed, noise=case.noise)
-    samples = sim.next_samples(sum(case.epoch_lengths))
     model = core.Core(attitude=att.Attitude())
-    writes, slot_enable, control = setup_writes(case, sim)
-    for write in writes + [(bk.REGISTERS, bk.REG_SLOT_ENABLE, slot_enable), (bk.REGISTERS, bk.REG_CONTROL, control)]:
-        model.host_write(*write)
+    sim, samples, _, _, _ = make_cases.start(case, model, RecordingScenario)
     start = 0
     for number, length in enumerate(case.epoch_lengths, start=make_cases.FIRST_EPOCH):
         master, slaves = correlator.load_slot(model.banks, 0, number)
@@ -98,15 +93,7 @@ def main():
                 print("  " + summary(label, [result[index] for result in results]))
 
         # TWENTY SKIES
-        rng = np.random.default_rng(71)
-        jobs = {"low": [], "high": []}
-        for _ in range(20):
-            sign = rng.choice([-1.0, 1.0])
-            fraction = rng.choice([1 / 3, 2 / 3]) + rng.uniform(-1 / 32, 1 / 32)
-            phase = rng.uniform(0.0, 1.0)
-            seed = int(rng.integers(1000, 2000))
-            jobs["low"].append((sign * rng.uniform(250.0, 450.0), fraction, phase, seed))
-            jobs["high"].append((sign * rng.uniform(2500.0, 4000.0), fraction, phase, seed))
+        jobs = {band: [sky[band] for sky in make_cases.edge_skies()] for band in ("low", "high")}
         print("twenty skies, edge near a third or two thirds of the epoch")
         for band, band_jobs in jobs.items():
             results = pool.map(edge_errors, band_jobs)
