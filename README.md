@@ -39,12 +39,12 @@ figure comes from the release 1.1 layout as it stands in release 1.2, the releas
 | `read_latency_max` | at most 5 | 5 | same |
 | `aiding_epochs` | at most 2 | 2 | same |
 | `epoch_spare_cycles` | recorded | 465 (L = 1,024) | same |
-| testbench runs | all pass, twelve runs and 40 s at most | release 1.2: 11 of 11, also on the synthesized and the final netlist (gatesim). Current RTL: 12 of 12 (the new `baseline` run included) in 45 s, over the 40 s, which the check notes | release 1.2 verdict run; current RTL: `make test-signoff` at 3b2490c |
+| testbench runs | all pass, twelve runs and 40 s at most | release 1.2: 11 of 11, also on the synthesized and the final netlist (gatesim). Current RTL: 12 of 12 in 32.3 s (the check's `rtl_simulation_s`, at three threads; 42 and 45 s in earlier runs of other RTL on a busier machine) | release 1.2 verdict run; current RTL: `make test-signoff` at c1d65e8 |
 | `PPS_FALLING` and `ID` at the pins | checked | run `pps_edge`; the release 1.1 RTL and four wrong rules each fail it. The current RTL reads `ID` version 3 | release 1.2 verdict run; `tb/plan.rst` |
-| single differences against the sky, 0 Hz and 3 kHz | within 0.09 cycle | largest error 0.0801 cycle at 0 Hz, 0.0442 at 3 kHz (run `baseline`); the RTL before the mend: 0.1300 at 0 Hz, failing | `make test-signoff` at 3b2490c; `tb/run.sh baseline_0hz` on ac3b7e5's RTL, run record "Single differences, bank clock and the third layout of release 2.0" |
-| line / branch coverage | at least 90% | release 1.2: 97.6% / 97.3%. Current RTL: 98.97% / 98.33% with the two unit testbenches of `[[extra_bench]]`, 97.7% / 97.0% by the chip testbench alone | release 1.2 verdict run; current RTL: `make test-signoff` at 3b2490c, and the CI rehearsal at 46e8dfc |
-| mutants, all / control | 85% / 70% | release 1.2: **83%** (25 of 30) / 85% (17 of 20). Current RTL: 90% (27 of 30) / 90% (18 of 20), a new draw; of the five survivors four change nothing at the pins and one only a case the pins cannot reach, which a host port unit testbench case now catches (`tb/plan.rst`, Mutants) | release 1.2 verdict run; current RTL: `make test-signoff` at 3b2490c |
-| DR-9 planted stall fails the bench | fails | fails (faults check) | release 1.2 verdict run; `make test-signoff` at 3b2490c |
+| single differences against the sky, 0 Hz and 3 kHz; a data bit edge at -320 Hz | within 0.09 cycle; within 0.05 cycle | largest error 0.0794 cycle at 0 Hz, 0.0504 at 3 kHz, 0.0159 in case `bit_edge_low` (run `baseline`). The RTL with the mean offset sums: 0.176 in `bit_edge_low`, failing | `make test-signoff` at c1d65e8; `tb/run.sh baseline` on the RTL of 219d36f with the bench of c1d65e8 |
+| line / branch coverage | at least 90% | release 1.2: 97.6% / 97.3%. Current RTL: 99.04% / 98.54% with the two unit testbenches of `[[extra_bench]]`, 97.9% / 97.6% by the chip testbench alone | release 1.2 verdict run; current RTL: `make test-signoff` at c1d65e8 |
+| mutants, all / control | 85% / 70% | release 1.2: **83%** (25 of 30) / 85% (17 of 20). Current RTL: 90% (27 of 30) / 90% (18 of 20); the five survivors are those of the draw on the RTL of 3b2490c, of which four change nothing at the pins and one only a case the pins cannot reach, which a host port unit testbench case catches (`tb/plan.rst`, Mutants) | release 1.2 verdict run; current RTL: `make test-signoff` at c1d65e8 |
+| DR-9 planted stall fails the bench | fails | fails (faults check) | release 1.2 verdict run; `make test-signoff` at c1d65e8 |
 | standard cells | about 33,000 (plan), 66,000 (size limit base) | **74,241** logic cells of the new RTL's netlist, buffers and ties aside (at most 99,000); the current RTL's count was not read | release 1.2 verdict run |
 | `NUM_ENGINES` | 1 to 3, nearest 33,000 | 1 (74,338 / 93,511 / 111,620 cells for 1 / 2 / 3) | 5bf3e6a, `runs/2026-12-20-engine-count.rst` |
 | die outline goal | 8,910,000 to 8,910,500 um2 | 8,910,225 um2 (2,985 um square) | release 1.2 verdict run |
@@ -98,12 +98,16 @@ Two faults were mended in the same tree before the third layout (run record "Sin
 and the third layout of release 2.0"):
 
 - The single differences carried the local oscillator's sector angle whenever a carrier stayed inside one
-  sector over an epoch, up to 0.147 cycle at 0 Hz. Each engine now sums the slaves' oscillator offsets from
-  their NCO phases against the master's (CS words 1 and 2, [31:20]), and the loop engine takes the mean off
-  the residual ("Durazno-BB specification", Correlator engine, Arithmetic, and Loop engine, Residuals and
-  single differences). The `ID` version is 3. The chip testbench's run `baseline` compares the single
-  differences with the simulated sky's true values at 0 Hz and at 3 kHz within 0.09 cycle. It fails on the
-  RTL before the mend (0.130 cycle at 0 Hz) and passes after it (0.0801 at 0 Hz, 0.0442 at 3 kHz).
+  sector over an epoch, up to 0.147 cycle at 0 Hz, and a data bit edge in such an epoch left up to 0.17 cycle
+  with the strong flag set (design review SD-1). Each engine now sums, beside every prompt, its integrands
+  weighted by the tangent of the NCO's offset from the oscillator angle (the master's in CM word 7s+2 [63:32],
+  each slave's in CS words 1 and 2 [31:20]), and the loop engine turns the prompts by these sums before the
+  residual, so that a data bit weights the correction as it weights the prompt ("Durazno-BB specification",
+  Correlator engine, Arithmetic, and Loop engine, Residuals and single differences). The `ID` version is 3.
+  The chip testbench's run `baseline` compares the single differences with the simulated sky's true values at
+  0 Hz and at 3 kHz within 0.09 cycle, and in case `bit_edge_low` (-320 Hz, a data bit edge 0.657 into a
+  strong epoch) within 0.05 cycle, the 99th percentile of the same case's error at 3 kHz. The RTL with the
+  mean offset sums fails `bit_edge_low` at 0.176 cycle.
 - The bank clock step could leave a bank short of its 0.8 ns advance without saying so. It now repeats until
   every bank is at least 0.9 ns ahead at the tree stage, and the stage stops (FLW-0056), naming the bank, if
   one ends under 0.8 ns after the repair and legalization. In attempt 4 the banks ended 0.904 to 1.171 ns
@@ -232,8 +236,13 @@ pending rows, so the flow inputs of the two commits are the same.
   (`make clock-report`'s bound is 0.8 ns; 1.035 and 0.950 at the tree stage in attempt 5), also not traced.
   At global route in attempt 5 the worst setup came from EB2's and EB3's read registers, 31 and 39 of which the
   placer left beyond the banks' far edges (`flow/bank_sinks.py`); the ECO closes it.
-- A data bit edge in an epoch in which the master NCO crosses a sector edge near 0 Hz leaves that epoch's
-  single difference about 0.1 cycle off with the strong flag set (design review SD-1).
+- At a low carrier frequency the single differences of a strong epoch with a data bit edge are as accurate
+  as an exact NCO wipe-off of the same 2-bit samples, but not yet as accurate as at 3 kHz: over 300 noise
+  draws of case `bit_edge_low` 10.7% exceed 0.05 cycle at -320 Hz, with mean errors up to 0.031 cycle, and
+  none at 3 kHz, while the signal before the quantizer gives 0.011 cycle rms at both. The 2-bit quantization
+  at this low noise level causes it, not the oscillator.
+  The model test over twenty low-carrier skies stays a listed expected failure at 0.051 cycle against 0.05
+  (design review SD-1; model run record, "Data bit edge at a low carrier").
 - Coverage by the chip testbench alone, which is what binds at a `--release` run, is 97.7% of lines and
   97.0% of branches on the RTL of 3b2490c, against release 1.2's 97.58% and 97.30%. The new points are halves
   of blocks that the gates split. Two unit testbenches in the sign-off configuration (`[[extra_bench]]`) cover
