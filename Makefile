@@ -52,7 +52,8 @@ gds:
 # ECO
 # Timing and electrical repair on the routed database, then an incremental route of the nets it touched. Each
 # round extracts afresh, since the nets that a round changes are repaired against estimates only. The rounds stop
-# once a round has routed with no setup, hold or core electrical miss and shift hold needs nothing more. A round
+# once a round has routed with no setup, hold or core electrical miss and shift hold needs nothing more. The
+# shift-mode session runs once more after the last round, so that its database is judged like the others. A round
 # can route worse than its repair estimated, so the result is the last round that routed clean and left no
 # negative shift hold, or the last round when none did.
 ROUTED_DB ?= $(RESULTS)/5_route.odb
@@ -64,7 +65,7 @@ ECO_CLEAN = ^ECO routed setup wns [-0-9.]* ns tns [-0-9.]* ns, 0 endpoints, hold
 eco:
 	rm -rf $(ECO_DIR)
 	input=$(ROUTED_DB); kept=""; \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
 	  dir=$(ECO_DIR)/round_$$round; \
 	  mkdir -p $$dir; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_hold.tcl RUN_LOG_NAME_STEM=6_1_eco_shift_$$round \
@@ -78,6 +79,10 @@ eco:
 	    && grep -q "^ECO routed clock pins over the slew bound: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
 	    && grep -q "^ECO shift hold endpoints below the margin: 0$$" $(LOGS)/6_1_eco_shift_$$round.log; then \
 	    echo "ECO round $$((round - 1)) left nothing to repair"; \
+	    break; \
+	  fi; \
+	  if [ $$round -gt $(ECO_ROUNDS) ]; then \
+	    echo "ECO rounds used up, round $(ECO_ROUNDS) checked in shift mode"; \
 	    break; \
 	  fi; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_$$round \

@@ -122,16 +122,18 @@ export ECO_SETUP_MARGIN = 0.1
 # The stage's own hold margin of 0.03 ns left nothing at sign-off.
 export ECO_HOLD_MARGIN = 0.06
 # Shift hold is read with sign-off's parasitics and needs only a small margin. Its misses are mostly clk paths
-# that exist only in test mode, so they get a delay cell each.
+# that exist only in test mode, so they get delay cells. The long cell adds about 0.5 ns at the slow corner.
 export ECO_SHIFT_HOLD_MARGIN = 0.02
 export ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
+export ECO_LONG_DELAY_CELL = sg13g2_dlygate4sd3_1
+export ECO_LONG_DELAY = 0.5
 export ECO_CLOCK_BUFFER = sg13g2_buf_2
 export ECO_DRIVE_BUFFER = sg13g2_buf_4
 export ECO_WEAK_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_PORT_SKEW = 0.35
-# Sign-off allows 150 ps at a register clock pin at the typical corner. A bound of 0.22 ns at the slow corner left
-# 27 pins over 150 ps at typical in release 2.0's attempt 5, so the ECO aims at 0.20 ns.
-export ECO_CLOCK_SLEW = 0.20
+# Sign-off allows 150 ps at a register clock pin at the typical corner. On release 2.0's attempt 6 the typical
+# slew of the pins near the bound was 0.50 to 0.82 times the slow one, so the ECO aims at 0.18 ns at slow.
+export ECO_CLOCK_SLEW = 0.18
 export SHIFT_SDC = $(FLOW_DIR)/durazno_chip_shift.sdc
 
 # ROUTING

@@ -32,6 +32,20 @@ read_corner_spefs $::env(ECO_DIR)/before
 
 report_state extracted
 
+# CLOCK PINS OVER THE SLEW BOUND
+# The pins are read here, on the extracted wires, before any step below changes a net. A buffer put on a leaf net
+# leaves that net with a placement estimate, which read its other pins far lower than routed (0.488 ns extracted,
+# 0.159 ns estimated), so pins read one by one during the insertion were passed over.
+set slow_clock_pins {}
+foreach clock_pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
+  if {[[$inst getMaster] isBlock]} continue
+  set slew [get_property $clock_pin slew_max]
+  if {$slew > $::env(ECO_CLOCK_SLEW)} {
+    lappend slow_clock_pins [list $clock_pin $slew]
+  }
+}
+
 # Each net's pins with their cells and places, to find the nets whose wires no longer fit after the repair
 proc net_signatures {} {
   set signatures [dict create]
@@ -46,14 +60,6 @@ proc net_signatures {} {
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
-}
-
-# A buffer beside an instance pin, driving the loads that ARGS name
-proc buffer_beside {cell prefix iterm args} {
-  lassign [$iterm getAvgXY] found x y
-  set name [unused_name $prefix]
-  insert_buffer -buffer_cell $cell {*}$args -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name $name -net_name ${name}_net
 }
 
 proc cell_masters {} {
@@ -182,17 +188,12 @@ puts "ECO port registers clocked later: $moved"
 
 # CLOCK PIN SLEW
 # A flop far out on its leaf net gets a buffer of its own beside it. The banks keep their clock advance.
-set sharpened 0
-foreach clock_pin [all_registers -clock_pins] {
-  set slew [get_property $clock_pin slew_max]
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
-  if {$slew > $::env(ECO_CLOCK_SLEW) && ![[$inst getMaster] isBlock]} {
-    puts [format "ECO clock pin %s slew %.3f ns" [get_full_name $clock_pin] $slew]
-    buffer_beside $clock_buffer eco_clock_slew [sta::sta_to_db_pin $clock_pin] -load_pins $clock_pin
-    incr sharpened
-  }
+foreach item $slow_clock_pins {
+  lassign $item clock_pin slew
+  puts [format "ECO clock pin %s slew %.3f ns" [get_full_name $clock_pin] $slew]
+  buffer_beside $clock_buffer eco_clock_slew [sta::sta_to_db_pin $clock_pin] -load_pins $clock_pin
 }
-puts "ECO clock pins given a buffer for slew: $sharpened"
+puts "ECO clock pins given a buffer for slew: [llength $slow_clock_pins]"
 
 # A bank clock pin over its own limit gets a buffer beside it too. That costs the bank about 0.1 ns of its advance.
 dict for {name clock_pin} $bank_clock_pins {
@@ -206,15 +207,16 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 
 # SHIFT HOLD
-# One delay cell ahead of each endpoint that the shift-mode session listed
-set delay_cell [lindex [get_lib_cells */$::env(ECO_DELAY_CELL)] 0]
+# Each endpoint that the shift-mode session listed takes the delay cells tried there, in the same order
 set delayed 0
 set list_file [open $::env(ECO_DIR)/shift_hold.txt]
 foreach line [split [read $list_file] "\n"] {
   set pin [get_pins -quiet [lindex $line 0]]
   if {[llength $pin] == 0} continue
-  buffer_beside $delay_cell eco_shift_delay [sta::sta_to_db_pin $pin] -load_pins $pin
-  incr delayed
+  foreach cell_name [lrange $line 2 end] {
+    buffer_beside [lindex [get_lib_cells */$cell_name] 0] eco_shift_delay [sta::sta_to_db_pin $pin] -load_pins $pin
+    incr delayed
+  }
 }
 close $list_file
 puts "ECO delay cells for shift hold: $delayed"
@@ -260,7 +262,9 @@ set over_slew 0
 foreach clock_pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
   if {[[$inst getMaster] isBlock]} continue
-  if {[get_property $clock_pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+  set slew [get_property $clock_pin slew_max]
+  if {$slew > $::env(ECO_CLOCK_SLEW)} {
+    puts [format "ECO routed clock pin %s slew %.3f ns" [get_full_name $clock_pin] $slew]
     incr over_slew
   }
 }

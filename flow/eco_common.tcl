@@ -40,6 +40,14 @@ proc unused_name {prefix} {
   return ${prefix}_$index
 }
 
+# A buffer beside an instance pin, driving the loads that ARGS name
+proc buffer_beside {cell prefix iterm args} {
+  lassign [$iterm getAvgXY] found x y
+  set name [unused_name $prefix]
+  insert_buffer -buffer_cell $cell {*}$args -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
 proc report_state {label} {
   puts [format "ECO %s setup wns %.3f ns tns %.1f ns, %d endpoints, hold wns %.3f ns, %d endpoints" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
