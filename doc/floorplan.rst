@@ -459,29 +459,41 @@ routed database gets a scripted ECO. Each round extracts with the flow's rules a
 sign-off does (1.12 at the slow corner, 0.88 at the fast one), then:
 
 - lists the shift-mode hold endpoints under 0.02 ns in a session of its own, since the flow times functional
-  mode only and test mode turns the synchronizer inputs of the SPI and sample branches into ``clk`` paths,
+  mode only and test mode turns the synchronizer inputs of the SPI and sample branches into ``clk`` paths, and
+  tries on each the chain of delay cells that brings it to that margin,
 - repairs slew, capacitance and fanout against the scaled extraction with buffers of size 4 and up, then gives
   the driver of every net still over a
   limit the next drive strength, or a buffer beside its pin where there is none (bank outputs among them), and
   routes that net again, since repair_design judges nets by their placement estimate and passes over the
   detours,
 - puts a clock buffer ahead of each port register clocked more than 0.35 ns before the mean, of each flop
-  clock pin above 0.22 ns of slew and of each bank clock pin over its own limit,
-- repairs setup (0.1 ns margin) and hold (0.06 ns), then puts a delay cell ahead of each listed shift
-  endpoint,
+  clock pin above 0.18 ns of slew at the slow corner and of each bank clock pin over its own limit,
+- repairs setup (0.1 ns margin) and hold (0.06 ns), then inserts the chain of each listed shift endpoint,
 - legalizes only new and resized cells, removes the wires of every net whose pins changed or moved, and routes
   them again incrementally with up to three antenna rounds.
 
 Nets that a round changes are repaired against placement estimates, so a second round corrects what the first
-underestimated.
+underestimated. For the same reason the flop clock pins over the slew bound are read before any net changes. A
+buffer put on a leaf net gives the whole net a placement estimate, which read the other pins of a crossbar
+address net at 0.159 ns against 0.488 ns extracted.
+
+In test mode the SPI registers see ``clk`` about 1.75 ns before the request registers behind their gate at the
+slow corner, and those endpoints lacked about 1 ns of shift hold. A chain takes the 0.5 ns delay cell while its endpoint lacks
+more than that and the 0.2 ns cell after, so a functional path gets no more delay than shift needs. These paths
+are crossings in functional mode with over 5 ns of setup slack.
+
+Sign-off bounds the clock pin slew at 150 ps at the typical corner, which the ECO does not load. On the third
+ECO round of release 2.0's attempt 6 the typical slew of the flop clock pins above 0.165 ns at the slow corner
+was 0.50 to 0.82 times the slow one. 150 ps divided by 0.82 is 0.183 ns, so the bound is 0.18 ns.
 
 An input pad drives its core net from the ring. The ``test_mode`` pad on the south side drove its net across the
 core with 1.33 ns of slew against its own 1.2 ns limit. The driver step puts a buffer on such a pad's core pin
 at the nearest point of the core, 5 um inside its edge, instead of beside the pin. The output pads' board pins
 are left to sign-off, which judges them against their tables.
 
-The rounds stop early once a round has routed with no setup or hold endpoint below zero, no core pin over a
-slew or capacitance limit, and no shift hold endpoint left for the next round. The result is the last round
+The rounds stop early once a round has routed with no setup or hold endpoint below zero, no core pin or flop
+clock pin over its bound, and no shift hold endpoint left for the next round. After the last round the
+shift-mode session runs once more, so that its database is judged like the others. The result is the last round
 that routed clean and left no negative shift hold, because a round can route worse than its repair estimated.
 
 The fanout repair needs the size floor. Antenna diodes take some nets over the fanout limit of 8, and
