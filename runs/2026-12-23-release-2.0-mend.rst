@@ -337,8 +337,9 @@ FAIL**, 27 checks passed, ``slack`` failed, ``clocks`` and ``routing`` open on t
   three corners: -0.406 ns slow, -0.235 ns typical, -0.125 ns fast, 18 of 20,045 endpoints. The worst paths
   go from the host port's SPI frame registers (``frame_addr``), which the test-clock step now clocks at about
   2.30 ns in test mode, to its request registers behind the request gate at about 4.05 ns; three ECO delay
-  cells already stand on the worst one. Five more start at ``rst_n``, a clocked input in shift, and end at
-  the reset synchronizers. The test-clock step took the stage whose worse group lay nearest the mean (SPI
+  cells already stand on the worst one. The other failing endpoints are the request registers' ``go`` and the
+  request synchronizer's first stage. The five ``rst_n`` paths at the head of the shift hold report are
+  removal checks, met by 2.14 ns. The test-clock step took the stage whose worse group lay nearest the mean (SPI
   rising-edge registers -0.603 ns, ``spi_miso`` +0.325 ns at the tree stage), without regard to shift hold.
   Taking a later stage for the SPI mux, or giving the ECO more shift-hold rounds, may close it; neither was
   tried.

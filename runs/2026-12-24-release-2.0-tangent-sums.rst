@@ -1,0 +1,47 @@
+Tangent sums and the seventh layout of release 2.0
+==================================================
+
+The first mend of the single differences took the mean oscillator offset of each baseline off the residual.
+A data bit edge negates part of the prompt but not of that mean, so in an epoch with a bit edge at a low
+carrier frequency the single difference was still off by up to 0.17 cycle with the strong flag set. We
+replaced the mean by tangent-weighted prompt sums and laid the design out again from ``rtl/`` with
+``make signoff``.
+
+Single differences at a data bit edge
+-------------------------------------
+
+Each prompt is wiped off with its sector's oscillator angle. Turning each sample by the tangent of its NCO's
+offset from that angle refers it to the NCO phase, since exp(-j o) = cos(o) (1 - j tan o). The correlator
+therefore sums, beside each prompt, the prompt integrands weighted by round(256 tan o), and the loop engine
+turns the prompts by these sums before it forms the residual. A data bit then weights the correction exactly
+as it weights the prompt. The master's sums go to CM word 7s+2 [63:32] and each slave's to CS words 1 and 2
+[31:20], where the offset sums were, because the slave banks are 32 bits wide. The loop engine reads each sum
+at the middle of its truncation step, which keeps a negated sum exactly negated ("Durazno-BB specification",
+Correlator engine, Arithmetic, and Loop engine, Residuals and single differences).
+
+The case ``bit_edge_low`` of the chip testbench's run ``baseline`` has one satellite at -320 Hz with a data
+bit edge 0.657 into a strong epoch, and compares the single differences with the simulated sky within
+0.05 cycle, the 99th percentile of the same case's error at 3 kHz over 300 noise draws:
+
+======================================= ================ ===============
+Run ``baseline``, largest error (cycle) mean offset sums tangent sums
+======================================= ================ ===============
+``baseline_0hz`` (bound 0.09)           0.0801           0.0794
+``baseline_3khz`` (bound 0.09)          0.0442           0.0504
+``bit_edge_low`` (bound 0.05)           0.1758, fails    0.0159
+======================================= ================ ===============
+
+The left column is ``tb/run.sh baseline`` with the bench of c1d65e8 and the RTL of 219d36f, the right one
+``make test-signoff`` at c1d65e8. The unit testbenches of both engines match the reference model word for
+word, and the sign-off checks ``bench``, ``coverage``, ``mutants`` and ``faults`` pass (97.9% of lines and
+97.6% of branches by the chip testbench alone, 27 of 30 and 18 of 20 mutants caught, the same five survivors
+as on the RTL of 3b2490c).
+
+What remains at a low carrier is in the samples. Over 300 noise draws of ``bit_edge_low`` at -320 Hz, 10.7%
+exceed 0.05 cycle, and an exact wipe-off with the NCO phase of the same 2-bit samples gives the same figure,
+while the signal before the quantizer gives 0.011 cycle rms ("Model runs", Data bit edge at a low carrier). The
+model test over twenty low-carrier skies stays an expected failure at 0.051 cycle against 0.05.
+
+In a flat yosys map of the engines, the correlator engine went from 11,952 to 15,011 cells and the loop
+engine from 13,639 to 14,206. A dump takes 180 to 190 loop cycles on the loop unit testbench (182 to 196
+before), against the budget of 300.

@@ -52,7 +52,7 @@ figure comes from the release 1.1 layout as it stands in release 1.2, the releas
 | spare cells | about 1% | 135 clusters, 945 cells; 12 used by release 1.2, 933 left | same |
 | ECO | one scripted stage | one round: 44 pins, 36 nets routed again, 0 route and 0 antenna violations | same, `make metal-eco` |
 | setup, routed and extracted, every mode and corner | 0 ns | release 2.0: +0.114 ns (func, slow). Release 1.2: +0.362 ns | release 2.0 run (attempt 6, a8bf414); release 1.2 verdict run |
-| hold, routed and extracted, every mode and corner | 0 ns | release 2.0: func +0.060 ns, **shift -0.406 ns** (slow; -0.235 typical, -0.125 fast; 18 endpoints, host port SPI frame to request registers and `rst_n` to the reset synchronizers); pending. Attempt 5: +0.012 ns. Release 1.2: +0.016 ns | release 2.0 run (attempt 6, a8bf414); attempt 5 (c433839); release 1.2 verdict run |
+| hold, routed and extracted, every mode and corner | 0 ns | release 2.0: func +0.060 ns, **shift -0.406 ns** (slow; -0.235 typical, -0.125 fast; 18 endpoints, host port SPI frame to request registers); pending. Attempt 5: +0.012 ns. Release 1.2: +0.016 ns | release 2.0 run (attempt 6, a8bf414); attempt 5 (c433839); release 1.2 verdict run |
 | clock skew at port registers, release 2.0 | 0.5 ns (`clk`, func), 1.2 ns (shift) | passed at every corner in both modes: `clk` 0.439 ns in func (slow; 0.061 ns to spare), 0.848 ns in shift (slow); `spi_sck` 0.889 ns against its own 2.4 ns (the figure `port_skew_ns`). Attempt 5: 0.838 ns (func), 1.788 ns (shift), failing | release 2.0 run (attempt 6, a8bf414); attempt 5 (c433839) |
 | clock-pin slew at typical, release 2.0 | 150 ps | **289.5 ps**, 9 of 9,676 pins over; pending. Attempt 5: 318.9 ps, 27 pins | same two runs |
 | bank advance, routed (`make clock-report`) | 0.8 ns | **EB1 0.735, EB2 0.745 ns**; the other banks 0.876 to 1.263 ns | release 2.0 run (attempt 6, a8bf414), own checks |
@@ -227,7 +227,7 @@ pending rows, so the flow inputs of the two commits are the same.
   "Release 2.0" gives what that attempt reached.
 - Release 2.0 (attempt 6, a8bf414): shift-mode hold misses by 0.406 ns on 18 endpoints. The worst go from
   the host port's SPI frame registers, which the test-clock step clocks at about 2.30 ns in test mode, to
-  request registers behind a clock gate at about 4.05 ns; the others from `rst_n` to the reset synchronizers.
+  request registers behind a clock gate at about 4.05 ns.
   The step chooses the SPI mux's stage without regard to shift hold, and the ECO's three rounds ended with 21
   shift endpoints below its margin; a later stage or more rounds were not tried. Nine register clock pins are
   over 150 ps at typical, the worst the crossbar's `g_bank[0].addr_q[7]`; an own typical reading of the same
