@@ -12,7 +12,7 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/durazno_chip/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish eco release-1.1 metal-eco metal-eco-patch metal-eco-nets eco-image gds-compare gds-compare-negative own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing enable-timing clock-tree clock-report clock-report-negative clock-trace port-skew cell-count pad-list placed-image bank-slack clean \
+.PHONY: synth floorplan place cts route finish eco release-1.1 metal-eco metal-eco-patch metal-eco-nets eco-image gds-compare gds-compare-negative own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing enable-timing clock-tree clock-report clock-report-negative clock-trace port-skew bank-advance cell-count pad-list placed-image bank-slack clean \
         test test-generated test-model test-unit test-signoff signoff-early reset-xsim reset-xsim-negative \
         views views-readback views-negative board-timing
 
@@ -295,6 +295,18 @@ port-skew:
 	  PLACED_DB=$(TREE_DB) SPEF_FILE=$(TREE_SPEF) PORT_MODE=$(PORT_MODE) CLOCK_TREE_BUILT=1 \
 	  FLOW_SDC=$(CURDIR)/flow/durazno_chip_$(PORT_MODE).sdc > /dev/null 2>&1 || true
 	grep "^PORT" $(LOGS)/port_skew_$(PORT_MODE).log
+
+# Every bank's clock advance on a tree-stage or later database (func, slow), against the earliest register that
+# feeds it, with the slew and driver at its clock pin. TREE_SPEF gives extracted parasitics. A diagnostic: it judges
+# nothing.
+ADVANCE_LOG ?= bank_advance
+
+bank-advance:
+	rm -f $(LOGS)/$(ADVANCE_LOG).log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bank_advance_report.tcl RUN_LOG_NAME_STEM=$(ADVANCE_LOG) \
+	  PLACED_DB=$(TREE_DB) SPEF_FILE=$(TREE_SPEF) > /dev/null 2>&1 || true
+	grep "^ADVANCE" $(LOGS)/$(ADVANCE_LOG).log
+	grep -q "^ADVANCE done" $(LOGS)/$(ADVANCE_LOG).log
 
 # Hold on every bank input at both corners, with the tree built.
 BANK_DB ?= $(RESULTS)/4_cts.odb

@@ -221,35 +221,24 @@ foreach clock $clocks {
 }
 
 # BANK CLOCKS
-# Each bank's clock pin against the mean of the registers that feed it.
+# Each bank's clock pin against the registers that feed it, measured as the tree step measures it
+source [file join $flow_dir bank_advance.tcl]
 set bank_arrivals {}
 dict for {label inst} $::fp(banks) {
-  set name [$inst getName]
-  set clock_pin [get_pins $name/A_CLK]
-  set measured [pin_arrival $clock_pin rise]
-  set registers {}
-  foreach register [get_fanin -to [get_pins $name/A_* -filter "direction == input"] -startpoints_only -only_cells -flat] {
-    foreach pin [get_pins -quiet [get_full_name $register]/*] {
-      if {[dict exists $arrival [get_full_name $pin]]} {
-        lappend registers [dict get $arrival [get_full_name $pin]]
-      }
-    }
-  }
+  set printed [string map {\\ {}} [$inst getName]]
+  set figures [bank_clock_figures $inst $check_corner]
   set bank_advance($label) ""
-  set printed [string map {\\ {}} $name]
-  set bank_clocks [lmap bank_clock [get_property $clock_pin clocks] {get_name $bank_clock}]
-  if {$bank_clocks ne "clk" || [lindex $measured 0] ne "rise" || [llength $registers] == 0} {
+  if {$figures eq ""} {
     puts "BANK $label $printed mode=$check_mode corner=$check_corner no clk arrival or no feeding register"
     continue
   }
-  set bank [lindex $measured 1]
-  lappend bank_arrivals [list $printed $bank]
-  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-  set earliest [tcl::mathfunc::min {*}$registers]
-  set bank_advance($label) [expr {$mean - $bank}]
-  puts "BANK $label $printed mode=$check_mode corner=$check_corner arrival=[ns $bank] registers=[llength $registers]\
- register_mean=[ns $mean] register_min=[ns $earliest] advance=[ns $bank_advance($label)]\
- advance_to_earliest=[ns [expr {$earliest - $bank}]]"
+  set bank_advance($label) [dict get $figures advance]
+  lappend bank_arrivals [list $printed [dict get $figures bank]]
+  puts "BANK $label $printed mode=$check_mode corner=$check_corner arrival=[ns [dict get $figures bank]]\
+ registers=[dict get $figures count] register_mean=[ns [dict get $figures mean]]\
+ register_min=[ns [dict get $figures earliest]] advance=[ns $bank_advance($label)]\
+ advance_to_mean=[ns [expr {[dict get $figures mean] - [dict get $figures bank]}]]\
+ earliest=[string map {\\ {}} [dict get $figures earliest_pin]]"
 }
 if {[llength $bank_arrivals] > 0} {
   puts "CLOCK clk mode=$check_mode corner=$check_corner group=banks [spread $bank_arrivals]"
@@ -282,9 +271,6 @@ foreach check {setup hold} {
 set unclocked_max 0
 # The sample and SPI branches hold 300 and 165 flops, as the scan chains count them.
 set branch_sinks {smp_clk 300 spi_sck 165}
-# A bank must see clk 0.8 ns before the mean of its registers at the slow corner, to cover the SRAM input hold
-# of up to 1.05 ns.
-set bank_advance_min 0.8e-9
 
 verdict unclocked_registers [expr {[llength $unclocked] <= $unclocked_max}] \
   "$session: [llength $unclocked] of $register_count register clock pins with no clock or more than one"
@@ -299,8 +285,8 @@ if {$check_mode eq "func" && $check_corner eq "slow"} {
       verdict bank_advance_$label 0 "$session: no clk arrival at the bank or no register feeding it"
       continue
     }
-    verdict bank_advance_$label [expr {$bank_advance($label) >= $bank_advance_min}] \
-      "$session: [ns $bank_advance($label)] ns ahead of its registers, at least [ns $bank_advance_min]"
+    verdict bank_advance_$label [expr {$bank_advance($label) >= $::bank_advance_min}] \
+      "$session: [ns $bank_advance($label)] ns ahead of its earliest register, at least [ns $::bank_advance_min]"
   }
 }
 
