@@ -52,9 +52,9 @@ gds:
 # ECO
 # Timing and electrical repair on the routed database, then an incremental route of the nets it touched. Each
 # round extracts afresh, since the nets that a round changes are repaired against estimates only. The rounds stop
-# once a round has routed with no setup, hold or core electrical miss and shift hold needs nothing more. A round
-# can route worse than its repair estimated, so the result is the last round that routed clean and left no
-# negative shift hold, or the last round when none did.
+# once a round has routed with no setup, hold or core electrical miss and no bank short of its clock advance, and
+# shift hold needs nothing more. A round can route worse than its repair estimated, so the result is the last round
+# that routed clean and left no negative shift hold, or the last round when none did.
 ROUTED_DB ?= $(RESULTS)/5_route.odb
 ECO_DB ?= $(RESULTS)/6_1_fill.odb
 ECO_DIR ?= $(FLOW_WORK)/eco
@@ -76,6 +76,7 @@ eco:
 	  if [ $$round -gt 1 ] && grep -q "$(ECO_CLEAN)" $(LOGS)/6_1_eco_$$((round - 1)).log \
 	    && grep -q "^ECO routed core pins over slew or capacitance: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
 	    && grep -q "^ECO routed clock pins over the slew bound: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
+	    && grep -q "^ECO routed banks short of the advance: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
 	    && grep -q "^ECO shift hold endpoints below the margin: 0$$" $(LOGS)/6_1_eco_shift_$$round.log; then \
 	    echo "ECO round $$((round - 1)) left nothing to repair"; \
 	    break; \
@@ -86,7 +87,8 @@ eco:
 	  test -f $$dir/eco.odb || exit 1; \
 	  input=$$dir/eco.odb; \
 	  if grep -q "$(ECO_CLEAN)" $(LOGS)/6_1_eco_$$round.log \
-	    && grep -q "^ECO routed core pins over slew or capacitance: 0$$" $(LOGS)/6_1_eco_$$round.log; then \
+	    && grep -q "^ECO routed core pins over slew or capacitance: 0$$" $(LOGS)/6_1_eco_$$round.log \
+	    && grep -q "^ECO routed banks short of the advance: 0$$" $(LOGS)/6_1_eco_$$round.log; then \
 	    kept=$$input; \
 	  fi; \
 	done; \
@@ -289,12 +291,14 @@ clock-tree:
 # The registers at the far end of every port path of one mode (func or shift) and their clk arrival against the
 # mean, from a tree-stage or later database. TREE_SPEF gives extracted parasitics. A diagnostic: it judges nothing.
 PORT_MODE ?= func
+# PORT_LOG names the log, so that sessions on several databases can run side by side.
+PORT_LOG ?= port_skew_$(PORT_MODE)
 port-skew:
-	rm -f $(LOGS)/port_skew_$(PORT_MODE).log
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_skew_report.tcl RUN_LOG_NAME_STEM=port_skew_$(PORT_MODE) \
+	rm -f $(LOGS)/$(PORT_LOG).log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_skew_report.tcl RUN_LOG_NAME_STEM=$(PORT_LOG) \
 	  PLACED_DB=$(TREE_DB) SPEF_FILE=$(TREE_SPEF) PORT_MODE=$(PORT_MODE) CLOCK_TREE_BUILT=1 \
 	  FLOW_SDC=$(CURDIR)/flow/durazno_chip_$(PORT_MODE).sdc > /dev/null 2>&1 || true
-	grep "^PORT" $(LOGS)/port_skew_$(PORT_MODE).log
+	grep "^PORT" $(LOGS)/$(PORT_LOG).log
 
 # Every bank's clock advance on a tree-stage or later database (func, slow), against the earliest register that
 # feeds it, with the slew and driver at its clock pin. TREE_SPEF gives extracted parasitics. A diagnostic: it judges

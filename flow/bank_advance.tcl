@@ -86,6 +86,8 @@ proc bank_clock_input {inst} {
 # TARGET seconds ahead of its earliest register. The delay from the input to the bank pin is taken as it is now, so
 # the wire to the new stage is seen only when the figures are read again. With ROOM set, a stage must have a place
 # left under the fanout limit of 8. Returns the new net, or "" when no stage serves.
+# A net whose pins change loses its parasitics and is timed without wire until it is estimated again, which made
+# every register below a moved bank's stage look up to 0.8 ns early. Both nets are estimated at once.
 proc advance_bank {inst target room} {
   set figures [bank_clock_figures $inst slow]
   set input [bank_clock_input $inst]
@@ -96,8 +98,14 @@ proc advance_bank {inst target room} {
     lassign $stage net arrival
     if {$room && [net_loads $net] >= 8} continue
     if {$arrival + $below <= [dict get $figures earliest] - $target} {
+      set old_net [$input getNet]
       $input disconnect
       $input connect $net
+      foreach changed [list $old_net $net] {
+        set driver [net_driver $changed]
+        est::estimate_parasitic_net [get_nets -of_objects \
+          [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+      }
       return $net
     }
   }

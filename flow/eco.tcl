@@ -194,11 +194,50 @@ foreach clock_pin [all_registers -clock_pins] {
 }
 puts "ECO clock pins given a buffer for slew: $sharpened"
 
-# A bank clock pin over its own limit gets a buffer beside it too. That costs the bank about 0.1 ns of its advance.
+# BANK CLOCKS
+# A bank clock pin over its own limit gets a buffer beside it too. The buffer takes the slow ramp of the wire and
+# cost release 2.0's banks 0.19 to 0.32 ns of their advance. Every bank short of the advance with the routing
+# allowance then moves its clock input up its own branch to the nearest stage with a place left under the fanout
+# limit. A bank without a buffer gets one before it moves, since the new stage lies farther away. The figures of a
+# moved net are estimated, so the move is read again and repeated up to three times.
 dict for {name clock_pin} $bank_clock_pins {
   buffer_beside $clock_buffer eco_bank_clock [sta::sta_to_db_pin $clock_pin] -load_pins $clock_pin
 }
 puts "ECO bank clock pins given a buffer for slew: [dict size $bank_clock_pins]"
+
+source [file join [file dirname [info script]] bank_advance.tcl]
+set bank_target [expr {$::bank_advance_min + $::bank_routing_allowance}]
+set banks_moved 0
+set banks_short 0
+foreach inst [banks] {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set figures [bank_clock_figures $inst slow]
+    if {$figures eq "" || [dict get $figures advance] >= $bank_target} break
+    set clock_iterm [$inst findITerm A_CLK]
+    if {[bank_clock_input $inst] eq $clock_iterm} {
+      set clock_pin [get_pins [$inst getName]/A_CLK]
+      buffer_beside $clock_buffer eco_bank_clock $clock_iterm -load_pins $clock_pin
+    }
+    set old_net [[[bank_clock_input $inst] getNet] getName]
+    set net [advance_bank $inst $bank_target 1]
+    if {$net eq ""} break
+    puts [format "ECO bank %s advance %s ns, clock input moved from %s to %s" [$inst getName] \
+      [format_ns [dict get $figures advance]] $old_net [$net getName]]
+    incr banks_moved
+  }
+  set figures [bank_clock_figures $inst slow]
+  if {$figures eq "" || [dict get $figures advance] < $bank_target} {
+    incr banks_short
+  }
+  if {$figures ne ""} {
+    puts [format "ECO bank %s advance %s ns (estimated for moved nets)" [$inst getName] \
+      [format_ns [dict get $figures advance]]]
+  }
+}
+puts "ECO bank clock moves: $banks_moved, banks short of [format_ns $bank_target] ns: $banks_short"
+if {$banks_moved > 0} {
+  source [file join [file dirname [info script]] clock_dead.tcl]
+}
 
 # TIMING
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,clone" \
@@ -265,5 +304,19 @@ foreach clock_pin [all_registers -clock_pins] {
   }
 }
 puts "ECO routed clock pins over the slew bound: $over_slew"
+
+# Banks short of the advance with the routing allowance on the routed wires: the next round moves them.
+set banks_short 0
+foreach inst [banks] {
+  set figures [bank_clock_figures $inst slow]
+  if {$figures eq "" || [dict get $figures advance] < $bank_target} {
+    incr banks_short
+  }
+  if {$figures ne ""} {
+    puts [format "ECO routed bank %s advance %s ns, earliest register %s" [$inst getName] \
+      [format_ns [dict get $figures advance]] [dict get $figures earliest_pin]]
+  }
+}
+puts "ECO routed banks short of the advance: $banks_short"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
