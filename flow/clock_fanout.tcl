@@ -2,9 +2,26 @@
 # The Liberty fanout limit of 8 binds the clock tree too. The tree builder leaves a few nets above it (one root of
 # a gated subtree drove 16 loads at the tree stage of the power trial). Such a net keeps its driver and gets a
 # size-8 buffer for each group of up to eight of its loads, grouped by x then y, placed at the group's centre.
-# detailed_placement afterwards legalizes them. A bank stays on the net itself, since the bank clock step chose
-# that stage for its advance.
+# detailed_placement afterwards legalizes them. A bank, or a bank's own clock buffer, stays on the net itself,
+# since the bank clock step chose that stage for its advance.
 set ::fanout_limit 8
+
+proc clocks_bank {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    return 1
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] eq "BLOCK"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set split 0
@@ -17,7 +34,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $loads] <= $::fanout_limit} continue
-  set banks [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] getType] eq "BLOCK" ? $iterm : [continue]}}]
+  set banks [lmap iterm $loads {expr {[clocks_bank $iterm] ? $iterm : [continue]}}]
   set loads [lmap iterm $loads {expr {$iterm in $banks ? [continue] : $iterm}}]
   set points {}
   foreach iterm $loads {

@@ -103,6 +103,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
                   -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+# Each bank's own clock buffer takes a slow ramp off a long wire. Size 2 is as fast there as size 8 and loads the
+# wire with less than a third of the input capacitance.
+export BANK_CLOCK_BUFFER = sg13g2_buf_2
 export HOLD_SLACK_MARGIN = 0.03
 # Routed and extracted setup lands within -0.14 to +0.08 ns of the global-route estimate.
 export SETUP_SLACK_MARGIN = 0.15

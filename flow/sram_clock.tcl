@@ -1,90 +1,77 @@
-# BANK CLOCK ADVANCE
-# A bank must see its clock at least 0.8 ns (slow corner) before the earliest register that feeds it, so that its
-# clock-to-output covers the SRAM input hold of up to 1.05 ns. A bank that is later moves up its own branch of
-# the tree, never above a clock gate or a mux, to the nearest stage that gives that advance with 0.1 ns to spare
-# for the legalization and repair that follow. A bank that passes over the target by much more takes hold
-# buffers on its read data instead, so the nearest such stage is taken. A stage that this takes over the fanout
-# limit is split with the bank left on it. The bank's own load, the split and the other banks' moves shift the
-# arrivals, so the step is repeated on the banks still short until none is. The advance is checked again once
-# the whole tree step is done.
-set ::sram_advance 0.8e-9
+# BANK CLOCKS
+# Each bank first gets a clock buffer of its own in front of its clock pin. The stage that
+# a bank takes lies up to 1.2 mm away, and on that wire the routed pin saw 0.66 to 1.39 ns of slew against the
+# SRAM's 0.6 ns. The ECO then put a buffer there and took 0.19 to 0.32 ns off the bank's advance, so the buffer is
+# placed here, where the advance is chosen with it.
+# A bank that is short of the advance moves its buffer's input up its own branch, never above a clock gate or a
+# mux, to the nearest stage that gives the advance with the routing allowance and 0.1 ns more for the
+# legalization and repair that follow. A bank far over the target takes hold buffers on its read data instead, so
+# the nearest such stage is taken. A stage that this takes over the fanout limit is split with the buffer left on
+# it. The new wire, the split and the other banks' moves shift the arrivals, so the step is repeated on the banks
+# still short until none is. The advance is checked again once the whole tree step is done.
+source [file join [file dirname [info script]] bank_advance.tcl]
+source [file join [file dirname [info script]] setup.tcl]
 set ::sram_margin 0.1e-9
 
-source [file join [file dirname [info script]] clock_latency.tcl]
-
-# The earliest slow-corner arrival over the registers that feed a bank's inputs, or "" when none has one.
-proc bank_register_arrival {name} {
-  set registers [get_fanin -to [get_pins $name/A_* -filter "direction == input"] -startpoints_only -only_cells -flat]
-  set arrivals {}
-  foreach register $registers {
-    set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
-    if {[llength $clock_pin] == 0} continue
-    set latency [clock_latency [lindex $clock_pin 0] slow]
-    if {$latency > 0.0} {
-      lappend arrivals $latency
-    }
-  }
-  if {[llength $arrivals] == 0} {
-    return ""
-  }
-  return [tcl::mathfunc::min {*}$arrivals]
+# BANK CLOCK BUFFERS
+# The buffer is put on the clock pin, and the detailed placement that ends the tree step moves it to the nearest
+# row outside the halo, 30 to 50 um away as the ECO's buffers went.
+set buffer_master [[ord::get_db] findMaster $::env(BANK_CLOCK_BUFFER)]
+dict for {label inst} $::fp(banks) {
+  set clock_iterm [$inst findITerm A_CLK]
+  set tree_net [$clock_iterm getNet]
+  lassign [$clock_iterm getAvgXY] found x y
+  set buffer [odb::dbInst_create $::fp(block) $buffer_master bank_clock_$label]
+  set bank_net [odb::dbNet_create $::fp(block) bank_clock_${label}_net]
+  $bank_net setSigType CLOCK
+  $clock_iterm disconnect
+  $clock_iterm connect $bank_net
+  [$buffer findITerm A] connect $tree_net
+  [$buffer findITerm X] connect $bank_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
+utl::info FLW 66 "bank clock: [dict size $::fp(banks)] banks given a $::env(BANK_CLOCK_BUFFER) of their own"
 
-proc banks {} {
-  return [lmap inst [[ord::get_db_block] getInsts] {
-    expr {[[$inst getMaster] getType] eq "BLOCK" ? $inst : [continue]}
-  }]
-}
-
-# Every bank's advance after the whole tree step. A bank short of it stops the flow, named with its figures.
+# Every bank's advance after the whole tree step. A bank short of the advance with the routing allowance stops the
+# flow, named with its figures.
 proc check_bank_advance {} {
+  set bound [expr {$::bank_advance_min + $::bank_routing_allowance}]
   set short {}
-  foreach inst [banks] {
-    set name [$inst getName]
-    set register_arrival [bank_register_arrival $name]
-    if {$register_arrival eq ""} continue
-    set bank_arrival [clock_latency [get_pins $name/A_CLK] slow]
-    set advance [expr {$register_arrival - $bank_arrival}]
-    utl::info FLW 55 [format "bank advance %s: earliest register %.3f ns, bank %.3f ns, advance %.3f ns" $name \
-      [expr {$register_arrival * 1e9}] [expr {$bank_arrival * 1e9}] [expr {$advance * 1e9}]]
-    if {$advance < $::sram_advance - 1e-12} {
-      lappend short [format "%s %.3f ns" $name [expr {$advance * 1e9}]]
+  dict for {label inst} $::fp(banks) {
+    set figures [bank_clock_figures $inst slow]
+    if {$figures eq ""} {
+      lappend short "$label without clk or registers"
+      continue
+    }
+    set advance [dict get $figures advance]
+    utl::info FLW 55 [format "bank advance %s: earliest register %s ns (%s), bank %s ns, advance %s ns" $label \
+      [format_ns [dict get $figures earliest]] [dict get $figures earliest_pin] [format_ns [dict get $figures bank]] \
+      [format_ns $advance]]
+    if {$advance < $bound - 1e-12} {
+      lappend short "$label [format_ns $advance] ns"
     }
   }
   if {[llength $short] > 0} {
-    utl::error FLW 56 "bank clock advance below [expr {$::sram_advance * 1e9}] ns: [join $short {, }]"
+    utl::error FLW 56 "bank clock advance below [format_ns $bound] ns: [join $short {, }]"
   }
 }
 
 # One pass over the banks short of the target. Returns the number of banks moved.
 proc advance_banks {} {
+  set target [expr {$::bank_advance_min + $::bank_routing_allowance + $::sram_margin}]
   set moved 0
-  foreach inst [banks] {
-    set name [$inst getName]
-    set clock_iterm [$inst findITerm A_CLK]
-    set register_arrival [bank_register_arrival $name]
-    if {$register_arrival eq ""} continue
-    set target [expr {$register_arrival - $::sram_advance - $::sram_margin}]
-    set before [clock_latency [get_pins $name/A_CLK] slow]
-    if {$before <= $target} continue
-    set best_net ""
-    foreach stage [lrange [branch_stages [get_pins $name/A_CLK]] 1 end] {
-      lassign $stage net arrival
-      if {$arrival <= $target} {
-        set best_net $net
-        break
-      }
-    }
-    if {$best_net eq ""} {
-      utl::warn FLW 57 [format "bank clock %s: no stage of its branch is at %.3f ns or earlier" $name \
-        [expr {$target * 1e9}]]
+  dict for {label inst} $::fp(banks) {
+    set figures [bank_clock_figures $inst slow]
+    if {$figures eq "" || [dict get $figures advance] >= $target} continue
+    set net [advance_bank $inst $target 0]
+    if {$net eq ""} {
+      utl::warn FLW 57 [format "bank clock %s: no stage of its branch gives %s ns" $label [format_ns $target]]
       continue
     }
-    $clock_iterm disconnect
-    $clock_iterm connect $best_net
     incr moved
-    utl::info FLW 50 [format "bank clock %s: earliest register %.3f ns, bank %.3f ns before, on %s" $name \
-      [expr {$register_arrival * 1e9}] [expr {$before * 1e9}] [$best_net getName]]
+    utl::info FLW 50 [format "bank clock %s: earliest register %s ns, bank %s ns before, on %s" $label \
+      [format_ns [dict get $figures earliest]] [format_ns [dict get $figures bank]] [$net getName]]
   }
   return $moved
 }
