@@ -234,13 +234,14 @@ again and runs three hooks before timing repair:
 - ``flow/gate_clock.tcl`` moves each gate up its own branch, through buffers only, to the stage that brings
   the mean of its registers closest to the free registers' mean. The register gates hang on the free clock
   beside the unit gates, so no gate sits below another. A stage that drives seven loads already takes no gate.
-- ``flow/sram_clock.tcl`` moves each bank to the nearest stage up its branch that is at least 0.9 ns ahead of
-  the earliest register that feeds it (0.8 ns for the 1.05 ns input hold and 0.1 ns for legalization and
-  repair), splits the stages that this takes over the fanout limit, and repeats on the banks still short.
+- ``flow/sram_clock.tcl`` gives each bank a clock buffer of its own (``sg13g2_buf_2``) on its clock pin, then
+  moves the buffer's input to the nearest stage up its branch that puts the bank at least 1.02 ns ahead of the
+  earliest register that feeds it (see the bank clock advance below), splits the stages that this takes over
+  the fanout limit, and repeats on the banks still short.
 - ``flow/clock_fanout.tcl`` splits any clock net above the fanout limit of 8 with size-8 buffers, and leaves a
-  bank on the net itself.
+  bank, or a bank's own buffer, on the net itself.
 - After the repair and legalization, ``check_bank_advance`` (in ``flow/sram_clock.tcl``) stops the flow if
-  any bank is less than 0.8 ns ahead of its earliest register, and names it.
+  any bank is less than 0.92 ns ahead of its earliest register, and names it.
 
 At the tree stage of release 2.0 attempt 4 (placement estimate, slow corner, ``make clock-tree`` and the
 ``bank advance`` lines on the tree database of the run at 152fc11):
@@ -279,6 +280,51 @@ or eight loads, so many gates stop short of their target and the spread stays wi
 routed figures of release 2.0 come with its sign-off run, which does not exist yet.
 
 ``smp_clk`` (300 flops) and ``spi_sck`` (165 flops) get small trees of their own below their muxes.
+
+Bank clock advance
+~~~~~~~~~~~~~~~~~~
+
+A bank must see ``clk`` at least 0.8 ns before the earliest register that feeds it, at the slow corner in
+func, so that its clock-to-output covers the SRAM input hold of up to 1.05 ns ("Durazno-BB specification",
+Clock tree). We measure it the same way at every stage (``flow/bank_advance.tcl``):
+
+- The registers that feed a bank are the ``clk`` flops among the start points of the fan-in of its inputs,
+  leaving out the clock pin. They are the crossbar's request and write-data registers of that bank, 76 for an
+  epoch bank, 74 for CM and AT and 42 for a slave bank.
+- Each arrival is taken midway between the early and the late arrival of the rising edge at the pin.
+- The advance is the earliest register's arrival less the arrival at the bank's clock pin. The mean of the
+  registers is printed beside it but is not judged.
+
+``make clock-report`` judges the routed database with the SPEF that the final report writes and requires
+0.8 ns. ``make bank-advance`` prints the same figures, with the slew and the driver at each clock pin, for any
+tree-stage or later database.
+
+The tree step and the ECO work on estimated wires, so they aim at 0.92 ns, the 0.8 ns and a routing allowance
+of 0.12 ns. The allowance is the largest drop between two readings of release 2.0's final database, one with
+the placement estimate that the tree step uses and one with the final SPEF:
+
+======= ======================= ======================= ===========
+Bank    Placement estimate (ns) Final SPEF (ns)         Change (ns)
+======= ======================= ======================= ===========
+EB0     0.921                   0.968                   +0.047
+EB1     0.739                   0.694                   -0.045
+EB2     0.705                   0.690                   -0.015
+EB3     0.745                   0.633                   -0.112
+CS1     0.831                   1.016                   +0.185
+CS2     0.937                   0.983                   +0.046
+CS3     0.877                   0.966                   +0.089
+AT      0.959                   0.955                   -0.004
+CM      0.750                   0.846                   +0.096
+======= ======================= ======================= ===========
+
+Six banks of that database carry a buffer in front of their clock pin, which is the structure the tree step
+now builds. The tree step moves a bank to 1.02 ns (0.1 ns more for the legalization and repair that follow)
+and stops the flow below 0.92 ns.
+
+The ECO still buffers a bank clock pin over its slew limit, which costs the bank 0.19 to 0.32 ns because the
+buffer takes the slow ramp at the end of the bank's wire. A bank under 0.92 ns after that moves its clock input
+up its own branch to the nearest stage with room under the fanout limit. Each round reads the banks again on
+its routed extraction, and the rounds go on while a bank is under 0.92 ns.
 
 Read latency and aiding
 -----------------------

@@ -17,7 +17,7 @@ phase (`ID` version 3) and hangs the register gates on the free clock. Release 2
 of `make signoff` at a8bf414, section "Release 2.0") routed clean, read back all 44 views, passed the port
 register skew that attempt 5 missed, and gave **SIGNOFF FAIL** on one check, `slack`: shift-mode hold misses by
 0.406 ns on 18 endpoints. Clock pin slew at typical (9 pins over 150 ps) stays open on its pending row, and
-`make clock-report` fails on two banks' advance. It draws **6.01 mW** on the workload. The shift hold miss now
+`make clock-report` fails on three banks' advance. It draws **6.01 mW** on the workload. The shift hold miss now
 stands in `signoff/pending` too. The targets table gives the release 2.0 figures from that run where it has
 them.
 
@@ -55,7 +55,7 @@ figure comes from the release 1.1 layout as it stands in release 1.2, the releas
 | hold, routed and extracted, every mode and corner | 0 ns | release 2.0: func +0.060 ns, **shift -0.406 ns** (slow; -0.235 typical, -0.125 fast; 18 endpoints, host port SPI frame to request registers and `rst_n` to the reset synchronizers); pending. Attempt 5: +0.012 ns. Release 1.2: +0.016 ns | release 2.0 run (attempt 6, a8bf414); attempt 5 (c433839); release 1.2 verdict run |
 | clock skew at port registers, release 2.0 | 0.5 ns (`clk`, func), 1.2 ns (shift) | passed at every corner in both modes: `clk` 0.439 ns in func (slow; 0.061 ns to spare), 0.848 ns in shift (slow); `spi_sck` 0.889 ns against its own 2.4 ns (the figure `port_skew_ns`). Attempt 5: 0.838 ns (func), 1.788 ns (shift), failing | release 2.0 run (attempt 6, a8bf414); attempt 5 (c433839) |
 | clock-pin slew at typical, release 2.0 | 150 ps | **289.5 ps**, 9 of 9,676 pins over; pending. Attempt 5: 318.9 ps, 27 pins | same two runs |
-| bank advance, routed (`make clock-report`) | 0.8 ns | **EB1 0.735, EB2 0.745 ns**; the other banks 0.876 to 1.263 ns | release 2.0 run (attempt 6, a8bf414), own checks |
+| bank advance to the earliest register, routed (`make clock-report`) | 0.8 ns | **EB1 0.694, EB2 0.690, EB3 0.633 ns**; the other banks 0.846 to 1.016 ns | release 2.0 run (attempt 6, a8bf414), read again at 3537d51 (run record "Bank clock advance from the tree to the final database") |
 | hand-off views read back, release 2.0 | all | 44 of 44. Attempt 5: 38 of 41 (22 tree buffers without a load) | same, `make views`; attempt 5 (c433839) |
 | recovery, removal, output budgets at the pin edge | 0 ns | met everywhere | release 1.2 verdict run |
 | slew / capacitance / fanout (Liberty limits) | none over | none over | release 1.2 verdict run |
@@ -126,7 +126,7 @@ dbdbb33 widens the legalizer's search in the global-route stage, and attempt 5 t
 adds two tree-stage steps (`flow/port_clock.tcl`: each clock mux's test clock input and each late port
 register move up their branch toward the mean clk arrival; `flow/clock_dead.tcl`: buffers that drive nothing
 are removed) and counts the routed clock pins over the ECO's slew bound in each round. Its misses are shift
-hold (18 endpoints, -0.406 ns), 9 clock pins' slew at typical, and two banks' routed advance under 0.8 ns.
+hold (18 endpoints, -0.406 ns), 9 clock pins' slew at typical, and three banks' routed advance under 0.8 ns.
 Release 2.0 is not tagged, since its verdict is FAIL. `make port-skew` lists the port registers of a mode
 against the mean; it is a diagnostic and judges nothing.
 
@@ -228,8 +228,11 @@ pending rows, so the flow inputs of the two commits are the same.
   shift endpoints below its margin; a later stage or more rounds were not tried. Nine register clock pins are
   over 150 ps at typical, the worst the crossbar's `g_bank[0].addr_q[7]`; an own typical reading of the same
   database put three of that bank's address registers at the top. Why the ECO does not buffer them is not traced.
-  The func port register skew passes with 0.061 ns to spare. EB1 and EB2 end 0.735 and 0.745 ns ahead of their registers once routed
-  (`make clock-report`'s bound is 0.8 ns; 1.035 and 0.950 at the tree stage in attempt 5), also not traced.
+  The func port register skew passes with 0.061 ns to spare. EB1, EB2 and EB3 end 0.694, 0.690 and 0.633 ns ahead of
+  their earliest registers once routed (`make clock-report`'s bound is 0.8 ns). The ECO's bank clock slew buffers
+  took 0.19 to 0.32 ns from them. The tree step now builds those buffers itself and aims higher, and the ECO moves a
+  short bank up its branch. Neither has been through a full layout yet (run record "Bank clock advance from the
+  tree to the final database").
   At global route in attempt 5 the worst setup came from EB2's and EB3's read registers, 31 and 39 of which the
   placer left beyond the banks' far edges (`flow/bank_sinks.py`); the ECO closes it.
 - A data bit edge in an epoch in which the master NCO crosses a sector edge near 0 Hz leaves that epoch's
