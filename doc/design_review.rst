@@ -177,8 +177,8 @@ estimates at the slow corner.
    * - PR-2
      - The bank clock step ran after the gates had taken the stages with room, and moved a bank to the stage nearest its target, so CM ended 0.23 ns and the epoch banks about 0.6 ns ahead of their registers. 230 hold buffers landed on bank inputs, and global routing overflowed at the slave bank pins
      - high
-     - Gates leave one load free on every stage. A bank moves to the nearest stage that is at least 0.9 ns ahead of the earliest register that feeds it, the stages it fills are split with the bank left on them, and the step repeats on the banks still short. The tree step then stops the flow if any bank is less than 0.8 ns ahead
-     - the ``bank clock`` and ``bank advance`` lines (FLW-0050, FLW-0055) of the tree stage log and its FLW-0056 check, ``make bank-hold``, and the global-route overflow of the attempt
+     - Gates leave one load free on every stage. Each bank gets its own clock buffer, whose input moves to the nearest stage that puts the bank at least 1.02 ns ahead of the earliest register that feeds it, the stages it fills are split with the buffer left on them, and the step repeats on the banks still short. The tree step then stops the flow if any bank is less than 0.92 ns ahead, and the ECO moves a bank under 0.92 ns on the routed wires. Release 2.0's attempt 6, built with the earlier step (0.9 ns target, 0.8 ns check), ended EB1, EB2 and EB3 at 0.694, 0.690 and 0.633 ns on its final database, under the 0.8 ns that the SRAM input hold needs
+     - the ``bank clock`` and ``bank advance`` lines (FLW-0050, FLW-0055) of the tree stage log and its FLW-0056 check, ``make bank-hold``, and the global-route overflow of the attempt; ``make clock-report`` on the final database, against the earliest register
    * - PR-3
      - The chains are stitched before the tree, so neighbouring flops can sit in branches 2.6 ns apart. The worst hold miss at the tree stage was -2.45 ns on a scan input, and 792 hold buffers drive scan inputs
      - medium

@@ -190,17 +190,22 @@ builds the tree for power:
   whose arrival brings the mean of its registers closest to the mean of the
   free registers. A stage that drives seven loads already takes no gate, so
   that every stage keeps a place for a bank.
-* Each bank moves up its branch to the nearest stage that is at least 0.8 ns
-  ahead of the earliest register that feeds it, which covers the SRAM input
-  hold of up to 1.05 ns, with 0.1 ns to spare for the legalization and the
-  repair that follow. The bank's own load, the fanout split and the other
-  banks' moves shift the arrivals, so the step is repeated on the banks still
-  short, up to four times.
+* Each bank gets a clock buffer of its own on its clock pin, and the buffer's
+  input moves up its branch to the nearest stage that puts the bank at least
+  1.02 ns ahead of the earliest register that feeds it. Of this, 0.8 ns covers
+  the SRAM input hold of up to 1.05 ns, 0.12 ns the largest drop of a bank's
+  advance from the placement estimate to the routed wires, and 0.1 ns the
+  legalization and repair that follow. The bank's own load, the fanout split
+  and the other banks' moves shift the arrivals, so the step is repeated on
+  the banks still short, up to four times.
 * A net left above eight loads gets one size-8 buffer for each group of up to
-  eight of them. A bank stays on the net itself.
-* The tree step ends with a check that every bank is at least 0.8 ns ahead
+  eight of them. A bank, or a bank's own buffer, stays on the net itself.
+* The tree step ends with a check that every bank is at least 0.92 ns ahead
   of the earliest register that feeds it. A bank short of it stops the flow
   with its name and figures.
+* On the routed database the ECO moves a bank that is under 0.92 ns up its
+  own branch, and the final database must keep every bank at least 0.8 ns
+  ahead at the slow corner (``make clock-report``).
 * The placer puts each gate beside the registers that it clocks, since its
   output net joins them.
 * A gate's enable is timed against the gate's own clock pin. The flow lists
