@@ -134,6 +134,22 @@ hold (18 endpoints, -0.406 ns), 9 clock pins' slew at typical, and three banks' 
 Release 2.0 is not tagged, since its verdict is FAIL. `make port-skew` lists the port registers of a mode
 against the mean; it is a diagnostic and judges nothing.
 
+The flow has changed since attempt 7's commit (c1d65e8), and no complete run has used the changes yet:
+
+- The ECO puts on each shift hold endpoint the chain of delay cells that brings it to its margin in one
+  round, reads the flop clock pins over its slew bound before any net changes, bounds that slew at 0.18 ns at
+  the slow corner, and checks shift hold once more after the last round. On a copy of attempt 6's routed
+  database it ended in two rounds with shift hold at +0.073, +0.053 and +0.023 ns (slow, typical, fast),
+  functional hold +0.042 ns, setup +0.117 ns and the worst register clock pin at 145.7 ps at typical, all as
+  sign-off's `slack` and `clocks` checks read them (run record "Shift hold and clock pin slew in the timing ECO").
+- The tree step gives each bank a clock buffer of its own and moves it to 1.02 ns ahead of the earliest
+  register that feeds the bank, the flow stops under 0.92 ns, and the ECO moves a bank that falls under
+  0.92 ns on the routed wires (run record "Bank clock advance from the tree to the final database"). On
+  attempt 7's placement the new tree stage ended every bank 1.108 to 1.421 ns ahead, and its func port
+  registers lay -0.258 to +0.486 ns from the mean, against -0.404 to +0.521 ns on attempt 7's own tree stage
+  (`make port-skew`, estimated parasitics). The ECO's bank move ran one round on attempt 6's database, where
+  it lifted every bank over 0.95 ns but took the func port register skew from 0.440 to 0.471 ns (bound 0.5).
+
 `make signoff` builds release 2.0 from a clean checkout: every flow stage from `rtl/`, the timing ECO rounds,
 the final report, the sealed GDS, the views, the project's own checks and
 `signoff run signoff/durazno_chip.toml --record`. The design review of the clocking plan is in
