@@ -43,9 +43,10 @@ to 2,245 um. Around the core, each side of the die adds:
 - 180 um of IO ring (the pad cells),
 - 140 um for the 70 um bond pads and the seal ring.
 
-The core snaps to the 0.48 um site and the 3.78 um row, so it is 2.9 um shorter than wide. The core side is
-fixed at RTL freeze. Until then it is derived again whenever the cell area moves by more than about two
-points of utilization, which the floorplan check reports.
+The core snaps to the 0.48 um site and the 3.78 um row, so it is 2.9 um shorter than wide. The core side was
+fixed at RTL freeze, and the die outline with it. The change requests since then (release 1.2, the register
+gates of release 2.0 and the two mends of the single differences) added cells inside the same core, so the
+netlist of c1d65e8 fills 54.3% of it at the floorplan.
 
 Banks
 -----
@@ -561,7 +562,8 @@ two clocks), nine banks that are fixed, inside the core, on the manufacturing gr
 every supply pin on a net of its kind, and a power grid without unconnected parts. After global placement the
 cells are not yet on their rows, so the grid check there leaves out the cell rails. The floorplan check holds:
 
-- utilization at the floorplan within two points of 52%, and a square core,
+- the core side that 52% utilization gave at RTL freeze (2,245 um), and a square core, and it reports the
+  utilization of the netlist as floorplanned (54.3% at c1d65e8, after the change requests since the freeze),
 - the keep-out free of cells and banks (after global placement, free of cell centres, since cells are not yet
   legalized), with its placement blockage and its obstructions on Metal1 to Metal5,
 - bank orientations and positions, and every space in the table above,
