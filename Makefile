@@ -277,6 +277,7 @@ clock-trace:
 	grep -q "leaves traced$$" $(CLOCK_LOGS)/clock_trace.log
 
 cell-count:
+	rm -f $(LOGS)/count_cells.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/count_cells.tcl RUN_LOG_NAME_STEM=count_cells \
 	  SYNTH_DB=$(RESULTS)/1_synth.odb > /dev/null
 	grep "^CELLS\|^UNIT" $(LOGS)/count_cells.log
