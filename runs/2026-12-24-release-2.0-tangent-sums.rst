@@ -42,6 +42,7 @@ exceed 0.05 cycle, and an exact wipe-off with the NCO phase of the same 2-bit sa
 while the signal before the quantizer gives 0.011 cycle rms ("Model runs", Data bit edge at a low carrier). The
 model test over twenty low-carrier skies stays an expected failure at 0.051 cycle against 0.05.
 
-In a flat yosys map of the engines, the correlator engine went from 11,952 to 15,011 cells and the loop
-engine from 13,639 to 14,206. A dump takes 180 to 190 loop cycles on the loop unit testbench (182 to 196
+The flow's synthesis of c1d65e8 (``make cell-count``) gives 83,237 logic cells against 77,503 before. The
+correlator engine went from 17,916 to 22,760 cells and the loop engine from 19,108 to 19,702, and at the
+floorplan the core is now 54.3% full. A dump takes 180 to 190 loop cycles on the loop unit testbench (182 to 196
 before), against the budget of 300.

@@ -45,7 +45,7 @@ figure comes from the release 1.1 layout as it stands in release 1.2, the releas
 | line / branch coverage | at least 90% | release 1.2: 97.6% / 97.3%. Current RTL: 99.04% / 98.54% with the two unit testbenches of `[[extra_bench]]`, 97.9% / 97.6% by the chip testbench alone | release 1.2 verdict run; current RTL: `make test-signoff` at c1d65e8 |
 | mutants, all / control | 85% / 70% | release 1.2: **83%** (25 of 30) / 85% (17 of 20). Current RTL: 90% (27 of 30) / 90% (18 of 20); the five survivors are those of the draw on the RTL of 3b2490c, of which four change nothing at the pins and one only a case the pins cannot reach, which a host port unit testbench case catches (`tb/plan.rst`, Mutants) | release 1.2 verdict run; current RTL: `make test-signoff` at c1d65e8 |
 | DR-9 planted stall fails the bench | fails | fails (faults check) | release 1.2 verdict run; `make test-signoff` at c1d65e8 |
-| standard cells | about 33,000 (plan), 66,000 (size limit base) | **74,241** logic cells of the new RTL's netlist, buffers and ties aside (at most 99,000); the current RTL's count was not read | release 1.2 verdict run |
+| standard cells | about 33,000 (plan), 66,000 (size limit base) | **83,237** logic cells of the current RTL's netlist, buffers and ties aside (at most 99,000); 77,503 before the tangent sums (attempt 6); release 1.2: 74,241 | `make cell-count` on the synthesis of attempt 7 (c1d65e8); release 1.2 verdict run |
 | `NUM_ENGINES` | 1 to 3, nearest 33,000 | 1 (74,338 / 93,511 / 111,620 cells for 1 / 2 / 3) | 5bf3e6a, `runs/2026-12-20-engine-count.rst` |
 | die outline goal | 8,910,000 to 8,910,500 um2 | 8,910,225 um2 (2,985 um square) | release 1.2 verdict run |
 | metal-only change | no cell added, removed, moved or resized; base layers as release 1.1 | `[frozen]` 10 of 10: cells added 0, removed 0, resized 0, moved 0, 67 nets rerouted; GDS comparison 0 of 20 base layers differ, 14 metal and via layers changed | same, `make gds-compare` |
@@ -73,8 +73,9 @@ figure comes from the release 1.1 layout as it stands in release 1.2, the releas
 | `power_mw` goal of release 2.0 | at most 28.0 mW | release 2.0: **6.01 mW** (clock 3.13, registers 1.99, logic 0.81, pads 0.07, banks 0.02); IR drop 0.11%. Attempt 5: 6.54 mW. Release 1.2: 35.45 mW | release 2.0 run (attempt 6, a8bf414); attempt 5 (c433839); release 1.2 verdict run |
 | DRC, LVS, density | clean | release 2.0: clean, DRC 3 of 3, LVS 26 of 26. Release 1.2: clean (591 KLayout rules and density, LVS 26 of 26) | release 2.0 run (attempt 6, a8bf414); release 1.2 verdict run |
 
-The cell count is well above the plan's estimate even with one engine: the attitude engine holds 27,958 logic
-cells (planned 6,500), the loop engine 18,386 (4,500) and the correlator engine 16,218 (7,000). No function was
+The cell count is well above the plan's estimate even with one engine: in the synthesis of c1d65e8 the
+attitude engine holds 28,416 logic cells (planned 6,500), the correlator engine 22,760 (7,000) and the loop
+engine 19,702 (4,500). The tangent sums took the correlator engine from 17,916 cells. No function was
 cut or added to move the count.
 
 ## Release 2.0
