@@ -46,3 +46,43 @@ The flow's synthesis of c1d65e8 (``make cell-count``) gives 83,237 logic cells a
 correlator engine went from 17,916 to 22,760 cells and the loop engine from 19,108 to 19,702, and at the
 floorplan the core is now 54.3% full. A dump takes 180 to 190 loop cycles on the loop unit testbench (182 to 196
 before), against the budget of 300.
+
+Attempt 7: make signoff at c1d65e8, stopped in global routing
+-------------------------------------------------------------
+
+``make signoff`` ran in a clean clone of c1d65e8 from 00:26, on the flow of attempt 6 with the new RTL. It got
+through synthesis, placement and the tree stage:
+
+- 83,237 logic cells, 54.3% of the core at the floorplan.
+- The tree step removed 35 unloaded clock buffers and ended the banks 0.975 to 1.231 ns ahead of their
+  earliest registers (FLW-0055). The repair after the tree inserted 1,372 hold buffers and left setup at
+  -0.332 ns on three port endpoints (``scan_out[1]``).
+- At global route, ``repair_design`` inserted 1,605 buffers in 1,010 nets and took 46 minutes, with the
+  machine shared by a CI rehearsal and a trial of the tree stage below. The first ``repair_timing`` ended at
+  -0.967 ns on 54 endpoints, the worst the loop engine's ``reference[92]``. The second started at -2.680 ns
+  (``u_loop/reference[28]``) and stood at -1.119 ns after 60 iterations.
+
+We stopped it there, 2 h 27 min in. The tree and ECO steps it used had been replaced by those of the next
+section, and its remaining stages would not have ended in the time left for this work. Attempt 6 had read
+-1.235 ns before the same repair and +0.069 ns after it, so the loop engine's paths at global route need a
+look before the next layout.
+
+Tree stage of the changed flow on attempt 7's placement
+-------------------------------------------------------
+
+The flow of f86bc55 (own bank clock buffers, 1.02 ns target, 0.92 ns check) ran the tree stage on attempt 7's
+placement at four threads (``do-cts`` in a folder of its own). Its placement inputs are those of c1d65e8. The
+step gave all nine banks a ``sg13g2_buf_2``, split one net for fanout, and ended the banks 1.108 to 1.421 ns
+ahead (FLW-0055). ``make port-skew`` on the two tree databases, with estimated parasitics:
+
+=============================== ===================== =====================
+Func port registers (slow)      Attempt 7 tree stage  Changed tree stage
+=============================== ===================== =====================
+earliest against the mean       -0.404 ns             -0.258 ns
+latest against the mean         +0.521 ns             +0.486 ns
+banks ahead of their registers  0.975 to 1.231 ns     1.108 to 1.421 ns
+=============================== ===================== =====================
+
+With the same flow's timing session on that tree database, setup was -0.170 ns on 10 endpoints, the loop
+engine's worst a grant path from the host port through the crossbar to ``u_loop/req_bank[0]`` that carries three
+hold delay cells, and hold was met.

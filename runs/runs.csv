@@ -48,3 +48,4 @@ date,run,rtl,core_side_um,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,d
 2026-12-23,release-2.0-attempt5-c433839,7501a89,2245,make signoff from a clean clone of c433839: routed with 0 violations; ECO 3 rounds; views read-back failed (22 tree buffers with no load); own checks and sign-off run by hand: SIGNOFF FAIL on clocks only (port skew and clock pin slew); 6.54 mW at the workload,0.136 (sign-off),0.0 (sign-off),0.012 (sign-off),0,0 (sign-off drc),1.558,58.6,2026-12-23-release-2.0-mend.rst
 2026-12-23,release-2.0-attempt6-a8bf414,7501a89,2245,make place at ccb9b53 then the steps of make signoff after its clean at a8bf414 (pending file of 75e2ffa): tree stage with test-clock and port-register steps and unloaded buffers removed; routed with 0 violations; ECO 3 rounds; views 44 of 44; own checks pass but clock-report (EB1 0.735 and EB2 0.745 ns); SIGNOFF FAIL on slack (shift hold -0.406 ns; 18 endpoints); clocks OPEN (clock pin slew at typical; port skew passed); 6.01 mW at the workload,0.114 (sign-off),0.0 (sign-off),-0.406 (sign-off shift; func +0.060),0,0 (sign-off drc),1.558,58.6,2026-12-23-release-2.0-mend.rst
 2026-12-24,eco-shift-hold-bb4035a,7501a89,2245,make eco with the ECO of bb4035a on a copy of attempt 6's routed database (four threads): two rounds; routed with 0 violations; signoff --only slack and clocks: shift hold and clock pin slew (145.7 ps) pass; port skew passes,0.117 (sign-off),0.0 (sign-off),0.023 (sign-off shift fast; func +0.042),not reported,0 routing violations (ECO),not reported,not reported,2026-12-24-eco-shift-hold.rst
+2026-12-24,release-2.0-attempt7-c1d65e8,ae69dc4,2245,make signoff from a clean clone of c1d65e8 (RTL with the tangent sums; flow of attempt 6): tree stage done (banks 0.975 to 1.231 ns); stopped in the global-route repair (first pass -0.967 ns on 54 endpoints; second at -1.119 ns after 60 iterations),-1.119 (global route; repair unfinished),not read,not read,not read,not run,not read,54.3 (floorplan),2026-12-24-release-2.0-tangent-sums.rst

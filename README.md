@@ -12,14 +12,17 @@ reads and writes everything over SPI. The chip is one flat core of standard cell
 The design is **not signed off**: only SIGNOFF PASS signs off. The latest signed-off figures are those of
 release 1.2 (`v1.2`), which gave **SIGNOFF OPEN** with two pending rows and draws 35.45 mW on the workload.
 Release 2.0 is a new layout of the function for lower power (goal: 28.0 mW at most), with register clock
-gates in the RTL and a clock tree built for power. Its RTL now also refers the single differences to the NCO
-phase (`ID` version 3) and hangs the register gates on the free clock. Release 2.0's sixth attempt (the steps
-of `make signoff` at a8bf414, section "Release 2.0") routed clean, read back all 44 views, passed the port
-register skew that attempt 5 missed, and gave **SIGNOFF FAIL** on one check, `slack`: shift-mode hold misses by
-0.406 ns on 18 endpoints. Clock pin slew at typical (9 pins over 150 ps) stays open on its pending row, and
-`make clock-report` fails on three banks' advance. It draws **6.01 mW** on the workload. The shift hold miss now
-stands in `signoff/pending` too. The targets table gives the release 2.0 figures from that run where it has
-them.
+gates in the RTL and a clock tree built for power. Its RTL also refers the single differences to the NCO phase
+through tangent-weighted prompt sums, which hold at a data bit edge too (`ID` version 3), and hangs the register
+gates on the free clock. The last complete layout, release 2.0's sixth attempt (the steps of `make signoff` at
+a8bf414, section "Release 2.0"), is of the RTL before the tangent sums. It routed clean, read back all 44 views
+and gave **SIGNOFF FAIL** on one check, `slack`: shift-mode hold misses by 0.406 ns on 18 endpoints. Clock pin
+slew at typical (9 pins over 150 ps) stays open on its pending row, `make clock-report` fails on three banks'
+advance, and it draws **6.01 mW** on the workload. The seventh attempt, `make signoff` at c1d65e8 with the
+tangent sums, was stopped in global routing, so the current RTL has no layout yet. The ECO and tree-stage
+changes made since (section "Release 2.0") cleared attempt 6's shift hold and clock slew misses on a copy of its
+routed database, but no complete run has used them. The targets table gives the release 2.0 figures of
+attempt 6 where it has them, and the RTL figures of the current tree.
 
 ## Targets and results
 
@@ -126,6 +129,7 @@ channels between side-by-side banks and out of the epoch streets.
 | 4 | 152fc11 | no overflow; the repair on the global routes (1,054 buffers) left one buffer it could not legalize (DPL-0036) |
 | 5 | c433839 | routed clean, setup +0.136 ns and hold +0.012 ns after three ECO rounds; stopped at the views read-back (22 tree buffers without a load); own checks and sign-off by hand: SIGNOFF FAIL on `clocks` only, 6.54 mW |
 | 6 | a8bf414 | tree stage moves the clock muxes' test clock inputs and late port registers toward the mean and removes unloaded buffers; routed clean, views 44 of 44, port skew passes; SIGNOFF FAIL on shift hold only (-0.406 ns), clock slew open, 6.01 mW |
+| 7 | c1d65e8 | the RTL with the tangent sums on attempt 6's flow; tree stage done (banks 0.975 to 1.231 ns ahead); stopped in the global-route repair at -1.119 ns setup, since its tree and ECO steps had been replaced and it could not end in the time available (run record "Tangent sums and the seventh layout of release 2.0") |
 
 dbdbb33 widens the legalizer's search in the global-route stage, and attempt 5 then went through. Attempt 6
 adds two tree-stage steps (`flow/port_clock.tcl`: each clock mux's test clock input and each late port
@@ -162,7 +166,7 @@ To build each release from a clean checkout:
 |---|---|---|
 | 1.1 | `git checkout v1.1 && make signoff` | release 1.1 (d11450f), its views and its sign-off run |
 | 1.2 | `git checkout v1.2 && make signoff` | release 1.1 rebuilt from d11450f, the metal ECO, the GDS comparison, views, own checks and the sign-off run |
-| 2.0 | `make signoff` on this tree (no tag yet: the verdict is FAIL on shift hold) | the whole flow from `rtl/`, views, own checks and the sign-off run |
+| 2.0 | `make signoff` on this tree (no tag yet: no layout of the current tree has a verdict) | the whole flow from `rtl/`, views, own checks and the sign-off run |
 
 The sign-off limits of this tree gained the power goal of release 2.0, and a checkout of `v1.1` or `v1.2`
 carries its own limits. Run under the current limits, release 1.1 or 1.2 would count the power goal against
