@@ -246,18 +246,22 @@ pending rows, so the flow inputs of the two commits are the same.
   above the keep-out, and the 100 um street between EB2 and EB3 that the lower epoch banks' wires cross to
   their pins in the epoch channel. The flow puts soft placement blockages over both (attempt 4); section
   "Release 2.0" gives what that attempt reached.
-- Release 2.0 (attempt 6, a8bf414): shift-mode hold misses by 0.406 ns on 18 endpoints. The worst go from
-  the host port's SPI frame registers, which the test-clock step clocks at about 2.30 ns in test mode, to
-  request registers behind a clock gate at about 4.05 ns.
-  The step chooses the SPI mux's stage without regard to shift hold, and the ECO's three rounds ended with 21
-  shift endpoints below its margin; a later stage or more rounds were not tried. Nine register clock pins are
-  over 150 ps at typical, the worst the crossbar's `g_bank[0].addr_q[7]`; an own typical reading of the same
-  database put three of that bank's address registers at the top. Why the ECO does not buffer them is not traced.
-  The func port register skew passes with 0.061 ns to spare. EB1, EB2 and EB3 end 0.694, 0.690 and 0.633 ns ahead of
-  their earliest registers once routed (`make clock-report`'s bound is 0.8 ns). The ECO's bank clock slew buffers
-  took 0.19 to 0.32 ns from them. The tree step now builds those buffers itself and aims higher, and the ECO moves a
-  short bank up its branch. Neither has been through a full layout yet (run record "Bank clock advance from the
-  tree to the final database").
+- Release 2.0 (attempt 6, a8bf414): shift-mode hold misses by 0.406 ns on 18 endpoints, from the host port's
+  SPI frame registers, clocked at about 2.30 ns in test mode, to request registers behind a clock gate at about
+  4.05 ns. The ECO gave each listed endpoint one delay cell a round, and three rounds were not enough. Nine
+  register clock pins were over 150 ps at typical, because the ECO read each pin's slew while it buffered the
+  others on the same leaf net, which then read on a placement estimate. The ECO of 0737ff3 mends both, shown
+  on a copy of attempt 6's routed database only (run record "Shift hold and clock pin slew in the timing
+  ECO"). EB1, EB2 and EB3 end 0.694, 0.690 and 0.633 ns ahead of their earliest registers once routed
+  (`make clock-report`'s bound is 0.8 ns), after the ECO's bank clock slew buffers took 0.19 to 0.32 ns from
+  them. The tree step now builds those buffers itself and aims at 1.02 ns, and the ECO moves a short bank up
+  its branch. Only the tree step has run on a real placement (run records "Bank clock advance from the tree to
+  the final database" and "Tangent sums and the seventh layout of release 2.0"). Sign-off has no check that
+  fails on the bank advance itself, so it cannot stand in `signoff/pending`, where a row with nothing failing
+  under it fails the run. It stands here and in the targets table.
+- Attempt 7's global route read the loop engine's `reference` registers at -2.680 ns before repair, against
+  -1.235 ns for attempt 6's worst, and its repair had reached -1.119 ns when the run was stopped. Whether the
+  tangent-sum RTL, the fuller core or the shared machine caused it was not traced.
   At global route in attempt 5 the worst setup came from EB2's and EB3's read registers, 31 and 39 of which the
   placer left beyond the banks' far edges (`flow/bank_sinks.py`); the ECO closes it.
 - At a low carrier frequency the single differences of a strong epoch with a data bit edge are as accurate
