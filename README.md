@@ -261,7 +261,7 @@ pending rows, so the flow inputs of the two commits are the same.
   under it fails the run. It stands here and in the targets table.
 - Attempt 7's global route read the loop engine's `reference` registers at -2.680 ns before repair, against
   -1.235 ns for attempt 6's worst, and its repair had reached -1.119 ns when the run was stopped. Whether the
-  tangent-sum RTL, the fuller core or the shared machine caused it was not traced.
+  tangent-sum RTL or the fuller core caused it was not traced.
   At global route in attempt 5 the worst setup came from EB2's and EB3's read registers, 31 and 39 of which the
   placer left beyond the banks' far edges (`flow/bank_sinks.py`); the ECO closes it.
 - At a low carrier frequency the single differences of a strong epoch with a data bit edge are as accurate
