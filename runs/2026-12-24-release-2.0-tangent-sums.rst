@@ -86,3 +86,11 @@ banks ahead of their registers  0.975 to 1.231 ns     1.108 to 1.421 ns
 With the same flow's timing session on that tree database, setup was -0.170 ns on 10 endpoints, the loop
 engine's worst a grant path from the host port through the crossbar to ``u_loop/req_bank[0]`` that carries three
 hold delay cells, and hold was met.
+
+The same trial went on into global routing on eight threads. Its ``repair_design`` inserted 1,674 buffers in
+1,032 nets. Setup read -2.509 ns before ``repair_timing`` (313 endpoints, the worst the loop engine's
+``phase_difference[30]``), and -1.178 ns on 47 endpoints after it, the worst then at ``scan_out[3]``. The hold
+repair that followed pushed setup to -1.660 ns at the scan data input of ``u_loop/rate_difference[63]`` by its
+60th iteration, where we left it. Attempt 6 read -1.235 ns before the same repair and +0.069 ns after it, so the
+tangent-sum netlist starts global routing about 1.3 ns worse in the loop engine with either tree. We did not
+trace those paths, and no database of this stage was kept.

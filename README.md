@@ -259,9 +259,11 @@ pending rows, so the flow inputs of the two commits are the same.
   the final database" and "Tangent sums and the seventh layout of release 2.0"). Sign-off has no check that
   fails on the bank advance itself, so it cannot stand in `signoff/pending`, where a row with nothing failing
   under it fails the run. It stands here and in the targets table.
-- Attempt 7's global route read the loop engine's `reference` registers at -2.680 ns before repair, against
-  -1.235 ns for attempt 6's worst, and its repair had reached -1.119 ns when the run was stopped. Whether the
-  tangent-sum RTL or the fuller core caused it was not traced.
+- The tangent-sum netlist starts global routing about 1.3 ns worse than attempt 6 in the loop engine: before
+  repair attempt 7 read -2.680 ns (`u_loop/reference[28]`) and the changed tree on the same placement -2.509 ns
+  (`u_loop/phase_difference[30]`), against -1.235 ns for attempt 6. After the first repair they read -0.967 and
+  -1.178 ns, against +0.069 ns. Whether the tangent-sum RTL or the fuller core causes it was not traced, and the
+  next layout needs it closed (run record "Tangent sums and the seventh layout of release 2.0").
   At global route in attempt 5 the worst setup came from EB2's and EB3's read registers, 31 and 39 of which the
   placer left beyond the banks' far edges (`flow/bank_sinks.py`); the ECO closes it.
 - At a low carrier frequency the single differences of a strong epoch with a data bit edge are as accurate
