@@ -262,8 +262,11 @@ pending rows, so the flow inputs of the two commits are the same.
 - The tangent-sum netlist starts global routing about 1.3 ns worse than attempt 6 in the loop engine: before
   repair attempt 7 read -2.680 ns (`u_loop/reference[28]`) and the changed tree on the same placement -2.509 ns
   (`u_loop/phase_difference[30]`), against -1.235 ns for attempt 6. After the first repair they read -0.967 and
-  -1.178 ns, against +0.069 ns. Whether the tangent-sum RTL or the fuller core causes it was not traced, and the
-  next layout needs it closed (run record "Tangent sums and the seventh layout of release 2.0").
+  -1.178 ns, against +0.069 ns. The paths were not traced. A reading of the loop engine shows that the new
+  corrected-prompt adders take the bank read data straight from the crossbar, beside the phase, rate and
+  reference subtractions that were already the worst paths of attempt 6 at global route, so the read data now
+  has more loads. Registering the read data once before the arithmetic would cut those paths; it was not tried,
+  and the next layout needs them closed (run record "Tangent sums and the seventh layout of release 2.0").
   At global route in attempt 5 the worst setup came from EB2's and EB3's read registers, 31 and 39 of which the
   placer left beyond the banks' far edges (`flow/bank_sinks.py`); the ECO closes it.
 - At a low carrier frequency the single differences of a strong epoch with a data bit edge are as accurate
