@@ -36,15 +36,7 @@ report_state extracted
 # The pins are read here, on the extracted wires, before any step below changes a net. A buffer put on a leaf net
 # leaves that net with a placement estimate, which read its other pins far lower than routed (0.488 ns extracted,
 # 0.159 ns estimated), so pins read one by one during the insertion were passed over.
-set slow_clock_pins {}
-foreach clock_pin [all_registers -clock_pins] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
-  if {[[$inst getMaster] isBlock]} continue
-  set slew [get_property $clock_pin slew_max]
-  if {$slew > $::env(ECO_CLOCK_SLEW)} {
-    lappend slow_clock_pins [list $clock_pin $slew]
-  }
-}
+set slow_clock_pins [clock_pins_over_slew $::env(ECO_CLOCK_SLEW)]
 
 # Each net's pins with their cells and places, to find the nets whose wires no longer fit after the repair
 proc net_signatures {} {
@@ -297,17 +289,12 @@ report_state routed
 report_core_electrical routed
 # Clock pins over the ECO's own clock slew bound on the routed wires: the next round buffers them, and a round
 # leaves nothing to repair only with none.
-set over_slew 0
-foreach clock_pin [all_registers -clock_pins] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
-  if {[[$inst getMaster] isBlock]} continue
-  set slew [get_property $clock_pin slew_max]
-  if {$slew > $::env(ECO_CLOCK_SLEW)} {
-    puts [format "ECO routed clock pin %s slew %.3f ns" [get_full_name $clock_pin] $slew]
-    incr over_slew
-  }
+set over_slew [clock_pins_over_slew $::env(ECO_CLOCK_SLEW)]
+foreach item $over_slew {
+  lassign $item clock_pin slew
+  puts [format "ECO routed clock pin %s slew %.3f ns" [get_full_name $clock_pin] $slew]
 }
-puts "ECO routed clock pins over the slew bound: $over_slew"
+puts "ECO routed clock pins over the slew bound: [llength $over_slew]"
 
 # Banks short of the advance with the routing allowance on the routed wires: the next round moves them.
 set banks_short 0

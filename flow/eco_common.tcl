@@ -48,6 +48,20 @@ proc buffer_beside {cell prefix iterm args} {
     -buffer_name $name -net_name ${name}_net
 }
 
+# Register clock pins over a slew bound, each with its slew. The banks have limits of their own.
+proc clock_pins_over_slew {bound} {
+  set found {}
+  foreach clock_pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set slew [get_property $clock_pin slew_max]
+    if {$slew > $bound} {
+      lappend found [list $clock_pin $slew]
+    }
+  }
+  return $found
+}
+
 proc report_state {label} {
   puts [format "ECO %s setup wns %.3f ns tns %.1f ns, %d endpoints, hold wns %.3f ns, %d endpoints" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
