@@ -49,3 +49,5 @@ date,run,rtl,core_side_um,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,d
 2026-12-23,release-2.0-attempt6-a8bf414,7501a89,2245,make place at ccb9b53 then the steps of make signoff after its clean at a8bf414 (pending file of 75e2ffa): tree stage with test-clock and port-register steps and unloaded buffers removed; routed with 0 violations; ECO 3 rounds; views 44 of 44; own checks pass but clock-report (EB1 0.735 and EB2 0.745 ns); SIGNOFF FAIL on slack (shift hold -0.406 ns; 18 endpoints); clocks OPEN (clock pin slew at typical; port skew passed); 6.01 mW at the workload,0.114 (sign-off),0.0 (sign-off),-0.406 (sign-off shift; func +0.060),0,0 (sign-off drc),1.558,58.6,2026-12-23-release-2.0-mend.rst
 2026-12-24,eco-shift-hold-bb4035a,7501a89,2245,make eco with the ECO of bb4035a on a copy of attempt 6's routed database (four threads): two rounds; routed with 0 violations; signoff --only slack and clocks: shift hold and clock pin slew (145.7 ps) pass; port skew passes,0.117 (sign-off),0.0 (sign-off),0.023 (sign-off shift fast; func +0.042),not reported,0 routing violations (ECO),not reported,not reported,2026-12-24-eco-shift-hold.rst
 2026-12-24,release-2.0-attempt7-c1d65e8,ae69dc4,2245,make signoff from a clean clone of c1d65e8 (RTL with the tangent sums; flow of attempt 6): tree stage done (banks 0.975 to 1.231 ns); stopped in the global-route repair (first pass -0.967 ns on 54 endpoints; second at -1.119 ns after 60 iterations),-1.119 (global route; repair unfinished),not read,not read,not read,not run,not read,54.3 (floorplan),2026-12-24-release-2.0-tangent-sums.rst
+2026-12-24,eco-bank-advance-3c15684,7501a89,2245,one round of make eco (ECO_ROUNDS=1; three threads) with the bank moves of 3c15684 on a copy of attempt 6's routed database; the run stopped after writing its database because the script changed under it; banks 0.959 to 1.141 ns; func port register skew 0.471 ns (0.440 without the moves),0.162 (ECO routed),not read,0.022 (ECO routed),0,not read,not read,not read,2026-12-24-bank-advance.rst
+2026-12-24,tree-trial-f86bc55,ae69dc4,2245,tree stage (do-cts; four threads) and global route (eight threads) of the flow of f86bc55 on attempt 7's placement: banks 1.108 to 1.421 ns ahead; global route setup -2.509 ns before repair and -1.178 ns on 47 endpoints after it; left in the hold repair at -1.660 ns,-1.178 (global route),-13.6 (global route),not read,not read,not run,not read,54.3 (floorplan),2026-12-24-release-2.0-tangent-sums.rst
