@@ -178,6 +178,11 @@ module loop_engine
   assign queue_pop = (step == STEP_IDLE) && (queue_count != 0);
 
   // READ DATA
+  // A bank word is registered as it arrives and is taken one cycle later, so that the path from the bank through
+  // the crossbar ends on a register and no adder or multiplexer of the loop sits on it.
+  logic read_valid;
+  logic [DATA_W-1:0] read_data;
+  logic arrival_clk;
   logic [4:0] read_count;
   logic signed [19:0] master_i;
   logic signed [19:0] master_q;
@@ -1204,14 +1209,33 @@ module loop_engine
   logic rate_clk;
   logic unwrap_clk;
 
-  assign previous_load = rsp_valid || (step == STEP_FLL);
-  assign reference_load = rsp_valid || reference_write;
-  assign rate_load = rsp_valid || writeback_code || writeback_rate || (step == STEP_GAIN_MUL);
+  assign previous_load = read_valid || (step == STEP_FLL);
+  assign reference_load = read_valid || reference_write;
+  assign rate_load = read_valid || writeback_code || writeback_rate || (step == STEP_GAIN_MUL);
   assign unwrap_load = (step == STEP_FRACTION) || (step == STEP_DELTA) || (step == STEP_UPDATE);
+
+  clock_gate u_arrival_gate (
+    .clk         (free_clk),
+    .enable      (unit_enable & rsp_valid),
+    .test_enable (scan_en),
+    .gclk        (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    read_data <= rsp_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= rsp_valid;
+    end
+  end
 
   clock_gate u_read_gate (
     .clk         (free_clk),
-    .enable      (unit_enable & rsp_valid),
+    .enable      (unit_enable & read_valid),
     .test_enable (scan_en),
     .gclk        (read_clk)
   );
@@ -1264,63 +1288,63 @@ module loop_engine
 
   // read words
   always_ff @(posedge read_clk) begin
-    if (rsp_valid) begin
+    if (read_valid) begin
       case (read_count)
         5'd0: begin
-          master_i <= rsp_data[19:0];
-          master_q <= rsp_data[51:32];
+          master_i <= read_data[19:0];
+          master_q <= read_data[51:32];
         end
         5'd2: begin
-          early_i <= rsp_data[19:0];
-          early_q <= rsp_data[51:32];
+          early_i <= read_data[19:0];
+          early_q <= read_data[51:32];
         end
         5'd3: begin
-          late_i <= rsp_data[19:0];
-          late_q <= rsp_data[51:32];
+          late_i <= read_data[19:0];
+          late_q <= read_data[51:32];
         end
         5'd4: begin
-          master_rate <= rsp_data[63:32];
+          master_rate <= read_data[63:32];
         end
         5'd5: begin
-          master_phase <= rsp_data[63:32];
+          master_phase <= read_data[63:32];
         end
         5'd6: begin
-          residual_master_i <= referred(master_i, master_tangent_value(rsp_data[63:48]), 1'b0);
-          residual_master_q <= referred(master_q, master_tangent_value(rsp_data[47:32]), 1'b1);
+          residual_master_i <= referred(master_i, master_tangent_value(read_data[63:48]), 1'b0);
+          residual_master_q <= referred(master_q, master_tangent_value(read_data[47:32]), 1'b1);
         end
-        5'd7: phase_difference[0] <= rsp_data[31:0] - master_phase;
+        5'd7: phase_difference[0] <= read_data[31:0] - master_phase;
         5'd8: begin
-          slave_i[0] <= rsp_data[19:0];
-          slave_tangent_i <= rsp_data[31:20];
+          slave_i[0] <= read_data[19:0];
+          slave_tangent_i <= read_data[31:20];
         end
         5'd9: begin
-          slave_q[0] <= rsp_data[19:0];
-          residual_slave_i[0] <= referred(slave_i[0], slave_tangent_value(rsp_data[31:20]), 1'b0);
-          residual_slave_q[0] <= referred(rsp_data[19:0], slave_tangent_value(slave_tangent_i), 1'b1);
+          slave_q[0] <= read_data[19:0];
+          residual_slave_i[0] <= referred(slave_i[0], slave_tangent_value(read_data[31:20]), 1'b0);
+          residual_slave_q[0] <= referred(read_data[19:0], slave_tangent_value(slave_tangent_i), 1'b1);
         end
-        5'd10: rate_difference[0] <= rsp_data[31:0] - master_rate;
-        5'd11: phase_difference[1] <= rsp_data[31:0] - master_phase;
+        5'd10: rate_difference[0] <= read_data[31:0] - master_rate;
+        5'd11: phase_difference[1] <= read_data[31:0] - master_phase;
         5'd12: begin
-          slave_i[1] <= rsp_data[19:0];
-          slave_tangent_i <= rsp_data[31:20];
+          slave_i[1] <= read_data[19:0];
+          slave_tangent_i <= read_data[31:20];
         end
         5'd13: begin
-          slave_q[1] <= rsp_data[19:0];
-          residual_slave_i[1] <= referred(slave_i[1], slave_tangent_value(rsp_data[31:20]), 1'b0);
-          residual_slave_q[1] <= referred(rsp_data[19:0], slave_tangent_value(slave_tangent_i), 1'b1);
+          slave_q[1] <= read_data[19:0];
+          residual_slave_i[1] <= referred(slave_i[1], slave_tangent_value(read_data[31:20]), 1'b0);
+          residual_slave_q[1] <= referred(read_data[19:0], slave_tangent_value(slave_tangent_i), 1'b1);
         end
-        5'd14: rate_difference[1] <= rsp_data[31:0] - master_rate;
-        5'd15: phase_difference[2] <= rsp_data[31:0] - master_phase;
+        5'd14: rate_difference[1] <= read_data[31:0] - master_rate;
+        5'd15: phase_difference[2] <= read_data[31:0] - master_phase;
         5'd16: begin
-          slave_i[2] <= rsp_data[19:0];
-          slave_tangent_i <= rsp_data[31:20];
+          slave_i[2] <= read_data[19:0];
+          slave_tangent_i <= read_data[31:20];
         end
         5'd17: begin
-          slave_q[2] <= rsp_data[19:0];
-          residual_slave_i[2] <= referred(slave_i[2], slave_tangent_value(rsp_data[31:20]), 1'b0);
-          residual_slave_q[2] <= referred(rsp_data[19:0], slave_tangent_value(slave_tangent_i), 1'b1);
+          slave_q[2] <= read_data[19:0];
+          residual_slave_i[2] <= referred(slave_i[2], slave_tangent_value(read_data[31:20]), 1'b0);
+          residual_slave_q[2] <= referred(read_data[19:0], slave_tangent_value(slave_tangent_i), 1'b1);
         end
-        5'd18: rate_difference[2] <= rsp_data[31:0] - master_rate;
+        5'd18: rate_difference[2] <= read_data[31:0] - master_rate;
         default: begin
         end
       endcase
@@ -1329,11 +1353,11 @@ module loop_engine
 
   // loop state word
   always_ff @(posedge previous_clk) begin
-    if (rsp_valid && (read_count == 5'd1)) begin
-      previous_costas <= rsp_data[15:0];
-      previous_code <= rsp_data[31:16];
-      previous_i <= rsp_data[47:32];
-      previous_q <= rsp_data[63:48];
+    if (read_valid && (read_count == 5'd1)) begin
+      previous_costas <= read_data[15:0];
+      previous_code <= read_data[31:16];
+      previous_i <= read_data[47:32];
+      previous_q <= read_data[63:48];
     end
 
     // the prompt kept for the next epoch replaces the one the FLL products have taken
@@ -1345,11 +1369,11 @@ module loop_engine
 
   // unwrap references
   always_ff @(posedge reference_clk) begin
-    if (rsp_valid) begin
+    if (read_valid) begin
       case (read_count)
-        5'd19: reference[0] <= rsp_data[63:32];
-        5'd20: reference[1] <= rsp_data[63:32];
-        5'd21: reference[2] <= rsp_data[63:32];
+        5'd19: reference[0] <= read_data[63:32];
+        5'd20: reference[1] <= read_data[63:32];
+        5'd21: reference[2] <= read_data[63:32];
         default: begin
         end
       endcase
@@ -1361,8 +1385,8 @@ module loop_engine
   // loop filter rates
   always_ff @(posedge rate_clk) begin
     // the code rate is read once and then only updated
-    if (rsp_valid && (read_count == 5'd4)) begin
-      code_rate <= rsp_data[31:0];
+    if (read_valid && (read_count == 5'd4)) begin
+      code_rate <= read_data[31:0];
     end else if (writeback_code) begin
       code_rate <= code_rate + ((mul_tag2.dest == DEST_CODE_SUB) ? ~term : term)
                  + 32'(mul_tag2.dest == DEST_CODE_SUB);
@@ -1475,7 +1499,7 @@ module loop_engine
         request_index <= '0;
         request_is_last <= 1'b0;
         read_count <= '0;
-      end else if (rsp_valid) begin
+      end else if (read_valid) begin
         read_count <= read_count + 5'd1;
       end
     end
