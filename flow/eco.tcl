@@ -26,6 +26,7 @@ source [file join [file dirname [info script]] snap_rails.tcl]
 # Timing is repaired against the extracted wires at sign-off's corner scaling. The placement estimate comes first
 # only so that the nets the repair changes are estimated again. Global routes cannot serve, because the routed
 # database keeps none for many pins. The incremental route must start before the estimate, again for EST-0104.
+source [file join [file dirname [info script]] incremental_route.tcl]
 global_route -start_incremental
 estimate_parasitics -placement
 read_corner_spefs $::env(ECO_DIR)/before

@@ -16,3 +16,5 @@ if {[info commands stock_detailed_placement] eq ""} {
     stock_detailed_placement {*}$args
   }
 }
+
+source [file join [file dirname [info script]] incremental_route.tcl]
