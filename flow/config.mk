@@ -114,7 +114,7 @@ export SETUP_SLACK_MARGIN = 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 # The gated subtrees add clock wire across each unit, and the power trials of release 2.0 ended global routing
 # with a few dozen overflows in the north band, which stops the stock flow. The detailed router takes them, and
-# the sign-off DRC judges the result.
+# the sign-off DRC judges the result. The stage's incremental routes keep the same rule (incremental_route.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
