@@ -142,6 +142,6 @@ export SHIFT_SDC = $(FLOW_DIR)/durazno_chip_shift.sdc
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 # Decaps are left out of the fill, where they break M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

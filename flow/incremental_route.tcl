@@ -1,15 +1,31 @@
 # INCREMENTAL GLOBAL ROUTES
-# Every global_route command sets the congestion rule afresh, and the stage's incremental routes after its
-# repairs are written without -allow_congestion, as are the routes that the repair commands make between them.
-# Those then stop the stage with GRT-0232 on any overflow that the first route would have let through. They take
-# the first route's rule here, and the detailed router and the sign-off DRC judge what is left.
+# Every global_route and repair_antennas command sets the router's congestion rule afresh, from its own
+# -allow_congestion flag. The incremental routes of the global-route stage, the antenna repairs of that stage, of
+# the detailed-route stage and of the ECO, and the routes that the repair commands make between them carry no
+# such flag. With the flag cleared, an incremental route that leaves overflow widens its set of nets up to 30
+# times and then stops the run with GRT-0232, although the stage's first route let the same overflow through.
+# Here they take the first route's rule, and the detailed router and the sign-off DRC judge what is left.
+proc congestion_allowed {} {
+  expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)}
+}
+
 if {[info commands stock_global_route] eq ""} {
   rename global_route stock_global_route
   proc global_route {args} {
     set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
-    if {$incremental && "-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS) && "-allow_congestion" ni $args} {
+    if {$incremental && [congestion_allowed] && "-allow_congestion" ni $args} {
       lappend args -allow_congestion
     }
     stock_global_route {*}$args
+  }
+}
+
+if {[info commands stock_repair_antennas] eq ""} {
+  rename repair_antennas stock_repair_antennas
+  proc repair_antennas {args} {
+    if {[congestion_allowed] && "-allow_congestion" ni $args} {
+      set args [linsert $args 0 -allow_congestion]
+    }
+    stock_repair_antennas {*}$args
   }
 }
