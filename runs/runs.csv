@@ -51,3 +51,4 @@ date,run,rtl,core_side_um,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,d
 2026-12-24,release-2.0-attempt7-c1d65e8,ae69dc4,2245,make signoff from a clean clone of c1d65e8 (RTL with the tangent sums; flow of attempt 6): tree stage done (banks 0.975 to 1.231 ns); stopped in the global-route repair (first pass -0.967 ns on 54 endpoints; second at -1.119 ns after 60 iterations),-1.119 (global route; repair unfinished),not read,not read,not read,not run,not read,54.3 (floorplan),2026-12-24-release-2.0-tangent-sums.rst
 2026-12-24,eco-bank-advance-3c15684,7501a89,2245,one round of make eco (ECO_ROUNDS=1; three threads) with the bank moves of 3c15684 on a copy of attempt 6's routed database; the run stopped after writing its database because the script changed under it; banks 0.959 to 1.141 ns; func port register skew 0.471 ns (0.440 without the moves),0.162 (ECO routed),not read,0.022 (ECO routed),0,not read,not read,not read,2026-12-24-bank-advance.rst
 2026-12-24,tree-trial-f86bc55,ae69dc4,2245,tree stage (do-cts; four threads) and global route (eight threads) of the flow of f86bc55 on attempt 7's placement: banks 1.108 to 1.421 ns ahead; global route setup -2.509 ns before repair and -1.178 ns on 47 endpoints after it; left in the hold repair at -1.660 ns,-1.178 (global route),-13.6 (global route),not read,not read,not run,not read,54.3 (floorplan),2026-12-24-release-2.0-tangent-sums.rst
+2026-12-25,release-2.0-attempt8-3f73383,d73de64,2245,make signoff from a clean clone of 3f73383 (loop engine read data register; incremental global routes keep -allow_congestion): tree stage banks 1.040 to 1.537 ns and 2930 hold buffers; global route 0 overflow on the first route then 38 gcells after the repairs; setup -1.666 ns before repair and -1.564 ns on 6 endpoints after (scan_out[3]); hold -0.909 ns after its repair; stopped with GRT-0232 in the antenna repair after 3 h 35 min in the stage,-1.564 (global route),-9.1 (global route),-0.909 (global route),38 gcells (61 tracks),not run,not read,54.3 (floorplan),2026-12-25-global-route-stop.rst

@@ -59,7 +59,9 @@ Bank accesses
 
 For a dump of slot s the engine reads 22 words and writes 6. Reads go out back
 to back, and the computation starts as soon as the words it needs have
-returned. The table gives the order of the reads and writes, except that CM
+returned. Each returned word is registered as it arrives and used in the next
+cycle, so that no arithmetic stands on the path from a bank through the
+crossbar. The table gives the order of the reads and writes, except that CM
 word 7s+2 (the master's tangent sums) is read once among the reads at a place
 that the sequencer is free to choose. The two CM writes go out once the loop
 filters are done, and each AT baseline write as soon as its single difference

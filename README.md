@@ -18,11 +18,13 @@ gates on the free clock. The last complete layout, release 2.0's sixth attempt (
 a8bf414, section "Release 2.0"), is of the RTL before the tangent sums. It routed clean, read back all 44 views
 and gave **SIGNOFF FAIL** on one check, `slack`: shift-mode hold misses by 0.406 ns on 18 endpoints. Clock pin
 slew at typical (9 pins over 150 ps) stays open on its pending row, `make clock-report` fails on three banks'
-advance, and it draws **6.01 mW** on the workload. The seventh attempt, `make signoff` at c1d65e8 with the
-tangent sums, was stopped in global routing, so the current RTL has no layout yet. The ECO and tree-stage
-changes made since (section "Release 2.0") cleared attempt 6's shift hold and clock slew misses on a copy of its
-routed database, but no complete run has used them. The targets table gives the release 2.0 figures of
-attempt 6 where it has them, and the RTL figures of the current tree.
+advance, and it draws **6.01 mW** on the workload. The current RTL has no complete layout: attempt 8
+(`make signoff` at 3f73383, section "Release 2.0") stopped in global routing with `GRT-0232`, in the stage's
+antenna repair, on 38 congested gcells that the stage's first route would have let through. Every incremental
+global route and antenna repair now keeps the first route's `-allow_congestion` (`flow/incremental_route.tcl`,
+c151104); no run has yet taken the flow past global routing with it.
+The targets table gives the release 2.0 figures of attempt 6 where it has them, and the RTL figures of the
+current tree.
 
 ## Targets and results
 
@@ -42,13 +44,13 @@ figure comes from the release 1.1 layout as it stands in release 1.2, the releas
 | `read_latency_max` | at most 5 | 5 | same |
 | `aiding_epochs` | at most 2 | 2 | same |
 | `epoch_spare_cycles` | recorded | 465 (L = 1,024) | same |
-| testbench runs | all pass, twelve runs and 40 s at most | release 1.2: 11 of 11, also on the synthesized and the final netlist (gatesim). Current RTL: 12 of 12 in 32.3 s (the check's `rtl_simulation_s`, at three threads; 42 and 45 s in earlier runs of other RTL on a busier machine) | release 1.2 verdict run; current RTL: `make test-signoff` at c1d65e8 |
+| testbench runs | all pass, twelve runs and 40 s at most | release 1.2: 11 of 11, also on the synthesized and the final netlist (gatesim). Current RTL: 12 of 12 in 33.3 s (the check's `rtl_simulation_s`, four threads beside a layout run; 42 and 45 s in earlier runs of other RTL on a busier machine) | release 1.2 verdict run; current RTL: `make test-signoff NUM_CORES=4` at 3f73383 |
 | `PPS_FALLING` and `ID` at the pins | checked | run `pps_edge`; the release 1.1 RTL and four wrong rules each fail it. The current RTL reads `ID` version 3 | release 1.2 verdict run; `tb/plan.rst` |
-| single differences against the sky, 0 Hz and 3 kHz; a data bit edge at -320 Hz | within 0.09 cycle; within 0.05 cycle | largest error 0.0794 cycle at 0 Hz, 0.0504 at 3 kHz, 0.0159 in case `bit_edge_low` (run `baseline`). The RTL with the mean offset sums: 0.176 in `bit_edge_low`, failing | `make test-signoff` at c1d65e8; `tb/run.sh baseline` on the RTL of 219d36f with the bench of c1d65e8 |
-| line / branch coverage | at least 90% | release 1.2: 97.6% / 97.3%. Current RTL: 99.04% / 98.54% with the two unit testbenches of `[[extra_bench]]`, 97.9% / 97.6% by the chip testbench alone | release 1.2 verdict run; current RTL: `make test-signoff` at c1d65e8 |
-| mutants, all / control | 85% / 70% | release 1.2: **83%** (25 of 30) / 85% (17 of 20). Current RTL: 90% (27 of 30) / 90% (18 of 20); the five survivors are those of the draw on the RTL of 3b2490c, of which four change nothing at the pins and one only a case the pins cannot reach, which a host port unit testbench case catches (`tb/plan.rst`, Mutants) | release 1.2 verdict run; current RTL: `make test-signoff` at c1d65e8 |
-| DR-9 planted stall fails the bench | fails | fails (faults check) | release 1.2 verdict run; `make test-signoff` at c1d65e8 |
-| standard cells | about 33,000 (plan), 66,000 (size limit base) | **83,237** logic cells of the current RTL's netlist, buffers and ties aside (at most 99,000); 77,503 before the tangent sums (attempt 6); release 1.2: 74,241 | `make cell-count` on the synthesis of attempt 7 (c1d65e8); release 1.2 verdict run |
+| single differences against the sky, 0 Hz and 3 kHz; a data bit edge at -320 Hz | within 0.09 cycle; within 0.05 cycle | largest error 0.0794 cycle at 0 Hz, 0.0504 at 3 kHz, 0.0159 in case `bit_edge_low` (run `baseline`). The RTL with the mean offset sums: 0.176 in `bit_edge_low`, failing | `make test-signoff NUM_CORES=4` at 3f73383; `tb/run.sh baseline` on the RTL of 219d36f with the bench of c1d65e8 |
+| line / branch coverage | at least 90% | release 1.2: 97.6% / 97.3%. Current RTL: 99.04% / 98.54% with the two unit testbenches of `[[extra_bench]]`, 97.9% / 97.6% by the chip testbench alone | release 1.2 verdict run; current RTL: `make test-signoff` at 3f73383 |
+| mutants, all / control | 85% / 70% | release 1.2: **83%** (25 of 30) / 85% (17 of 20). Current RTL: 90% (27 of 30) / 90% (18 of 20); the five survivors are those of the draw on the RTL of 3b2490c, of which four change nothing at the pins and one only a case the pins cannot reach, which a host port unit testbench case catches (`tb/plan.rst`, Mutants) | release 1.2 verdict run; current RTL: `make test-signoff` at 3f73383 |
+| DR-9 planted stall fails the bench | fails | fails (faults check) | release 1.2 verdict run; `make test-signoff` at 3f73383 |
+| standard cells | about 33,000 (plan), 66,000 (size limit base) | **83,047** logic cells of the current RTL's netlist, buffers and ties aside (at most 99,000); 83,237 before the loop engine's read data register (attempt 7), 77,503 before the tangent sums (attempt 6); release 1.2: 74,241 | `make cell-count` on the synthesis of attempt 8 (3f73383); release 1.2 verdict run |
 | `NUM_ENGINES` | 1 to 3, nearest 33,000 | 1 (74,338 / 93,511 / 111,620 cells for 1 / 2 / 3) | 5bf3e6a, `runs/2026-12-20-engine-count.rst` |
 | die outline goal | 8,910,000 to 8,910,500 um2 | 8,910,225 um2 (2,985 um square) | release 1.2 verdict run |
 | metal-only change | no cell added, removed, moved or resized; base layers as release 1.1 | `[frozen]` 10 of 10: cells added 0, removed 0, resized 0, moved 0, 67 nets rerouted; GDS comparison 0 of 20 base layers differ, 14 metal and via layers changed | same, `make gds-compare` |
@@ -130,6 +132,7 @@ channels between side-by-side banks and out of the epoch streets.
 | 5 | c433839 | routed clean, setup +0.136 ns and hold +0.012 ns after three ECO rounds; stopped at the views read-back (22 tree buffers without a load); own checks and sign-off by hand: SIGNOFF FAIL on `clocks` only, 6.54 mW |
 | 6 | a8bf414 | tree stage moves the clock muxes' test clock inputs and late port registers toward the mean and removes unloaded buffers; routed clean, views 44 of 44, port skew passes; SIGNOFF FAIL on shift hold only (-0.406 ns), clock slew open, 6.01 mW |
 | 7 | c1d65e8 | the RTL with the tangent sums on attempt 6's flow; tree stage done (banks 0.975 to 1.231 ns ahead); stopped in the global-route repair at -1.119 ns setup, since its tree and ECO steps had been replaced and it could not end in the time available (run record "Tangent sums and the seventh layout of release 2.0") |
+| 8 | 3f73383 | the loop engine's read data register, and the stage's incremental global routes keep `-allow_congestion`; tree stage banks 1.040 to 1.537 ns ahead, 2,930 hold buffers; the global-route stage's antenna repair stopped it with `GRT-0232` after 3 h 35 min in the stage, since `repair_antennas` clears the rule (run record "Global route stop and the eighth layout of release 2.0") |
 
 dbdbb33 widens the legalizer's search in the global-route stage, and attempt 5 then went through. Attempt 6
 adds two tree-stage steps (`flow/port_clock.tcl`: each clock mux's test clock input and each late port
@@ -139,7 +142,8 @@ hold (18 endpoints, -0.406 ns), 9 clock pins' slew at typical, and three banks' 
 Release 2.0 is not tagged, since its verdict is FAIL. `make port-skew` lists the port registers of a mode
 against the mean; it is a diagnostic and judges nothing.
 
-The flow has changed since attempt 7's commit (c1d65e8), and no complete run has used the changes yet:
+The flow has changed since attempt 6's commit (a8bf414), and no complete run has used the changes below yet.
+Attempt 8 used all but the last one's antenna part, up to global routing:
 
 - The ECO puts on each shift hold endpoint the chain of delay cells that brings it to its margin in one
   round, reads the flop clock pins over its slew bound before any net changes, bounds that slew at 0.18 ns at
@@ -154,6 +158,10 @@ The flow has changed since attempt 7's commit (c1d65e8), and no complete run has
   registers lay -0.258 to +0.486 ns from the mean, against -0.404 to +0.521 ns on attempt 7's own tree stage
   (`make port-skew`, estimated parasitics). The ECO's bank move ran one round on attempt 6's database, where
   it lifted every bank over 0.95 ns but took the func port register skew from 0.440 to 0.471 ns (bound 0.5).
+- Every incremental global route and every antenna repair, in the global-route stage, the detailed-route stage
+  and the ECO, keeps the first route's `-allow_congestion` (`flow/incremental_route.tcl`). The detailed router
+  takes what overflow is left, and the sign-off DRC judges the result. Attempt 8 used the part for the
+  incremental routes only (3f73383); the antenna repairs' part (c151104) has not yet run.
 
 `make signoff` builds release 2.0 from a clean checkout: every flow stage from `rtl/`, the timing ECO rounds,
 the final report, the sealed GDS, the views, the project's own checks and
@@ -259,16 +267,22 @@ pending rows, so the flow inputs of the two commits are the same.
   the final database" and "Tangent sums and the seventh layout of release 2.0"). Sign-off has no check that
   fails on the bank advance itself, so it cannot stand in `signoff/pending`, where a row with nothing failing
   under it fails the run. It stands here and in the targets table.
-- The tangent-sum netlist starts global routing about 1.3 ns worse than attempt 6 in the loop engine: before
-  repair attempt 7 read -2.680 ns (`u_loop/reference[28]`) and the changed tree on the same placement -2.509 ns
-  (`u_loop/phase_difference[30]`), against -1.235 ns for attempt 6. After the first repair they read -0.967 and
-  -1.178 ns, against +0.069 ns. The paths were not traced. A reading of the loop engine shows that the new
-  corrected-prompt adders take the bank read data straight from the crossbar, beside the phase, rate and
-  reference subtractions that were already the worst paths of attempt 6 at global route, so the read data now
-  has more loads. Registering the read data once before the arithmetic would cut those paths; it was not tried,
-  and the next layout needs them closed (run record "Tangent sums and the seventh layout of release 2.0").
-  At global route in attempt 5 the worst setup came from EB2's and EB3's read registers, 31 and 39 of which the
-  placer left beyond the banks' far edges (`flow/bank_sinks.py`); the ECO closes it.
+- Setup at global route (attempt 8, 3f73383): the loop engine now registers each bank word before its
+  arithmetic, and its paths are no longer the worst. Before the stage's repair, setup read -1.666 ns on 350
+  endpoints, the worst in the attitude engine (`g_register[8].value[17]`); after it, -1.564 ns on 6 endpoints,
+  the worst the port `scan_out[3]`. Attempt 6 read -1.235 ns before the same repair and +0.069 ns after it. The
+  `scan_out[3]` path was not traced. At global route in attempt 5 the worst setup came from EB2's and EB3's read
+  registers, 31 and 39 of which the placer left beyond the banks' far edges (`flow/bank_sinks.py`); the ECO
+  closes it.
+- Hold repair at global route (attempt 8): the tree stage inserted 2,930 hold buffers for 3,031 endpoints
+  (attempt 7: 1,372), and global routing found 2,706 hold endpoints again, the worst -2.230 ns at a scan input
+  of `u_loop/rate_difference[87]`, which a reading of the tree-stage database puts at +0.117 ns with estimated
+  wires. The repair took 109 minutes and ended at -0.909 ns (`RSZ-0064`). Neither count was traced.
+- Global-route overflow after the repairs (attempt 8): 38 gcells, 61 tracks over, at the AT bank's write data
+  (x about 1,145 um) and along the keep-out's west edge (x about 2,165 um), at y 800 to 1,000 um. The
+  stage's antenna repair (305 diodes) then spent about 50 minutes in its incremental route and stopped the
+  stage with `GRT-0232`, since `repair_antennas` clears the congestion rule. The overflow itself was not
+  traced.
 - At a low carrier frequency the single differences of a strong epoch with a data bit edge are as accurate
   as an exact NCO wipe-off of the same 2-bit samples, but not yet as accurate as at 3 kHz: over 300 noise
   draws of case `bit_edge_low` 10.7% exceed 0.05 cycle at -320 Hz, with mean errors up to 0.031 cycle, and
@@ -317,7 +331,9 @@ RTL. The changes since are the release 1.2 change request (5184783), made in the
 the power recovery change request of release 2.0 (1ecf385), the register clock gates, the mend of the
 single differences at low carrier frequency (757c185 correlator engine, 94a94e5 loop engine, 19909cd `ID`
 version 3), from a failing test case against the simulated sky, and the register gates hung on the free clock
-(7501a89), from design review finding PR-1.
+(7501a89), from design review finding PR-1, and the loop engine's read data register (d73de64), from the
+global-route timing of attempt 7 and of the tree trial on its placement (run record "Tangent sums and the
+seventh layout of release 2.0").
 An RTL change needs a reason from a change request, a report, a review finding or a failing test, and the
 reason goes in its commit message.
 
