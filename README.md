@@ -270,8 +270,11 @@ pending rows, so the flow inputs of the two commits are the same.
 - Setup at global route (attempt 8, 3f73383): the loop engine now registers each bank word before its
   arithmetic, and its paths are no longer the worst. Before the stage's repair, setup read -1.666 ns on 350
   endpoints, the worst in the attitude engine (`g_register[8].value[17]`); after it, -1.564 ns on 6 endpoints,
-  the worst the port `scan_out[3]`. Attempt 6 read -1.235 ns before the same repair and +0.069 ns after it. The
-  `scan_out[3]` path was not traced. At global route in attempt 5 the worst setup came from EB2's and EB3's read
+  the worst the port `scan_out[3]`. Attempt 6 read -1.235 ns before the same repair and +0.069 ns after it. On
+  the tree-stage database (estimated wires) the `scan_out[3]` path meets by +0.369 ns: it starts at the CM
+  bank's write data register that ends chain 3 in the crossbar, clocked at 3.846 ns, and a size-16 buffer at
+  (937, 541) um drives the pad at (488, 140) um, whose 10 pF load takes 4.684 ns. Why global routing reads it
+  1.9 ns worse was not traced, since no global-route database was written. At global route in attempt 5 the worst setup came from EB2's and EB3's read
   registers, 31 and 39 of which the placer left beyond the banks' far edges (`flow/bank_sinks.py`); the ECO
   closes it.
 - Hold repair at global route (attempt 8): the tree stage inserted 2,930 hold buffers for 3,031 endpoints
