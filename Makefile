@@ -12,7 +12,7 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/durazno_chip/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish eco own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing enable-timing clock-tree clock-report clock-report-negative clock-trace port-skew bank-advance cell-count pad-list placed-image bank-slack clean \
+.PHONY: congestion-rule synth floorplan place cts route finish eco own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing enable-timing clock-tree clock-report clock-report-negative clock-trace port-skew bank-advance cell-count pad-list placed-image bank-slack clean \
         test test-generated test-model test-unit test-signoff signoff-early reset-xsim reset-xsim-negative \
         views views-readback views-negative board-timing
 
@@ -30,6 +30,18 @@ gpl:
 
 grt:
 	$(ORFS) $(RESULTS)/5_1_grt.odb
+
+# CONGESTION RULE TRIAL
+# A diagnostic: the antenna repair on a tree-stage database routed with a crowded window, with the flow's rule
+# (KEEP_RULE=1) and with the stock command (KEEP_RULE=0). It judges nothing.
+TRIAL_DB ?= $(RESULTS)/4_cts.odb
+KEEP_RULE ?= 1
+
+congestion-rule:
+	rm -f $(LOGS)/congestion_rule_$(KEEP_RULE).log
+	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion_rule_trial.tcl RUN_LOG_NAME_STEM=congestion_rule_$(KEEP_RULE) \
+	  TRIAL_DB=$(TRIAL_DB) KEEP_RULE=$(KEEP_RULE) > /dev/null
+	grep "^TRIAL\|GRT-0232\|GRT-0115\|^Total " $(LOGS)/congestion_rule_$(KEEP_RULE).log
 
 # GDS
 # The streamed GDS gets the kit's seal ring and density fill in its top cell. The sign-off command judges density
