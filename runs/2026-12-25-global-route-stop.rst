@@ -79,11 +79,29 @@ Global route
   incremental route ran from about 09:43 to 10:34 UTC and ended with ``GRT-0232``. No global-route database
   was written.
 
+Antenna repair with and without the rule
+----------------------------------------
+
+``make congestion-rule`` (``flow/congestion_rule_trial.tcl``, four threads) reads attempt 8's tree-stage
+database, sets the adjustment of Metal2 and Metal3 to 0.95 in a 300 um window over the south row of state banks,
+routes globally with overflow allowed (7,056 tracks over, ``GRT-0115``), and repairs antennas once:
+
+=================================== ==========================================================================
+Run                                 Antenna repair
+=================================== ==========================================================================
+``KEEP_RULE=1`` (the flow's rule)   ended in 39 s, 361 diodes, no error
+``KEEP_RULE=0`` (stock command)     361 diodes, then its incremental route had routed its nets six more times
+                                    and not ended when the trial's 40-minute limit stopped it
+=================================== ==========================================================================
+
+The passes are counted from the router's ``GRT-0002`` lines in the trial logs. In attempt 8 the same stock
+command ended after about 50 minutes with ``GRT-0232``.
+
 What is left
 ------------
 
-- A run of the global-route stage at c151104 on attempt 8's tree-stage database (``do-5_1_grt``, eight
-  threads, from 10:39 UTC), to see the antenna repair go through. Its figures are not in this record.
+- A run of the whole global-route stage at c151104 on attempt 8's tree-stage database (``do-5_1_grt``,
+  eight threads, from 10:39 UTC) was still in its repair when this work ended, and is not in this record.
 - The complete ``make signoff`` of the current tree.
 - The causes of the larger hold repair (2,930 buffers at the tree stage, 2,706 endpoints again at global
   route), of the setup miss at ``scan_out[3]`` and of the overflow at the AT bank and along the keep-out.

@@ -161,7 +161,9 @@ Attempt 8 used all but the last one's antenna part, up to global routing:
 - Every incremental global route and every antenna repair, in the global-route stage, the detailed-route stage
   and the ECO, keeps the first route's `-allow_congestion` (`flow/incremental_route.tcl`). The detailed router
   takes what overflow is left, and the sign-off DRC judges the result. Attempt 8 used the part for the
-  incremental routes only (3f73383); the antenna repairs' part (c151104) has not yet run.
+  incremental routes only (3f73383). The antenna repairs' part (c151104) has run only in `make
+  congestion-rule` on attempt 8's tree-stage database with a crowded window (7,056 tracks over): the repair
+  ended in 39 s with it, and had not ended after 40 minutes without it.
 
 `make signoff` builds release 2.0 from a clean checkout: every flow stage from `rtl/`, the timing ECO rounds,
 the final report, the sealed GDS, the views, the project's own checks and
