@@ -362,8 +362,8 @@ It checks the generated microprogram against its generator, runs the model tests
 testbenches, runs `signoff run --only lock,design,bench,coverage,mutants,faults` (coverage is part of it, with
 the two unit testbenches of the configuration's `[[extra_bench]]` entries), takes the flow through global
 placement with its constraint, macro, supply and floorplan checks, runs `signoff run --early` on that
-database, and shows that the floorplan check rejects a bad floorplan. On the build machine it took 27 min
-beside a layout run on eight threads (CI rehearsal at 46e8dfc, empty HOME).
+database, and shows that the floorplan check rejects a bad floorplan. On the build machine it took 24 min
+beside a global-route stage on eight threads (CI rehearsal at 483f79e, empty HOME; it passed at 0a3369d too).
 
 The full build is `make signoff`, which builds release 2.0 (section "Release 2.0"). It empties the flow
 folder, runs every stage from `rtl/` to the routed database, the timing ECO rounds and the final report
@@ -398,6 +398,10 @@ After a sign-off run:
   up to its root.
 - `make bank-slack` gives the routed slack at the banks, `make pad-list` the pad list and
   `make placed-image PLACED_DB=... IMAGE=...` the layout picture.
+
+For the global router's congestion rule, `make congestion-rule [TRIAL_DB=...] [KEEP_RULE=0]` repairs antennas on
+a tree-stage database routed with a crowded window, with the flow's rule or (`KEEP_RULE=0`) with the stock
+command, and prints how it ended. It judges nothing.
 
 The spare cells (`spare_*`, 1% of the cells) need no entry in the sign-off configuration: the structure,
 constraint, equivalence and gate-simulation checks pass with them in place.
