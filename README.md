@@ -362,8 +362,8 @@ It checks the generated microprogram against its generator, runs the model tests
 testbenches, runs `signoff run --only lock,design,bench,coverage,mutants,faults` (coverage is part of it, with
 the two unit testbenches of the configuration's `[[extra_bench]]` entries), takes the flow through global
 placement with its constraint, macro, supply and floorplan checks, runs `signoff run --early` on that
-database, and shows that the floorplan check rejects a bad floorplan. On the build machine it took 24 min
-beside a global-route stage on eight threads (CI rehearsal at 483f79e, empty HOME; it passed at 0a3369d too).
+database, and shows that the floorplan check rejects a bad floorplan. On the build machine it took 23 min
+beside a global-route stage on eight threads (CI rehearsal at 483f79e, empty HOME), and 27 min at 0a3369d.
 
 The full build is `make signoff`, which builds release 2.0 (section "Release 2.0"). It empties the flow
 folder, runs every stage from `rtl/` to the routed database, the timing ECO rounds and the final report
