@@ -41,7 +41,8 @@ congestion-rule:
 	rm -f $(LOGS)/congestion_rule_$(KEEP_RULE).log
 	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion_rule_trial.tcl RUN_LOG_NAME_STEM=congestion_rule_$(KEEP_RULE) \
 	  TRIAL_DB=$(TRIAL_DB) KEEP_RULE=$(KEEP_RULE) > /dev/null
-	grep "^TRIAL\|GRT-0232\|GRT-0115\|^Total " $(LOGS)/congestion_rule_$(KEEP_RULE).log
+	grep "^TRIAL\|GRT-0232\|GRT-0115\|^Total " $(LOGS)/congestion_rule_$(KEEP_RULE).log || true
+	grep -q "^TRIAL" $(LOGS)/congestion_rule_$(KEEP_RULE).log || echo "TRIAL keep_rule $(KEEP_RULE): repair_antennas did not end"
 
 # GDS
 # The streamed GDS gets the kit's seal ring and density fill in its top cell. The sign-off command judges density

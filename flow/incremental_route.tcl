@@ -2,8 +2,8 @@
 # Every global_route and repair_antennas command sets the router's congestion rule afresh, from its own
 # -allow_congestion flag. The incremental routes of the global-route stage, the antenna repairs of that stage, of
 # the detailed-route stage and of the ECO, and the routes that the repair commands make between them carry no
-# such flag. With the flag cleared, an incremental route that leaves overflow widens its set of nets up to 30
-# times and then stops the run with GRT-0232, although the stage's first route let the same overflow through.
+# such flag. With the flag cleared, an incremental route that leaves overflow reroutes a widening set of nets and
+# then stops the run with GRT-0232, although the stage's first route let the same overflow through.
 # Here they take the first route's rule, and the detailed router and the sign-off DRC judge what is left.
 proc congestion_allowed {} {
   expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)}

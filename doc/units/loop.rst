@@ -479,7 +479,8 @@ to the ``slot_done_valid`` pulse, with an empty queue and every request
 granted at once. Three engines at L = 1,024 finish a slot every 341 cycles.
 The sequence took 182 to 196 cycles with the offset term, depending on how
 far the CORDIC inputs must be scaled. The tangent sums add one read and remove
-three products. About 110 cycles are CORDIC runs, which the multiplier and
+three products, and the register on the read data adds one cycle: the loop
+unit testbench reads 181 to 191 cycles over its 40 dumps. About 110 cycles are CORDIC runs, which the multiplier and
 the divider overlap where their operands allow.
 
 Verification
