@@ -13,8 +13,8 @@ Each ``global_route`` and each ``repair_antennas`` command sets the router's con
 (``GLOBAL_ROUTE_ARGS``). The stock stage then routes incrementally after its repair of slew and capacitance,
 after its timing repair and around its power recovery, and repairs antennas, and none of those commands carry
 the flag. The timing repair also re-routes the nets that it changes, under whatever rule the last command set.
-An incremental route that leaves overflow under a cleared rule widens its set of nets, up to 30 times in the
-router's source, and then stops the stage with ``GRT-0232``, although the first route would have let the same
+An incremental route that leaves overflow under a cleared rule widens its set of nets (up to 30 times in a
+published version of the router's source; the installed one was not read) and then stops the stage with ``GRT-0232``, although the first route would have let the same
 overflow through.
 
 In attempt 8 the incremental routes after the timing repair and after the power recovery, which 3f73383 gave
@@ -78,6 +78,21 @@ Global route
 - The antenna repair found 258 violations, inserted 76 jumpers on 65 nets and then 305 diodes. Its
   incremental route ran from about 09:43 to 10:34 UTC and ended with ``GRT-0232``. No global-route database
   was written.
+
+The end of the stage's log (``5_1_grt.log``)::
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Repair antennas...
+    [INFO GRT-0012] Found 258 antenna violations.
+    [INFO GRT-0302] Inserted 76 jumpers for 65 nets.
+    [INFO GRT-0012] Found 195 antenna violations.
+    [INFO GRT-0015] Inserted 305 diodes.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    Error: global_route.tcl, 121 GRT-0232
+    Elapsed time: 3:34:58[h:]min:sec. CPU time: user 15435.49 sys 129.43 (120%). Peak memory: 2649568KB.
+
+No layout picture was made, since no stage after the tree wrote a database.
 
 Antenna repair with and without the rule
 ----------------------------------------
