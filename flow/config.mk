@@ -77,7 +77,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # PLACEMENT
 export DONT_BUFFER_PORTS = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
 export PLACE_DENSITY ?= 0.60
