@@ -63,31 +63,3 @@ foreach left $banks {
     }
   }
 }
-
-# LOOP ENGINE REGION
-# The loop engine does not fit the south pocket, where global placement finds it 134% full. Left to itself, the
-# placer spreads it over both sides of AT, whose 784 um leave only Metal5, running east-west, across the bank, so
-# every loop net from one side to the other is routed round the bank's east end, the clock nets of its gated
-# branches too. A region keeps every loop cell north of AT, between AT's halo and EB2's, from the core's west
-# edge to LOOP_REGION_EAST beyond AT's east end. The region is inclusive: buffers and other cells may share it.
-set at_box [[dict get $::fp(banks) AT] getBBox]
-set eb2_box [[dict get $::fp(banks) EB2] getBBox]
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set region_box [list [to_dbu $::fp(core_x)] [expr {[$at_box yMax] + [to_dbu $halo_y]}] \
-  [expr {[$at_box xMax] + [to_dbu $::env(LOOP_REGION_EAST)]}] [expr {[$eb2_box yMin] - [to_dbu $halo_y]}]]
-set loop_region [odb::dbRegion_create $::fp(block) loop_region]
-$loop_region setRegionType INCLUSIVE
-odb::dbBox_create $loop_region {*}$region_box
-set loop_group [odb::dbGroup_create $loop_region loop_group]
-set loop_cells 0
-foreach inst [$::fp(block) getInsts] {
-  if {[string match "u_core/u_loop/*" [$inst getName]]} {
-    $loop_group addInst $inst
-    incr loop_cells
-  }
-}
-if {$loop_cells == 0} {
-  utl::error FLW 96 "loop engine region: no cell of u_core/u_loop in the netlist"
-}
-utl::info FLW 97 [format "loop engine region: %d cells in %.2f %.2f %.2f %.2f" $loop_cells \
-  {*}[lmap v $region_box {expr {$v / double($::fp(dbu))}}]]
