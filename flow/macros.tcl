@@ -63,3 +63,22 @@ foreach left $banks {
     }
   }
 }
+
+# SOUTH POCKET
+# The pocket between the south row and the second row opens only to the south street, and AT closes it on the
+# north over 784 um with nothing but east-west Metal5 above it. The loop engine does not fit in the pocket, so
+# the placer spread it, or the attitude engine in its place, over both sides of AT, and every net across AT
+# was routed round its east end, the clock nets of their gated branches too. A soft blockage keeps global
+# placement out of the pocket above a band of POCKET_PORT_BAND over the south row, where the ports of CM and
+# CS1 stand in front of their pins. Repair and tree buffers may still go there.
+set cm_box [[dict get $::fp(banks) CM] getBBox]
+set at_box [[dict get $::fp(banks) AT] getBBox]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set pocket [odb::dbBlockage_create $::fp(block) [$cm_box xMin] \
+  [expr {[$cm_box yMax] + [to_dbu $::env(POCKET_PORT_BAND)]}] [to_dbu [lindex $::fp(keepout) 0]] \
+  [expr {[$at_box yMin] - [to_dbu $halo_y]}]]
+$pocket setSoft
+set box [$pocket getBBox]
+utl::info FLW 97 [format "south pocket: soft blockage %.2f %.2f %.2f %.2f" [expr {[$box xMin] / double($::fp(dbu))}] \
+  [expr {[$box yMin] / double($::fp(dbu))}] [expr {[$box xMax] / double($::fp(dbu))}] \
+  [expr {[$box yMax] / double($::fp(dbu))}]]
