@@ -2,7 +2,7 @@
 # Reads a tree-stage database, makes a crowded window over the south row of state banks, where attempt 8 of
 # release 2.0 overflowed, routes it globally with overflow allowed, and repairs antennas once. KEEP_RULE=1 sources
 # incremental_route.tcl first, as the flow does; KEEP_RULE=0 runs the stock repair_antennas, which clears the
-# rule. It times the repair and reports whether it ended.
+# rule. Both insert diodes only, as the flow does. It times the repair and reports whether it ended.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
@@ -17,5 +17,9 @@ if {$::env(KEEP_RULE)} {
   source [file join [file dirname [info script]] incremental_route.tcl]
 }
 set start [clock seconds]
-set diodes [repair_antennas -iterations 1]
+if {$::env(KEEP_RULE)} {
+  set diodes [repair_antennas -iterations 1]
+} else {
+  set diodes [repair_antennas -diode_only -iterations 1]
+}
 puts "TRIAL keep_rule $::env(KEEP_RULE): repair_antennas ended, $diodes diodes, [expr {[clock seconds] - $start}] s"

@@ -26,6 +26,12 @@ if {[info commands stock_repair_antennas] eq ""} {
     if {[congestion_allowed] && "-allow_congestion" ni $args} {
       set args [linsert $args 0 -allow_congestion]
     }
+    # Diodes only. With the jumpers that the repair otherwise puts into the global routes, a timing repair on the
+    # stage's database, read back with global_route -start_incremental, stopped with GRT-0183; with diodes only
+    # it ran through.
+    if {"-diode_only" ni $args && "-jumper_only" ni $args} {
+      set args [linsert $args 0 -diode_only]
+    }
     stock_repair_antennas {*}$args
   }
 }
