@@ -90,6 +90,15 @@ The placer finds the places of the units. It pulls the sample port into the midd
 and leaves the west strip empty, which costs nothing in timing at the sample port's 122 ns. A region that kept
 the sample port in the strip made global placement diverge (GPL-0305), so the strip stays free for now.
 
+The south pocket holds only the ports of CM and CS1. AT closes the pocket on the north over 784 um, and Metal5, the
+only layer over a bank, runs east-west, so every net from the pocket to the middle band within AT's width is routed
+round AT's east end. The loop engine does not fit in the pocket (global placement stops at 134% of its room), and
+without a rule the placer spread it, or the attitude engine, over both sides of AT. A soft blockage therefore keeps
+global placement out of the pocket from 80 um above the south row (``POCKET_PORT_BAND``) up to AT's halo, and from
+the west edge to the keep-out; repair and tree buffers may still go there. The loop engine then stands north of AT
+and the attitude engine east of it. The run record "Route detours round AT, and placement trials for release 2.0"
+gives the figures and the trials that were worse.
+
 Keep-out
 --------
 
@@ -297,7 +306,8 @@ Clock tree). We measure it the same way at every stage (``flow/bank_advance.tcl`
   registers is printed beside it but is not judged.
 
 ``make clock-report`` judges the routed database with the SPEF that the final report writes and requires
-0.8 ns. ``make bank-advance`` prints the same figures, with the slew and the driver at each clock pin, for any
+0.8 ns. The last routed database it judged, release 2.0's attempt 6, failed it on EB1 (0.694 ns), EB2 (0.690 ns)
+and EB3 (0.633 ns); no routed database of the current flow has been judged yet. ``make bank-advance`` prints the same figures, with the slew and the driver at each clock pin, for any
 tree-stage or later database.
 
 The tree step and the ECO work on estimated wires, so they aim at 0.92 ns, the 0.8 ns and a routing allowance

@@ -52,3 +52,9 @@ date,run,rtl,core_side_um,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,d
 2026-12-24,eco-bank-advance-3c15684,7501a89,2245,one round of make eco (ECO_ROUNDS=1; three threads) with the bank moves of 3c15684 on a copy of attempt 6's routed database; the run stopped after writing its database because the script changed under it; banks 0.959 to 1.141 ns; func port register skew 0.471 ns (0.440 without the moves),0.162 (ECO routed),not read,0.022 (ECO routed),0,not read,not read,not read,2026-12-24-bank-advance.rst
 2026-12-24,tree-trial-f86bc55,ae69dc4,2245,tree stage (do-cts; four threads) and global route (eight threads) of the flow of f86bc55 on attempt 7's placement: banks 1.108 to 1.421 ns ahead; global route setup -2.509 ns before repair and -1.178 ns on 47 endpoints after it; left in the hold repair at -1.660 ns,-1.178 (global route),-13.6 (global route),not read,not read,not run,not read,54.3 (floorplan),2026-12-24-release-2.0-tangent-sums.rst
 2026-12-25,release-2.0-attempt8-3f73383,d73de64,2245,make signoff from a clean clone of 3f73383 (loop engine read data register; incremental global routes keep -allow_congestion): tree stage banks 1.040 to 1.537 ns and 2930 hold buffers; global route 0 overflow on the first route then 38 gcells after the repairs; setup -1.666 ns before repair and -1.564 ns on 6 endpoints after (scan_out[3]); hold -0.909 ns after its repair; stopped with GRT-0232 in the antenna repair after 3 h 35 min in the stage,-1.564 (global route),-9.1 (global route),-0.909 (global route),38 gcells (61 tracks),not run,not read,54.3 (floorplan),2026-12-25-global-route-stop.rst
+2026-12-25,grt-first-route-attempt8-3f73383,d73de64,2245,global route of attempt 8's tree database without the stage's repairs and antenna repair (do-5_1_grt; four threads): 548 nets across AT and 363 of them routed over three times their box,-6.583 (global route before repair),-655.4,-2.230,0 (after 21 rounds),not run,not read,54.3 (floorplan),2026-12-25-route-detours.rst
+2026-12-25,trial-north-4e2efdb,d73de64,2245,the loop engine in a placement region north of AT on attempt 8's synthesis: placement; tree stage (1522 hold buffers); first global route without repairs (four threads),-17.342 (global route before repair),-2076.9,-3.388,2388 (after 30 rounds),not run,not read,54.3 (floorplan),2026-12-25-route-detours.rst
+2026-12-25,trial-s,d73de64,2245,AT and CS1 swapped between the rows on attempt 8's synthesis: placement; tree stage (1412 hold buffers); first global route without repairs (six threads),-24.085 (global route before repair),-14320.2,-13.090,84 (after 30 rounds),not run,not read,54.3 (floorplan),2026-12-25-route-detours.rst
+2026-12-25,trial-p0-e5075c7,d73de64,2245,soft blockage over the south pocket on attempt 8's synthesis: placement; tree stage (549 hold buffers; banks 1.078 to 1.638 ns ahead); first global route without repairs (six threads),-4.235 (global route before repair),-109.8,-1.600,0 (after 20 rounds),not run,not read,54.3 (floorplan),2026-12-25-route-detours.rst
+2026-12-25,staged-grt-e5075c7,d73de64,2245,the global-route stage with its repairs and antenna repair (do-5_1_grt of e5075c7; eight threads) on trial P0's tree database: 29 min; no overflow after any route; hold repair stopped at -0.757 ns (RSZ-0064); 396 diodes,-0.425 (global route),-1.1,-0.439,0,not run,not read,54.3 (floorplan),2026-12-25-route-detours.rst
+2026-12-25,staged-grt-diodes,d73de64,2245,the global-route stage again on trial P0's tree database with the antenna repair held to diodes (eight threads; 34 min 42 s): no overflow after any route; 728 diodes and 3 nets left; a read-back setup repair then ran through where the database with jumpers stopped with GRT-0183,-0.174 (global route),-0.4,-0.508,0,not run,not read,54.3 (floorplan),2026-12-25-route-detours.rst

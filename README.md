@@ -20,9 +20,14 @@ and gave **SIGNOFF FAIL** on one check, `slack`: shift-mode hold misses by 0.406
 slew at typical (9 pins over 150 ps) stays open on its pending row, `make clock-report` fails on three banks'
 advance, and it draws **6.01 mW** on the workload. The current RTL has no complete layout: attempt 8
 (`make signoff` at 3f73383, section "Release 2.0") stopped in global routing with `GRT-0232`, in the stage's
-antenna repair, on 38 congested gcells that the stage's first route would have let through. Every incremental
-global route and antenna repair now keeps the first route's `-allow_congestion` (`flow/incremental_route.tcl`,
-c151104); no run has yet taken the flow past global routing with it.
+antenna repair. Its placement had spread the loop engine over both sides of the AT bank, and the nets between
+the sides, clock nets among them, were routed round the bank; a soft blockage over the south pocket now keeps
+global placement out of it (e5075c7, run record "Route detours round AT, and placement trials for release
+2.0"). A staged run of that change on attempt 8's synthesis went through global routing in 29 minutes with no
+overflow and through detailed routing with 0 violations, and then stopped in the first round of the timing ECO
+with `GRT-0703` in its setup repair. The antenna repair's jumpers are the likely cause: a timing repair read
+back from the global-route database failed with them and ran through without them, so the flow's antenna
+repairs now insert diodes only; the ECO has not yet run on such a database. No `make signoff` of the current tree has yet run to its end.
 The targets table gives the release 2.0 figures of attempt 6 where it has them, and the RTL figures of the
 current tree.
 
@@ -143,7 +148,10 @@ Release 2.0 is not tagged, since its verdict is FAIL. `make port-skew` lists the
 against the mean; it is a diagnostic and judges nothing.
 
 The flow has changed since attempt 6's commit (a8bf414), and no complete run has used the changes below yet.
-Attempt 8 used all but the last one's antenna part, up to global routing:
+Attempt 8 used the first two and the incremental-route part of the third, up to global routing; the staged
+run of e5075c7 (run record "Route detours round AT, and placement trials for release 2.0") used the first
+four through global and detailed routing, and its ECO stopped in the first round; the last has run in one
+global-route stage of it:
 
 - The ECO puts on each shift hold endpoint the chain of delay cells that brings it to its margin in one
   round, reads the flop clock pins over its slew bound before any net changes, bounds that slew at 0.18 ns at
@@ -164,6 +172,12 @@ Attempt 8 used all but the last one's antenna part, up to global routing:
   incremental routes only (3f73383). The antenna repairs' part (c151104) has run only in `make
   congestion-rule` on attempt 8's tree-stage database with a crowded window (7,056 tracks over): the repair
   ended in 39 s with it, and had not ended after 40 minutes without it.
+- A soft blockage keeps global placement out of the south pocket, from 80 um above the south row, where the
+  ports of CM and CS1 stand, up to AT's halo (e5075c7). The loop engine then stands north of AT, and no net
+  inside it crosses the bank (`doc/floorplan.rst`, Banks).
+- Every antenna repair inserts diodes only, no jumpers (`flow/incremental_route.tcl`), since a timing repair
+  on a database read back after the jumpers stopped with `GRT-0183`. It has run in one global-route stage of
+  the staged run (728 diodes, 3 nets left to the detailed-route stage's repair).
 
 `make signoff` builds release 2.0 from a clean checkout: every flow stage from `rtl/`, the timing ECO rounds,
 the final report, the sealed GDS, the views, the project's own checks and
@@ -269,25 +283,24 @@ pending rows, so the flow inputs of the two commits are the same.
   the final database" and "Tangent sums and the seventh layout of release 2.0"). Sign-off has no check that
   fails on the bank advance itself, so it cannot stand in `signoff/pending`, where a row with nothing failing
   under it fails the run. It stands here and in the targets table.
-- Setup at global route (attempt 8, 3f73383): the loop engine now registers each bank word before its
-  arithmetic, and its paths are no longer the worst. Before the stage's repair, setup read -1.666 ns on 350
-  endpoints, the worst in the attitude engine (`g_register[8].value[17]`); after it, -1.564 ns on 6 endpoints,
-  the worst the port `scan_out[3]`. Attempt 6 read -1.235 ns before the same repair and +0.069 ns after it. On
-  the tree-stage database (estimated wires) the `scan_out[3]` path meets by +0.369 ns: it starts at the CM
-  bank's write data register that ends chain 3 in the crossbar, clocked at 3.846 ns, and a size-16 buffer at
-  (937, 541) um drives the pad at (488, 140) um, whose 10 pF load takes 4.684 ns. Why global routing reads it
-  1.9 ns worse was not traced, since no global-route database was written. At global route in attempt 5 the worst setup came from EB2's and EB3's read
-  registers, 31 and 39 of which the placer left beyond the banks' far edges (`flow/bank_sinks.py`); the ECO
-  closes it.
-- Hold repair at global route (attempt 8): the tree stage inserted 2,930 hold buffers for 3,031 endpoints
-  (attempt 7: 1,372), and global routing found 2,706 hold endpoints again, the worst -2.230 ns at a scan input
-  of `u_loop/rate_difference[87]`, which a reading of the tree-stage database puts at +0.117 ns with estimated
-  wires. The repair took 109 minutes and ended at -0.909 ns (`RSZ-0064`). Neither count was traced.
-- Global-route overflow after the repairs (attempt 8): 38 gcells, 61 tracks over, at the AT bank's write data
-  (x about 1,145 um) and along the keep-out's west edge (x about 2,165 um), at y 800 to 1,000 um. The
-  stage's antenna repair (305 diodes) then spent about 50 minutes in its incremental route and stopped the
-  stage with `GRT-0232`, since `repair_antennas` clears the congestion rule. The overflow itself was not
-  traced.
+- Route detours round AT (attempt 8, 3f73383; run record "Route detours round AT, and placement trials for
+  release 2.0"). AT leaves only east-west Metal5 over its 784 um, and attempt 8's placer had put 4,511 of the
+  loop engine's cells south of it, so 363 nets across AT, clock nets of the loop's gated branches and of the
+  `clk` trunk among them, were routed round its east end. A global route of attempt 8's tree database without
+  the stage's repairs read setup -6.583 ns and hold -2.230 ns, where the same database read +0.030 and +0.006 ns
+  with estimated wires; `scan_out[3]`'s launch clock and the capture clock of `u_loop/rate_difference[87]` ran
+  through such nets. A soft blockage over the south pocket (e5075c7) keeps every loop cell north of AT. On
+  attempt 8's synthesis it gave 549 hold buffers at the tree stage (2,930) and a first route with no overflow,
+  8,911,483 um of wire (9,170,445), setup -4.235 ns on 166 endpoints and hold -1.600 ns on 920. The
+  staged run of e5075c7 then went through the global-route stage in 29 minutes with no overflow after any route
+  (setup -0.425 ns on 12 endpoints, hold -0.439 ns on 36 at its end; attempt 8 stopped after 3 h 35 min) and
+  through detailed routing with 0 violations, 6,977,512 um of wire; its ECO stopped in the first round's setup
+  repair with `GRT-0703`. A timing repair read back from the global-route database stopped with `GRT-0183`
+  when the antenna repair had put jumpers into the routes, and ran through when it had put diodes only, which
+  the flow's antenna repairs now do (`flow/incremental_route.tcl`); no ECO has run on such a database yet.
+  Attempt 8's tree-stage hold repair ran mostly inside the attitude engine, between registers on different
+  gated branches (PR-3); its doubling against attempt 7 was not traced, since attempt 7's tree database was
+  not kept.
 - At a low carrier frequency the single differences of a strong epoch with a data bit edge are as accurate
   as an exact NCO wipe-off of the same 2-bit samples, but not yet as accurate as at 3 kHz: over 300 noise
   draws of case `bit_edge_low` 10.7% exceed 0.05 cycle at -320 Hz, with mean errors up to 0.031 cycle, and
@@ -363,7 +376,8 @@ testbenches, runs `signoff run --only lock,design,bench,coverage,mutants,faults`
 the two unit testbenches of the configuration's `[[extra_bench]]` entries), takes the flow through global
 placement with its constraint, macro, supply and floorplan checks, runs `signoff run --early` on that
 database, and shows that the floorplan check rejects a bad floorplan. On the build machine it took 23 min
-beside a global-route stage on eight threads (CI rehearsal at 483f79e, empty HOME), and 27 min at 0a3369d.
+beside a global-route stage on eight threads (CI rehearsal at 483f79e, empty HOME), 27 min at 0a3369d, and
+26 min at e5075c7 beside a global-route stage on eight threads.
 
 The full build is `make signoff`, which builds release 2.0 (section "Release 2.0"). It empties the flow
 folder, runs every stage from `rtl/` to the routed database, the timing ECO rounds and the final report
