@@ -195,7 +195,9 @@ repair held to diodes (``-diode_only`` added by the flow's ``repair_antennas`` w
 still over at its end, and the report line setup -0.174 ns on 3 endpoints, hold -0.508 ns on 36. The same
 read-back setup repair on that database found 92 endpoints and ran through to its end. The flow's antenna
 repairs now insert diodes only (``flow/incremental_route.tcl``). Whether the ECO then runs on a routed database
-was not shown: the detailed route of that database was still running when this work ended.
+was not shown: the detailed route of that database (eight threads, from 18:13 UTC) reached 0 violations in its
+first route, took 46 diodes for 32 antenna violations and 11 for 3 more, and was stopped by hand at 18:48 in
+its third route, before any ECO.
 
 What is left
 ------------
