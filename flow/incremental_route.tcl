@@ -5,6 +5,7 @@
 # such flag. With the flag cleared, an incremental route that leaves overflow reroutes a widening set of nets and
 # then stops the run with GRT-0232, although the stage's first route let the same overflow through.
 # Here they take the first route's rule, and the detailed router and the sign-off DRC judge what is left.
+# The repair_antennas wrapper below also holds every antenna repair to diodes, for the reason given there.
 proc congestion_allowed {} {
   expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)}
 }
