@@ -234,7 +234,10 @@ if {$banks_moved > 0} {
 }
 
 # TIMING
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,clone" \
+# No buffer removal. Removing a buffer merges its two nets, and the global router then joins their routes at the
+# buffer's pins. On the routed database it found no segment ending at such a pin, and the merge stopped the setup
+# repair at its first endpoint with GRT-0703, an error that only the router's net merge raises.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer,clone" \
   -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 
