@@ -65,10 +65,10 @@ gds:
 # ECO
 # Timing and electrical repair on the routed database, then an incremental route of the nets it touched. Each
 # round extracts afresh, since the nets that a round changes are repaired against estimates only. The rounds stop
-# once a round has routed with no setup, hold or core electrical miss and no bank short of its clock advance, and
-# shift hold needs nothing more. The shift-mode session runs once more after the last round, so that its database
-# is judged like the others. A round can route worse than its repair estimated, so the result is the last round
-# that routed clean and left no negative shift hold, or the last round when none did.
+# once a round has routed with no setup, hold or core electrical miss, no bank short of its clock advance and no
+# port register early, and shift hold needs nothing more. The shift-mode session runs once more after the last
+# round, so that its database is judged like the others. A round can route worse than its repair estimated, so the
+# result is the last round that routed clean and left no negative shift hold, or the last round when none did.
 ROUTED_DB ?= $(RESULTS)/5_route.odb
 ECO_DB ?= $(RESULTS)/6_1_fill.odb
 ECO_DIR ?= $(FLOW_WORK)/eco
@@ -91,6 +91,7 @@ eco:
 	    && grep -q "^ECO routed core pins over slew or capacitance: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
 	    && grep -q "^ECO routed clock pins over the slew bound: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
 	    && grep -q "^ECO routed banks short of the advance: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
+	    && grep -q "^ECO routed port registers early: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
 	    && grep -q "^ECO shift hold endpoints below the margin: 0$$" $(LOGS)/6_1_eco_shift_$$round.log; then \
 	    echo "ECO round $$((round - 1)) left nothing to repair"; \
 	    break; \
@@ -106,7 +107,8 @@ eco:
 	  input=$$dir/eco.odb; \
 	  if grep -q "$(ECO_CLEAN)" $(LOGS)/6_1_eco_$$round.log \
 	    && grep -q "^ECO routed core pins over slew or capacitance: 0$$" $(LOGS)/6_1_eco_$$round.log \
-	    && grep -q "^ECO routed banks short of the advance: 0$$" $(LOGS)/6_1_eco_$$round.log; then \
+	    && grep -q "^ECO routed banks short of the advance: 0$$" $(LOGS)/6_1_eco_$$round.log \
+	    && grep -q "^ECO routed port registers early: 0$$" $(LOGS)/6_1_eco_$$round.log; then \
 	    kept=$$input; \
 	  fi; \
 	done; \

@@ -149,31 +149,51 @@ puts "ECO nets over slew or capacitance: [dict size $drivers], drivers upsized $
   pad outputs buffered $pads_buffered"
 
 # PORT REGISTERS
-# Sign-off allows the registers on port paths 0.5 ns about their mean clock arrival. A register clocked earlier
-# than that gets a buffer in front of its clock pin.
+# Sign-off allows the registers on port paths 0.5 ns about their mean clock arrival, and reads a register at its
+# early arrival, which its early derate puts at 0.95 of the arrival read here. A register whose early arrival lies
+# more than ECO_PORT_SKEW before the mean gets a chain of clock buffers in front of its clock pin, one for each
+# ECO_PORT_STEP that it lacks. One buffer a round left release 2.0's chain 0 head 0.68 ns early at sign-off after
+# two rounds, since each adds only 0.10 to 0.16 ns. The routed reading below keeps the rounds going while a
+# register is still early.
+proc port_registers {} {
+  # Chain heads behind a clock mux belong to smp_clk or spi_sck in this mode and are left alone.
+  set registers {}
+  foreach port [get_ports {irq scan_out*}] {
+    foreach path [find_timing_paths -to $port -path_delay max -corner slow -group_path_count 1] {
+      if {[get_name [get_property $path startpoint_clock]] ne "clk"} continue
+      lappend registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+    }
+  }
+  foreach port [get_ports {scan_in*}] {
+    foreach path [find_timing_paths -from $port -path_delay max -corner slow -group_path_count 1] {
+      if {[get_name [get_property $path endpoint_clock]] ne "clk"} continue
+      lappend registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    }
+  }
+  return $registers
+}
+
+# The early arrival at a register's clock pin, as sign-off reads it
+proc register_clock_arrival {register} {
+  set clock_pin [get_pins $register/CLK]
+  set arrival [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max] arrival]]
+  return [expr {$arrival * $::env(ECO_EARLY_DERATE)}]
+}
+
 set mean [mean_clock_arrival clk slow]
 set clock_buffer [lindex [get_lib_cells */$::env(ECO_CLOCK_BUFFER)] 0]
 set moved 0
-# Chain heads behind a clock mux belong to smp_clk or spi_sck in this mode and are left alone.
-set port_registers {}
-foreach port [get_ports {irq scan_out*}] {
-  foreach path [find_timing_paths -to $port -path_delay max -corner slow -group_path_count 1] {
-    if {[get_name [get_property $path startpoint_clock]] ne "clk"} continue
-    lappend port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
-  }
-}
-foreach port [get_ports {scan_in*}] {
-  foreach path [find_timing_paths -from $port -path_delay max -corner slow -group_path_count 1] {
-    if {[get_name [get_property $path endpoint_clock]] ne "clk"} continue
-    lappend port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-  }
-}
-foreach register $port_registers {
+foreach register [port_registers] {
   set clock_pin [get_pins $register/CLK]
-  set arrival [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max] arrival]]
-  puts [format "ECO port register %s arrival %.3f ns, mean %.3f ns" [get_full_name $clock_pin] $arrival $mean]
-  if {$arrival < $mean - $::env(ECO_PORT_SKEW)} {
-    buffer_beside $clock_buffer eco_port_clock [sta::sta_to_db_pin $clock_pin] -load_pins $clock_pin
+  set arrival [register_clock_arrival $register]
+  puts [format "ECO port register %s early arrival %.3f ns, mean %.3f ns" [get_full_name $clock_pin] $arrival $mean]
+  set lacking [expr {$mean - $::env(ECO_PORT_SKEW) - $arrival}]
+  if {$lacking > 0} {
+    set count [expr {min(int(ceil($lacking / $::env(ECO_PORT_STEP))), $::env(ECO_PORT_BUFFERS))}]
+    for {set index 0} {$index < $count} {incr index} {
+      buffer_beside $clock_buffer eco_port_clock [sta::sta_to_db_pin $clock_pin] -load_pins $clock_pin
+    }
+    puts [format "ECO port register %s lacks %.3f ns, %d clock buffers" [get_full_name $clock_pin] $lacking $count]
     incr moved
   }
 }
@@ -313,5 +333,18 @@ foreach inst [banks] {
   }
 }
 puts "ECO routed banks short of the advance: $banks_short"
+
+# Port registers whose early arrival is still more than ECO_PORT_SKEW before the mean on the routed wires: the next
+# round moves them.
+set mean [mean_clock_arrival clk slow]
+set early_ports 0
+foreach register [port_registers] {
+  set arrival [register_clock_arrival $register]
+  if {$arrival < $mean - $::env(ECO_PORT_SKEW)} {
+    puts [format "ECO routed port register %s/CLK early arrival %.3f ns, mean %.3f ns" $register $arrival $mean]
+    incr early_ports
+  }
+}
+puts "ECO routed port registers early: $early_ports"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
