@@ -68,14 +68,19 @@ def read_keepout(def_path):
                 units = int(match.group(1))
             if line.startswith("BLOCKAGES"):
                 break
+        boxes = []
         for line in stream:
             if line.startswith("END BLOCKAGES"):
                 break
-            match = re.search(r"PLACEMENT.*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            # The keep-out is the floorplan's only hard placement blockage. The soft ones over the bank channels, the
+            # epoch streets and the south pocket take fill like the rest of the core.
+            match = re.search(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
             if match:
                 x0, y0, x1, y1 = (int(value) * MICRON // units for value in match.groups())
-                return pya.Box(x0, y0, x1, y1)
-    raise RuntimeError(f"no placement blockage for the keep-out in {def_path}")
+                boxes.append(pya.Box(x0, y0, x1, y1))
+    if len(boxes) != 1:
+        raise RuntimeError(f"{len(boxes)} hard placement blockages in {def_path}, where only the keep-out should be one")
+    return boxes[0]
 
 
 def layer_index(layout, layer, datatype):
