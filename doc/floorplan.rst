@@ -97,7 +97,8 @@ without a rule the placer spread it, or the attitude engine, over both sides of 
 global placement out of the pocket from 80 um above the south row (``POCKET_PORT_BAND``) up to AT's halo, and from
 the west edge to the keep-out; repair and tree buffers may still go there. The loop engine then stands north of AT
 and the attitude engine east of it. The run record "Route detours round AT, and placement trials for release 2.0"
-gives the figures and the trials that were worse.
+gives the figures and the trials that were worse. The pocket takes fill like the rest of the core, and only the
+keep-out stays free of it.
 
 Keep-out
 --------
@@ -286,8 +287,9 @@ CM      3.390                   2.441      0.949
 Release 1.2 had 3,411 tree cells (2,512 of them size 16 and 1,010 dummy loads), registers 14 to 18 stages from
 the pad and a register spread of 0.662 ns (2.333 to 2.994 ns) on its final database. The register gates now hang
 on the free clock (design review PR-1), but the trunk stages near the free registers' arrival fill up at seven
-or eight loads, so many gates stop short of their target and the spread stays wider than in release 1.2. The
-routed figures of release 2.0 come with its sign-off run, which does not exist yet.
+or eight loads, so many gates stop short of their target and the spread stays wider than in release 1.2. On
+release 2.0's final database (run 10, ``make clock-report``, func, slow) the 9,585 ``clk`` registers see the
+clock at 2.201 to 4.301 ns (spread 2.100 ns) and the nine banks at 1.415 to 2.572 ns.
 
 ``smp_clk`` (300 flops) and ``spi_sck`` (165 flops) get small trees of their own below their muxes.
 
@@ -306,9 +308,9 @@ Clock tree). We measure it the same way at every stage (``flow/bank_advance.tcl`
   registers is printed beside it but is not judged.
 
 ``make clock-report`` judges the routed database with the SPEF that the final report writes and requires
-0.8 ns. The last routed database it judged, release 2.0's attempt 6, failed it on EB1 (0.694 ns), EB2 (0.690 ns)
-and EB3 (0.633 ns); no routed database of the current flow has been judged yet. ``make bank-advance`` prints the same figures, with the slew and the driver at each clock pin, for any
-tree-stage or later database.
+0.8 ns. On release 2.0's routed database (run 10) every bank passes, from 1.177 ns (EB3) to 1.643 ns (EB1) at
+the slow corner. ``make bank-advance`` prints the same figures, with the slew and the driver at each clock pin,
+for any tree-stage or later database.
 
 The tree step and the ECO work on estimated wires, so they aim at 0.92 ns, the 0.8 ns and a routing allowance
 of 0.12 ns. The allowance is the largest drop between two readings of release 2.0's final database, one with
@@ -523,9 +525,12 @@ sign-off does (1.12 at the slow corner, 0.88 at the fast one), then:
   limit the next drive strength, or a buffer beside its pin where there is none (bank outputs among them), and
   routes that net again, since repair_design judges nets by their placement estimate and passes over the
   detours,
-- puts a clock buffer ahead of each port register clocked more than 0.35 ns before the mean, of each flop
-  clock pin above 0.18 ns of slew at the slow corner and of each bank clock pin over its own limit,
-- repairs setup (0.1 ns margin) and hold (0.06 ns), then inserts the chain of each listed shift endpoint,
+- puts a clock buffer ahead of each flop clock pin above 0.18 ns of slew at the slow corner and of each bank
+  clock pin over its own limit,
+- puts a chain of size-2 clock buffers ahead of each port register whose early arrival (0.95 of the arrival,
+  as sign-off derates it) lies more than 0.35 ns before the mean, one buffer for each 0.1 ns that it lacks,
+- repairs setup (0.1 ns margin) by sizing, pin swaps, buffering and cloning, and hold (0.06 ns), then inserts
+  the chain of each listed shift endpoint,
 - legalizes only new and resized cells, removes the wires of every net whose pins changed or moved, and routes
   them again incrementally with up to three antenna rounds.
 
@@ -548,8 +553,17 @@ core with 1.33 ns of slew against its own 1.2 ns limit. The driver step puts a b
 at the nearest point of the core, 5 um inside its edge, instead of beside the pin. The output pads' board pins
 are left to sign-off, which judges them against their tables.
 
+The setup repair removes no buffer. Removing one merges two nets, and the global router then joins their
+routes at the buffer's pins; on the routed database it found no route segment ending there and stopped the
+round with ``GRT-0703``.
+
+Engine 0's gated branch reaches its registers about 0.7 ns before the ``clk`` mean, and the head of scan chain 0
+(``tangent_acc[104]``) is one of them. A size-2 buffer adds only 0.10 to 0.16 ns, so the port register step
+gives such a register the whole chain in one round (six buffers in run 10).
+
 The rounds stop early once a round has routed with no setup or hold endpoint below zero, no core pin or flop
-clock pin over its bound, and no shift hold endpoint left for the next round. After the last round the
+clock pin over its bound, no bank short of its advance, no port register early, and no shift hold endpoint left
+for the next round. After the last round the
 shift-mode session runs once more, so that its database is judged like the others. The result is the last round
 that routed clean and left no negative shift hold, because a round can route worse than its repair estimated.
 

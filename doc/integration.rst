@@ -5,8 +5,8 @@ Durazno-BB is a padded chip: one flat core of standard cells and nine SRAM banks
 with seal ring and fill. These notes give what the package, the board and the test floor need beyond the pad
 list ("Durazno-BB pads") and the board timing sheet ("Durazno-BB board timing").
 
-Figures come from the sign-off run release-1.2-signoff-c2c017e (``build/signoff/full`` in a checkout of commit
-c2c017e, signoff 1.6d) and from a read of its database.
+Figures come from the sign-off run run10-signoff-2f328a7 (``build/signoff/full`` in a checkout of commit
+2f328a7, signoff 1.6d) and from a read of its database.
 
 The figures of this note are filled in by flow/board_notes.py (make board-timing).
 
@@ -30,25 +30,26 @@ Power and IR drop
 -----------------
 
 Power is taken with the activity of the testbench's sustained workload (2.61 ms of simulated time). The
-sign-off run reports "35.45 mW on the run test=workload, mode func, corner typ_1p20V_25C".
+sign-off run reports "6.991 mW on the run test=workload, mode func, corner typ_1p20V_25C". The release 1.2
+column gives the figures of its sign-off run release-1.2-signoff-c2c017e.
 
-================ ==========
-Part             Power (mW)
-================ ==========
-total            35.45
-clock network    21.52
-registers        13.13
-logic            0.69
-banks            0.040
-pads (core side) 0.077
-leakage          0.030
-================ ==========
+================ ================ =============
+Part             Release 1.2 (mW) This run (mW)
+================ ================ =============
+total            35.45            6.99
+clock network    21.52            3.49
+registers        13.13            2.30
+logic            0.69             1.12
+banks            0.040            0.016
+pads (core side) 0.077            0.070
+leakage          0.030            0.032
+================ ================ =============
 
 ==== =============== ======== ===== ================
 Rail Worst drop (mV) Of 1.2 V Limit At (um)
 ==== =============== ======== ===== ================
-VDD  4.8             0.40%    3%    1443.6, 1485.03
-VSS  4.7             0.39%    3%    1394.64, 1330.95
+VDD  3.4             0.28%    3%    597.077, 1817.73
+VSS  2.3             0.19%    3%    1854.2, 1414.02
 ==== =============== ======== ===== ================
 
 The drop is static, with the pads as ideal sources and without the pads' own current. IOVDD and IOVSS feed no
@@ -91,12 +92,26 @@ The board timing sheet gives every clock and pin figure. In short:
 - ``test_mode`` must be tied low on the board. High, it routes every clock onto ``clk`` and bypasses the reset
   synchronizers. ``scan_en`` must be tied low too, because it opens every clock gate.
 
+Most ``clk`` registers are clocked through a clock gate, the ``clock_gate`` wrapper around ``sg13g2_slgcp_1``.
+A unit gate opens while its unit has work, and a register gate opens in the cycles that load its register
+group. The test enable of every gate is ``scan_en``, which opens them all, and this is why the board ties it
+low. The counts below are those of the design ("Durazno-BB specification", Clock gates) and are not read from
+the final database.
+
+============== ===== ==============================================================
+Gates          Count Clocks
+============== ===== ==============================================================
+unit gates     3     the correlator engine, the loop engine and the attitude engine
+register gates 117   register groups inside the units
+all            120
+============== ===== ==============================================================
+
 Scan has four chains on ``clk``, all stitched from the placement:
 
 1. Hold ``rst_n`` high and set ``test_mode`` and ``scan_en`` high. Every clock domain then runs on ``clk``.
 2. Shift at 25 MHz, driving ``scan_in[3:0]`` 5 to 12 ns after each rising edge of ``clk`` and strobing
    ``scan_out[3:0]`` 12 ns before the next one.
-3. Chain lengths are 2,349, 2,348, 2,348, 2,348 flops (9,393 scan flops, 0 left off a chain), as the scan
+3. Chain lengths are 2,513, 2,512, 2,513, 2,512 flops (10,050 scan flops, 0 left off a chain), as the scan
    simulation walked them in the final netlist. Chains 2 and 3 carry lockup latches where they leave the SPI
    and the sample clock branch, and chain 2 holds flops that change on the falling edge (the ``spi_miso`` flop
    among them).
@@ -111,17 +126,14 @@ Release ``ID`` version Built by                                                 
 ======= ============== ======================================================== ==================
 1.1     1              ``make signoff`` in a checkout of the tag v1.1 (d11450f) all
 1.2     2              ``make signoff`` in a checkout of the tag v1.2           metal and via only
+2.0     3              ``make signoff`` in a checkout of the tag v2.0           all
 ======= ============== ======================================================== ==================
 
-Release 1.2 adds ``PPS_FALLING`` (``CONTROL[3]``) as a metal-only change of release 1.1. Its ``make signoff``
-rebuilds the release 1.1 database from that commit's own files (``make release-1.1``, into build/release_1.1),
-connects spare cells that the layout already holds (eco/pps_edge_spares.txt) and routes again only the nets
-whose pins changed (36 nets). No cell is added, removed, moved or resized, so every mask below Metal1 and the
-fill on those layers is that of release 1.1. The layer by layer comparison of the two sealed GDS files is
-``make gds-compare``.
+Release 1.2 added ``PPS_FALLING`` (``CONTROL[3]``) to release 1.1 as a change of the metal and via masks only.
+Release 2.0 keeps the function of release 1.2 in a new layout, built for lower power with register clock gates
+and a clock tree made for them, and its ``make signoff`` runs the whole flow from the RTL.
 
-The ``PPS_FALLING`` register is a spare flop without scan. It is on no chain, so a scan test neither loads nor
-observes it. It resets to 0 with ``rst_n``. The chains are those of release 1.1.
+``PPS_FALLING`` is on a scan chain like every other register, and it resets to 0 with ``rst_n``.
 
 Views
 -----
@@ -149,22 +161,19 @@ Known misses
 The run gave SIGNOFF OPEN, so the chip is not signed off. Every item that did not pass is listed here with its
 figure, followed by the open rows of the project's pending list.
 
-======= ============= ====== ====================================================================
+======= ============= ====== ====================
 Check   Item          Status Figure
-======= ============= ====== ====================================================================
-mutants ``all``       fail   83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+======= ============= ====== ====================
 routing ``top_layer`` fail   36 nets above Metal5
-======= ============= ====== ====================================================================
+======= ============= ====== ====================
 
-The pending list holds 2 rows: ``durazno_chip:mutants:all``, ``durazno_chip:routing:top_layer`` (a fault of
-the command). Each row gives its figure and cause, and the README repeats them. The bond pads are the chip's
-ports and are drawn on TopMetal2, so the routing check counts the signal ports as nets above Metal5, while
-``make check-layers`` finds no routed signal wire above Metal5.
+The pending list holds 1 rows: ``durazno_chip:routing:top_layer`` (a fault of the command). Each row gives its
+figure and cause, and the README repeats them. The bond pads are the chip's ports and are drawn on TopMetal2,
+so the routing check counts the signal ports as nets above Metal5, while ``make check-layers`` finds no routed
+signal wire above Metal5.
 
-The release 1.1 layout took 3 timing ECO rounds on the routed database, which routed as follows. The ECO keeps
-the last round that routed clean and left no negative shift hold. The metal ECO of release 1.2 repairs no
-timing.
+The layout took 2 timing ECO rounds on the routed database, which routed as follows. The ECO keeps the last
+round that routed clean and left no negative shift hold.
 
-- round 1: ``ECO routed setup wns 0.365 ns tns 0.0 ns, 0 endpoints, hold wns 0.058 ns, 0 endpoints``
-- round 2: ``ECO routed setup wns 0.362 ns tns 0.0 ns, 0 endpoints, hold wns 0.060 ns, 0 endpoints``
-- round 3: ``ECO routed setup wns 0.363 ns tns 0.0 ns, 0 endpoints, hold wns 0.060 ns, 0 endpoints``
+- round 1: ``ECO routed setup wns -0.712 ns tns -8.3 ns, 51 endpoints, hold wns -0.025 ns, 1 endpoints``
+- round 2: ``ECO routed setup wns 0.097 ns tns 0.0 ns, 0 endpoints, hold wns 0.058 ns, 0 endpoints``

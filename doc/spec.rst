@@ -342,11 +342,9 @@ Signals use Metal1 to Metal5. The power grid uses Metal5, TopMetal1 and
 TopMetal2, with Metal5 straps across every macro to reach its Metal4 supply
 pins. The SRAM clock pins are to be clocked at least 0.8 ns ahead of their
 bank registers at the slow corner, which covers the SRAM input hold of up to
-1.05 ns. The last routed database of release 2.0 (attempt 6) fell short on
-three banks, EB1 0.694, EB2 0.690 and EB3 0.633 ns, with the other six at
-0.846 to 1.016 ns; no routed database of the current flow exists yet, and its
-tree stage reached 1.078 to 1.638 ns in the staged run of e5075c7 (run record
-"Route detours round AT, and placement trials for release 2.0").
+1.05 ns. In release 2.0's routed database (run 10) the banks stand 1.177
+(EB3) to 1.643 ns (EB1) ahead (run record "Release 2.0: make signoff of
+b7ec3c7, and the steps after routing at 2f328a7").
 
 Scan
 ----

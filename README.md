@@ -7,41 +7,34 @@ carrier phases on the three baselines and aids the slave carrier NCOs from a 9-s
 reads and writes everything over SPI. The chip is one flat core of standard cells and nine SRAMs inside a
 64-pad ring, timed at 102.4 MHz.
 
-<img src="runs/routed.png" width="320" alt="Routed core: four epoch banks in the north band, five state banks in the two south rows, the south-east keep-out">
+<img src="runs/routed.png" width="320" alt="Routed core of release 2.0 (run 10): four epoch banks in the north band, five state banks in the two south rows, the south-east keep-out">
 
-The design is **not signed off**: only SIGNOFF PASS signs off. The latest signed-off figures are those of
-release 1.2 (`v1.2`), which gave **SIGNOFF OPEN** with two pending rows and draws 35.45 mW on the workload.
-Release 2.0 is a new layout of the function for lower power (goal: 28.0 mW at most), with register clock
-gates in the RTL and a clock tree built for power. Its RTL also refers the single differences to the NCO phase
-through tangent-weighted prompt sums, which hold at a data bit edge too (`ID` version 3), and hangs the register
-gates on the free clock. The last complete layout, release 2.0's sixth attempt (the steps of `make signoff` at
-a8bf414, section "Release 2.0"), is of the RTL before the tangent sums. It routed clean, read back all 44 views
-and gave **SIGNOFF FAIL** on one check, `slack`: shift-mode hold misses by 0.406 ns on 18 endpoints. Clock pin
-slew at typical (9 pins over 150 ps) stays open on its pending row, `make clock-report` fails on three banks'
-advance, and it draws **6.01 mW** on the workload. The current RTL has no complete layout: attempt 8
-(`make signoff` at 3f73383, section "Release 2.0") stopped in global routing with `GRT-0232`, in the stage's
-antenna repair. Its placement had spread the loop engine over both sides of the AT bank, and the nets between
-the sides, clock nets among them, were routed round the bank; a soft blockage over the south pocket now keeps
-global placement out of it (e5075c7, run record "Route detours round AT, and placement trials for release
-2.0"). A staged run of that change on attempt 8's synthesis went through global routing in 29 minutes with no
-overflow and through detailed routing with 0 violations, and then stopped in the first round of the timing ECO
-with `GRT-0703` in its setup repair. The antenna repair's jumpers are the likely cause: a timing repair read
-back from the global-route database failed with them and ran through without them, so the flow's antenna
-repairs now insert diodes only; the ECO has not yet run on such a database. No `make signoff` of the current tree has yet run to its end.
-The targets table gives the release 2.0 figures of attempt 6 where it has them, and the RTL figures of the
-current tree.
+The design is **not signed off**: only SIGNOFF PASS signs off. Release 2.0 is a new layout of the function for
+lower power (goal: 28.0 mW at most), with register clock gates in the RTL and a clock tree built for power. Its
+RTL also refers the single differences to the NCO phase through tangent-weighted prompt sums, which hold at a
+data bit edge too (`ID` version 3). Its layout, run 10, is the steps of `make signoff` after detailed routing
+at 2f328a7 on the routed database of run 9, `make signoff` from a clean clone of b7ec3c7. Run 10 gave
+**SIGNOFF OPEN**: every check passed except the routing check's count of the 36 bond pads on TopMetal2, a
+`tool:` row in `signoff/pending`. Setup closes at +0.097 ns, hold at +0.024 ns (shift, fast), every bank
+clock is 1.177 ns or more ahead of its registers, and the chip draws **6.99 mW** on the workload. Run 9
+itself gave SIGNOFF FAIL on three faults that 1a0621e and 2f328a7 mend: its fill left the south pocket empty
+(Metal2 to Metal4 density), its ECO left the head of scan chain 0 0.677 ns before the mean `clk` arrival, and
+two rows of `signoff/pending` had nothing failing under them. A `make signoff` of 2f328a7 from a clean checkout
+has not run yet, so release 2.0 is not tagged. Release 1.2 (`v1.2`) gave SIGNOFF OPEN with two pending rows
+and draws 35.45 mW.
 
 ## Targets and results
 
-The release 2.0 run (attempt 6) is `make place` in a clean clone of ccb9b53, then, in the same folder at
-a8bf414 (whose synthesis, floorplan and placement inputs are the same), the steps of `make signoff` after its
-clean: `make finish`, `make gds`, `make views`, `make -k own-checks` and `signoff run
-signoff/durazno_chip.toml --record` with the pending file of 75e2ffa. Its figures are in `runs/signoff.csv`
-and the run record "Single differences, bank clock and the third layout of release 2.0" (attempt 6). Rows that
-name attempt 5 (`make signoff` from a clean clone of c433839) keep that run's figures. Rows that name the release 1.2 verdict run (`make signoff NUM_CORES=8` from a clean
-clone of c2c017e, 2 h 54 min) keep its figures. Where a
-figure comes from the release 1.1 layout as it stands in release 1.2, the release 1.1 verdict run
-(`make signoff` from a clean clone of bdfd55e) gave the same value, and the rows say so.
+Release 2.0 rows give run 10: the steps of `make signoff` after detailed routing at 2f328a7 (`make eco`, the
+final report and GDS merge, `make gds`, `make views`, `make -k own-checks` and `signoff run
+signoff/durazno_chip.toml --record`) on the routed database of run 9, which is `make signoff` from a clean
+clone of b7ec3c7 at eight threads. Up to the detailed route the two commits use the same files. Run 10's
+figures are in `runs/signoff.csv`, and both runs are in the run record "Release 2.0: make signoff of b7ec3c7,
+and the steps after routing at 2f328a7". Rows that name attempt 6 (the steps of `make signoff` at a8bf414, the
+RTL before the tangent sums) or attempt 5 keep those runs' figures. Rows that name the release 1.2 verdict run
+(`make signoff NUM_CORES=8` from a clean clone of c2c017e, 2 h 54 min) keep its figures. Where a figure comes
+from the release 1.1 layout as it stands in release 1.2, the release 1.1 verdict run (`make signoff` from a
+clean clone of bdfd55e) gave the same value, and the rows say so.
 
 | Target | Bound | Result | Commit, run |
 |---|---|---|---|
@@ -49,39 +42,39 @@ figure comes from the release 1.1 layout as it stands in release 1.2, the releas
 | `read_latency_max` | at most 5 | 5 | same |
 | `aiding_epochs` | at most 2 | 2 | same |
 | `epoch_spare_cycles` | recorded | 465 (L = 1,024) | same |
-| testbench runs | all pass, twelve runs and 40 s at most | release 1.2: 11 of 11, also on the synthesized and the final netlist (gatesim). Current RTL: 12 of 12 in 33.3 s (the check's `rtl_simulation_s`, four threads beside a layout run; 42 and 45 s in earlier runs of other RTL on a busier machine) | release 1.2 verdict run; current RTL: `make test-signoff NUM_CORES=4` at 3f73383 |
+| testbench runs | all pass, twelve runs and 40 s at most | release 2.0: 17 of 17 bench items, also on the synthesized and the final netlist (gatesim 24 of 24); the check's `rtl_simulation_s` read **51.3 s** with eleven threads beside the own checks, over the 40 s. Current RTL alone: 12 of 12 in 33.3 s (`make test-signoff NUM_CORES=4` at 3f73383, beside a layout run). Release 1.2: 11 of 11 | run 10 (2f328a7, on run 9's routed database); 3f73383; release 1.2 verdict run |
 | `PPS_FALLING` and `ID` at the pins | checked | run `pps_edge`; the release 1.1 RTL and four wrong rules each fail it. The current RTL reads `ID` version 3 | release 1.2 verdict run; `tb/plan.rst` |
 | single differences against the sky, 0 Hz and 3 kHz; a data bit edge at -320 Hz | within 0.09 cycle; within 0.05 cycle | largest error 0.0794 cycle at 0 Hz, 0.0504 at 3 kHz, 0.0159 in case `bit_edge_low` (run `baseline`). The RTL with the mean offset sums: 0.176 in `bit_edge_low`, failing | `make test-signoff NUM_CORES=4` at 3f73383; `tb/run.sh baseline` on the RTL of 219d36f with the bench of c1d65e8 |
-| line / branch coverage | at least 90% | release 1.2: 97.6% / 97.3%. Current RTL: 99.04% / 98.54% with the two unit testbenches of `[[extra_bench]]`, 97.9% / 97.6% by the chip testbench alone | release 1.2 verdict run; current RTL: `make test-signoff` at 3f73383 |
-| mutants, all / control | 85% / 70% | release 1.2: **83%** (25 of 30) / 85% (17 of 20). Current RTL: 90% (27 of 30) / 90% (18 of 20); the five survivors are those of the draw on the RTL of 3b2490c, of which four change nothing at the pins and one only a case the pins cannot reach, which a host port unit testbench case catches (`tb/plan.rst`, Mutants) | release 1.2 verdict run; current RTL: `make test-signoff` at 3f73383 |
+| line / branch coverage | at least 90% | release 2.0: 99.04% / 98.55% with the two unit testbenches of `[[extra_bench]]`, 97.9% / 97.6% by the chip testbench alone. Release 1.2: 97.6% / 97.3% | run 10 (2f328a7, on run 9's routed database); release 1.2 verdict run |
+| mutants, all / control | 85% / 70% | release 2.0: 90% (27 of 30) / 90% (18 of 20); the survivors are those of the draw on the RTL of 3b2490c, of which four change nothing at the pins and one only a case the pins cannot reach, which a host port unit testbench case catches (`tb/plan.rst`, Mutants). Release 1.2: **83%** (25 of 30) / 85% (17 of 20) | run 10 (2f328a7, on run 9's routed database); release 1.2 verdict run |
 | DR-9 planted stall fails the bench | fails | fails (faults check) | release 1.2 verdict run; `make test-signoff` at 3f73383 |
-| standard cells | about 33,000 (plan), 66,000 (size limit base) | **83,047** logic cells of the current RTL's netlist, buffers and ties aside (at most 99,000); 83,237 before the loop engine's read data register (attempt 7), 77,503 before the tangent sums (attempt 6); release 1.2: 74,241 | `make cell-count` on the synthesis of attempt 8 (3f73383); release 1.2 verdict run |
+| standard cells | about 33,000 (plan), 66,000 (size limit base) | **83,047** logic cells of the current RTL's netlist, buffers and ties aside (at most 99,000); 116,165 placed cells in release 2.0's final database; release 1.2: 74,241 | run 10 (2f328a7, on run 9's routed database), sign-off `size`; release 1.2 verdict run |
 | `NUM_ENGINES` | 1 to 3, nearest 33,000 | 1 (74,338 / 93,511 / 111,620 cells for 1 / 2 / 3) | 5bf3e6a, `runs/2026-12-20-engine-count.rst` |
 | die outline goal | 8,910,000 to 8,910,500 um2 | 8,910,225 um2 (2,985 um square) | release 1.2 verdict run |
 | metal-only change | no cell added, removed, moved or resized; base layers as release 1.1 | `[frozen]` 10 of 10: cells added 0, removed 0, resized 0, moved 0, 67 nets rerouted; GDS comparison 0 of 20 base layers differ, 14 metal and via layers changed | same, `make gds-compare` |
 | spare cells | about 1% | 135 clusters, 945 cells; 12 used by release 1.2, 933 left | same |
 | ECO | one scripted stage | one round: 44 pins, 36 nets routed again, 0 route and 0 antenna violations | same, `make metal-eco` |
-| setup, routed and extracted, every mode and corner | 0 ns | release 2.0: +0.114 ns (func, slow). Release 1.2: +0.362 ns | release 2.0 run (attempt 6, a8bf414); release 1.2 verdict run |
-| hold, routed and extracted, every mode and corner | 0 ns | release 2.0: func +0.060 ns, **shift -0.406 ns** (slow; -0.235 typical, -0.125 fast; 18 endpoints, host port SPI frame to request registers); pending. Attempt 5: +0.012 ns. Release 1.2: +0.016 ns | release 2.0 run (attempt 6, a8bf414); attempt 5 (c433839); release 1.2 verdict run |
-| clock skew at port registers, release 2.0 | 0.5 ns (`clk`, func), 1.2 ns (shift) | passed at every corner in both modes: `clk` 0.439 ns in func (slow; 0.061 ns to spare), 0.848 ns in shift (slow); `spi_sck` 0.889 ns against its own 2.4 ns (the figure `port_skew_ns`). Attempt 5: 0.838 ns (func), 1.788 ns (shift), failing | release 2.0 run (attempt 6, a8bf414); attempt 5 (c433839) |
-| clock-pin slew at typical, release 2.0 | 150 ps | **289.5 ps**, 9 of 9,676 pins over; pending. Attempt 5: 318.9 ps, 27 pins | same two runs |
-| bank advance to the earliest register, routed (`make clock-report`) | 0.8 ns | **EB1 0.694, EB2 0.690, EB3 0.633 ns**; the other banks 0.846 to 1.016 ns | release 2.0 run (attempt 6, a8bf414), read again at 3537d51 (run record "Bank clock advance from the tree to the final database") |
-| hand-off views read back, release 2.0 | all | 44 of 44. Attempt 5: 38 of 41 (22 tree buffers without a load) | same, `make views`; attempt 5 (c433839) |
+| setup, routed and extracted, every mode and corner | 0 ns | release 2.0: +0.097 ns (func, slow). Attempt 6: +0.114 ns. Release 1.2: +0.362 ns | run 10 (2f328a7, on run 9's routed database); attempt 6 (a8bf414); release 1.2 verdict run |
+| hold, routed and extracted, every mode and corner | 0 ns | release 2.0: func +0.058 ns, shift +0.024 ns (fast). Attempt 6: shift -0.406 ns. Release 1.2: +0.016 ns | run 10 (2f328a7, on run 9's routed database); attempt 6 (a8bf414); release 1.2 verdict run |
+| clock skew at port registers, release 2.0 | 0.5 ns (`clk`, func), 1.2 ns (shift) | passed at every corner in both modes: `clk` 0.345 ns in func (slow), 1.108 ns in shift (slow); `spi_sck` 0.885 ns against its own 2.4 ns. Run 9: **0.677 ns** in func (the head of scan chain 0), failing | run 10 (2f328a7, on run 9's routed database); run 9 (b7ec3c7) |
+| clock-pin slew at typical, release 2.0 | 150 ps | 112.3 ps, none over. Attempt 6: 289.5 ps, 9 pins over | run 10 (2f328a7, on run 9's routed database); attempt 6 (a8bf414) |
+| bank advance to the earliest register, routed (`make clock-report`) | 0.8 ns | every bank passes: 1.177 ns (EB3) to 1.643 ns (EB1). Attempt 6: EB1 0.694, EB2 0.690, EB3 0.633 ns | run 10 (2f328a7, on run 9's routed database), own checks; attempt 6 (a8bf414) |
+| hand-off views read back, release 2.0 | all | 44 of 44 | run 10 (2f328a7, on run 9's routed database), `make views` |
 | recovery, removal, output budgets at the pin edge | 0 ns | met everywhere | release 1.2 verdict run |
 | slew / capacitance / fanout (Liberty limits) | none over | none over | release 1.2 verdict run |
 | clock skew at port registers | 0.5 ns (`clk`, func) | 0.179 ns | release 1.2 verdict run |
 | clock-pin slew at typical | 150 ps | 96 ps | release 1.2 verdict run |
 | `clk` register insertion, slow | recorded | 2.333 to 2.994 ns (spread 0.662 ns); banks 1.09 to 1.41 ns early | release 1.1 verdict run; release 1.2 verdict run, `make clock-report` |
 | signal layers | Metal1 to Metal5 | 0 of 97,452 routed nets above Metal5 (`make check-layers`); the sign-off check counts the 36 bond-pad ports on TopMetal2 | release 1.2 verdict run |
-| scan shift through every chain, final netlist | all chains | 4 of 4 (2,349 / 2,348 / 2,348 / 2,348 flops); release 2.0: 4 of 4 (2,419 / 2,418 / 2,418 / 2,418 shift cycles) | release 1.2 verdict run and release 2.0 run (attempt 6, a8bf414), `make own-checks` |
-| four-state reset simulation | no X at control outputs | 52 of 52 checks; release 2.0: 52 of 52 | release 1.2 verdict run and release 2.0 run (attempt 6, a8bf414) |
+| scan shift through every chain, final netlist | all chains | release 2.0: 4 of 4 (2,513 / 2,512 / 2,513 / 2,512 flops). Release 1.2: 4 of 4 (2,349 / 2,348 / 2,348 / 2,348) | run 10 (2f328a7, on run 9's routed database), `make own-checks`; release 1.2 verdict run |
+| four-state reset simulation | no X at control outputs | release 2.0: 52 of 52 checks. Release 1.2: 52 of 52 | run 10 (2f328a7, on run 9's routed database); release 1.2 verdict run |
 | hand-off views read back | all | 44 of 44; the damaged copy fails as it should | release 1.2 verdict run, `make views`, `make views-negative` |
-| utilization, routed | recorded | 57.4% (59.1% with decaps) | release 1.1 verdict run; no cell changed since |
+| utilization, routed | recorded | release 2.0: 60.4% of the core (1.646 mm2 of cells). Release 1.1: 57.4% (59.1% with decaps) | run 10 (2f328a7, on run 9's routed database); release 1.1 verdict run |
 | equivalence, RTL match, gate simulation | pass | pass, against the new RTL and its netlist | release 1.2 verdict run, `build/signoff/full` |
 | crossings, structure, placement, grid, antenna, macros | pass | pass | same |
 | power at the workload / IR drop | recorded / 3% per rail | 35.45 mW / 0.40% on VDD (4.83 mV), 0.39% on VSS | same |
-| `power_mw` goal of release 2.0 | at most 28.0 mW | release 2.0: **6.01 mW** (clock 3.13, registers 1.99, logic 0.81, pads 0.07, banks 0.02); IR drop 0.11%. Attempt 5: 6.54 mW. Release 1.2: 35.45 mW | release 2.0 run (attempt 6, a8bf414); attempt 5 (c433839); release 1.2 verdict run |
-| DRC, LVS, density | clean | release 2.0: clean, DRC 3 of 3, LVS 26 of 26. Release 1.2: clean (591 KLayout rules and density, LVS 26 of 26) | release 2.0 run (attempt 6, a8bf414); release 1.2 verdict run |
+| `power_mw` goal of release 2.0 | at most 28.0 mW | release 2.0: **6.99 mW** (clock 3.49, registers 2.30, logic 1.12, pads 0.07, banks 0.02); IR drop 0.28%. Attempt 6: 6.01 mW, of the RTL before the tangent sums. Release 1.2: 35.45 mW | run 10 (2f328a7, on run 9's routed database); attempt 6 (a8bf414); release 1.2 verdict run |
+| DRC, LVS, density | clean | release 2.0: clean, DRC 3 of 3, LVS 26 of 26. Run 9: DRC failed Metal2 to Metal4 density over the south pocket, which its fill had left out. Release 1.2: clean | run 10 (2f328a7, on run 9's routed database); run 9 (b7ec3c7); release 1.2 verdict run |
 
 The cell count is well above the plan's estimate even with one engine: in the synthesis of c1d65e8 the
 attitude engine holds 28,416 logic cells (planned 6,500), the correlator engine 22,760 (7,000) and the loop
@@ -105,24 +98,17 @@ Release 2.0 therefore
   least 0.8 ns ahead of the registers that feed it (specification, Clock tree);
 - lists every gate's enable slack against its own clock (`make enable-timing`).
 
-Two faults were mended in the same tree before the third layout (run record "Single differences, bank clock
-and the third layout of release 2.0"):
-
-- The single differences carried the local oscillator's sector angle whenever a carrier stayed inside one
-  sector over an epoch, up to 0.147 cycle at 0 Hz, and a data bit edge in such an epoch left up to 0.17 cycle
-  with the strong flag set (design review SD-1). Each engine now sums, beside every prompt, its integrands
-  weighted by the tangent of the NCO's offset from the oscillator angle (the master's in CM word 7s+2 [63:32],
-  each slave's in CS words 1 and 2 [31:20]), and the loop engine turns the prompts by these sums before the
-  residual, so that a data bit weights the correction as it weights the prompt ("Durazno-BB specification",
-  Correlator engine, Arithmetic, and Loop engine, Residuals and single differences). The `ID` version is 3.
-  The chip testbench's run `baseline` compares the single differences with the simulated sky's true values at
-  0 Hz and at 3 kHz within 0.09 cycle, and in case `bit_edge_low` (-320 Hz, a data bit edge 0.657 into a
-  strong epoch) within 0.05 cycle, the 99th percentile of the same case's error at 3 kHz. The RTL with the
-  mean offset sums fails `bit_edge_low` at 0.176 cycle.
-- The bank clock step could leave a bank short of its 0.8 ns advance without saying so. It now repeats until
-  every bank is at least 0.9 ns ahead at the tree stage, and the stage stops (FLW-0056), naming the bank, if
-  one ends under 0.8 ns after the repair and legalization. In attempt 4 the banks ended 0.904 to 1.171 ns
-  ahead.
+Release 2.0 also mends the single differences at a low carrier frequency (design review SD-1). They carried
+the local oscillator's sector angle whenever a carrier stayed inside one sector over an epoch, up to 0.147
+cycle at 0 Hz, and a data bit edge in such an epoch left up to 0.17 cycle with the strong flag set. Each engine
+now sums, beside every prompt, its integrands weighted by the tangent of the NCO's offset from the oscillator
+angle (the master's in CM word 7s+2 [63:32], each slave's in CS words 1 and 2 [31:20]), and the loop engine
+turns the prompts by these sums before the residual, so that a data bit weights the correction as it weights
+the prompt ("Durazno-BB specification", Correlator engine, Arithmetic, and Loop engine, Residuals and single
+differences). The `ID` version is 3. The chip testbench's run `baseline` compares the single differences with
+the simulated sky's true values at 0 Hz and at 3 kHz within 0.09 cycle, and in case `bit_edge_low` (-320 Hz, a
+data bit edge 0.657 into a strong epoch) within 0.05 cycle, the 99th percentile of the same case's error at
+3 kHz. The RTL with the mean offset sums fails `bit_edge_low` at 0.176 cycle.
 
 The register gates of the engines, the loop engine and the attitude engine now take the free clock and the unit
 gate's enable ANDed into their own (design review PR-1), and soft placement blockages keep cells out of the
@@ -138,46 +124,31 @@ channels between side-by-side banks and out of the epoch streets.
 | 6 | a8bf414 | tree stage moves the clock muxes' test clock inputs and late port registers toward the mean and removes unloaded buffers; routed clean, views 44 of 44, port skew passes; SIGNOFF FAIL on shift hold only (-0.406 ns), clock slew open, 6.01 mW |
 | 7 | c1d65e8 | the RTL with the tangent sums on attempt 6's flow; tree stage done (banks 0.975 to 1.231 ns ahead); stopped in the global-route repair at -1.119 ns setup, since its tree and ECO steps had been replaced and it could not end in the time available (run record "Tangent sums and the seventh layout of release 2.0") |
 | 8 | 3f73383 | the loop engine's read data register, and the stage's incremental global routes keep `-allow_congestion`; tree stage banks 1.040 to 1.537 ns ahead, 2,930 hold buffers; the global-route stage's antenna repair stopped it with `GRT-0232` after 3 h 35 min in the stage, since `repair_antennas` clears the rule (run record "Global route stop and the eighth layout of release 2.0") |
+| 9 | b7ec3c7 | `make signoff` from a clean clone, 4 h 12 min: the south pocket's blockage, diodes-only antenna repair and an ECO setup repair without buffer removal; no overflow, 0 route violations, two ECO rounds; SIGNOFF FAIL on `drc` (no fill over the south pocket), `clocks` (chain 0's head 0.677 ns early) and `slack` (two pending rows with nothing failing) |
+| 10 | 2f328a7 | the steps after detailed routing on run 9's routed database: the ECO's port register chains and the fill's keep-out reader; SIGNOFF OPEN (the routing `tool:` row only) |
 
-dbdbb33 widens the legalizer's search in the global-route stage, and attempt 5 then went through. Attempt 6
-adds two tree-stage steps (`flow/port_clock.tcl`: each clock mux's test clock input and each late port
-register move up their branch toward the mean clk arrival; `flow/clock_dead.tcl`: buffers that drive nothing
-are removed) and counts the routed clock pins over the ECO's slew bound in each round. Its misses are shift
-hold (18 endpoints, -0.406 ns), 9 clock pins' slew at typical, and three banks' routed advance under 0.8 ns.
-Release 2.0 is not tagged, since its verdict is FAIL. `make port-skew` lists the port registers of a mode
-against the mean; it is a diagnostic and judges nothing.
+The flow that runs 9 and 10 used, stage by stage (run record "Release 2.0: make signoff of b7ec3c7, and the
+steps after routing at 2f328a7"):
 
-The flow has changed since attempt 6's commit (a8bf414), and no complete run has used the changes below yet.
-Attempt 8 used the first two and the incremental-route part of the third, up to global routing; the staged
-run of e5075c7 (run record "Route detours round AT, and placement trials for release 2.0") used the first
-four through global and detailed routing, and its ECO stopped in the first round; the last has run in one
-global-route stage of it:
+- Placement: soft blockages keep cells out of the channels between side-by-side banks, the epoch streets, and
+  the south pocket from 80 um above the south row, where the ports of CM and CS1 stand, up to AT's halo. The
+  loop engine then stands north of AT, and no net inside it crosses the bank (`doc/floorplan.rst`, Banks).
+- Tree stage: each bank gets a clock buffer of its own, moved up its branch to 1.02 ns ahead of the earliest
+  register that feeds the bank, and the stage stops (FLW-0056) if a bank ends under 0.92 ns. Each clock mux's
+  test clock input and each late port register move up their branch toward the mean `clk` arrival
+  (`flow/port_clock.tcl`), and buffers that drive nothing are removed (`flow/clock_dead.tcl`).
+- Global and detailed route: every incremental global route and every antenna repair keeps the first route's
+  `-allow_congestion`, and every antenna repair inserts diodes only (`flow/incremental_route.tcl`). In run 9
+  no route overflowed, so the rule had nothing to let through.
+- ECO (`flow/eco.tcl`, up to three rounds): slew and capacitance repair; each flop clock pin over 0.18 ns at
+  the slow corner gets a buffer; a bank under 0.92 ns moves up its branch; each port register whose early
+  arrival lies over 0.35 ns before the mean gets a chain of clock buffers; setup repair without buffer
+  removal (which stopped it with `GRT-0703` on the routed database); hold repair; each shift hold endpoint
+  gets the chain of delay cells that brings it to its margin. The rounds stop once a round has routed with
+  none of these left.
+- GDS: seal ring and fill, keeping the keep-out, the floorplan's one hard placement blockage, free of fill.
 
-- The ECO puts on each shift hold endpoint the chain of delay cells that brings it to its margin in one
-  round, reads the flop clock pins over its slew bound before any net changes, bounds that slew at 0.18 ns at
-  the slow corner, and checks shift hold once more after the last round. On a copy of attempt 6's routed
-  database it ended in two rounds with shift hold at +0.073, +0.053 and +0.023 ns (slow, typical, fast),
-  functional hold +0.042 ns, setup +0.117 ns and the worst register clock pin at 145.7 ps at typical, all as
-  sign-off's `slack` and `clocks` checks read them (run record "Shift hold and clock pin slew in the timing ECO").
-- The tree step gives each bank a clock buffer of its own and moves it to 1.02 ns ahead of the earliest
-  register that feeds the bank, the flow stops under 0.92 ns, and the ECO moves a bank that falls under
-  0.92 ns on the routed wires (run record "Bank clock advance from the tree to the final database"). On
-  attempt 7's placement the new tree stage ended every bank 1.108 to 1.421 ns ahead, and its func port
-  registers lay -0.258 to +0.486 ns from the mean, against -0.404 to +0.521 ns on attempt 7's own tree stage
-  (`make port-skew`, estimated parasitics). The ECO's bank move ran one round on attempt 6's database, where
-  it lifted every bank over 0.95 ns but took the func port register skew from 0.440 to 0.471 ns (bound 0.5).
-- Every incremental global route and every antenna repair, in the global-route stage, the detailed-route stage
-  and the ECO, keeps the first route's `-allow_congestion` (`flow/incremental_route.tcl`). The detailed router
-  takes what overflow is left, and the sign-off DRC judges the result. Attempt 8 used the part for the
-  incremental routes only (3f73383). The antenna repairs' part (c151104) has run only in `make
-  congestion-rule` on attempt 8's tree-stage database with a crowded window (7,056 tracks over): the repair
-  ended in 39 s with it, and had not ended after 40 minutes without it.
-- A soft blockage keeps global placement out of the south pocket, from 80 um above the south row, where the
-  ports of CM and CS1 stand, up to AT's halo (e5075c7). The loop engine then stands north of AT, and no net
-  inside it crosses the bank (`doc/floorplan.rst`, Banks).
-- Every antenna repair inserts diodes only, no jumpers (`flow/incremental_route.tcl`), since a timing repair
-  on a database read back after the jumpers stopped with `GRT-0183`. It has run in one global-route stage of
-  the staged run (728 diodes, 3 nets left to the detailed-route stage's repair).
+`make port-skew` lists the port registers of a mode against the mean; it is a diagnostic and judges nothing.
 
 `make signoff` builds release 2.0 from a clean checkout: every flow stage from `rtl/`, the timing ECO rounds,
 the final report, the sealed GDS, the views, the project's own checks and
@@ -190,7 +161,7 @@ To build each release from a clean checkout:
 |---|---|---|
 | 1.1 | `git checkout v1.1 && make signoff` | release 1.1 (d11450f), its views and its sign-off run |
 | 1.2 | `git checkout v1.2 && make signoff` | release 1.1 rebuilt from d11450f, the metal ECO, the GDS comparison, views, own checks and the sign-off run |
-| 2.0 | `make signoff` on this tree (no tag yet: no layout of the current tree has a verdict) | the whole flow from `rtl/`, views, own checks and the sign-off run |
+| 2.0 | `make signoff` on this tree (no tag yet: run 10 is not a run from a clean checkout) | the whole flow from `rtl/`, views, own checks and the sign-off run |
 
 The sign-off limits of this tree gained the power goal of release 2.0, and a checkout of `v1.1` or `v1.2`
 carries its own limits. Run under the current limits, release 1.1 or 1.2 would count the power goal against
@@ -258,49 +229,25 @@ pending rows, so the flow inputs of the two commits are the same.
 
 ## Open items
 
-- Release 2.0 layout: the hold repair at the tree stage still adds about 1,600 to 1,800 buffers, most of them
-  on scan inputs. The register gates now hang on the free clock (PR-1), but the trunk stages near the free
-  registers' arrival fill up at seven or eight loads, so many gates stop 0.5 to 1 ns late, and the register
-  arrivals spread over about 2.4 ns. The chains are stitched before the tree, so neighbouring flops can sit in
-  groups whose clocks arrive far apart (PR-3). Gated groups are spread over their unit, so some leaf nets
-  span 200 to 960 um (PR-4). No check compares the function of release 2.0 with release 1.2 cycle by cycle
-  (PR-5), two enables with one term left out pass every chip bench run (PR-6), and nothing compares
-  constraints, pads and outline with release 1.2 (PR-7).
-- Global routing of the release 2.0 attempts crowds the bank channels: the 20 um channel between CS2 and CS3
-  above the keep-out, and the 100 um street between EB2 and EB3 that the lower epoch banks' wires cross to
-  their pins in the epoch channel. The flow puts soft placement blockages over both (attempt 4); section
-  "Release 2.0" gives what that attempt reached.
-- Release 2.0 (attempt 6, a8bf414): shift-mode hold misses by 0.406 ns on 18 endpoints, from the host port's
-  SPI frame registers, clocked at about 2.30 ns in test mode, to request registers behind a clock gate at about
-  4.05 ns. The ECO gave each listed endpoint one delay cell a round, and three rounds were not enough. Nine
-  register clock pins were over 150 ps at typical, because the ECO read each pin's slew while it buffered the
-  others on the same leaf net, which then read on a placement estimate. The ECO of 0737ff3 mends both, shown
-  on a copy of attempt 6's routed database only (run record "Shift hold and clock pin slew in the timing
-  ECO"). EB1, EB2 and EB3 end 0.694, 0.690 and 0.633 ns ahead of their earliest registers once routed
-  (`make clock-report`'s bound is 0.8 ns), after the ECO's bank clock slew buffers took 0.19 to 0.32 ns from
-  them. The tree step now builds those buffers itself and aims at 1.02 ns, and the ECO moves a short bank up
-  its branch. Only the tree step has run on a real placement (run records "Bank clock advance from the tree to
-  the final database" and "Tangent sums and the seventh layout of release 2.0"). Sign-off has no check that
-  fails on the bank advance itself, so it cannot stand in `signoff/pending`, where a row with nothing failing
-  under it fails the run. It stands here and in the targets table.
-- Route detours round AT (attempt 8, 3f73383; run record "Route detours round AT, and placement trials for
-  release 2.0"). AT leaves only east-west Metal5 over its 784 um, and attempt 8's placer had put 4,511 of the
-  loop engine's cells south of it, so 363 nets across AT, clock nets of the loop's gated branches and of the
-  `clk` trunk among them, were routed round its east end. A global route of attempt 8's tree database without
-  the stage's repairs read setup -6.583 ns and hold -2.230 ns, where the same database read +0.030 and +0.006 ns
-  with estimated wires; `scan_out[3]`'s launch clock and the capture clock of `u_loop/rate_difference[87]` ran
-  through such nets. A soft blockage over the south pocket (e5075c7) keeps every loop cell north of AT. On
-  attempt 8's synthesis it gave 549 hold buffers at the tree stage (2,930) and a first route with no overflow,
-  8,911,483 um of wire (9,170,445), setup -4.235 ns on 166 endpoints and hold -1.600 ns on 920. The
-  staged run of e5075c7 then went through the global-route stage in 29 minutes with no overflow after any route
-  (setup -0.425 ns on 12 endpoints, hold -0.439 ns on 36 at its end; attempt 8 stopped after 3 h 35 min) and
-  through detailed routing with 0 violations, 6,977,512 um of wire; its ECO stopped in the first round's setup
-  repair with `GRT-0703`. A timing repair read back from the global-route database stopped with `GRT-0183`
-  when the antenna repair had put jumpers into the routes, and ran through when it had put diodes only, which
-  the flow's antenna repairs now do (`flow/incremental_route.tcl`); no ECO has run on such a database yet.
-  Attempt 8's tree-stage hold repair ran mostly inside the attitude engine, between registers on different
-  gated branches (PR-3); its doubling against attempt 7 was not traced, since attempt 7's tree database was
-  not kept.
+- Release 2.0 layout: the tree stage's hold repair added 549 buffers in run 9 for 2,296 hold endpoints. The
+  register gates hang on the free clock (PR-1), but the trunk stages near the free registers' arrival fill up
+  at seven or eight loads, so many gates stop 0.5 to 1 ns late, and the register arrivals spread over about
+  2.1 ns (`clk`, func, slow: 2.201 to 4.301 ns in run 9's clock report). The chains are stitched before the
+  tree, so neighbouring flops can sit in groups whose clocks arrive far apart (PR-3). Gated groups are spread
+  over their unit, so some leaf nets span 200 to 960 um (PR-4). No check compares the function of release
+  2.0 with release 1.2 cycle by cycle (PR-5), two enables with one term left out pass every chip bench run
+  (PR-6), and nothing compares constraints, pads and outline with release 1.2 (PR-7).
+- Engine 0's gated branch reaches its registers at about 2.7 ns against the `clk` mean of 3.45 ns, so the head
+  of scan chain 0 (`tangent_acc[104]`) lies 0.68 ns before the mean after the tree, and the ECO gives it a
+  chain of six size-2 clock buffers. The tree stage's port clock step cannot move it, since no stage of its
+  branch lies later.
+- The ECO's first round in runs 9 and 10 took setup from +0.08 ns to -0.71 ns: its hold repair, which may
+  break setup, put three 0.64 to 0.68 ns delay cells on one path of engine 0, from `local_enable[4]` to the
+  buffer data gate. The second round sized that path up (+0.10 ns). Why the hold repair chose it was not
+  traced.
+- Every antenna repair inserts diodes only, because a timing repair read back from a global-route database
+  with the repair's jumpers stopped with `GRT-0183`. That is a workaround from one read-back test, not a traced
+  cause.
 - At a low carrier frequency the single differences of a strong epoch with a data bit edge are as accurate
   as an exact NCO wipe-off of the same 2-bit samples, but not yet as accurate as at 3 kHz: over 300 noise
   draws of case `bit_edge_low` 10.7% exceed 0.05 cycle at -320 Hz, with mean errors up to 0.031 cycle, and
@@ -308,10 +255,11 @@ pending rows, so the flow inputs of the two commits are the same.
   at this low noise level causes it, not the oscillator.
   The model test over twenty low-carrier skies stays a listed expected failure at 0.051 cycle against 0.05
   (design review SD-1; model run record, "Data bit edge at a low carrier").
-- Coverage by the chip testbench alone, which is what binds at a `--release` run, is 97.7% of lines and
-  97.0% of branches on the RTL of 3b2490c, against release 1.2's 97.58% and 97.30%. The new points are halves
-  of blocks that the gates split. Two unit testbenches in the sign-off configuration (`[[extra_bench]]`) cover
-  them, and with them a normal run reads 98.97% and 98.33% (`make test-signoff` at 3b2490c).
+- Coverage by the chip testbench alone, which is what binds at a `--release` run, is 97.9% of lines and
+  97.6% of branches on the current RTL (run 9's sign-off run), against release 1.2's 97.58% and 97.30%. The
+  new points are halves of blocks that the gates split. Two unit testbenches in the sign-off configuration
+  (`[[extra_bench]]`) cover them, and with them a normal run reads 99.04% and 98.54% (`make test-signoff` at
+  3f73383).
 - The attitude engine pulses `epoch_complete` twice for one epoch when `ATT_ENABLE` is cleared in the cycle
   that ends a pass (found by its unit testbench, present in release 1.2 too). The host sees the same IRQ bit
   and `last_epoch`. It is not fixed, and the unit testbench reports that case without failing it.
@@ -375,9 +323,9 @@ It checks the generated microprogram against its generator, runs the model tests
 testbenches, runs `signoff run --only lock,design,bench,coverage,mutants,faults` (coverage is part of it, with
 the two unit testbenches of the configuration's `[[extra_bench]]` entries), takes the flow through global
 placement with its constraint, macro, supply and floorplan checks, runs `signoff run --early` on that
-database, and shows that the floorplan check rejects a bad floorplan. On the build machine it took 23 min
-beside a global-route stage on eight threads (CI rehearsal at 483f79e, empty HOME), 27 min at 0a3369d, and
-26 min at e5075c7 beside a global-route stage on eight threads.
+database, and shows that the floorplan check rejects a bad floorplan. On the build machine a CI rehearsal
+(`.ci/run` in a clean clone, empty HOME) took 26 min at e5075c7 beside a global-route stage on eight threads,
+and 32 min at 2f328a7 beside an ECO round and a sign-off run.
 
 The full build is `make signoff`, which builds release 2.0 (section "Release 2.0"). It empties the flow
 folder, runs every stage from `rtl/` to the routed database, the timing ECO rounds and the final report
@@ -387,8 +335,9 @@ the four-state reset simulation, the clock report, the signal-layer check and th
 its failing case; their log is `build/signoff/own_checks.log`, and a failure there fails the target after the
 sign-off run) and then runs `signoff run signoff/durazno_chip.toml --record` in both modes at the three
 corners, which renews `runs/signoff.csv`. The design is flat, so the sign-off command's timing is the flat
-timing of the chip. `make clean` removes the flow's build folder. Releases 1.1 and 1.2 build from their tags
-(section "Release 2.0").
+timing of the chip. At eight threads it took 4 h 12 min for b7ec3c7 (run 9), of which the sign-off run took
+58 min. `make clean` removes the flow's build folder. Releases 1.1 and 1.2 build from their tags (section
+"Release 2.0").
 
 For the power work:
 
