@@ -527,8 +527,8 @@ sign-off does (1.12 at the slow corner, 0.88 at the fast one), then:
   detours,
 - puts a clock buffer ahead of each flop clock pin above 0.18 ns of slew at the slow corner and of each bank
   clock pin over its own limit,
-- puts a chain of size-2 clock buffers ahead of each port register whose early arrival (0.95 of the arrival,
-  as sign-off derates it) lies more than 0.35 ns before the mean, one buffer for each 0.1 ns that it lacks,
+- puts a chain of size-2 clock buffers ahead of each port register whose arrival, read midway between early and
+  late as sign-off reads it, lies more than 0.35 ns before the mean, one buffer for each 0.1 ns that it lacks,
 - repairs setup (0.1 ns margin) by sizing, pin swaps, buffering and cloning, and hold (0.06 ns), then inserts
   the chain of each listed shift endpoint,
 - legalizes only new and resized cells, removes the wires of every net whose pins changed or moved, and routes

@@ -139,8 +139,6 @@ export ECO_PORT_SKEW = 0.35
 # A size-2 clock buffer beside a register's clock pin added 0.10 to 0.16 ns on release 2.0's routed database.
 export ECO_PORT_STEP = 0.1
 export ECO_PORT_BUFFERS = 8
-# Sign-off's early derate, which it applies to the clock arrival of a register before the mean
-export ECO_EARLY_DERATE = 0.95
 # Sign-off allows 150 ps at a register clock pin at the typical corner. On release 2.0's attempt 6 the typical
 # slew of the pins near the bound was 0.50 to 0.82 times the slow one, so the ECO aims at 0.18 ns at slow.
 export ECO_CLOCK_SLEW = 0.18

@@ -149,12 +149,11 @@ puts "ECO nets over slew or capacitance: [dict size $drivers], drivers upsized $
   pad outputs buffered $pads_buffered"
 
 # PORT REGISTERS
-# Sign-off allows the registers on port paths 0.5 ns about their mean clock arrival, and reads a register at its
-# early arrival, which its early derate puts at 0.95 of the arrival read here. A register whose early arrival lies
-# more than ECO_PORT_SKEW before the mean gets a chain of clock buffers in front of its clock pin, one for each
-# ECO_PORT_STEP that it lacks. One buffer a round left release 2.0's chain 0 head 0.68 ns early at sign-off after
-# two rounds, since each adds only 0.10 to 0.16 ns. The routed reading below keeps the rounds going while a
-# register is still early.
+# Sign-off allows the registers on port paths 0.5 ns about their mean clock arrival, each read midway between its
+# early and late arrival. A register more than ECO_PORT_SKEW before the mean gets a chain of clock buffers in
+# front of its clock pin, one for each ECO_PORT_STEP that it lacks, since one buffer adds only 0.10 to 0.16 ns.
+# The routed reading below keeps the rounds going while a register is still early.
+source [file join [file dirname [info script]] clock_latency.tcl]
 proc port_registers {} {
   # Chain heads behind a clock mux belong to smp_clk or spi_sck in this mode and are left alone.
   set registers {}
@@ -173,11 +172,8 @@ proc port_registers {} {
   return $registers
 }
 
-# The early arrival at a register's clock pin, as sign-off reads it
 proc register_clock_arrival {register} {
-  set clock_pin [get_pins $register/CLK]
-  set arrival [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max] arrival]]
-  return [expr {$arrival * $::env(ECO_EARLY_DERATE)}]
+  return [expr {[clock_latency [get_pins $register/CLK] slow] * 1e9}]
 }
 
 set mean [mean_clock_arrival clk slow]
@@ -186,7 +182,7 @@ set moved 0
 foreach register [port_registers] {
   set clock_pin [get_pins $register/CLK]
   set arrival [register_clock_arrival $register]
-  puts [format "ECO port register %s early arrival %.3f ns, mean %.3f ns" [get_full_name $clock_pin] $arrival $mean]
+  puts [format "ECO port register %s arrival %.3f ns, mean %.3f ns" [get_full_name $clock_pin] $arrival $mean]
   set lacking [expr {$mean - $::env(ECO_PORT_SKEW) - $arrival}]
   if {$lacking > 0} {
     set count [expr {min(int(ceil($lacking / $::env(ECO_PORT_STEP))), $::env(ECO_PORT_BUFFERS))}]
@@ -334,14 +330,13 @@ foreach inst [banks] {
 }
 puts "ECO routed banks short of the advance: $banks_short"
 
-# Port registers whose early arrival is still more than ECO_PORT_SKEW before the mean on the routed wires: the next
-# round moves them.
+# Port registers still more than ECO_PORT_SKEW before the mean on the routed wires: the next round moves them.
 set mean [mean_clock_arrival clk slow]
 set early_ports 0
 foreach register [port_registers] {
   set arrival [register_clock_arrival $register]
   if {$arrival < $mean - $::env(ECO_PORT_SKEW)} {
-    puts [format "ECO routed port register %s/CLK early arrival %.3f ns, mean %.3f ns" $register $arrival $mean]
+    puts [format "ECO routed port register %s/CLK arrival %.3f ns, mean %.3f ns" $register $arrival $mean]
     incr early_ports
   }
 }

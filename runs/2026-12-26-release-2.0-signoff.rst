@@ -120,10 +120,15 @@ ns. Why the hold repair chose that path was not traced.
 Mends
 -----
 
-- 1a0621e: the ECO reads each port register's clock at sign-off's early derate (0.95) and gives a register
+- 1a0621e: the ECO reads each port register's clock at 0.95 of its late arrival and gives a register
   that lies more than 0.35 ns before the mean one size-2 clock buffer for each 0.1 ns that it lacks, at most
   eight, in one round. The rounds go on while a port register is still early on the routed wires (``ECO
   routed port registers early``). ``signoff/pending`` drops the shift hold and clock slew rows.
+- After run 10, the ECO reads each port register midway between its early and late arrival with the project's
+  ``clock_latency``, as sign-off does. 1a0621e's reading, 0.95 of the late arrival in a session that already
+  carries the SDC's 5% derates, is 0.25% under that. On run 10's final database the new reading gives
+  ``tangent_acc[104]`` 3.181 ns, ``irq`` 3.796 ns and a mean of 3.451 ns, sign-off's figures to the digit. The
+  ECO has not run with it; run 10's choice of six buffers would not change (0.560 ns lacking for 0.567).
 - 2f328a7: ``flow/seal_fill.py`` takes the one hard placement blockage in the DEF as the keep-out and stops
   unless there is exactly one. On run 9's DEF it returns the keep-out (2,165.664, 370.44 to 2,614.56,
   819.336 um); on a copy with the keep-out made soft it stops with "0 hard placement blockages".

@@ -141,7 +141,7 @@ steps after routing at 2f328a7"):
   `-allow_congestion`, and every antenna repair inserts diodes only (`flow/incremental_route.tcl`). In run 9
   no route overflowed, so the rule had nothing to let through.
 - ECO (`flow/eco.tcl`, up to three rounds): slew and capacitance repair; each flop clock pin over 0.18 ns at
-  the slow corner gets a buffer; a bank under 0.92 ns moves up its branch; each port register whose early
+  the slow corner gets a buffer; a bank under 0.92 ns moves up its branch; each port register whose
   arrival lies over 0.35 ns before the mean gets a chain of clock buffers; setup repair without buffer
   removal (which stopped it with `GRT-0703` on the routed database); hold repair; each shift hold endpoint
   gets the chain of delay cells that brings it to its margin. The rounds stop once a round has routed with
