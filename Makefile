@@ -74,6 +74,14 @@ ECO_DB ?= $(RESULTS)/6_1_fill.odb
 ECO_DIR ?= $(FLOW_WORK)/eco
 ECO_ROUNDS ?= 3
 ECO_CLEAN = ^ECO routed setup wns [-0-9.]* ns tns [-0-9.]* ns, 0 endpoints, hold wns [-0-9.]* ns, 0 endpoints
+# A round routed clean when its log ($(1)) shows no failing endpoint, no core pin over slew or capacitance, no clock
+# pin over the slew bound, no bank short of the advance and no early port register. The rounds stop after such a
+# round, and such a round is kept.
+ECO_ROUTED_CLEAN = grep -q "$(ECO_CLEAN)" $(1) \
+	&& grep -q "^ECO routed core pins over slew or capacitance: 0$$" $(1) \
+	&& grep -q "^ECO routed clock pins over the slew bound: 0$$" $(1) \
+	&& grep -q "^ECO routed banks short of the advance: 0$$" $(1) \
+	&& grep -q "^ECO routed port registers early: 0$$" $(1)
 
 eco:
 	rm -rf $(ECO_DIR)
@@ -87,11 +95,7 @@ eco:
 	  if [ "$$kept" = "$$input" ] && awk '$$2 < 0 {found = 1} END {exit !found}' $$dir/shift_hold.txt; then \
 	    kept=""; \
 	  fi; \
-	  if [ $$round -gt 1 ] && grep -q "$(ECO_CLEAN)" $(LOGS)/6_1_eco_$$((round - 1)).log \
-	    && grep -q "^ECO routed core pins over slew or capacitance: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
-	    && grep -q "^ECO routed clock pins over the slew bound: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
-	    && grep -q "^ECO routed banks short of the advance: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
-	    && grep -q "^ECO routed port registers early: 0$$" $(LOGS)/6_1_eco_$$((round - 1)).log \
+	  if [ $$round -gt 1 ] && $(call ECO_ROUTED_CLEAN,$(LOGS)/6_1_eco_$$((round - 1)).log) \
 	    && grep -q "^ECO shift hold endpoints below the margin: 0$$" $(LOGS)/6_1_eco_shift_$$round.log; then \
 	    echo "ECO round $$((round - 1)) left nothing to repair"; \
 	    break; \
@@ -105,10 +109,7 @@ eco:
 	  grep "^ECO" $(LOGS)/6_1_eco_$$round.log | grep -v "^ECO \(renamed\|clock pin\|port register\)"; \
 	  test -f $$dir/eco.odb || exit 1; \
 	  input=$$dir/eco.odb; \
-	  if grep -q "$(ECO_CLEAN)" $(LOGS)/6_1_eco_$$round.log \
-	    && grep -q "^ECO routed core pins over slew or capacitance: 0$$" $(LOGS)/6_1_eco_$$round.log \
-	    && grep -q "^ECO routed banks short of the advance: 0$$" $(LOGS)/6_1_eco_$$round.log \
-	    && grep -q "^ECO routed port registers early: 0$$" $(LOGS)/6_1_eco_$$round.log; then \
+	  if $(call ECO_ROUTED_CLEAN,$(LOGS)/6_1_eco_$$round.log); then \
 	    kept=$$input; \
 	  fi; \
 	done; \

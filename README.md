@@ -248,8 +248,6 @@ pending rows, so the flow inputs of the two commits are the same.
 - 47cf268 makes the ECO read port registers midway between early and late arrival with `clock_latency`, as
   sign-off does, where runs 9 and 10 used 0.95 of the late arrival (0.25% lower). On run 10's database it reads
   sign-off's figures to the digit, but no ECO has run with it.
-- The ECO's stop rule lists its routed conditions twice in the Makefile, once to stop the rounds and once to
-  keep a clean round; a new condition must go into both.
 - Every antenna repair inserts diodes only, because a timing repair read back from a global-route database
   with the repair's jumpers stopped with `GRT-0183`. That is a workaround from one read-back test, not a traced
   cause.
