@@ -288,7 +288,7 @@ Release 1.2 had 3,411 tree cells (2,512 of them size 16 and 1,010 dummy loads), 
 the pad and a register spread of 0.662 ns (2.333 to 2.994 ns) on its final database. The register gates now hang
 on the free clock (design review PR-1), but the trunk stages near the free registers' arrival fill up at seven
 or eight loads, so many gates stop short of their target and the spread stays wider than in release 1.2. On
-release 2.0's final database (run 10, ``make clock-report``, func, slow) the 9,585 ``clk`` registers see the
+release 2.0's final database (run 11, ``make clock-report``, func, slow) the 9,585 ``clk`` registers see the
 clock at 2.201 to 4.301 ns (spread 2.100 ns) and the nine banks at 1.415 to 2.572 ns.
 
 ``smp_clk`` (300 flops) and ``spi_sck`` (165 flops) get small trees of their own below their muxes.
@@ -308,7 +308,7 @@ Clock tree). We measure it the same way at every stage (``flow/bank_advance.tcl`
   registers is printed beside it but is not judged.
 
 ``make clock-report`` judges the routed database with the SPEF that the final report writes and requires
-0.8 ns. On release 2.0's routed database (run 10) every bank passes, from 1.177 ns (EB3) to 1.643 ns (EB1) at
+0.8 ns. On release 2.0's routed database (run 11) every bank passes, from 1.177 ns (EB3) to 1.643 ns (EB1) at
 the slow corner. ``make bank-advance`` prints the same figures, with the slew and the driver at each clock pin,
 for any tree-stage or later database.
 
@@ -559,7 +559,7 @@ round with ``GRT-0703``.
 
 Engine 0's gated branch reaches its registers about 0.7 ns before the ``clk`` mean, and the head of scan chain 0
 (``tangent_acc[104]``) is one of them. A size-2 buffer adds only 0.10 to 0.16 ns, so the port register step
-gives such a register the whole chain in one round (six buffers in run 10).
+gives such a register the whole chain in one round (six buffers in runs 10 and 11).
 
 The rounds stop early once a round has routed with no setup or hold endpoint below zero, no core pin or flop
 clock pin over its bound, no bank short of its advance, no port register early, and no shift hold endpoint left

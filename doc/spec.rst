@@ -342,9 +342,9 @@ Signals use Metal1 to Metal5. The power grid uses Metal5, TopMetal1 and
 TopMetal2, with Metal5 straps across every macro to reach its Metal4 supply
 pins. The SRAM clock pins are to be clocked at least 0.8 ns ahead of their
 bank registers at the slow corner, which covers the SRAM input hold of up to
-1.05 ns. In release 2.0's routed database (run 10) the banks stand 1.177
+1.05 ns. In release 2.0's routed database (run 11) the banks stand 1.177
 (EB3) to 1.643 ns (EB1) ahead (run record "Release 2.0: make signoff of
-b7ec3c7, and the steps after routing at 2f328a7").
+5a65c00").
 
 Scan
 ----

@@ -567,8 +567,8 @@ def integration(run, keepout_file, commit, name, scan, eco_logs):
     add(heading("Releases", "-"))
     add(table(["Release", "``ID`` version", "Built by", "Masks"], [
         ["1.1", "1", "``make signoff`` in a checkout of the tag v1.1 (d11450f)", "all"],
-        ["1.2", "2", "``make signoff`` in a checkout of the tag v1.2", "metal and via only"],
-        ["2.0", chip_version(), "``make signoff`` in a checkout of the tag v2.0", "all"],
+        ["1.2", "2", "``make signoff`` in a checkout of the tag v1.2 (4865f5d)", "metal and via only"],
+        ["2.0", chip_version(), "``make signoff`` in a checkout of the tag v2.0 (flow files of 5a65c00)", "all"],
     ]))
     add("")
     add("Release 1.2 added ``PPS_FALLING`` (``CONTROL[3]``) to release 1.1 as a change of the metal and via masks")

@@ -7,34 +7,29 @@ carrier phases on the three baselines and aids the slave carrier NCOs from a 9-s
 reads and writes everything over SPI. The chip is one flat core of standard cells and nine SRAMs inside a
 64-pad ring, timed at 102.4 MHz.
 
-<img src="runs/routed.png" width="320" alt="Routed core of release 2.0 (run 10): four epoch banks in the north band, five state banks in the two south rows, the south-east keep-out">
+<img src="runs/routed.png" width="320" alt="Routed core of release 2.0 (run 11, make signoff of 5a65c00): four epoch banks in the north band, five state banks in the two south rows, the south-east keep-out">
 
-The design is **not signed off**: only SIGNOFF PASS signs off. Release 2.0 is a new layout of the function for
-lower power (goal: 28.0 mW at most), with register clock gates in the RTL and a clock tree built for power. Its
-RTL also refers the single differences to the NCO phase through tangent-weighted prompt sums, which hold at a
-data bit edge too (`ID` version 3). Its layout, run 10, is the steps of `make signoff` after detailed routing
-at 2f328a7 on the routed database of run 9, `make signoff` from a clean clone of b7ec3c7. Run 10 gave
+The design is **not signed off**: only SIGNOFF PASS signs off. Release 2.0 (tag `v2.0`, the flow files of
+5a65c00) is a new layout of the function for lower power (goal: 28.0 mW at most), with register clock gates in
+the RTL and a clock tree built for power. Its RTL also refers the single differences to the NCO phase through
+tangent-weighted prompt sums, which hold at a data bit edge too (`ID` version 3). Its layout is run 11,
+`make signoff` from a clean clone of 5a65c00 at eight threads, which ran every stage in 4 h 20 min and gave
 **SIGNOFF OPEN**: every check passed except the routing check's count of the 36 bond pads on TopMetal2, a
 `tool:` row in `signoff/pending`. Setup closes at +0.097 ns, hold at +0.024 ns (shift, fast), every bank
-clock is 1.177 ns or more ahead of its registers, and the chip draws **6.99 mW** on the workload. Run 9
-itself gave SIGNOFF FAIL on three faults that 1a0621e and 2f328a7 mend: its fill left the south pocket empty
-(Metal2 to Metal4 density), its ECO left the head of scan chain 0 0.677 ns before the mean `clk` arrival, and
-two rows of `signoff/pending` had nothing failing under them. A `make signoff` of 2f328a7 from a clean checkout
-has not run yet, so release 2.0 is not tagged. Release 1.2 (`v1.2`) gave SIGNOFF OPEN with two pending rows
-and draws 35.45 mW.
+clock is 1.177 ns or more ahead of its registers, and the chip draws **6.99 mW** on the workload. Release 1.2
+(tag `v1.2`, 4865f5d) gave SIGNOFF OPEN with two pending rows and draws 35.45 mW.
 
 ## Targets and results
 
-Release 2.0 rows give run 10: the steps of `make signoff` after detailed routing at 2f328a7 (`make eco`, the
-final report and GDS merge, `make gds`, `make views`, `make -k own-checks` and `signoff run
-signoff/durazno_chip.toml --record`) on the routed database of run 9, which is `make signoff` from a clean
-clone of b7ec3c7 at eight threads. Up to the detailed route the two commits use the same files. Run 10's
-figures are in `runs/signoff.csv`, and both runs are in the run record "Release 2.0: make signoff of b7ec3c7,
-and the steps after routing at 2f328a7". Rows that name attempt 6 (the steps of `make signoff` at a8bf414, the
-RTL before the tangent sums) or attempt 5 keep those runs' figures. Rows that name the release 1.2 verdict run
-(`make signoff NUM_CORES=8` from a clean clone of c2c017e, 2 h 54 min) keep its figures. Where a figure comes
-from the release 1.1 layout as it stands in release 1.2, the release 1.1 verdict run (`make signoff` from a
-clean clone of bdfd55e) gave the same value, and the rows say so.
+Release 2.0 rows give run 11: `make signoff` from a clean clone of 5a65c00 at eight threads with an empty
+build folder (every flow stage, `make eco`, the final report and GDS merge, `make gds`, `make views`,
+`make -k own-checks` and `signoff run signoff/durazno_chip.toml --record`). Its figures are in
+`runs/signoff.csv`, and the run is in the run record "Release 2.0: make signoff of 5a65c00". Rows that name
+attempt 6 (the steps of `make signoff` at a8bf414, the RTL before the tangent sums) or attempt 5 keep those
+runs' figures. Rows that name the release 1.2 verdict run (`make signoff NUM_CORES=8` from a clean clone of
+c2c017e, 2 h 54 min) keep its figures. Where a figure comes from the release 1.1 layout as it stands in
+release 1.2, the release 1.1 verdict run (`make signoff` from a clean clone of bdfd55e) gave the same value,
+and the rows say so.
 
 | Target | Bound | Result | Commit, run |
 |---|---|---|---|
@@ -42,39 +37,39 @@ clean clone of bdfd55e) gave the same value, and the rows say so.
 | `read_latency_max` | at most 5 | 5 | same |
 | `aiding_epochs` | at most 2 | 2 | same |
 | `epoch_spare_cycles` | recorded | 465 (L = 1,024) | same |
-| testbench runs | all pass, twelve runs and 40 s at most | release 2.0: 17 of 17 bench items, also on the synthesized and the final netlist (gatesim 24 of 24); the check's `rtl_simulation_s` read **51.3 s** with eleven threads beside the own checks, over the 40 s. Current RTL alone: 12 of 12 in 33.3 s (`make test-signoff NUM_CORES=4` at 3f73383, beside a layout run). Release 1.2: 11 of 11 | run 10 (2f328a7, on run 9's routed database); 3f73383; release 1.2 verdict run |
+| testbench runs | all pass, twelve runs and 40 s at most | release 2.0: 17 of 17 bench items, also on the synthesized and the final netlist (gatesim 24 of 24); the check's `rtl_simulation_s` read 32.6 s. Release 1.2: 11 of 11 | run 11 (5a65c00); release 1.2 verdict run |
 | `PPS_FALLING` and `ID` at the pins | checked | run `pps_edge`; the release 1.1 RTL and four wrong rules each fail it. The current RTL reads `ID` version 3 | release 1.2 verdict run; `tb/plan.rst` |
 | single differences against the sky, 0 Hz and 3 kHz; a data bit edge at -320 Hz | within 0.09 cycle; within 0.05 cycle | largest error 0.0794 cycle at 0 Hz, 0.0504 at 3 kHz, 0.0159 in case `bit_edge_low` (run `baseline`). The RTL with the mean offset sums: 0.176 in `bit_edge_low`, failing | `make test-signoff NUM_CORES=4` at 3f73383; `tb/run.sh baseline` on the RTL of 219d36f with the bench of c1d65e8 |
-| line / branch coverage | at least 90% | release 2.0: 99.04% / 98.55% with the two unit testbenches of `[[extra_bench]]`, 97.9% / 97.6% by the chip testbench alone. Release 1.2: 97.6% / 97.3% | run 10 (2f328a7, on run 9's routed database); release 1.2 verdict run |
-| mutants, all / control | 85% / 70% | release 2.0: 90% (27 of 30) / 90% (18 of 20); the survivors are those of the draw on the RTL of 3b2490c, of which four change nothing at the pins and one only a case the pins cannot reach, which a host port unit testbench case catches (`tb/plan.rst`, Mutants). Release 1.2: **83%** (25 of 30) / 85% (17 of 20) | run 10 (2f328a7, on run 9's routed database); release 1.2 verdict run |
+| line / branch coverage | at least 90% | release 2.0: 99.04% / 98.55% with the two unit testbenches of `[[extra_bench]]`, 97.9% / 97.6% by the chip testbench alone. Release 1.2: 97.6% / 97.3% | run 11 (5a65c00); release 1.2 verdict run |
+| mutants, all / control | 85% / 70% | release 2.0: 90% (27 of 30) / 90% (18 of 20); the survivors are those of the draw on the RTL of 3b2490c, of which four change nothing at the pins and one only a case the pins cannot reach, which a host port unit testbench case catches (`tb/plan.rst`, Mutants). Release 1.2: **83%** (25 of 30) / 85% (17 of 20) | run 11 (5a65c00); release 1.2 verdict run |
 | DR-9 planted stall fails the bench | fails | fails (faults check) | release 1.2 verdict run; `make test-signoff` at 3f73383 |
-| standard cells | about 33,000 (plan), 66,000 (size limit base) | **83,047** logic cells of the current RTL's netlist, buffers and ties aside (at most 99,000); 116,165 placed cells in release 2.0's final database; release 1.2: 74,241 | run 10 (2f328a7, on run 9's routed database), sign-off `size`; release 1.2 verdict run |
+| standard cells | about 33,000 (plan), 66,000 (size limit base) | **83,047** logic cells of the current RTL's netlist, buffers and ties aside (at most 99,000); 116,165 placed cells in release 2.0's final database; release 1.2: 74,241 | run 11 (5a65c00), sign-off `size`; release 1.2 verdict run |
 | `NUM_ENGINES` | 1 to 3, nearest 33,000 | 1 (74,338 / 93,511 / 111,620 cells for 1 / 2 / 3) | 5bf3e6a, `runs/2026-12-20-engine-count.rst` |
 | die outline goal | 8,910,000 to 8,910,500 um2 | 8,910,225 um2 (2,985 um square) | release 1.2 verdict run |
 | metal-only change | no cell added, removed, moved or resized; base layers as release 1.1 | `[frozen]` 10 of 10: cells added 0, removed 0, resized 0, moved 0, 67 nets rerouted; GDS comparison 0 of 20 base layers differ, 14 metal and via layers changed | same, `make gds-compare` |
 | spare cells | about 1% | 135 clusters, 945 cells; 12 used by release 1.2, 933 left | same |
 | ECO | one scripted stage | one round: 44 pins, 36 nets routed again, 0 route and 0 antenna violations | same, `make metal-eco` |
-| setup, routed and extracted, every mode and corner | 0 ns | release 2.0: +0.097 ns (func, slow). Attempt 6: +0.114 ns. Release 1.2: +0.362 ns | run 10 (2f328a7, on run 9's routed database); attempt 6 (a8bf414); release 1.2 verdict run |
-| hold, routed and extracted, every mode and corner | 0 ns | release 2.0: func +0.058 ns, shift +0.024 ns (fast). Attempt 6: shift -0.406 ns. Release 1.2: +0.016 ns | run 10 (2f328a7, on run 9's routed database); attempt 6 (a8bf414); release 1.2 verdict run |
-| clock skew at port registers, release 2.0 | 0.5 ns (`clk`, func), 1.2 ns (shift) | passed at every corner in both modes: `clk` 0.345 ns in func (slow), 1.108 ns in shift (slow); `spi_sck` 0.885 ns against its own 2.4 ns. Run 9: **0.677 ns** in func (the head of scan chain 0), failing | run 10 (2f328a7, on run 9's routed database); run 9 (b7ec3c7) |
-| clock-pin slew at typical, release 2.0 | 150 ps | 112.3 ps, none over. Attempt 6: 289.5 ps, 9 pins over | run 10 (2f328a7, on run 9's routed database); attempt 6 (a8bf414) |
-| bank advance to the earliest register, routed (`make clock-report`) | 0.8 ns | every bank passes: 1.177 ns (EB3) to 1.643 ns (EB1). Attempt 6: EB1 0.694, EB2 0.690, EB3 0.633 ns | run 10 (2f328a7, on run 9's routed database), own checks; attempt 6 (a8bf414) |
-| hand-off views read back, release 2.0 | all | 44 of 44 | run 10 (2f328a7, on run 9's routed database), `make views` |
+| setup, routed and extracted, every mode and corner | 0 ns | release 2.0: +0.097 ns (func, slow). Attempt 6: +0.114 ns. Release 1.2: +0.362 ns | run 11 (5a65c00); attempt 6 (a8bf414); release 1.2 verdict run |
+| hold, routed and extracted, every mode and corner | 0 ns | release 2.0: func +0.058 ns, shift +0.024 ns (fast). Attempt 6: shift -0.406 ns. Release 1.2: +0.016 ns | run 11 (5a65c00); attempt 6 (a8bf414); release 1.2 verdict run |
+| clock skew at port registers, release 2.0 | 0.5 ns (`clk`, func), 1.2 ns (shift) | passed at every corner in both modes: `clk` 0.345 ns in func (slow), 1.108 ns in shift (slow); `spi_sck` 0.885 ns against its own 2.4 ns | run 11 (5a65c00) |
+| clock-pin slew at typical, release 2.0 | 150 ps | 112.3 ps, none over. Attempt 6: 289.5 ps, 9 pins over | run 11 (5a65c00); attempt 6 (a8bf414) |
+| bank advance to the earliest register, routed (`make clock-report`) | 0.8 ns | every bank passes: 1.177 ns (EB3) to 1.643 ns (EB1). Attempt 6: EB1 0.694, EB2 0.690, EB3 0.633 ns | run 11 (5a65c00), own checks; attempt 6 (a8bf414) |
+| hand-off views read back, release 2.0 | all | 44 of 44 | run 11 (5a65c00), `make views` |
 | recovery, removal, output budgets at the pin edge | 0 ns | met everywhere | release 1.2 verdict run |
 | slew / capacitance / fanout (Liberty limits) | none over | none over | release 1.2 verdict run |
 | clock skew at port registers | 0.5 ns (`clk`, func) | 0.179 ns | release 1.2 verdict run |
 | clock-pin slew at typical | 150 ps | 96 ps | release 1.2 verdict run |
 | `clk` register insertion, slow | recorded | 2.333 to 2.994 ns (spread 0.662 ns); banks 1.09 to 1.41 ns early | release 1.1 verdict run; release 1.2 verdict run, `make clock-report` |
-| signal layers | Metal1 to Metal5 | 0 of 97,452 routed nets above Metal5 (`make check-layers`); the sign-off check counts the 36 bond-pad ports on TopMetal2 | release 1.2 verdict run |
-| scan shift through every chain, final netlist | all chains | release 2.0: 4 of 4 (2,513 / 2,512 / 2,513 / 2,512 flops). Release 1.2: 4 of 4 (2,349 / 2,348 / 2,348 / 2,348) | run 10 (2f328a7, on run 9's routed database), `make own-checks`; release 1.2 verdict run |
-| four-state reset simulation | no X at control outputs | release 2.0: 52 of 52 checks. Release 1.2: 52 of 52 | run 10 (2f328a7, on run 9's routed database); release 1.2 verdict run |
+| signal layers | Metal1 to Metal5 | release 2.0: 0 of 112,429 nets outside Metal1 to Metal5 (`make check-layers`); release 1.2: 0 of 97,452. The sign-off check counts the 36 bond-pad ports on TopMetal2 (`tool:` row) | run 11 (5a65c00), own checks; release 1.2 verdict run |
+| scan shift through every chain, final netlist | all chains | release 2.0: 4 of 4 (2,513 / 2,512 / 2,513 / 2,512 flops). Release 1.2: 4 of 4 (2,349 / 2,348 / 2,348 / 2,348) | run 11 (5a65c00), `make own-checks`; release 1.2 verdict run |
+| four-state reset simulation | no X at control outputs | release 2.0: 52 of 52 checks. Release 1.2: 52 of 52 | run 11 (5a65c00); release 1.2 verdict run |
 | hand-off views read back | all | 44 of 44; the damaged copy fails as it should | release 1.2 verdict run, `make views`, `make views-negative` |
-| utilization, routed | recorded | release 2.0: 60.4% of the core (1.646 mm2 of cells). Release 1.1: 57.4% (59.1% with decaps) | run 10 (2f328a7, on run 9's routed database); release 1.1 verdict run |
+| utilization, routed | recorded | release 2.0: 60.4% of the core (1.646 mm2 of cells). Release 1.1: 57.4% (59.1% with decaps) | run 11 (5a65c00); release 1.1 verdict run |
 | equivalence, RTL match, gate simulation | pass | pass, against the new RTL and its netlist | release 1.2 verdict run, `build/signoff/full` |
 | crossings, structure, placement, grid, antenna, macros | pass | pass | same |
 | power at the workload / IR drop | recorded / 3% per rail | 35.45 mW / 0.40% on VDD (4.83 mV), 0.39% on VSS | same |
-| `power_mw` goal of release 2.0 | at most 28.0 mW | release 2.0: **6.99 mW** (clock 3.49, registers 2.30, logic 1.12, pads 0.07, banks 0.02); IR drop 0.28%. Attempt 6: 6.01 mW, of the RTL before the tangent sums. Release 1.2: 35.45 mW | run 10 (2f328a7, on run 9's routed database); attempt 6 (a8bf414); release 1.2 verdict run |
-| DRC, LVS, density | clean | release 2.0: clean, DRC 3 of 3, LVS 26 of 26. Run 9: DRC failed Metal2 to Metal4 density over the south pocket, which its fill had left out. Release 1.2: clean | run 10 (2f328a7, on run 9's routed database); run 9 (b7ec3c7); release 1.2 verdict run |
+| `power_mw` goal of release 2.0 | at most 28.0 mW | release 2.0: **6.99 mW**; run 10's split of the same total: clock 3.49, registers 2.30, logic 1.12, pads 0.07, banks 0.02; IR drop 0.28%. Attempt 6: 6.01 mW, of the RTL before the tangent sums. Release 1.2: 35.45 mW | run 11 (5a65c00), split from run 10 (2f328a7, on run 9's routed database); attempt 6 (a8bf414); release 1.2 verdict run |
+| DRC, LVS, density | clean | release 2.0: clean, DRC 3 of 3, LVS 26 of 26. Release 1.2: clean | run 11 (5a65c00); release 1.2 verdict run |
 
 The cell count is well above the plan's estimate even with one engine: in the synthesis of c1d65e8 the
 attitude engine holds 28,416 logic cells (planned 6,500), the correlator engine 22,760 (7,000) and the loop
@@ -126,9 +121,9 @@ channels between side-by-side banks and out of the epoch streets.
 | 8 | 3f73383 | the loop engine's read data register, and the stage's incremental global routes keep `-allow_congestion`; tree stage banks 1.040 to 1.537 ns ahead, 2,930 hold buffers; the global-route stage's antenna repair stopped it with `GRT-0232` after 3 h 35 min in the stage, since `repair_antennas` clears the rule (run record "Global route stop and the eighth layout of release 2.0") |
 | 9 | b7ec3c7 | `make signoff` from a clean clone, 4 h 12 min: the south pocket's blockage, diodes-only antenna repair and an ECO setup repair without buffer removal; no overflow, 0 route violations, two ECO rounds; SIGNOFF FAIL on `drc` (no fill over the south pocket), `clocks` (chain 0's head 0.677 ns early) and `slack` (two pending rows with nothing failing) |
 | 10 | 2f328a7 | the steps after detailed routing on run 9's routed database: the ECO's port register chains and the fill's keep-out reader; SIGNOFF OPEN (the routing `tool:` row only) |
+| 11 | 5a65c00 | `make signoff` from a clean clone, 4 h 20 min: every figure of run 9 up to the routed database and of run 10 after it; SIGNOFF OPEN (the routing `tool:` row only). Release 2.0 |
 
-The flow that runs 9 and 10 used, stage by stage (run record "Release 2.0: make signoff of b7ec3c7, and the
-steps after routing at 2f328a7"):
+The flow of release 2.0, stage by stage (run record "Release 2.0: make signoff of 5a65c00"):
 
 - Placement: soft blockages keep cells out of the channels between side-by-side banks, the epoch streets, and
   the south pocket from 80 um above the south row, where the ports of CM and CS1 stand, up to AT's halo. The
@@ -138,8 +133,8 @@ steps after routing at 2f328a7"):
   test clock input and each late port register move up their branch toward the mean `clk` arrival
   (`flow/port_clock.tcl`), and buffers that drive nothing are removed (`flow/clock_dead.tcl`).
 - Global and detailed route: every incremental global route and every antenna repair keeps the first route's
-  `-allow_congestion`, and every antenna repair inserts diodes only (`flow/incremental_route.tcl`). In run 9
-  no route overflowed, so the rule had nothing to let through.
+  `-allow_congestion`, and every antenna repair inserts diodes only (`flow/incremental_route.tcl`). In runs 9 and
+  11 no route overflowed, so the rule had nothing to let through.
 - ECO (`flow/eco.tcl`, up to three rounds): slew and capacitance repair; each flop clock pin over 0.18 ns at
   the slow corner gets a buffer; a bank under 0.92 ns moves up its branch; each port register whose
   arrival lies over 0.35 ns before the mean gets a chain of clock buffers; setup repair without buffer
@@ -159,9 +154,9 @@ To build each release from a clean checkout:
 
 | Release | Command | Result |
 |---|---|---|
-| 1.1 | `git checkout v1.1 && make signoff` | release 1.1 (d11450f), its views and its sign-off run |
-| 1.2 | `git checkout v1.2 && make signoff` | release 1.1 rebuilt from d11450f, the metal ECO, the GDS comparison, views, own checks and the sign-off run |
-| 2.0 | `make signoff` on this tree (no tag yet: run 10 is not a run from a clean checkout) | the whole flow from `rtl/`, views, own checks and the sign-off run |
+| 1.1 | `git checkout v1.1 && make signoff` (v1.1 is d11450f) | release 1.1 (d11450f), its views and its sign-off run |
+| 1.2 | `git checkout v1.2 && make signoff` (v1.2 is 4865f5d) | release 1.1 rebuilt from d11450f, the metal ECO, the GDS comparison, views, own checks and the sign-off run |
+| 2.0 | `git checkout v2.0 && make signoff` (the flow files of 5a65c00, run 11) | the whole flow from `rtl/`, views, own checks and the sign-off run |
 
 The sign-off limits of this tree gained the power goal of release 2.0, and a checkout of `v1.1` or `v1.2`
 carries its own limits. Run under the current limits, release 1.1 or 1.2 would count the power goal against
@@ -229,10 +224,10 @@ pending rows, so the flow inputs of the two commits are the same.
 
 ## Open items
 
-- Release 2.0 layout: the tree stage's hold repair added 549 buffers in run 9 for 2,296 hold endpoints. The
+- Release 2.0 layout: the tree stage's hold repair added 549 buffers in run 11 (as in run 9) for 2,296 hold endpoints. The
   register gates hang on the free clock (PR-1), but the trunk stages near the free registers' arrival fill up
   at seven or eight loads, so many gates stop 0.5 to 1 ns late, and the register arrivals spread over about
-  2.1 ns (`clk`, func, slow: 2.201 to 4.301 ns in run 9's clock report). The chains are stitched before the
+  2.1 ns (`clk`, func, slow: 2.201 to 4.301 ns in run 11's clock report). The chains are stitched before the
   tree, so neighbouring flops can sit in groups whose clocks arrive far apart (PR-3). Gated groups are spread
   over their unit, so some leaf nets span 200 to 960 um (PR-4). No check compares the function of release
   2.0 with release 1.2 cycle by cycle (PR-5), two enables with one term left out pass every chip bench run
@@ -241,13 +236,15 @@ pending rows, so the flow inputs of the two commits are the same.
   of scan chain 0 (`tangent_acc[104]`) lies 0.68 ns before the mean after the tree, and the ECO gives it a
   chain of six size-2 clock buffers. The tree stage's port clock step cannot move it, since no stage of its
   branch lies later.
-- The ECO's first round in runs 9 and 10 took setup from +0.08 ns to -0.71 ns: its hold repair, which may
-  break setup, put three 0.64 to 0.68 ns delay cells on one path of engine 0, from `local_enable[4]` to the
-  buffer data gate. The second round sized that path up (+0.10 ns). Why the hold repair chose it was not
-  traced.
-- 47cf268 makes the ECO read port registers midway between early and late arrival with `clock_latency`, as
-  sign-off does, where runs 9 and 10 used 0.95 of the late arrival (0.25% lower). On run 10's database it reads
-  sign-off's figures to the digit, but no ECO has run with it.
+- The ECO's first round takes setup from +0.084 ns to -0.712 ns (runs 9 to 11), and the second round mends
+  it (+0.097 ns). Traced on run 11's databases (run record "Release 2.0: make signoff of 5a65c00"): hold
+  paths from engine 0's `local_enable[4]` to `slot_busy[*]` launch on the engine's gated branch (2.35 ns,
+  slow) and capture behind the busy gate on the free branch (4.18 ns), and miss the ECO's 0.06 ns hold margin
+  by up to 0.18 ns. The hold repair, which runs with `-allow_setup_violations`, puts three 0.64 to 0.68 ns
+  delay cells on the first gates after `local_enable[4]`, which a 9.5 ns path to the engine's buffer data
+  gate shares, and that path then misses setup by 0.71 ns. Every hold endpoint below the margin had at least
+  1.68 ns of setup at its own pin. A repair that checks setup or puts the delay at the endpoints, or a busy
+  gate moved up its branch, was not tried.
 - Every antenna repair inserts diodes only, because a timing repair read back from a global-route database
   with the repair's jumpers stopped with `GRT-0183`. That is a workaround from one read-back test, not a traced
   cause.
@@ -259,7 +256,7 @@ pending rows, so the flow inputs of the two commits are the same.
   The model test over twenty low-carrier skies stays a listed expected failure at 0.051 cycle against 0.05
   (design review SD-1; model run record, "Data bit edge at a low carrier").
 - Coverage by the chip testbench alone, which is what binds at a `--release` run, is 97.9% of lines and
-  97.6% of branches on the current RTL (run 9's sign-off run), against release 1.2's 97.58% and 97.30%. The
+  97.6% of branches on the current RTL (run 11's sign-off run), against release 1.2's 97.58% and 97.30%. The
   new points are halves of blocks that the gates split. Two unit testbenches in the sign-off configuration
   (`[[extra_bench]]`) cover them, and with them a normal run reads 99.04% and 98.54% (`make test-signoff` at
   3f73383).
@@ -328,7 +325,8 @@ the two unit testbenches of the configuration's `[[extra_bench]]` entries), take
 placement with its constraint, macro, supply and floorplan checks, runs `signoff run --early` on that
 database, and shows that the floorplan check rejects a bad floorplan. On the build machine a CI rehearsal
 (`.ci/run` in a clean clone, empty HOME) took 26 min at e5075c7 beside a global-route stage on eight threads,
-and 32 min at 2f328a7 beside an ECO round and a sign-off run.
+32 min at 2f328a7 beside an ECO round and a sign-off run, and 29 min at 5a65c00 beside the
+placement and tree stage of run 11.
 
 The full build is `make signoff`, which builds release 2.0 (section "Release 2.0"). It empties the flow
 folder, runs every stage from `rtl/` to the routed database, the timing ECO rounds and the final report
@@ -338,9 +336,9 @@ the four-state reset simulation, the clock report, the signal-layer check and th
 its failing case; their log is `build/signoff/own_checks.log`, and a failure there fails the target after the
 sign-off run) and then runs `signoff run signoff/durazno_chip.toml --record` in both modes at the three
 corners, which renews `runs/signoff.csv`. The design is flat, so the sign-off command's timing is the flat
-timing of the chip. At eight threads it took 4 h 12 min for b7ec3c7 (run 9), of which the sign-off run took
-58 min. `make clean` removes the flow's build folder. Releases 1.1 and 1.2 build from their tags (section
-"Release 2.0").
+timing of the chip. At eight threads it took 4 h 20 min for 5a65c00 (run 11), of which the sign-off run took
+about 51 min. `make clean` removes the flow's build folder. Each release builds from its tag (section "Release 2.0"); a clone without the tags
+checks out the commits that the release table names.
 
 For the power work:
 
