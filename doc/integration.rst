@@ -5,8 +5,8 @@ Durazno-BB is a padded chip: one flat core of standard cells and nine SRAM banks
 with seal ring and fill. These notes give what the package, the board and the test floor need beyond the pad
 list ("Durazno-BB pads") and the board timing sheet ("Durazno-BB board timing").
 
-Figures come from the sign-off run run10-signoff-2f328a7 (``build/signoff/full`` in a checkout of commit
-2f328a7, signoff 1.6d) and from a read of its database.
+Figures come from the sign-off run run11-signoff-5a65c00 (``build/signoff/full`` in a checkout of commit
+5a65c00, signoff 1.6d) and from a read of its database.
 
 The figures of this note are filled in by flow/board_notes.py (make board-timing).
 
@@ -121,13 +121,13 @@ Scan has four chains on ``clk``, all stitched from the placement:
 Releases
 --------
 
-======= ============== ======================================================== ==================
-Release ``ID`` version Built by                                                 Masks
-======= ============== ======================================================== ==================
-1.1     1              ``make signoff`` in a checkout of the tag v1.1 (d11450f) all
-1.2     2              ``make signoff`` in a checkout of the tag v1.2           metal and via only
-2.0     3              ``make signoff`` in a checkout of the tag v2.0           all
-======= ============== ======================================================== ==================
+======= ============== ====================================================================== ==================
+Release ``ID`` version Built by                                                               Masks
+======= ============== ====================================================================== ==================
+1.1     1              ``make signoff`` in a checkout of the tag v1.1 (d11450f)               all
+1.2     2              ``make signoff`` in a checkout of the tag v1.2 (4865f5d)               metal and via only
+2.0     3              ``make signoff`` in a checkout of the tag v2.0 (flow files of 5a65c00) all
+======= ============== ====================================================================== ==================
 
 Release 1.2 added ``PPS_FALLING`` (``CONTROL[3]``) to release 1.1 as a change of the metal and via masks only.
 Release 2.0 keeps the function of release 1.2 in a new layout, built for lower power with register clock gates

@@ -110,7 +110,10 @@ The ECO's first-round setup loss
 In runs 9, 10 and 11 the first ECO round took setup from +0.084 ns on the routed database to -0.712 ns, and
 the second round brought it back to +0.097 ns. Two diagnostic sessions, not part of the flow, read run 11's
 routed database with round 1's extraction and round 1's database with round 2's extraction (each at sign-off's
-corner scaling, with the flow SDC).
+corner scaling, with the flow SDC). The two scripts are ``runs/trace/hold_trace.tcl`` and
+``runs/trace/setup_trace.tcl``; no target or CI step runs them. Each ran as an ORFS ``run`` step in run 11's
+clone at two threads, with ``ROUTED_DB`` set to the database, ``ECO_DIR`` to the ECO round folder whose
+``before`` extraction it reads, and ``FLOW_SDC`` to ``flow/durazno_chip_flow.sdc``.
 
 - The failing setup paths after round 1 all start at ``g_engine[0].u_engine/local_enable[4]`` and end at the
   engine's buffer data gate (``u_buffer_data_gate``, -0.71 ns), ``buf_state[0..2]`` (-0.64 to -0.67 ns),

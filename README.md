@@ -287,7 +287,8 @@ pending rows, so the flow inputs of the two commits are the same.
   `release-1.1`, `metal-eco`, `metal-eco-nets`, `metal-eco-patch`, `eco-image`, `gds-compare` and
   `gds-compare-negative` with their scripts beside it. No target of the Makefile includes them. They run at
   `v1.2` (4865f5d), whose `make signoff` uses them from its own `flow/` folder
-- `tb/plan.rst`: the testbench runs; `runs/`: the run table and records; `runs/power/`: the workload's
+- `tb/plan.rst`: the testbench runs; `runs/`: the run table and records; `runs/trace/`: the two diagnostic
+  scripts of the ECO round trace in the run record "Release 2.0: make signoff of 5a65c00", which no target runs; `runs/power/`: the workload's
   register activity of releases 1.2 and 2.0, written by `tests/power/activity.sh`
 
 ## RTL freeze
