@@ -136,7 +136,12 @@ the endpoints' pins, or a busy gate that moves up its branch, was not tried.
 Strict antenna deck
 -------------------
 
-@ANT@
+The kit's antenna deck passes a gate whose driver only a higher metal joins. A stricter copy of it, made at
+run time outside the repository by three ``sed`` edits (the diode term of each ratio and the diode presence
+flag), ran on run 11's sealed GDS with ``klayout -b`` from 13:14 to 13:52 (37 min 32 s, 5.7 GB). Its report
+lists 31 rule categories and 0 items, so no gate over the ratio limits. Sign-off's antenna check passed on the
+same layout. The strict copy was not run on a layout known to break it, so its zero shows only that it found
+nothing here; it is no check of the project and no target runs it.
 
 What is left
 ------------
@@ -145,6 +150,7 @@ What is left
   closest that any clock check comes to its bound.
 - The ECO's first round still loses 0.8 ns of setup through its hold repair, and its second round mends it
   (section above).
-- The diodes-only antenna repair stands on one read-back test, not on a traced cause.
+- The diodes-only antenna repair stands on one read-back test, not on a traced cause; the strict antenna deck
+  found nothing on its result.
 - The congestion rule on the incremental routes and antenna repairs was not exercised: no route of runs 9 to
   11 overflowed.

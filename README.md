@@ -247,7 +247,8 @@ pending rows, so the flow inputs of the two commits are the same.
   gate moved up its branch, was not tried.
 - Every antenna repair inserts diodes only, because a timing repair read back from a global-route database
   with the repair's jumpers stopped with `GRT-0183`. That is a workaround from one read-back test, not a traced
-  cause.
+  cause. A stricter copy of the kit's antenna deck, which does not count a driver that only a higher metal
+  joins, listed 0 items on run 11's sealed GDS; it was not run on a layout known to break it.
 - At a low carrier frequency the single differences of a strong epoch with a data bit edge are as accurate
   as an exact NCO wipe-off of the same 2-bit samples, but not yet as accurate as at 3 kHz: over 300 noise
   draws of case `bit_edge_low` 10.7% exceed 0.05 cycle at -320 Hz, with mean errors up to 0.031 cycle, and
