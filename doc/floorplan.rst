@@ -127,12 +127,16 @@ Power grid
 ========================= ============ ============ =========== ==============================================
 Part                      Layer        Width        Pitch       Connects to
 ========================= ============ ============ =========== ==============================================
-core ring                 TopMetal1/2  16 um        4 um space  8 VDD and 8 VSS pads, 10 um from the core
+core ring                 TopMetal1/2  16 um        5 um space  8 VDD and 8 VSS pads, 10 um from the core
 straps, vertical          TopMetal1    4 um         150 um      ring, TopMetal2, followpins by via stacks
 straps, horizontal        TopMetal2    4 um         150 um      ring, TopMetal1
 followpins                Metal1       0.44 um      3.78 um     cell rails
 bank straps               Metal5       2 um         30 um       bank Metal4 pins, TopMetal1
 ========================= ============ ============ =========== ==============================================
+
+The ring's 5 um space is the kit's rule TM2.bR for TopMetal2 lines over 5 um wide on a parallel run over 50 um.
+The release 2.0 layout (run 11) was built with 4 um and breaks that rule at the south and north sides; the
+integration notes list it under Known misses.
 
 Pitches are per net, with VDD and VSS straps alternating. pdngen stops the followpins beside the keep-out's
 Metal1 obstruction at an end off the 5 nm manufacturing grid, so a step after it moves every such end inward

@@ -168,9 +168,19 @@ routing ``top_layer`` fail   36 nets above Metal5
 ======= ============= ====== ====================
 
 The pending list holds 1 rows: ``durazno_chip:routing:top_layer`` (a fault of the command). Each row gives its
-figure and cause, and the README repeats them. The bond pads are the chip's ports and are drawn on TopMetal2,
-so the routing check counts the signal ports as nets above Metal5, while ``make check-layers`` finds no routed
-signal wire above Metal5.
+figure and cause, and the README repeats them. Misses that the sign-off command does not report, from
+``signoff/known_issues``:
+
+- ``durazno_chip:drc:rule/TM2.bR``: 2 of 'Min. space beside a line wider than 5.0 um, over a run of more than
+  50.0 um, is 5.0 um' at (1492.32, 342.44) and (1492.32, 2639.98) in the GDS of run 11 (make signoff of
+  5a65c00, release 2.0). The core ring's two TopMetal2 bands, 16 um wide along the south and the north side,
+  stand 4.0 um apart (340.44 to 344.44 um and 2637.98 to 2641.98 um). The sign-off command's DRC does not run
+  this rule of the kit. flow/pdn.tcl now spaces the bands 5.0 um apart (5.00 um on a floorplan of that change,
+  read by runs/trace/ring_check.tcl); no make signoff has run with it, so the release 2.0 layout keeps the
+  miss.
+
+The bond pads are the chip's ports and are drawn on TopMetal2, so the routing check counts the signal ports as
+nets above Metal5, while ``make check-layers`` finds no routed signal wire above Metal5.
 
 The layout took 2 timing ECO rounds on the routed database, which routed as follows. The ECO keeps the last
 round that routed clean and left no negative shift hold.

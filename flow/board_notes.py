@@ -630,6 +630,13 @@ def integration(run, keepout_file, commit, name, scan, eco_logs):
         add("and the README repeats them.")
     else:
         add("The pending list is empty.")
+    known = [line.partition("  ") for line in (ROOT / "signoff/known_issues").read_text().splitlines() if line.strip()]
+    if known:
+        add("Misses that the sign-off command does not report, from ``signoff/known_issues``:")
+        add("")
+        for key, _, text in known:
+            add(f"- ``{key}``: {text.strip()}")
+        add("")
     if any(key.startswith("``durazno_chip:routing:top_layer") for key in keys):
         add("The bond pads are the chip's ports and are drawn on TopMetal2, so the routing check counts the")
         add("signal ports as nets above Metal5, while ``make check-layers`` finds no routed signal wire above")

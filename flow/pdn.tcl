@@ -14,8 +14,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The ring sits in the 50 um between the core and the pads and takes its supply from the eight VDD and eight VSS pads.
+# Its two bands are 16 um wide and run the length of each side, so the kit's rule TM2.bR (5.0 um beside a
+# TopMetal2 line over 5 um wide on a parallel run over 50 um) sets their space.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 16.0 -spacings 4.0 -core_offsets 10.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 16.0 -spacings 5.0 -core_offsets 10.0 \
   -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 150.0 -offset 40.0 -extend_to_core_ring

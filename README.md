@@ -15,7 +15,9 @@ the RTL and a clock tree built for power. Its RTL also refers the single differe
 tangent-weighted prompt sums, which hold at a data bit edge too (`ID` version 3). Its layout is run 11,
 `make signoff` from a clean clone of 5a65c00 at eight threads, which ran every stage in 4 h 20 min and gave
 **SIGNOFF OPEN**: every check passed except the routing check's count of the 36 bond pads on TopMetal2, a
-`tool:` row in `signoff/pending`. Setup closes at +0.097 ns, hold at +0.024 ns (shift, fast), every bank
+`tool:` row in `signoff/pending`. The kit's rule TM2.bR, which the sign-off command's DRC does not run,
+fails twice in that layout, where the core ring's TopMetal2 bands stand 4 um apart; `flow/pdn.tcl` now spaces
+them 5 um, and no layout has that yet (section "Known issues"). Setup closes at +0.097 ns, hold at +0.024 ns (shift, fast), every bank
 clock is 1.177 ns or more ahead of its registers, and the chip draws **6.99 mW** on the workload. Release 1.2
 (tag `v1.2`, 4865f5d) gave SIGNOFF OPEN with two pending rows and draws 35.45 mW.
 
@@ -69,7 +71,7 @@ and the rows say so.
 | crossings, structure, placement, grid, antenna, macros | pass | pass | same |
 | power at the workload / IR drop | recorded / 3% per rail | 35.45 mW / 0.40% on VDD (4.83 mV), 0.39% on VSS | same |
 | `power_mw` goal of release 2.0 | at most 28.0 mW | release 2.0: **6.99 mW**; run 10's split of the same total: clock 3.49, registers 2.30, logic 1.12, pads 0.07, banks 0.02; IR drop 0.28%. Attempt 6: 6.01 mW, of the RTL before the tangent sums. Release 1.2: 35.45 mW | run 11 (5a65c00), split from run 10 (2f328a7, on run 9's routed database); attempt 6 (a8bf414); release 1.2 verdict run |
-| DRC, LVS, density | clean | release 2.0: clean, DRC 3 of 3, LVS 26 of 26. Release 1.2: clean | run 11 (5a65c00); release 1.2 verdict run |
+| DRC, LVS, density | clean | release 2.0: sign-off's DRC 3 of 3, LVS 26 of 26; the kit's TM2.bR, which that DRC does not run, fails at 2 places of the core ring (section "Known issues"). Release 1.2: clean | run 11 (5a65c00); release 1.2 verdict run |
 
 The cell count is well above the plan's estimate even with one engine: in the synthesis of c1d65e8 the
 attitude engine holds 28,416 logic cells (planned 6,500), the correlator engine 22,760 (7,000) and the loop
@@ -222,6 +224,17 @@ commits between bdfd55e and d11450f add a report target that no stage of `make s
 (`make clock-trace`, e7e1678) and change documents, records, `runs/signoff.csv` and the wording of the two
 pending rows, so the flow inputs of the two commits are the same.
 
+## Known issues
+
+Misses that the sign-off command does not report are kept in `signoff/known_issues` under their names, and the
+integration notes repeat them.
+
+- `durazno_chip:drc:rule/TM2.bR`: 2 places, (1492.32, 342.44) and (1492.32, 2639.98) um, in the GDS of run 11
+  (release 2.0). The core ring's two TopMetal2 bands, 16 um wide along the south and the north side, stand
+  4.0 um apart, and the kit wants 5.0 um beside a TopMetal2 line over 5 um wide on a parallel run over 50 um.
+  `flow/pdn.tcl` now spaces them 5.0 um apart (`runs/trace/ring_check.tcl` reads the bands' space from a database: 4.00 um on run 11's final database, 5.00 um on the floorplan of this change, synthesized and floorplanned at four threads; the kit's deck was not run on it). No `make signoff` has run with
+  it, so the release 2.0 layout keeps the miss.
+
 ## Open items
 
 - Release 2.0 layout: the tree stage's hold repair added 549 buffers in run 11 (as in run 9) for 2,296 hold endpoints. The
@@ -289,7 +302,8 @@ pending rows, so the flow inputs of the two commits are the same.
   `gds-compare-negative` with their scripts beside it. No target of the Makefile includes them. They run at
   `v1.2` (4865f5d), whose `make signoff` uses them from its own `flow/` folder
 - `tb/plan.rst`: the testbench runs; `runs/`: the run table and records; `runs/trace/`: the two diagnostic
-  scripts of the ECO round trace in the run record "Release 2.0: make signoff of 5a65c00", which no target runs; `runs/power/`: the workload's
+  scripts of the ECO round trace in the run record "Release 2.0: make signoff of 5a65c00" and the ring space
+  reader of the known issue, which no target runs; `runs/power/`: the workload's
   register activity of releases 1.2 and 2.0, written by `tests/power/activity.sh`
 
 ## RTL freeze
