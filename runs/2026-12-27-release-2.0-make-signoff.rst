@@ -113,7 +113,10 @@ routed database with round 1's extraction and round 1's database with round 2's 
 corner scaling, with the flow SDC). The two scripts are ``runs/trace/hold_trace.tcl`` and
 ``runs/trace/setup_trace.tcl``; no target or CI step runs them. Each ran as an ORFS ``run`` step in run 11's
 clone at two threads, with ``ROUTED_DB`` set to the database, ``ECO_DIR`` to the ECO round folder whose
-``before`` extraction it reads, and ``FLOW_SDC`` to ``flow/durazno_chip_flow.sdc``.
+``before`` extraction it reads, and ``FLOW_SDC`` to ``flow/durazno_chip_flow.sdc``. Both ran with their session written
+out in each script. After the run that session moved into ``runs/trace/round_session.tcl``, which reads the
+extraction with the ECO's own ``read_corner_spefs``; ``setup_trace.tcl`` ran again in that form and gave the
+same paths (-0.71 ns at the buffer data gate), ``hold_trace.tcl`` was not run again.
 
 - The failing setup paths after round 1 all start at ``g_engine[0].u_engine/local_enable[4]`` and end at the
   engine's buffer data gate (``u_buffer_data_gate``, -0.71 ns), ``buf_state[0..2]`` (-0.64 to -0.67 ns),

@@ -1,14 +1,6 @@
 # Diagnostic: on the routed database and the ECO round's extraction, list the hold endpoints below the ECO's
 # hold margin with their setup slack, and report the paths through engine 0's local_enable[4].
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ROUTED_DB)
-read_sdc $::env(FLOW_SDC)
-set ::clock_tree_built 1
-source /opt/signoff/sdc.tcl
-set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
-foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_DIR)/before/$corner.spef }
+source [file join [file dirname [info script]] round_session.tcl]
 set margin $::env(ECO_HOLD_MARGIN)
 set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
 puts "TRACE hold endpoints below $margin ns: [llength $ends]"
