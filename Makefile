@@ -12,7 +12,7 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/durazno_chip/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: congestion-rule synth floorplan place cts route finish eco own-checks signoff check-layers check-layers-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing enable-timing clock-tree clock-report clock-report-negative clock-trace port-skew bank-advance cell-count pad-list placed-image bank-slack clean \
+.PHONY: congestion-rule synth floorplan place cts route finish eco own-checks signoff check-layers check-layers-negative check-wide-space check-wide-space-negative gpl grt gds bank-hold ci ci-checks check-floorplan check-floorplan-negative scan-sim scan-sim-negative report-timing enable-timing clock-tree clock-report clock-report-negative clock-trace port-skew bank-advance cell-count pad-list placed-image bank-slack clean \
         test test-generated test-model test-unit test-signoff signoff-early reset-xsim reset-xsim-negative \
         views views-readback views-negative board-timing
 
@@ -382,6 +382,24 @@ check-layers-negative:
 	cat build/check_layers/raised.log
 	grep -q "^FAIL .* routed on TopMetal1" build/check_layers/raised.log
 
+# TopMetal2 space beside lines over 5 um wide (the kit's TM2.bR), on the sealed GDS. The sign-off command's DRC does
+# not run this rule.
+check-wide-space:
+	$(PYTHON_EXE) flow/check_wide_space.py durazno_chip $(GDS_WORK)/durazno_chip.gds
+
+# The sealed GDS with one 16 um line laid 4 um inside the core ring's south band must fail at that line.
+WIDE_SPACE_NEGATIVE = $(CURDIR)/build/check_wide_space
+
+check-wide-space-negative:
+	mkdir -p $(WIDE_SPACE_NEGATIVE)
+	$(PYTHON_EXE) flow/make_faulty_ring.py $(GDS_WORK)/durazno_chip.gds durazno_chip $(WIDE_SPACE_NEGATIVE)/line.gds \
+	  > $(WIDE_SPACE_NEGATIVE)/line.log
+	! $(PYTHON_EXE) flow/check_wide_space.py durazno_chip $(GDS_WORK)/durazno_chip.gds $(WIDE_SPACE_NEGATIVE)/line.gds \
+	  > $(WIDE_SPACE_NEGATIVE)/check.log
+	cat $(WIDE_SPACE_NEGATIVE)/line.log $(WIDE_SPACE_NEGATIVE)/check.log
+	grep -q "^line place (" $(WIDE_SPACE_NEGATIVE)/line.log
+	grep -qF "$$(sed -n 's/^line //p' $(WIDE_SPACE_NEGATIVE)/line.log)" $(WIDE_SPACE_NEGATIVE)/check.log
+
 # VIEWS
 # Hand-off views of the final database: the GDS that sign-off judged, the abstract, a timing model of each corner in
 # func, both netlists, the SPEF of each corner as sign-off extracts it, and the constraints of both modes. Each
@@ -450,7 +468,7 @@ views-negative:
 # checks and then the sign-off command in every mode and at every corner, which renews runs/signoff.csv. The
 # verdict is the last line of build/signoff/full.log.
 own-checks: scan-sim scan-sim-negative reset-xsim reset-xsim-negative clock-report clock-report-negative \
-            check-layers check-layers-negative views-negative
+            check-layers check-layers-negative check-wide-space check-wide-space-negative views-negative
 
 # Release 2.0: the whole flow from rtl/, the GDS, the views, the own checks and the sign-off run. Releases 1.1
 # and 1.2 build from their own tags with their own make signoff. The own checks read the final database beside the

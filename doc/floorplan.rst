@@ -261,257 +261,261 @@ again and runs three hooks before timing repair:
 At the tree stage of release 2.0 attempt 4 (placement estimate, slow corner, ``make clock-tree`` and the
 ``bank advance`` lines on the tree database of the run at 152fc11):
 
-=================================== ==========================================================
-Item                                Value
-=================================== ==========================================================
-tree buffers                        2,889 (540 size 4, 1,393 size 8, 956 size 16), no dummy
-                                    load
-stages from the pad to a register   12 to 17
-nets over eight loads               none
-leaf nets over 200 um               128 of 1,824, up to 957 um
-register insertion                  2.459 to 4.290 ns (spread 1.831 ns)
-free registers (71)                 3.244 to 3.955 ns
-hold buffers added by the repair    1,626
-=================================== ==========================================================
+==================================== ==========================================================
+Item                                 Value
+==================================== ==========================================================
+tree buffers                         2,889 (540 size 4, 1,393 size 8, 956 size 16), no dummy
+                                     load
+stages from the pad to a register    12 to 17
+nets over eight loads                none
+leaf nets over 200 um                128 of 1,824, up to 957 um
+register insertion                   2.459 to 4.290 ns (spread 1.831 ns)
+free registers (71)                  3.244 to 3.955 ns
+hold buffers added by the repair     1,626
+==================================== ==========================================================
 
-======= ======================= ========== ========
-Bank    Earliest register (ns)  Bank (ns)  Advance
-======= ======================= ========== ========
-EB0     3.341                   2.170      1.171
-EB1     3.683                   2.647      1.035
-EB2     3.116                   2.166      0.950
-EB3     3.353                   2.289      1.064
-CS1     3.394                   2.262      1.132
-CS2     3.903                   2.939      0.964
-CS3     3.879                   2.976      0.904
-AT      3.057                   2.098      0.959
-CM      3.390                   2.441      0.949
-======= ======================= ========== ========
+======= ======================= === ======= ========
+Bank    Earliest register (ns)  Ban k (ns)  Advance
+======= ======================= === ======= ========
+EB0     3.341                   2.1 70      1.171
+EB1     3.683                   2.6 47      1.035
+EB2     3.116                   2.1 66      0.950
+EB3     3.353                   2.2 89      1.064
+CS1     3.394                   2.2 62      1.132
+CS2     3.903                   2.9 39      0.964
+CS3     3.879                   2.9 76      0.904
+AT      3.057                   2.0 98      0.959
+CM      3.390                   2.4 41      0.949
+======= ======================= === ======= ========
 
-Release 1.2 had 3,411 tree cells (2,512 of them size 16 and 1,010 dummy loads), registers 14 to 18 stages from
-the pad and a register spread of 0.662 ns (2.333 to 2.994 ns) on its final database. The register gates now hang
-on the free clock (design review PR-1), but the trunk stages near the free registers' arrival fill up at seven
-or eight loads, so many gates stop short of their target and the spread stays wider than in release 1.2. On
-release 2.0's final database (run 11, ``make clock-report``, func, slow) the 9,585 ``clk`` registers see the
-clock at 2.201 to 4.301 ns (spread 2.100 ns) and the nine banks at 1.415 to 2.572 ns.
+Release 1.2 had 3,411 tree cells (2 ,512 of them size 16 and 1,010 dummy loads), registers 14 to 18 stages from
+the pad and a register spread of 0. 662 ns (2.333 to 2.994 ns) on its final database. The register gates now hang
+on the free clock (design review PR -1), but the trunk stages near the free registers' arrival fill up at seven
+or eight loads, so many gates stop  short of their target and the spread stays wider than in release 1.2. On
+release 2.0's final database (run 1 1, ``make clock-report``, func, slow) the 9,585 ``clk`` registers see the
+clock at 2.201 to 4.301 ns (spread  2.100 ns) and the nine banks at 1.415 to 2.572 ns.
 
-``smp_clk`` (300 flops) and ``spi_sck`` (165 flops) get small trees of their own below their muxes.
+``smp_clk`` (300 flops) and ``spi_s ck`` (165 flops) get small trees of their own below their muxes.
 
 Bank clock advance
 ~~~~~~~~~~~~~~~~~~
 
-A bank must see ``clk`` at least 0.8 ns before the earliest register that feeds it, at the slow corner in
-func, so that its clock-to-output covers the SRAM input hold of up to 1.05 ns ("Durazno-BB specification",
-Clock tree). We measure it the same way at every stage (``flow/bank_advance.tcl``):
+A bank must see ``clk`` at least 0. 8 ns before the earliest register that feeds it, at the slow corner in
+func, so that its clock-to-output c overs the SRAM input hold of up to 1.05 ns ("Durazno-BB specification",
+Clock tree). We measure it the same  way at every stage (``flow/bank_advance.tcl``):
 
-- The registers that feed a bank are the ``clk`` flops among the start points of the fan-in of its inputs,
-  leaving out the clock pin. They are the crossbar's request and write-data registers of that bank, 76 for an
-  epoch bank, 74 for CM and AT and 42 for a slave bank.
-- Each arrival is taken midway between the early and the late arrival of the rising edge at the pin.
-- The advance is the earliest register's arrival less the arrival at the bank's clock pin. The mean of the
-  registers is printed beside it but is not judged.
+- The registers that feed a bank ar e the ``clk`` flops among the start points of the fan-in of its inputs,
+  leaving out the clock pin. They a re the crossbar's request and write-data registers of that bank, 76 for an
+  epoch bank, 74 for CM and AT and  42 for a slave bank.
+- Each arrival is taken midway betw een the early and the late arrival of the rising edge at the pin.
+- The advance is the earliest regis ter's arrival less the arrival at the bank's clock pin. The mean of the
+  registers is printed beside it bu t is not judged.
 
-``make clock-report`` judges the routed database with the SPEF that the final report writes and requires
-0.8 ns. On release 2.0's routed database (run 11) every bank passes, from 1.177 ns (EB3) to 1.643 ns (EB1) at
-the slow corner. ``make bank-advance`` prints the same figures, with the slew and the driver at each clock pin,
-for any tree-stage or later database.
+``make clock-report`` judges the ro uted database with the SPEF that the final report writes and requires
+0.8 ns. On release 2.0's routed dat abase (run 11) every bank passes, from 1.177 ns (EB3) to 1.643 ns (EB1) at
+the slow corner. ``make bank-advanc e`` prints the same figures, with the slew and the driver at each clock pin,
+for any tree-stage or later databas e.
 
-The tree step and the ECO work on estimated wires, so they aim at 0.92 ns, the 0.8 ns and a routing allowance
-of 0.12 ns. The allowance is the largest drop between two readings of release 2.0's final database, one with
-the placement estimate that the tree step uses and one with the final SPEF:
+The tree step and the ECO work on e stimated wires, so they aim at 0.92 ns, the 0.8 ns and a routing allowance
+of 0.12 ns. The allowance is the la rgest drop between two readings of release 2.0's final database, one with
+the placement estimate that the tre e step uses and one with the final SPEF:
 
-======= ======================= ======================= ===========
-Bank    Placement estimate (ns) Final SPEF (ns)         Change (ns)
-======= ======================= ======================= ===========
-EB0     0.921                   0.968                   +0.047
-EB1     0.739                   0.694                   -0.045
-EB2     0.705                   0.690                   -0.015
-EB3     0.745                   0.633                   -0.112
-CS1     0.831                   1.016                   +0.185
-CS2     0.937                   0.983                   +0.046
-CS3     0.877                   0.966                   +0.089
-AT      0.959                   0.955                   -0.004
-CM      0.750                   0.846                   +0.096
-======= ======================= ======================= ===========
+======= ======================= === ==================== ===========
+Bank    Placement estimate (ns) Fin al SPEF (ns)         Change (ns)
+======= ======================= === ==================== ===========
+EB0     0.921                   0.9 68                   +0.047
+EB1     0.739                   0.6 94                   -0.045
+EB2     0.705                   0.6 90                   -0.015
+EB3     0.745                   0.6 33                   -0.112
+CS1     0.831                   1.0 16                   +0.185
+CS2     0.937                   0.9 83                   +0.046
+CS3     0.877                   0.9 66                   +0.089
+AT      0.959                   0.9 55                   -0.004
+CM      0.750                   0.8 46                   +0.096
+======= ======================= === ==================== ===========
 
-Six banks of that database carry a buffer in front of their clock pin, which is the structure the tree step
-now builds. The tree step moves a bank to 1.02 ns (0.1 ns more for the legalization and repair that follow)
+Six banks of that database carry a  buffer in front of their clock pin, which is the structure the tree step
+now builds. The tree step moves a b ank to 1.02 ns (0.1 ns more for the legalization and repair that follow)
 and stops the flow below 0.92 ns.
 
-The ECO still buffers a bank clock pin over its slew limit, which costs the bank 0.19 to 0.32 ns because the
-buffer takes the slow ramp at the end of the bank's wire. A bank under 0.92 ns after that moves its clock input
-up its own branch to the nearest stage with room under the fanout limit. Each round reads the banks again on
-its routed extraction, and the rounds go on while a bank is under 0.92 ns.
+The ECO still buffers a bank clock  pin over its slew limit, which costs the bank 0.19 to 0.32 ns because the
+buffer takes the slow ramp at the e nd of the bank's wire. A bank under 0.92 ns after that moves its clock input
+up its own branch to the nearest st age with room under the fanout limit. Each round reads the banks again on
+its routed extraction, and the roun ds go on while a bank is under 0.92 ns.
 
 Read latency and aiding
 -----------------------
 
-The crossbar keeps, for every requester and bank, the largest latency of a read granted in its first cycle
-(``READ_LATENCY``, in the host registers of "Durazno-BB interface"). The testbench's ``latency`` test clears
-these registers and reads every bank from the host. It then runs one slot on each engine with the attitude
-engine enabled for four 1,024-sample epochs and reads the registers back. The ``workload`` test gives the
-aiding delay. For the first and the last slot of each engine it checks in which epoch the slave NCOs first use
-the rate built from the first epoch's master dumps.
+The crossbar keeps, for every reque ster and bank, the largest latency of a read granted in its first cycle
+(``READ_LATENCY``, in the host regi sters of "Durazno-BB interface"). The testbench's ``latency`` test clears
+these registers and reads every ban k from the host. It then runs one slot on each engine with the attitude
+engine enabled for four 1,024-sampl e epochs and reads the registers back. The ``workload`` test gives the
+aiding delay. For the first and the  last slot of each engine it checks in which epoch the slave NCOs first use
+the rate built from the first epoch 's master dumps.
 
-Testbench tests ``latency`` and ``workload`` at commit 391d128, with one correlator engine. Read latency in
-cycles, the largest over the reads granted in their first cycle:
+Testbench tests ``latency`` and ``w orkload`` at commit 391d128, with one correlator engine. Read latency in
+cycles, the largest over the reads  granted in their first cycle:
 
-=============== ======= ======= ======= ======= ======= ======= ======= ======= =======
-Requester       EB0     EB1     EB2     EB3     CM      CS1     CS2     CS3     AT
-=============== ======= ======= ======= ======= ======= ======= ======= ======= =======
-sample port     no read no read no read no read no read no read no read no read no read
-loop engine     no read no read no read no read 5       5       5       5       5
-attitude engine no read no read no read no read 5       5       5       5       5
-host port       5       5       5       5       5       5       5       5       5
-engine 0        5       5       5       5       5       5       5       5       no read
-=============== ======= ======= ======= ======= ======= ======= ======= ======= =======
+=============== ======= ======= === ==== ======= ======= ======= ======= ======= =======
+Requester       EB0     EB1     EB2      EB3     CM      CS1     CS2     CS3     AT
+=============== ======= ======= === ==== ======= ======= ======= ======= ======= =======
+sample port     no read no read no  read no read no read no read no read no read no read
+loop engine     no read no read no  read no read 5       5       5       5       5
+attitude engine no read no read no  read no read 5       5       5       5       5
+host port       5       5       5        5       5       5       5       5       5
+engine 0        5       5       5        5       5       5       5       5       no read
+=============== ======= ======= === ==== ======= ======= ======= ======= ======= =======
 
-===================== ========================================= ================
-Figure                Measured                                  Bound
-===================== ========================================= ================
-read latency, largest 5 cycles                                  at most 5 cycles
-aiding delay          2 epochs (25,600 cycles at 1,024 samples) at most 2 epochs
-===================== ========================================= ================
+===================== ============= ============================ ================
+Figure                Measured                                   Bound
+===================== ============= ============================ ================
+read latency, largest 5 cycles                                   at most 5 cycles
+aiding delay          2 epochs (25, 600 cycles at 1,024 samples) at most 2 epochs
+===================== ============= ============================ ================
 
-Every pair with a read path takes exactly five cycles, as the specification's read latency section asks. A
-pair marked "no read" has no read path: the sample port only writes, and the engines never read AT. The bench
-fails when a pair with a path shows no read or a latency other than five. The aiding delay is measured in
-epochs. Its cycle figure is that count times the workload's epoch of 1,024 samples at 12.5 cycles a sample.
-The RTL of this run is the RTL of the routed database below (418af8f), since only the testbench has changed
+Every pair with a read path takes e xactly five cycles, as the specification's read latency section asks. A
+pair marked "no read" has no read p ath: the sample port only writes, and the engines never read AT. The bench
+fails when a pair with a path shows  no read or a latency other than five. The aiding delay is measured in
+epochs. Its cycle figure is that co unt times the workload's epoch of 1,024 samples at 12.5 cycles a sample.
+The RTL of this run is the RTL of t he routed database below (418af8f), since only the testbench has changed
 since then.
 
-The table is written from the two test logs::
+The table is written from the two t est logs::
 
    tb/run.sh latency workload
-   python3 tb/latency_table.py build/tb/latency.log build/tb/workload.log
+   python3 tb/latency_table.py buil d/tb/latency.log build/tb/workload.log
 
 Routed slack at the banks
 -------------------------
 
-``make bank-slack`` times every bank on the routed database in functional mode with propagated clocks, in one
-session for each corner. It reads the flow's extraction with the capacitance scaled as sign-off scales it (1.12
-at the slow corner, 0.88 at the fast one). For each bank it reports the worst slack of these path groups:
+``make bank-slack`` times every ban k on the routed database in functional mode with propagated clocks, in one
+session for each corner. It reads t he flow's extraction with the capacitance scaled as sign-off scales it (1.12
+at the slow corner, 0.88 at the fas t one). For each bank it reports the worst slack of these path groups:
 
-- Address (``A_ADDR``), data (``A_DIN``) and control (``A_MEN``, ``A_WEN``, ``A_REN``) inputs. ``A_BM`` is
+- Address (``A_ADDR``), data (``A_D IN``) and control (``A_MEN``, ``A_WEN``, ``A_REN``) inputs. ``A_BM`` is
   tied high and has no timed path.
-- Read data, from the bank clock through ``A_DOUT`` to the bank data register.
-- Request route, into the D pins of the registers that drive the bank's inputs. These are the crossbar's bank
-  request registers, and their paths start at the requesters' port registers and in the arbiter.
-- Return route, from the bank data register to the D pins it feeds, which are the requesters' return
+- Read data, from the bank clock th rough ``A_DOUT`` to the bank data register.
+- Request route, into the D pins of  the registers that drive the bank's inputs. These are the crossbar's bank
+  request registers, and their path s start at the requesters' port registers and in the arbiter.
+- Return route, from the bank data  register to the D pins it feeds, which are the requesters' return
   registers.
 
-Scan inputs are left out of the two routes, since their paths are chain links. The figures below come from the
-final database of the fixed-ECO run (a965745 on the closure run's routed database, run record "Closure make
-signoff run"), read by ``make bank-slack`` at e7b4dab. ``make bank-slack`` on the final database of the
-verdict run (bdfd55e) printed the same tables.
+Scan inputs are left out of the two  routes, since their paths are chain links. The figures below come from the
+final database of the fixed-ECO run  (a965745 on the closure run's routed database, run record "Closure make
+signoff run"), read by ``make bank- slack`` at e7b4dab. ``make bank-slack`` on the final database of the
+verdict run (bdfd55e) printed the s ame tables.
 
-Setup slack in ns, slow / fast corner:
+Setup slack in ns, slow / fast corn er:
 
-==== ============= ============= ============= ============= ============= =============
-Bank Address       Data          Control       Read data     Request route Return route
-==== ============= ============= ============= ============= ============= =============
-EB0  7.082 / 8.481 7.916 / 8.723 6.689 / 8.369 2.206 / 6.844 2.387 / 6.836 4.559 / 7.723
-EB1  7.109 / 8.444 8.188 / 8.857 6.473 / 8.227 2.438 / 6.944 2.057 / 6.697 4.911 / 7.845
-EB2  7.088 / 8.482 8.154 / 8.849 6.655 / 8.358 1.927 / 6.735 2.500 / 6.827 4.522 / 7.717
-EB3  7.593 / 8.644 7.834 / 8.688 6.439 / 8.201 1.832 / 6.716 2.690 / 6.958 4.952 / 7.814
-CM   8.031 / 8.780 8.015 / 8.741 6.376 / 8.159 4.421 / 7.678 2.366 / 6.886 4.224 / 7.501
-CS1  7.259 / 8.413 7.725 / 8.605 6.704 / 8.295 3.903 / 7.508 3.250 / 7.123 5.863 / 8.092
-CS2  7.778 / 8.714 7.756 / 8.726 7.099 / 8.484 3.944 / 7.493 2.576 / 7.026 5.881 / 8.191
-CS3  7.675 / 8.700 7.017 / 8.471 6.610 / 8.339 3.520 / 7.332 3.376 / 7.200 6.228 / 8.298
-AT   6.456 / 8.189 6.708 / 8.323 5.314 / 7.810 3.656 / 7.339 3.099 / 7.128 5.615 / 8.066
-==== ============= ============= ============= ============= ============= =============
+==== ============= ============= == =========== ============= ============= =============
+Bank Address       Data          Co ntrol       Read data     Request route Return route
+==== ============= ============= == =========== ============= ============= =============
+EB0  7.082 / 8.481 7.916 / 8.723 6. 689 / 8.369 2.206 / 6.844 2.387 / 6.836 4.559 / 7.723
+EB1  7.109 / 8.444 8.188 / 8.857 6. 473 / 8.227 2.438 / 6.944 2.057 / 6.697 4.911 / 7.845
+EB2  7.088 / 8.482 8.154 / 8.849 6. 655 / 8.358 1.927 / 6.735 2.500 / 6.827 4.522 / 7.717
+EB3  7.593 / 8.644 7.834 / 8.688 6. 439 / 8.201 1.832 / 6.716 2.690 / 6.958 4.952 / 7.814
+CM   8.031 / 8.780 8.015 / 8.741 6. 376 / 8.159 4.421 / 7.678 2.366 / 6.886 4.224 / 7.501
+CS1  7.259 / 8.413 7.725 / 8.605 6. 704 / 8.295 3.903 / 7.508 3.250 / 7.123 5.863 / 8.092
+CS2  7.778 / 8.714 7.756 / 8.726 7. 099 / 8.484 3.944 / 7.493 2.576 / 7.026 5.881 / 8.191
+CS3  7.675 / 8.700 7.017 / 8.471 6. 610 / 8.339 3.520 / 7.332 3.376 / 7.200 6.228 / 8.298
+AT   6.456 / 8.189 6.708 / 8.323 5. 314 / 7.810 3.656 / 7.339 3.099 / 7.128 5.615 / 8.066
+==== ============= ============= == =========== ============= ============= =============
 
-Hold slack in ns, slow / fast corner:
+Hold slack in ns, slow / fast corne r:
 
-==== ============= ============= ============= ============= ============= =============
-Bank Address       Data          Control       Read data     Request route Return route
-==== ============= ============= ============= ============= ============= =============
-EB0  1.374 / 0.486 0.309 / 0.123 1.348 / 0.430 5.714 / 1.986 0.886 / 0.301 1.122 / 0.341
-EB1  1.021 / 0.379 0.353 / 0.147 1.568 / 0.577 5.665 / 1.968 0.992 / 0.349 1.379 / 0.505
-EB2  1.360 / 0.480 0.340 / 0.132 1.322 / 0.421 5.701 / 1.990 0.775 / 0.264 0.828 / 0.275
-EB3  1.025 / 0.373 0.369 / 0.159 1.591 / 0.593 5.637 / 1.962 0.780 / 0.233 1.127 / 0.396
-CM   0.597 / 0.233 0.381 / 0.167 1.447 / 0.561 3.584 / 1.171 0.789 / 0.173 1.321 / 0.517
-CS1  1.306 / 0.601 0.601 / 0.288 1.353 / 0.519 3.402 / 1.049 0.874 / 0.289 1.008 / 0.342
-CS2  0.494 / 0.143 0.423 / 0.162 0.913 / 0.308 3.717 / 1.244 1.351 / 0.487 0.881 / 0.286
-CS3  0.558 / 0.158 0.472 / 0.185 1.353 / 0.430 3.783 / 1.275 0.914 / 0.316 0.912 / 0.312
-AT   1.907 / 0.739 0.772 / 0.333 2.265 / 0.802 3.871 / 1.345 0.421 / 0.096 0.682 / 0.235
-==== ============= ============= ============= ============= ============= =============
+==== ============= ============= == =========== ============= ============= =============
+Bank Address       Data          Co ntrol       Read data     Request route Return route
+==== ============= ============= == =========== ============= ============= =============
+EB0  1.374 / 0.486 0.309 / 0.123 1. 348 / 0.430 5.714 / 1.986 0.886 / 0.301 1.122 / 0.341
+EB1  1.021 / 0.379 0.353 / 0.147 1. 568 / 0.577 5.665 / 1.968 0.992 / 0.349 1.379 / 0.505
+EB2  1.360 / 0.480 0.340 / 0.132 1. 322 / 0.421 5.701 / 1.990 0.775 / 0.264 0.828 / 0.275
+EB3  1.025 / 0.373 0.369 / 0.159 1. 591 / 0.593 5.637 / 1.962 0.780 / 0.233 1.127 / 0.396
+CM   0.597 / 0.233 0.381 / 0.167 1. 447 / 0.561 3.584 / 1.171 0.789 / 0.173 1.321 / 0.517
+CS1  1.306 / 0.601 0.601 / 0.288 1. 353 / 0.519 3.402 / 1.049 0.874 / 0.289 1.008 / 0.342
+CS2  0.494 / 0.143 0.423 / 0.162 0. 913 / 0.308 3.717 / 1.244 1.351 / 0.487 0.881 / 0.286
+CS3  0.558 / 0.158 0.472 / 0.185 1. 353 / 0.430 3.783 / 1.275 0.914 / 0.316 0.912 / 0.312
+AT   1.907 / 0.739 0.772 / 0.333 2. 265 / 0.802 3.871 / 1.345 0.421 / 0.096 0.682 / 0.235
+==== ============= ============= == =========== ============= ============= =============
 
-Longest routed net on a bank pin, and the two ends of the worst request and return paths at the slow corner with
-their distance (um, centre to centre, Manhattan):
+Longest routed net on a bank pin, a nd the two ends of the worst request and return paths at the slow corner with
+their distance (um, centre to centr e, Manhattan):
 
-==== =========== ====== ============ ======== =============== ========
-Bank Longest net On pin Request from Distance Return to       Distance
-==== =========== ====== ============ ======== =============== ========
-EB0  241         A_DIN  host port    1373     engine 0        1912
-EB1  149         A_DIN  host port    1682     engine 0        1098
-EB2  234         A_DIN  host port    1341     engine 0        1907
-EB3  250         A_DOUT host port    1425     engine 0        1072
-CM   616         A_DIN  engine 0     1542     engine 0        2013
-CS1  228         A_DIN  engine 0     1118     engine 0        1420
-CS2  239         A_DOUT loop engine  1006     engine 0        768
-CS3  383         A_DIN  engine 0     1643     engine 0        722
-AT   416         A_DIN  host port    1250     attitude engine 486
-==== =========== ====== ============ ======== =============== ========
+==== =========== ====== =========== = ======== =============== ========
+Bank Longest net On pin Request fro m Distance Return to       Distance
+==== =========== ====== =========== = ======== =============== ========
+EB0  241         A_DIN  host port     1373     engine 0        1912
+EB1  149         A_DIN  host port     1682     engine 0        1098
+EB2  234         A_DIN  host port     1341     engine 0        1907
+EB3  250         A_DOUT host port     1425     engine 0        1072
+CM   616         A_DIN  engine 0      1542     engine 0        2013
+CS1  228         A_DIN  engine 0      1118     engine 0        1420
+CS2  239         A_DOUT loop engine   1006     engine 0        768
+CS3  383         A_DIN  engine 0      1643     engine 0        722
+AT   416         A_DIN  host port     1250     attitude engine 486
+==== =========== ====== =========== = ======== =============== ========
 
-Of the 11,956 endpoint checks on ``6_final.odb``, none is below zero.
+Of the 11,956 endpoint checks on `` 6_final.odb``, none is below zero.
 
 What the tables show:
 
-- The least setup slack at the slow corner is on the SRAM read into the bank data register, 1.83 to 2.44 ns at
-  the epoch banks and 3.52 to 4.42 ns at the state banks. The request routes keep at least 2.057 ns (EB1), and
-  the routes into EB0 and CM, which the plan expected to be the longest, keep 2.387 and 2.366 ns.
-- The least hold slack is 0.096 ns, on the request route into AT at the fast corner. On the bank inputs it is
-  0.123 ns, on ``A_DIN`` of EB0 at the fast corner, and every bank input holds by at least 0.309 ns at the slow
+- The least setup slack at the slow  corner is on the SRAM read into the bank data register, 1.83 to 2.44 ns at
+  the epoch banks and 3.52 to 4.42  ns at the state banks. The request routes keep at least 2.057 ns (EB1), and
+  the routes into EB0 and CM, which  the plan expected to be the longest, keep 2.387 and 2.366 ns.
+- The least hold slack is 0.096 ns,  on the request route into AT at the fast corner. On the bank inputs it is
+  0.123 ns, on ``A_DIN`` of EB0 at  the fast corner, and every bank input holds by at least 0.309 ns at the slow
   corner.
-- The longest net on a bank pin runs 616 um, into ``A_DIN`` of CM. Every other bank's longest pin net is 149 to
+- The longest net on a bank pin run s 616 um, into ``A_DIN`` of CM. Every other bank's longest pin net is 149 to
   416 um.
 
-``make bank-slack`` writes these tables to ``build/bank_slack/bank_slack.rst`` with
-``flow/bank_slack_table.py``, which fails when a session stopped before its last bank. ``BANK_SLACK_DB`` names
-another routed database, which needs its SPEF beside it.
+``make bank-slack`` writes these ta bles to ``build/bank_slack/bank_slack.rst`` with
+``flow/bank_slack_table.py``, which  fails when a session stopped before its last bank. ``BANK_SLACK_DB`` names
+another routed database, which need s its SPEF beside it.
 
 Flow and checks
 ---------------
 
-The flow is ORFS on the ``ihp-sg13g2`` platform, used in place, with the project's hooks under ``flow/``.
+The flow is ORFS on the ``ihp-sg13g 2`` platform, used in place, with the project's hooks under ``flow/``.
 
-================================= ========================================================================
-Target                            Does
-================================= ========================================================================
-``make synth``                    synthesis (Yosys with ``read_slang``, hierarchical, ``ABC_AREA``)
-``make floorplan``                pad ring, banks, keep-out, rows and power grid
-``make place``                    global placement with the scan chains, resizing and detailed placement
-``make cts``                      clock tree, gate and bank moves, timing and hold repair against the port
-                                  budgets
-``make grt``                      bank diodes, global routing with repair and antenna repair
-``make route``                    ``grt``, decaps, detailed routing and fill cells
-``make eco``                      timing ECO on the routed database, up to three rounds (see below)
-``make finish``                   ``route``, ``eco``, the final report and the streamed GDS
-``make gds``                      seal ring and density fill on the streamed GDS (``build/gds``)
-``make own-checks``               scan shift simulation, four-state reset simulation, clock report and
-                                  signal layers, each with its negative case
-``make signoff``                  every stage from an empty flow folder, ``gds``, ``views``, ``own-checks``
-                                  and the sign-off command in every mode and at every corner
-``make enable-timing``            each clock gate's enable slack against its own clock pin
-``make clock-tree``               the ``clk`` tree's stages, cells, wire, insertion and power, and with
-                                  ``GATE_ACTIVITY`` the workload estimate of the clock network and registers
-``make gpl``                      up to global placement
-``make ci``                       ``gpl``, then ``ci-checks`` and ``check-floorplan`` on that database
-``make check-floorplan``          the floorplan rules on ``PLACED_DB`` (default: the placed database)
-``make check-floorplan-negative`` the same check on a copy with EB1 turned R180 and a flop moved into the
-                                  keep-out, which must fail on both
-``make report-timing``            setup and hold summary, violating endpoints by unit, worst paths
-                                  (``CLOCK_TREE_BUILT=1`` for a database with the tree)
-``make bank-hold``                hold at both corners on every bank input, and each bank's clock latency
-``make bank-slack``               setup and hold at both corners into and out of every bank, and its longest net
-``make cell-count``               cells of the synthesized netlist by kind and by unit
-``make pad-list``                 writes the note "Durazno-BB pads" from the placed database
-``make placed-image``             writes ``runs/placed.png``
-``make clock-report``             utilization, and clock insertion and skew by clock, branch, bank, mode and
-                                  corner from the routed database
-``make check-layers``             signal wires of the final DEF on Metal1 to Metal5 only
-================================= ========================================================================
+==================================== ========================================================================
+Target                               Does
+==================================== ========================================================================
+``make synth``                       synthesis (Yosys with ``read_slang``, hierarchical, ``ABC_AREA``)
+``make floorplan``                   pad ring, banks, keep-out, rows and power grid
+``make place``                       global placement with the scan chains, resizing and detailed placement
+``make cts``                         clock tree, gate and bank moves, timing and hold repair against the port
+                                     budgets
+``make grt``                         bank diodes, global routing with repair and antenna repair
+``make route``                       ``grt``, decaps, detailed routing and fill cells
+``make eco``                         timing ECO on the routed database, up to three rounds (see below)
+``make finish``                      ``route``, ``eco``, the final report and the streamed GDS
+``make gds``                         seal ring and density fill on the streamed GDS (``build/gds``)
+``make own-checks``                  scan shift simulation, four-state reset simulation, clock report,
+                                     signal layers, each with its negative case
+``make signoff``                     every stage from an empty flow folder, ``gds``, ``views``, ``own-checks``
+                                     and the sign-off command in every mode and at every corner
+``make enable-timing``               each clock gate's enable slack against its own clock pin
+``make clock-tree``                  the ``clk`` tree's stages, cells, wire, insertion and power, and with
+                                     ``GATE_ACTIVITY`` the workload estimate of the clock network and registers
+``make gpl``                         up to global placement
+``make ci``                          ``gpl``, then ``ci-checks`` and ``check-floorplan`` on that database
+``make check-floorplan``             the floorplan rules on ``PLACED_DB`` (default: the placed database)
+``make check-floorplan-negative``    the same check on a copy with EB1 turned R180 and a flop moved into the
+                                     keep-out, which must fail on both
+``make report-timing``               setup and hold summary, violating endpoints by unit, worst paths
+                                     (``CLOCK_TREE_BUILT=1`` for a database with the tree)
+``make bank-hold``                   hold at both corners on every bank input, and each bank's clock latency
+``make bank-slack``                  setup and hold at both corners into and out of every bank, and its longest net
+``make cell-count``                  cells of the synthesized netlist by kind and by unit
+``make pad-list``                    writes the note "Durazno-BB pads" from the placed database
+``make placed-image``                writes ``runs/placed.png``
+``make clock-report``                utilization, and clock insertion and skew by clock, branch, bank, mode and
+                                     corner from the routed database
+``make check-layers``                signal wires of the final DEF on Metal1 to Metal5 only
+``make check-wide-space``            TopMetal2 space beside lines over 5 um wide (the kit's TM2.bR) in the
+                                     sealed GDS
+``make check-wide-space-negative``   the same check on the sealed GDS with a 16 um line laid 4 um inside the
+                                     core ring, which must fail at that line
+==================================== ========================================================================
 
 ECO on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
