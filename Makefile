@@ -382,8 +382,8 @@ check-layers-negative:
 	cat build/check_layers/raised.log
 	grep -q "^FAIL .* routed on TopMetal1" build/check_layers/raised.log
 
-# TopMetal2 space beside lines over 5 um wide (the kit's TM2.bR), on the sealed GDS. The sign-off command's DRC does
-# not run this rule.
+# The kit's rules of space beside wide lines (M1.e, M1.f, Mn.e, Mn.f, TM2.bR) on the sealed GDS. The kit's deck
+# reports none of them under KLayout 0.30.8, and the sign-off command's DRC does not run TM2.bR.
 check-wide-space:
 	$(PYTHON_EXE) flow/check_wide_space.py durazno_chip $(GDS_WORK)/durazno_chip.gds
 
@@ -394,10 +394,11 @@ check-wide-space-negative:
 	mkdir -p $(WIDE_SPACE_NEGATIVE)
 	$(PYTHON_EXE) flow/make_faulty_ring.py $(GDS_WORK)/durazno_chip.gds durazno_chip $(WIDE_SPACE_NEGATIVE)/line.gds \
 	  > $(WIDE_SPACE_NEGATIVE)/line.log
-	! $(PYTHON_EXE) flow/check_wide_space.py durazno_chip $(GDS_WORK)/durazno_chip.gds $(WIDE_SPACE_NEGATIVE)/line.gds \
+	! $(PYTHON_EXE) flow/check_wide_space.py --rule TM2.bR durazno_chip $(GDS_WORK)/durazno_chip.gds \
+	  $(WIDE_SPACE_NEGATIVE)/line.gds \
 	  > $(WIDE_SPACE_NEGATIVE)/check.log
 	cat $(WIDE_SPACE_NEGATIVE)/line.log $(WIDE_SPACE_NEGATIVE)/check.log
-	grep -q "^line place (" $(WIDE_SPACE_NEGATIVE)/line.log
+	grep -q "^line place TM2.bR (" $(WIDE_SPACE_NEGATIVE)/line.log
 	grep -qF "$$(sed -n 's/^line //p' $(WIDE_SPACE_NEGATIVE)/line.log)" $(WIDE_SPACE_NEGATIVE)/check.log
 
 # VIEWS

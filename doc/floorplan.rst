@@ -490,7 +490,7 @@ Target                               Does
 ``make finish``                      ``route``, ``eco``, the final report and the streamed GDS
 ``make gds``                         seal ring and density fill on the streamed GDS (``build/gds``)
 ``make own-checks``                  scan shift simulation, four-state reset simulation, clock report,
-                                     signal layers, each with its negative case
+                                     signal layers and wide-line space, each with its negative case
 ``make signoff``                     every stage from an empty flow folder, ``gds``, ``views``, ``own-checks``
                                      and the sign-off command in every mode and at every corner
 ``make enable-timing``               each clock gate's enable slack against its own clock pin
@@ -511,8 +511,8 @@ Target                               Does
 ``make clock-report``                utilization, and clock insertion and skew by clock, branch, bank, mode and
                                      corner from the routed database
 ``make check-layers``                signal wires of the final DEF on Metal1 to Metal5 only
-``make check-wide-space``            TopMetal2 space beside lines over 5 um wide (the kit's TM2.bR) in the
-                                     sealed GDS
+``make check-wide-space``            the kit's rules of space beside wide lines (M1.e, M1.f, Mn.e, Mn.f,
+                                     TM2.bR) in the sealed GDS
 ``make check-wide-space-negative``   the same check on the sealed GDS with a 16 um line laid 4 um inside the
                                      core ring, which must fail at that line
 ==================================== ========================================================================

@@ -32,4 +32,4 @@ overlay = kdb.Layout()
 overlay.dbu = dbu
 overlay.create_cell(top_name).shapes(overlay.layer(134, 0)).insert(line)
 overlay.write(line_file)
-print(f"line place ({line.center().x:.2f}, {band.top + GAP / 2:.2f}) space {GAP:.2f} um")
+print(f"line place TM2.bR ({line.center().x:.2f}, {band.top + GAP / 2:.2f}) space {GAP:.2f} um")

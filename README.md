@@ -348,9 +348,9 @@ The full build is `make signoff`, which builds release 2.0 (section "Release 2.0
 folder, runs every stage from `rtl/` to the routed database, the timing ECO rounds and the final report
 (`make finish`), seals and fills the GDS (`make gds`), writes and reads back the hand-off views
 (`make views`), runs the project's own checks (`make own-checks`: scan shift simulation through every chain,
-the four-state reset simulation, the clock report, the signal-layer check, the TopMetal2 space check of the
-kit's rule TM2.bR on the sealed GDS and the views' read-back, each with its failing case; their log is `build/signoff/own_checks.log`, and a failure there fails the target after the
-sign-off run) and then runs `signoff run signoff/durazno_chip.toml --record` in both modes at the three
+the four-state reset simulation, the clock report, the signal-layer check, the kit's rules of space beside
+wide lines on the sealed GDS and the views' read-back, each with its failing case; their log is
+`build/signoff/own_checks.log`, and a failure there fails the target after the sign-off run) and then runs `signoff run signoff/durazno_chip.toml --record` in both modes at the three
 corners, which renews `runs/signoff.csv`. The design is flat, so the sign-off command's timing is the flat
 timing of the chip. At eight threads it took 4 h 20 min for 5a65c00 (run 11), of which the sign-off run took
 about 51 min. `make clean` removes the flow's build folder. Each release builds from its tag (section "Release 2.0"); a clone without the tags
