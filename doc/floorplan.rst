@@ -135,8 +135,6 @@ bank straps               Metal5       2 um         30 um       bank Metal4 pins
 ========================= ============ ============ =========== ==============================================
 
 The ring's 5 um space is the kit's rule TM2.bR for TopMetal2 lines over 5 um wide on a parallel run over 50 um.
-The release 2.0 layout (run 11) was built with 4 um and breaks that rule at the south and north sides; the
-integration notes list it under Known misses.
 
 Pitches are per net, with VDD and VSS straps alternating. pdngen stops the followpins beside the keep-out's
 Metal1 obstruction at an end off the 5 nm manufacturing grid, so a step after it moves every such end inward

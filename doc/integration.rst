@@ -5,8 +5,8 @@ Durazno-BB is a padded chip: one flat core of standard cells and nine SRAM banks
 with seal ring and fill. These notes give what the package, the board and the test floor need beyond the pad
 list ("Durazno-BB pads") and the board timing sheet ("Durazno-BB board timing").
 
-Figures come from the sign-off run run11-signoff-5a65c00 (``build/signoff/full`` in a checkout of commit
-5a65c00, signoff 1.6d) and from a read of its database.
+Figures come from the sign-off run run12-signoff-95c3289 (``build/signoff/full`` in a checkout of commit
+95c3289, signoff 1.6d) and from a read of its database.
 
 The figures of this note are filled in by flow/board_notes.py (make board-timing).
 
@@ -30,18 +30,18 @@ Power and IR drop
 -----------------
 
 Power is taken with the activity of the testbench's sustained workload (2.61 ms of simulated time). The
-sign-off run reports "6.991 mW on the run test=workload, mode func, corner typ_1p20V_25C". The release 1.2
+sign-off run reports "6.985 mW on the run test=workload, mode func, corner typ_1p20V_25C". The release 1.2
 column gives the figures of its sign-off run release-1.2-signoff-c2c017e.
 
 ================ ================ =============
 Part             Release 1.2 (mW) This run (mW)
 ================ ================ =============
 total            35.45            6.99
-clock network    21.52            3.49
+clock network    21.52            3.48
 registers        13.13            2.30
-logic            0.69             1.12
+logic            0.69             1.11
 banks            0.040            0.016
-pads (core side) 0.077            0.070
+pads (core side) 0.077            0.069
 leakage          0.030            0.032
 ================ ================ =============
 
@@ -168,16 +168,8 @@ routing ``top_layer`` fail   36 nets above Metal5
 ======= ============= ====== ====================
 
 The pending list holds 1 rows: ``durazno_chip:routing:top_layer`` (a fault of the command). Each row gives its
-figure and cause, and the README repeats them. Misses that the sign-off command does not report, from
-``signoff/known_issues``:
-
-- ``durazno_chip:drc:rule/TM2.bR``: 2 of 'Min. space beside a line wider than 5.0 um, over a run of more than
-  50.0 um, is 5.0 um' at (1492.32, 342.44) and (1492.32, 2639.98) in the GDS of run 11 (make signoff of
-  5a65c00, release 2.0). The core ring's two TopMetal2 bands, 16 um wide along the south and the north side,
-  stand 4.0 um apart (340.44 to 344.44 um and 2637.98 to 2641.98 um). The sign-off command's DRC does not run
-  this rule of the kit. flow/pdn.tcl now spaces the bands 5.0 um apart (5.00 um on a floorplan of that change,
-  read by runs/trace/ring_check.tcl); no make signoff has run with it, so the release 2.0 layout keeps the
-  miss.
+figure and cause, and the README repeats them. ``signoff/known_issues`` lists no miss that the sign-off
+command does not report.
 
 The bond pads are the chip's ports and are drawn on TopMetal2, so the routing check counts the signal ports as
 nets above Metal5, while ``make check-layers`` finds no routed signal wire above Metal5.
@@ -185,5 +177,5 @@ nets above Metal5, while ``make check-layers`` finds no routed signal wire above
 The layout took 2 timing ECO rounds on the routed database, which routed as follows. The ECO keeps the last
 round that routed clean and left no negative shift hold.
 
-- round 1: ``ECO routed setup wns -0.712 ns tns -8.3 ns, 51 endpoints, hold wns -0.025 ns, 1 endpoints``
-- round 2: ``ECO routed setup wns 0.097 ns tns 0.0 ns, 0 endpoints, hold wns 0.058 ns, 0 endpoints``
+- round 1: ``ECO routed setup wns -0.147 ns tns -0.3 ns, 6 endpoints, hold wns 0.035 ns, 0 endpoints``
+- round 2: ``ECO routed setup wns 0.016 ns tns 0.0 ns, 0 endpoints, hold wns 0.035 ns, 0 endpoints``

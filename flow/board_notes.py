@@ -637,6 +637,9 @@ def integration(run, keepout_file, commit, name, scan, eco_logs):
         for key, _, text in known:
             add(f"- ``{key}``: {text.strip()}")
         add("")
+    else:
+        add("``signoff/known_issues`` lists no miss that the sign-off command does not report.")
+        add("")
     if any(key.startswith("``durazno_chip:routing:top_layer") for key in keys):
         add("The bond pads are the chip's ports and are drawn on TopMetal2, so the routing check counts the")
         add("signal ports as nets above Metal5, while ``make check-layers`` finds no routed signal wire above")

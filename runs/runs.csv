@@ -62,3 +62,4 @@ date,run,rtl,core_side_um,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,d
 2026-12-26,run9-signoff-b7ec3c7,d73de64,2245,make signoff from a clean clone of b7ec3c7 (eight threads; 4 h 12 min): detailed route 0 violations; two ECO rounds; SIGNOFF FAIL on drc (no fill over the south pocket) and on clocks (port skew 0.677 ns) and slack (two pending rows with nothing failing),0.102 (sign-off),0.0,0.022 (sign-off),0,fail (M2Fil.h M3Fil.h M4Fil.h),1.646,60.4,2026-12-26-release-2.0-signoff.rst
 2026-12-26,run10-signoff-2f328a7,d73de64,2245,the steps of make signoff after detailed routing at 2f328a7 on run 9's routed database (eight threads): two ECO rounds with the port register chains; sealed GDS with the keep-out free of fill; SIGNOFF OPEN (the routing tool row only),0.097 (sign-off),0.0,0.024 (sign-off),0,pass,1.646,60.4,2026-12-26-release-2.0-signoff.rst
 2026-12-27,run11-signoff-5a65c00,d73de64,2245,make signoff from a clean clone of 5a65c00 (eight threads; 4 h 20 min): every figure of run 9 up to the routed database and of run 10 after it; two ECO rounds; SIGNOFF OPEN (the routing tool row only),0.097 (sign-off),0.0,0.024 (sign-off),0,pass,1.646,60.4,2026-12-27-release-2.0-make-signoff.rst
+2026-12-27,run12-signoff-95c3289,d73de64,2245,make signoff from a clean clone of 95c3289 (eight threads; 4 h 40 min): core ring TopMetal2 bands 5.0 um apart; new route from global routing on; two ECO rounds; SIGNOFF OPEN (the routing tool row only); make check-wide-space 0 places,0.016 (sign-off),0.0,0.035 (sign-off),0,pass,1.645,60.3,2026-12-27-release-2.0-ring-space.rst

@@ -7,26 +7,27 @@ carrier phases on the three baselines and aids the slave carrier NCOs from a 9-s
 reads and writes everything over SPI. The chip is one flat core of standard cells and nine SRAMs inside a
 64-pad ring, timed at 102.4 MHz.
 
-<img src="runs/routed.png" width="320" alt="Routed core of release 2.0 (run 11, make signoff of 5a65c00): four epoch banks in the north band, five state banks in the two south rows, the south-east keep-out">
+<img src="runs/routed.png" width="320" alt="Routed core of release 2.0 (run 12, make signoff of 95c3289): four epoch banks in the north band, five state banks in the two south rows, the south-east keep-out">
 
-The design is **not signed off**: only SIGNOFF PASS signs off. Release 2.0 (tag `v2.0`, the flow files of
-5a65c00) is a new layout of the function for lower power (goal: 28.0 mW at most), with register clock gates in
+The design is **not signed off**: only SIGNOFF PASS signs off. Release 2.0 (tag `v2.0`, the layout flow of
+95c3289) is a new layout of the function for lower power (goal: 28.0 mW at most), with register clock gates in
 the RTL and a clock tree built for power. Its RTL also refers the single differences to the NCO phase through
-tangent-weighted prompt sums, which hold at a data bit edge too (`ID` version 3). Its layout is run 11,
-`make signoff` from a clean clone of 5a65c00 at eight threads, which ran every stage in 4 h 20 min and gave
+tangent-weighted prompt sums, which hold at a data bit edge too (`ID` version 3). Its layout is run 12,
+`make signoff` from a clean clone of 95c3289 at eight threads, which ran every stage in 4 h 40 min and gave
 **SIGNOFF OPEN**: every check passed except the routing check's count of the 36 bond pads on TopMetal2, a
-`tool:` row in `signoff/pending`. The kit's rule TM2.bR, which the sign-off command's DRC does not run,
-fails twice in that layout, where the core ring's TopMetal2 bands stand 4 um apart; `flow/pdn.tcl` now spaces
-them 5 um, and no layout has that yet (section "Known issues"). Setup closes at +0.097 ns, hold at +0.024 ns (shift, fast), every bank
-clock is 1.177 ns or more ahead of its registers, and the chip draws **6.99 mW** on the workload. Release 1.2
+`tool:` row in `signoff/pending`. The kit's rules of space beside wide lines, which the sign-off command's DRC
+does not report, find no place in its sealed GDS (`make check-wide-space`). Setup closes at +0.016 ns, hold at
++0.035 ns (func and shift, fast), every bank clock is 1.191 ns or more ahead of its registers, and the chip
+draws **6.99 mW** on the workload. Release 1.2
 (tag `v1.2`, 4865f5d) gave SIGNOFF OPEN with two pending rows and draws 35.45 mW.
 
 ## Targets and results
 
-Release 2.0 rows give run 11: `make signoff` from a clean clone of 5a65c00 at eight threads with an empty
+Release 2.0 rows give run 12: `make signoff` from a clean clone of 95c3289 at eight threads with an empty
 build folder (every flow stage, `make eco`, the final report and GDS merge, `make gds`, `make views`,
 `make -k own-checks` and `signoff run signoff/durazno_chip.toml --record`). Its figures are in
-`runs/signoff.csv`, and the run is in the run record "Release 2.0: make signoff of 5a65c00". Rows that name
+`runs/signoff.csv`, and the run is in the run record "Release 2.0: core ring space, make signoff of 95c3289". The wide-line
+space check was added after run 12 started and was run by its target on run 12's sealed GDS. Rows that name
 attempt 6 (the steps of `make signoff` at a8bf414, the RTL before the tangent sums) or attempt 5 keep those
 runs' figures. Rows that name the release 1.2 verdict run (`make signoff NUM_CORES=8` from a clean clone of
 c2c017e, 2 h 54 min) keep its figures. Where a figure comes from the release 1.1 layout as it stands in
@@ -39,39 +40,39 @@ and the rows say so.
 | `read_latency_max` | at most 5 | 5 | same |
 | `aiding_epochs` | at most 2 | 2 | same |
 | `epoch_spare_cycles` | recorded | 465 (L = 1,024) | same |
-| testbench runs | all pass, twelve runs and 40 s at most | release 2.0: 17 of 17 bench items, also on the synthesized and the final netlist (gatesim 24 of 24); the check's `rtl_simulation_s` read 32.6 s. Release 1.2: 11 of 11 | run 11 (5a65c00); release 1.2 verdict run |
+| testbench runs | all pass, twelve runs and 40 s at most | release 2.0: 17 of 17 bench items, also on the synthesized and the final netlist (gatesim 24 of 24); the check's `rtl_simulation_s` read 33.3 s. Release 1.2: 11 of 11 | run 12 (95c3289); release 1.2 verdict run |
 | `PPS_FALLING` and `ID` at the pins | checked | run `pps_edge`; the release 1.1 RTL and four wrong rules each fail it. The current RTL reads `ID` version 3 | release 1.2 verdict run; `tb/plan.rst` |
 | single differences against the sky, 0 Hz and 3 kHz; a data bit edge at -320 Hz | within 0.09 cycle; within 0.05 cycle | largest error 0.0794 cycle at 0 Hz, 0.0504 at 3 kHz, 0.0159 in case `bit_edge_low` (run `baseline`). The RTL with the mean offset sums: 0.176 in `bit_edge_low`, failing | `make test-signoff NUM_CORES=4` at 3f73383; `tb/run.sh baseline` on the RTL of 219d36f with the bench of c1d65e8 |
-| line / branch coverage | at least 90% | release 2.0: 99.04% / 98.55% with the two unit testbenches of `[[extra_bench]]`, 97.9% / 97.6% by the chip testbench alone. Release 1.2: 97.6% / 97.3% | run 11 (5a65c00); release 1.2 verdict run |
-| mutants, all / control | 85% / 70% | release 2.0: 90% (27 of 30) / 90% (18 of 20); the survivors are those of the draw on the RTL of 3b2490c, of which four change nothing at the pins and one only a case the pins cannot reach, which a host port unit testbench case catches (`tb/plan.rst`, Mutants). Release 1.2: **83%** (25 of 30) / 85% (17 of 20) | run 11 (5a65c00); release 1.2 verdict run |
+| line / branch coverage | at least 90% | release 2.0: 99.04% / 98.55% with the two unit testbenches of `[[extra_bench]]`, 97.9% / 97.6% by the chip testbench alone (run 11, 5a65c00, the same RTL and bench). Release 1.2: 97.6% / 97.3% | run 12 (95c3289); release 1.2 verdict run |
+| mutants, all / control | 85% / 70% | release 2.0: 90% (27 of 30) / 90% (18 of 20); the survivors are those of the draw on the RTL of 3b2490c, of which four change nothing at the pins and one only a case the pins cannot reach, which a host port unit testbench case catches (`tb/plan.rst`, Mutants). Release 1.2: **83%** (25 of 30) / 85% (17 of 20) | run 12 (95c3289); release 1.2 verdict run |
 | DR-9 planted stall fails the bench | fails | fails (faults check) | release 1.2 verdict run; `make test-signoff` at 3f73383 |
-| standard cells | about 33,000 (plan), 66,000 (size limit base) | **83,047** logic cells of the current RTL's netlist, buffers and ties aside (at most 99,000); 116,165 placed cells in release 2.0's final database; release 1.2: 74,241 | run 11 (5a65c00), sign-off `size`; release 1.2 verdict run |
+| standard cells | about 33,000 (plan), 66,000 (size limit base) | **83,047** logic cells of the current RTL's netlist, buffers and ties aside (at most 99,000); 116,147 placed cells in release 2.0's final database; release 1.2: 74,241 | run 12 (95c3289), sign-off `size`; release 1.2 verdict run |
 | `NUM_ENGINES` | 1 to 3, nearest 33,000 | 1 (74,338 / 93,511 / 111,620 cells for 1 / 2 / 3) | 5bf3e6a, `runs/2026-12-20-engine-count.rst` |
 | die outline goal | 8,910,000 to 8,910,500 um2 | 8,910,225 um2 (2,985 um square) | release 1.2 verdict run |
 | metal-only change | no cell added, removed, moved or resized; base layers as release 1.1 | `[frozen]` 10 of 10: cells added 0, removed 0, resized 0, moved 0, 67 nets rerouted; GDS comparison 0 of 20 base layers differ, 14 metal and via layers changed | same, `make gds-compare` |
 | spare cells | about 1% | 135 clusters, 945 cells; 12 used by release 1.2, 933 left | same |
 | ECO | one scripted stage | one round: 44 pins, 36 nets routed again, 0 route and 0 antenna violations | same, `make metal-eco` |
-| setup, routed and extracted, every mode and corner | 0 ns | release 2.0: +0.097 ns (func, slow). Attempt 6: +0.114 ns. Release 1.2: +0.362 ns | run 11 (5a65c00); attempt 6 (a8bf414); release 1.2 verdict run |
-| hold, routed and extracted, every mode and corner | 0 ns | release 2.0: func +0.058 ns, shift +0.024 ns (fast). Attempt 6: shift -0.406 ns. Release 1.2: +0.016 ns | run 11 (5a65c00); attempt 6 (a8bf414); release 1.2 verdict run |
-| clock skew at port registers, release 2.0 | 0.5 ns (`clk`, func), 1.2 ns (shift) | passed at every corner in both modes: `clk` 0.345 ns in func (slow), 1.108 ns in shift (slow); `spi_sck` 0.885 ns against its own 2.4 ns | run 11 (5a65c00) |
-| clock-pin slew at typical, release 2.0 | 150 ps | 112.3 ps, none over. Attempt 6: 289.5 ps, 9 pins over | run 11 (5a65c00); attempt 6 (a8bf414) |
-| bank advance to the earliest register, routed (`make clock-report`) | 0.8 ns | every bank passes: 1.177 ns (EB3) to 1.643 ns (EB1). Attempt 6: EB1 0.694, EB2 0.690, EB3 0.633 ns | run 11 (5a65c00), own checks; attempt 6 (a8bf414) |
-| hand-off views read back, release 2.0 | all | 44 of 44 | run 11 (5a65c00), `make views` |
+| setup, routed and extracted, every mode and corner | 0 ns | release 2.0: +0.016 ns (func, slow). Attempt 6: +0.114 ns. Release 1.2: +0.362 ns | run 12 (95c3289); attempt 6 (a8bf414); release 1.2 verdict run |
+| hold, routed and extracted, every mode and corner | 0 ns | release 2.0: func +0.035 ns, shift +0.035 ns (fast). Attempt 6: shift -0.406 ns. Release 1.2: +0.016 ns | run 12 (95c3289); attempt 6 (a8bf414); release 1.2 verdict run |
+| clock skew at port registers, release 2.0 | 0.5 ns (`clk`, func), 1.2 ns (shift) | passed at every corner in both modes: `clk` 0.417 ns in func (slow), 1.110 ns in shift (slow); `spi_sck` 0.880 ns against its own 2.4 ns | run 12 (95c3289) |
+| clock-pin slew at typical, release 2.0 | 150 ps | 125.4 ps, none over. Attempt 6: 289.5 ps, 9 pins over | run 12 (95c3289); attempt 6 (a8bf414) |
+| bank advance to the earliest register, routed (`make clock-report`) | 0.8 ns | every bank passes: 1.191 ns (AT) to 1.541 ns (EB1). Attempt 6: EB1 0.694, EB2 0.690, EB3 0.633 ns | run 12 (95c3289), own checks; attempt 6 (a8bf414) |
+| hand-off views read back, release 2.0 | all | 44 of 44 | run 12 (95c3289), `make views` |
 | recovery, removal, output budgets at the pin edge | 0 ns | met everywhere | release 1.2 verdict run |
 | slew / capacitance / fanout (Liberty limits) | none over | none over | release 1.2 verdict run |
 | clock skew at port registers | 0.5 ns (`clk`, func) | 0.179 ns | release 1.2 verdict run |
 | clock-pin slew at typical | 150 ps | 96 ps | release 1.2 verdict run |
 | `clk` register insertion, slow | recorded | 2.333 to 2.994 ns (spread 0.662 ns); banks 1.09 to 1.41 ns early | release 1.1 verdict run; release 1.2 verdict run, `make clock-report` |
-| signal layers | Metal1 to Metal5 | release 2.0: 0 of 112,429 nets outside Metal1 to Metal5 (`make check-layers`); release 1.2: 0 of 97,452. The sign-off check counts the 36 bond-pad ports on TopMetal2 (`tool:` row) | run 11 (5a65c00), own checks; release 1.2 verdict run |
-| scan shift through every chain, final netlist | all chains | release 2.0: 4 of 4 (2,513 / 2,512 / 2,513 / 2,512 flops). Release 1.2: 4 of 4 (2,349 / 2,348 / 2,348 / 2,348) | run 11 (5a65c00), `make own-checks`; release 1.2 verdict run |
-| four-state reset simulation | no X at control outputs | release 2.0: 52 of 52 checks. Release 1.2: 52 of 52 | run 11 (5a65c00); release 1.2 verdict run |
+| signal layers | Metal1 to Metal5 | release 2.0: 0 of 112,405 nets outside Metal1 to Metal5 (`make check-layers`); release 1.2: 0 of 97,452. The sign-off check counts the 36 bond-pad ports on TopMetal2 (`tool:` row) | run 12 (95c3289), own checks; release 1.2 verdict run |
+| scan shift through every chain, final netlist | all chains | release 2.0: 4 of 4 (2,513 / 2,512 / 2,513 / 2,512 flops). Release 1.2: 4 of 4 (2,349 / 2,348 / 2,348 / 2,348) | run 12 (95c3289), `make own-checks`; release 1.2 verdict run |
+| four-state reset simulation | no X at control outputs | release 2.0: 52 of 52 checks. Release 1.2: 52 of 52 | run 12 (95c3289); release 1.2 verdict run |
 | hand-off views read back | all | 44 of 44; the damaged copy fails as it should | release 1.2 verdict run, `make views`, `make views-negative` |
-| utilization, routed | recorded | release 2.0: 60.4% of the core (1.646 mm2 of cells). Release 1.1: 57.4% (59.1% with decaps) | run 11 (5a65c00); release 1.1 verdict run |
+| utilization, routed | recorded | release 2.0: 60.3% of the core (1.645 mm2 of cells). Release 1.1: 57.4% (59.1% with decaps) | run 12 (95c3289); release 1.1 verdict run |
 | equivalence, RTL match, gate simulation | pass | pass, against the new RTL and its netlist | release 1.2 verdict run, `build/signoff/full` |
 | crossings, structure, placement, grid, antenna, macros | pass | pass | same |
 | power at the workload / IR drop | recorded / 3% per rail | 35.45 mW / 0.40% on VDD (4.83 mV), 0.39% on VSS | same |
-| `power_mw` goal of release 2.0 | at most 28.0 mW | release 2.0: **6.99 mW**; run 10's split of the same total: clock 3.49, registers 2.30, logic 1.12, pads 0.07, banks 0.02; IR drop 0.28%. Attempt 6: 6.01 mW, of the RTL before the tangent sums. Release 1.2: 35.45 mW | run 11 (5a65c00), split from run 10 (2f328a7, on run 9's routed database); attempt 6 (a8bf414); release 1.2 verdict run |
-| DRC, LVS, density | clean | release 2.0: sign-off's DRC 3 of 3, LVS 26 of 26; the kit's TM2.bR, which that DRC does not run, fails at 2 places of the core ring (section "Known issues"). Release 1.2: clean | run 11 (5a65c00); release 1.2 verdict run |
+| `power_mw` goal of release 2.0 | at most 28.0 mW | release 2.0: **6.99 mW** (6.985): clock 3.48, registers 2.30, logic 1.11, pads 0.07, banks 0.02 (integration notes, Power and IR drop); IR drop 0.28% (VDD), 0.19% (VSS). Attempt 6: 6.01 mW, of the RTL before the tangent sums. Release 1.2: 35.45 mW | run 12 (95c3289), split by `make board-timing` on its report; attempt 6 (a8bf414); release 1.2 verdict run |
+| DRC, LVS, density | clean | release 2.0: sign-off's DRC 3 of 3, LVS 26 of 26; the kit's rules of space beside wide lines (M1.e, M1.f, Mn.e, Mn.f, TM2.bR; `make check-wide-space`) 0 places. Release 1.2: clean | run 12 (95c3289), `make check-wide-space` of d233899 on its sealed GDS; release 1.2 verdict run |
 
 The cell count is well above the plan's estimate even with one engine: in the synthesis of c1d65e8 the
 attitude engine holds 28,416 logic cells (planned 6,500), the correlator engine 22,760 (7,000) and the loop
@@ -123,9 +124,11 @@ channels between side-by-side banks and out of the epoch streets.
 | 8 | 3f73383 | the loop engine's read data register, and the stage's incremental global routes keep `-allow_congestion`; tree stage banks 1.040 to 1.537 ns ahead, 2,930 hold buffers; the global-route stage's antenna repair stopped it with `GRT-0232` after 3 h 35 min in the stage, since `repair_antennas` clears the rule (run record "Global route stop and the eighth layout of release 2.0") |
 | 9 | b7ec3c7 | `make signoff` from a clean clone, 4 h 12 min: the south pocket's blockage, diodes-only antenna repair and an ECO setup repair without buffer removal; no overflow, 0 route violations, two ECO rounds; SIGNOFF FAIL on `drc` (no fill over the south pocket), `clocks` (chain 0's head 0.677 ns early) and `slack` (two pending rows with nothing failing) |
 | 10 | 2f328a7 | the steps after detailed routing on run 9's routed database: the ECO's port register chains and the fill's keep-out reader; SIGNOFF OPEN (the routing `tool:` row only) |
-| 11 | 5a65c00 | `make signoff` from a clean clone, 4 h 20 min: every figure of run 9 up to the routed database and of run 10 after it; SIGNOFF OPEN (the routing `tool:` row only). Release 2.0 |
+| 11 | 5a65c00 | `make signoff` from a clean clone, 4 h 20 min: every figure of run 9 up to the routed database and of run 10 after it; SIGNOFF OPEN (the routing `tool:` row only); the kit's TM2.bR fails at 2 places of the core ring |
+| 12 | 95c3289 | `make signoff` from a clean clone, 4 h 40 min: the core ring's TopMetal2 bands 5.0 um apart; run 11's figures up to the tree stage, a new route from there; two ECO rounds; SIGNOFF OPEN (the routing `tool:` row only); wide-line space check 0 places. Release 2.0 |
 
-The flow of release 2.0, stage by stage (run record "Release 2.0: make signoff of 5a65c00"):
+The flow of release 2.0, stage by stage (run records "Release 2.0: make signoff of 5a65c00" and "Release 2.0:
+core ring space, make signoff of 95c3289"):
 
 - Placement: soft blockages keep cells out of the channels between side-by-side banks, the epoch streets, and
   the south pocket from 80 um above the south row, where the ports of CM and CS1 stand, up to AT's halo. The
@@ -158,7 +161,7 @@ To build each release from a clean checkout:
 |---|---|---|
 | 1.1 | `git checkout v1.1 && make signoff` (v1.1 is d11450f) | release 1.1 (d11450f), its views and its sign-off run |
 | 1.2 | `git checkout v1.2 && make signoff` (v1.2 is 4865f5d) | release 1.1 rebuilt from d11450f, the metal ECO, the GDS comparison, views, own checks and the sign-off run |
-| 2.0 | `git checkout v2.0 && make signoff` (the flow files of 5a65c00, run 11) | the whole flow from `rtl/`, views, own checks and the sign-off run |
+| 2.0 | `git checkout v2.0 && make signoff` (the layout flow of 95c3289, run 12, with the own checks of d233899); `git checkout 95c3289 && make signoff` is run 12 itself | the whole flow from `rtl/`, views, own checks and the sign-off run |
 
 The sign-off limits of this tree gained the power goal of release 2.0, and a checkout of `v1.1` or `v1.2`
 carries its own limits. Run under the current limits, release 1.1 or 1.2 would count the power goal against
@@ -227,17 +230,15 @@ pending rows, so the flow inputs of the two commits are the same.
 ## Known issues
 
 Misses that the sign-off command does not report are kept in `signoff/known_issues` under their names, and the
-integration notes repeat them.
-
-- `durazno_chip:drc:rule/TM2.bR`: 2 places, (1492.32, 342.44) and (1492.32, 2639.98) um, in the GDS of run 11
-  (release 2.0). The core ring's two TopMetal2 bands, 16 um wide along the south and the north side, stand
-  4.0 um apart, and the kit wants 5.0 um beside a TopMetal2 line over 5 um wide on a parallel run over 50 um.
-  `flow/pdn.tcl` now spaces them 5.0 um apart (`runs/trace/ring_check.tcl` reads the bands' space from a database: 4.00 um on run 11's final database, 5.00 um on the floorplan of this change, synthesized and floorplanned at four threads; the kit's deck was not run on it). No `make signoff` has run with
-  it, so the release 2.0 layout keeps the miss.
+integration notes repeat them. The list is empty. The sign-off command's DRC does not run the kit's TM2.bR,
+and the kit's deck reports none of its rules of space beside wide lines under KLayout 0.30.8, so
+`make check-wide-space` (in the own checks) runs M1.e, M1.f, Mn.e, Mn.f and TM2.bR on the sealed GDS. It found
+0 places in run 12's GDS. The core ring's two TopMetal2 bands, 16 um wide, stand 5.0 um apart
+(`flow/pdn.tcl`).
 
 ## Open items
 
-- Release 2.0 layout: the tree stage's hold repair added 549 buffers in run 11 (as in run 9) for 2,296 hold endpoints. The
+- Release 2.0 layout: the tree stage's hold repair added 549 buffers in runs 9, 11 and 12 for 2,296 hold endpoints. The
   register gates hang on the free clock (PR-1), but the trunk stages near the free registers' arrival fill up
   at seven or eight loads, so many gates stop 0.5 to 1 ns late, and the register arrivals spread over about
   2.1 ns (`clk`, func, slow: 2.201 to 4.301 ns in run 11's clock report). The chains are stitched before the
@@ -247,10 +248,12 @@ integration notes repeat them.
   (PR-6), and nothing compares constraints, pads and outline with release 1.2 (PR-7).
 - Engine 0's gated branch reaches its registers at about 2.7 ns against the `clk` mean of 3.45 ns, so the head
   of scan chain 0 (`tangent_acc[104]`) lies 0.68 ns before the mean after the tree, and the ECO gives it a
-  chain of six size-2 clock buffers. The tree stage's port clock step cannot move it, since no stage of its
+  chain of size-2 clock buffers (six in run 11, seven in run 12). The tree stage's port clock step cannot move it, since no stage of its
   branch lies later.
-- The ECO's first round takes setup from +0.084 ns to -0.712 ns (runs 9 to 11), and the second round mends
-  it (+0.097 ns). Traced on run 11's databases (run record "Release 2.0: make signoff of 5a65c00"): hold
+- The ECO's first round took setup from +0.084 ns to -0.712 ns in runs 9 to 11, and the second round mended
+  it (+0.097 ns). In run 12 the first round took it from +0.041 ns to -0.147 ns, and the second round ended at
+  +0.016 ns, the sign-off figure, on a path into engine 0's buffer data gate (`scan_slot[2]` to
+  `u_buffer_data_gate`). Traced on run 11's databases (run record "Release 2.0: make signoff of 5a65c00"): hold
   paths from engine 0's `local_enable[4]` to `slot_busy[*]` launch on the engine's gated branch (2.35 ns,
   slow) and capture behind the busy gate on the free branch (4.18 ns), and miss the ECO's 0.06 ns hold margin
   by up to 0.18 ns. The hold repair, which runs with `-allow_setup_violations`, puts three 0.64 to 0.68 ns
@@ -261,7 +264,8 @@ integration notes repeat them.
 - Every antenna repair inserts diodes only, because a timing repair read back from a global-route database
   with the repair's jumpers stopped with `GRT-0183`. That is a workaround from one read-back test, not a traced
   cause. A stricter copy of the kit's antenna deck, which does not count a driver that only a higher metal
-  joins, listed 0 items on run 11's sealed GDS; it was not run on a layout known to break it.
+  joins, listed 0 items on run 11's sealed GDS; it was not run on run 12's GDS, nor on a layout known to break
+  it.
 - At a low carrier frequency the single differences of a strong epoch with a data bit edge are as accurate
   as an exact NCO wipe-off of the same 2-bit samples, but not yet as accurate as at 3 kHz: over 300 noise
   draws of case `bit_edge_low` 10.7% exceed 0.05 cycle at -320 Hz, with mean errors up to 0.031 cycle, and
@@ -285,6 +289,9 @@ integration notes repeat them.
   (`make clock-tree` with `GATE_ACTIVITY`) is correlated with the sign-off figure on release 1.2 (3.5% low).
 - The sign-off routing check counts the 36 bond-pad ports on TopMetal2 as signals above Metal5 (a `tool:` row
   in `signoff/pending`); `make check-layers` stands in.
+- `make check-wide-space` covers the kit's rules of space beside wide lines only. Its negative case lays one
+  line that breaks TM2.bR; no negative case breaks M1.e, M1.f, Mn.e or Mn.f, which run the same code. Whether
+  the kit's deck misses other rules under KLayout 0.30.8 was not examined.
 - The sample port stays out of a west-strip placement region, which made global placement diverge.
 
 ## Documents
@@ -302,8 +309,8 @@ integration notes repeat them.
   `gds-compare-negative` with their scripts beside it. No target of the Makefile includes them. They run at
   `v1.2` (4865f5d), whose `make signoff` uses them from its own `flow/` folder
 - `tb/plan.rst`: the testbench runs; `runs/`: the run table and records; `runs/trace/`: the two diagnostic
-  scripts of the ECO round trace in the run record "Release 2.0: make signoff of 5a65c00" and the ring space
-  reader of the known issue, which no target runs; `runs/power/`: the workload's
+  scripts of the ECO round trace in the run record "Release 2.0: make signoff of 5a65c00" and the reader of
+  the core ring's TopMetal2 space (`ring_check.tcl`), which no target runs; `runs/power/`: the workload's
   register activity of releases 1.2 and 2.0, written by `tests/power/activity.sh`
 
 ## RTL freeze
@@ -341,8 +348,8 @@ the two unit testbenches of the configuration's `[[extra_bench]]` entries), take
 placement with its constraint, macro, supply and floorplan checks, runs `signoff run --early` on that
 database, and shows that the floorplan check rejects a bad floorplan. On the build machine a CI rehearsal
 (`.ci/run` in a clean clone, empty HOME) took 26 min at e5075c7 beside a global-route stage on eight threads,
-32 min at 2f328a7 beside an ECO round and a sign-off run, and 29 min at 5a65c00 beside the
-placement and tree stage of run 11.
+32 min at 2f328a7 beside an ECO round and a sign-off run, 29 min at 5a65c00 beside the
+placement and tree stage of run 11, and 26 min at d233899 beside the tree stage of run 12.
 
 The full build is `make signoff`, which builds release 2.0 (section "Release 2.0"). It empties the flow
 folder, runs every stage from `rtl/` to the routed database, the timing ECO rounds and the final report
@@ -352,8 +359,8 @@ the four-state reset simulation, the clock report, the signal-layer check, the k
 wide lines on the sealed GDS and the views' read-back, each with its failing case; their log is
 `build/signoff/own_checks.log`, and a failure there fails the target after the sign-off run) and then runs `signoff run signoff/durazno_chip.toml --record` in both modes at the three
 corners, which renews `runs/signoff.csv`. The design is flat, so the sign-off command's timing is the flat
-timing of the chip. At eight threads it took 4 h 20 min for 5a65c00 (run 11), of which the sign-off run took
-about 51 min. `make clean` removes the flow's build folder. Each release builds from its tag (section "Release 2.0"); a clone without the tags
+timing of the chip. At eight threads it took 4 h 40 min for 95c3289 (run 12), of which the views and the sign-off run took
+about an hour after the sealed GDS. `make clean` removes the flow's build folder. Each release builds from its tag (section "Release 2.0"); a clone without the tags
 checks out the commits that the release table names.
 
 For the power work:
