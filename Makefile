@@ -382,8 +382,8 @@ check-layers-negative:
 	cat build/check_layers/raised.log
 	grep -q "^FAIL .* routed on TopMetal1" build/check_layers/raised.log
 
-# The kit's rules of space beside wide lines (M1.e, M1.f, Mn.e, Mn.f, TM2.bR) on the sealed GDS. The kit's deck
-# reports none of them under KLayout 0.30.8, and the sign-off command's DRC does not run TM2.bR.
+# The kit's rules of space beside wide lines (M1.e, M1.f, Mn.e, Mn.f, TM2.bR) on the sealed GDS. Under KLayout
+# 0.30.8 the kit's deck misses a pair of lines that breaks TM2.bR, and the sign-off command's DRC does not run it.
 check-wide-space:
 	$(PYTHON_EXE) flow/check_wide_space.py durazno_chip $(GDS_WORK)/durazno_chip.gds
 

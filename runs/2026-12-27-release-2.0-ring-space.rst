@@ -15,7 +15,8 @@ reports nothing: ``run_drc.py --table=topmetal2`` gave 0 items on run 11's seale
 on a test GDS of two 16 x 200 um TopMetal2 lines 4 um apart. The deck checks the lines against their own wide
 parts with a shielded separation check, in which the wide parts' own edges hide every pair. The same
 separation run unshielded reports the test pair, and passes it at 5 um. The deck writes M1.e, M1.f, Mn.e and
-Mn.f in the same form, and a probe of each of them shielded gave 0 pairs on run 11's GDS.
+Mn.f in the same form. A probe of each of them shielded gave 0 pairs on run 11's GDS, but so did the
+unshielded check, so no GDS shows whether the deck misses them.
 
 ``make check-wide-space`` (``flow/check_wide_space.py``, in the own checks from 9ec0f78 and d233899) runs the
 five rules unshielded on the sealed GDS. ``make check-wide-space-negative`` lays one 16 um line 4 um inside the

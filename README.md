@@ -230,9 +230,10 @@ pending rows, so the flow inputs of the two commits are the same.
 ## Known issues
 
 Misses that the sign-off command does not report are kept in `signoff/known_issues` under their names, and the
-integration notes repeat them. The list is empty. The sign-off command's DRC does not run the kit's TM2.bR,
-and the kit's deck reports none of its rules of space beside wide lines under KLayout 0.30.8, so
-`make check-wide-space` (in the own checks) runs M1.e, M1.f, Mn.e, Mn.f and TM2.bR on the sealed GDS. It found
+integration notes repeat them. The list is empty. The sign-off command's DRC does not run the kit's TM2.bR.
+Under KLayout 0.30.8 the kit's deck did not report a test pair of TopMetal2 lines that breaks TM2.bR, and it
+writes M1.e, M1.f, Mn.e and Mn.f in the same form, so `make check-wide-space` (in the own checks) runs these
+rules on the sealed GDS. It found
 0 places in run 12's GDS. The core ring's two TopMetal2 bands, 16 um wide, stand 5.0 um apart
 (`flow/pdn.tcl`).
 
