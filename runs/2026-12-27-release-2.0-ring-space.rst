@@ -109,5 +109,8 @@ Coverage (99.04% / 98.55%), mutants (90% / 90%), the logic cell count (83,047), 
 are as in run 11. The setup figure is the second ECO round's routed slack, on a path from engine 0's
 ``scan_slot[2]`` to its buffer data gate, with 16 ps to spare.
 
-Not run: the kit's full deck (every table) on run 12's GDS, the stricter antenna deck on run 12's GDS, and a
-negative case for each Metal rule of the wide-line space check.
+The stricter copy of the kit's antenna deck (``signoff help closing``, ihp-sg13g2) listed 0 items on run 12's
+sealed GDS (42 min). The CI rehearsal of a4e56a5 ran beside it and passed in 31 min.
+
+Not run: the kit's full deck (every table) on run 12's GDS, and a negative case for each Metal rule of the
+wide-line space check.

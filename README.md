@@ -265,8 +265,7 @@ rules on the sealed GDS. It found
 - Every antenna repair inserts diodes only, because a timing repair read back from a global-route database
   with the repair's jumpers stopped with `GRT-0183`. That is a workaround from one read-back test, not a traced
   cause. A stricter copy of the kit's antenna deck, which does not count a driver that only a higher metal
-  joins, listed 0 items on run 11's sealed GDS; it was not run on run 12's GDS, nor on a layout known to break
-  it.
+  joins, listed 0 items on run 11's and on run 12's sealed GDS; it was not run on a layout known to break it.
 - At a low carrier frequency the single differences of a strong epoch with a data bit edge are as accurate
   as an exact NCO wipe-off of the same 2-bit samples, but not yet as accurate as at 3 kHz: over 300 noise
   draws of case `bit_edge_low` 10.7% exceed 0.05 cycle at -320 Hz, with mean errors up to 0.031 cycle, and
@@ -350,7 +349,7 @@ placement with its constraint, macro, supply and floorplan checks, runs `signoff
 database, and shows that the floorplan check rejects a bad floorplan. On the build machine a CI rehearsal
 (`.ci/run` in a clean clone, empty HOME) took 26 min at e5075c7 beside a global-route stage on eight threads,
 32 min at 2f328a7 beside an ECO round and a sign-off run, 29 min at 5a65c00 beside the
-placement and tree stage of run 11, and 26 min at d233899 beside the tree stage of run 12.
+placement and tree stage of run 11, 26 min at d233899 beside the tree stage of run 12, and 31 min at a4e56a5 beside the stricter antenna deck.
 
 The full build is `make signoff`, which builds release 2.0 (section "Release 2.0"). It empties the flow
 folder, runs every stage from `rtl/` to the routed database, the timing ECO rounds and the final report
